@@ -369,11 +369,26 @@ The top has no SRAM of its own. Its clock gates are the ``ICGx1`` cells
 inside the clock-gate wrapper, and the tree builder gives every gate's
 output a tree of its own.
 
+The tree builder balances a gate's clock pin, not the registers behind it,
+against the ungated registers, whose tree is several levels deeper. Before
+the lane trunk is balanced, ``cts_gates.tcl`` walks each gate's output
+through the tree's buffers to its registers, compares their mean
+slow-corner arrival with that of the ungated registers of the same clock,
+and puts a chain of ``BUFx2`` buffers (``CLOCK_GATE_DELAY_STEP``, 24 ps a
+stage) ahead of every gate whose registers are early. In the second pass it
+delayed 29 of the 193 gates by 47 buffers, and left the worst gate 48 ps
+late, which a chain can't mend. The spread inside one gate's tree remains:
+the arbiter's flit gates drive registers strewn along the spine, up to
+190 ps apart at the fast corner.
+
 Routing
 -------
 
-Signals are routed on M2 to M7 and the clock nets from M4 (the platform's
-``MIN_CLK_ROUTING_LAYER``). Over the lanes only M6 and M7 are free, so every
+Signals are routed on M2 to M7 and the clock nets on M6 and M7
+(``MIN_CLK_ROUTING_LAYER``), the layer that the tree builder's wire
+estimate assumes. From the platform's M4, the first full pass routed its
+clock nets on M4 and M5 almost throughout, and their delay at global route
+no longer matched the tree's. Over the lanes only M6 and M7 are free, so every
 wire that crosses a lane, the north and south port wires and the ring's
 and clock trunks' jogs, uses them there.
 

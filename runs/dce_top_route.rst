@@ -303,3 +303,59 @@ top, its GDS, the final report, the drop from the bumps and the top's
 ``signoff`` run do not exist yet. The hold
 misses on the scan paths, the slew violations and the clock-gate enables
 are left from this pass.
+
+Second pass to global route
+---------------------------
+
+The worst hold paths of the first pass at global route were scan shifts
+from a gated register into an ungated one. Read again from the saved global
+route, the gated registers of ``u_hub3`` took their clock at 184 ps (fast)
+and the ungated register they shift into at 330 ps. The register tree was
+balanced against the gates' clock pins at placement, with clock wires
+estimated on M6, but the global route had put the clock nets on M4 and M5::
+
+   clock net guides by layer (first pass):  M4 4,578  M5 1,467  M6 107  M7 18
+
+The second pass, from synthesis at the current settings (``-nofsm``) on four
+threads, adds the gate balance of ``cts_gates.tcl`` and routes the clock
+nets on M6 and M7. Both passes were read the same way, with the global
+route's guides and parasitics, one thread::
+
+   cts_gates: core_clk, 3115 ungated registers at 1043.3 ps
+   cts_gates: 193 gates, 29 delayed by 47 buffers, worst gate 48.1 ps from its clock's ungated registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route
+     - First full pass
+     - Second pass
+   * - Hold WNS, fast
+     - -129.4 ps
+     - -97.2 ps
+   * - Hold TNS, fast
+     - -40.6 ns
+     - -25.9 ns
+   * - Setup WNS, slow (read again)
+     - +27.7 ps
+     - +27.2 ps
+   * - Slew violations (read again)
+     - 59
+     - 69
+   * - Hold buffers at the clock tree
+     - 12,958
+     - 13,017
+   * - Overflow
+     - 0
+     - 0
+   * - Wire length
+     - 2,342,179 um
+     - 2,337,157 um
+
+The flow's own stage report gives other setup figures (-296.5 and
+-255.1 ps), because it times ``scan_en`` as a free input, which sign-off
+holds at 0. Hold is better by a third but not met. The remaining misses lie
+inside single gated trees: the arbiter's flit gates drive registers spread
+along the spine, and one of them reached its farthest register 190 ps after
+its nearest at the fast corner (placement parasitics), so a delay ahead of
+the gate can't serve all of them. The second pass was not routed in detail.

@@ -107,6 +107,7 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export LANE_CLOCK_DRIVER = BUFx24_ASAP7_75t_L
 export LANE_CLOCK_INSERTION ?=
 export LANE_CLOCK_MAX_DELAY = 600
+export CLOCK_GATE_DELAY_STEP = 24
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export TOP_SDC = $(TOP_ROOT)/constraints/dce_top.sdc
@@ -116,6 +117,11 @@ export HOLD_SLACK_MARGIN = 20
 # Global route
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets on M6 and M7, the layers that the tree was built for
+# From the stock M4, the first full pass's global route put the clock on M4 and M5 (6,045 guides against 125 on
+# M6 and M7), which the tree's M6 estimate did not see, and gated registers came out up to 146 ps (fast) ahead of
+# the ungated ones they shift into.
+export MIN_CLK_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -149,6 +149,10 @@ set register_loads [$port_net getITerms]
 build_branch $tap_list $port_net lane_clock
 estimate_parasitics -placement
 
+# Bring the registers behind each clock gate to the ungated registers of their clock
+source $::env(TOP_FLOW)/cts_gates.tcl
+balance_clock_gates
+
 # Find the registers that the lanes talk to: those of the column hubs, else every register of the clock
 set hub_pins {}
 set register_pins [all_registers -clock $clock_name -clock_pins]
