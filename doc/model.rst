@@ -281,6 +281,13 @@ Hand-built streams
    * - ``invalid_code_lengths``
      - A valid meta-block, then a literal code of lengths 1, 2 and 3 that
        leaves part of the code space unused. Expected result ``ERROR``.
+   * - ``aligned_headers``
+     - Meta-blocks that start on byte boundaries, and a block-count code on
+       a byte boundary after a two-symbol simple block-type code, so that a
+       lane fed slowly runs out of input exactly at those fields.
+   * - ``near_copy_contexts``
+     - LSB6 rows of four literal trees, with runs of one to six literals
+       after copies from 5 to 32 bytes back.
 
 Workload streams
 ~~~~~~~~~~~~~~~~

@@ -95,9 +95,10 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
        checks each event against it (see `Scheduler checks`_).
    * - Input driver
      - Sends 32-byte beats (1 to 32 bytes in some runs, one byte for chosen
-       streams) round robin over the streams that hold a credit, with
-       random bytes beyond ``in_bytes``. Counts ``in_credit_*`` per stream.
-       Can inject beats, without a credit, for streams that are not resident.
+       streams, some of them with a fixed gap between beats) round robin over
+       the streams that hold a credit, with random bytes beyond
+       ``in_bytes``. Counts ``in_credit_*`` per stream. Can inject beats,
+       without a credit, for streams that are not resident.
      - ``in_credit_count`` is 1 or 2, no stream holds more than two credits,
        and no credit arrives for a stream that the events read so far leave
        without a lane (``IDLE``, ``SAVED`` or ``FIRMWARE``).
@@ -114,7 +115,8 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
        ``0x400 + 16s`` of one of 16 blocks of 64K words, for stream *s*, so
        that a base taken from another stream or a lost base bit moves the
        addresses. A read tagged by a lane carries that
-       lane's number while the bench knows the stream's lane. No word is read
+       lane's number while the bench knows the stream's lane, and the lane's
+       own tag counts 0 to 7 in the order of its reads. No word is read
        before it is written. A write to a tail word carries a count of all
        ones and comes before the engine's first write of that stream.
    * - Window-copy engine
@@ -238,7 +240,8 @@ the close are checked. The runs are:
        rebuild stream queued behind them and closed 4,000 cycles into its
        first header of 24 complete 256-symbol literal trees.
      - Lanes given in command order, ``BUILD_COUNT`` above zero on every
-       lane after the run, and the four figures.
+       lane after the run, the steady rates of every lane (see
+       `Throughput figures`_), and the four figures.
    * - ``+test=trees``
      - R1 (four distance trees chosen by copy length, NPOSTFIX 3 and
        NDIRECT 120), R5 (one-symbol codes, saved and resumed twice), R8 (three
@@ -353,10 +356,18 @@ the close are checked. The runs are:
    * - ``+test=errors``
      - An invalid stream, a region of 8 words (too small for a header) and
        the resume of that stream with room, an empty stream, and the
-       uncompressed and empty-last cases.
+       uncompressed and empty-last cases. Then every lane is held by a
+       stream without input, lanes 5 to 7 are freed, and three short cases
+       are opened onto them in turn: ``aligned_headers`` on lanes 5 and 7,
+       fed one byte a beat with 60 cycles between beats, and
+       ``near_copy_contexts`` on lane 6.
      - ``REGION`` only at a meta-block boundary, at byte 0 for the first
        meta-block, ``STREAM_STATE`` ``FIRMWARE`` after it, and the stream
-       decoded correctly after the resume.
+       decoded correctly after the resume. Each short case on the lane it
+       was opened for. The slow feed leaves the lane with an empty window
+       where a meta-block header (bytes 7, 8 and 74) and the first
+       block-count code (byte 12) start, and the lane must wait there for
+       the next byte.
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +468,11 @@ takes each token.
 * ``build_width``: ``BUILD_WIDTH``, which must read the same on every lane.
 
 A lane whose stream has no run long enough fails the run rather than being
-left out.
+left out. The run also fails when a lane's steady rate is more than 1% above
+one literal in four cycles or one command symbol in three. The margin covers
+the merge, which can hold a lane's token for a cycle at either end of a run
+(lane 0 takes 10,353 cycles for 2,588 literals on the RTL, and 10,352 on the
+netlist that the mutant check builds).
 
 Lane bench
 ----------
@@ -668,19 +683,27 @@ below. A design that reads it otherwise fails the check named.
      - A read belongs to the stream in whose region its address lies, so the
        rule that a final event waits for the lane's own reads is checked per
        region.
+   * - Lane read tags
+     - The lane micro-architecture gives the lane's own tag (``cm_req_tag``
+       bits 2:0) as 0 to 7 in issue order. The count runs on across streams
+       and starts again from 0 only after a core reset.
+   * - Steady rates
+     - One literal in four cycles and one command symbol in three hold at
+       the ``tok_`` port for every workload stream, within the 1% of
+       `Throughput figures`_.
 
 Results
 -------
 
 The top bench was last run through the sign-off tool's bench check
 (``signoff run signoff/dce_top.toml --only design,bench``), which builds it
-with ``--x-initial unique`` and ``--x-assign unique``, on the RTL in this
-tree. Every run passed. The last change after that run, which makes the
-slow phase of ``+test=credits`` reopen one stream only after another has
-its lane back, was run by hand with the same build options, and all twelve
-runs passed again. The lane bench (``signoff/dce_lane.toml``) passed its
-runs in 19.2 s of simulation once its vectors run measured the workload
-figures.
+with ``--x-initial unique`` and ``--x-assign unique``, on the RTL and the
+bench in this tree. Every run passed. The twelve runs also passed on the
+mutated netlist of the mutant check with no mutant selected. The lane bench
+(``signoff/dce_lane.toml``) passed its runs in 19.2 s of simulation once its
+vectors run measured the workload figures. It has not been run again since
+``aligned_headers`` and ``near_copy_contexts`` were added to the vectors,
+because it does not use them.
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +745,7 @@ figures.
      - 49 us
      - pass
    * - ``+test=errors``
-     - 8 us
+     - 25 us
      - pass
 
 Earlier versions held back the resend after a resume only once the resume's
@@ -730,15 +753,18 @@ register write had been acknowledged. The credits of the resume come before
 that, and the beats had already been sent, so no lane ever waited at its
 resume point. The hold now starts from the first credit.
 
-The twelve top-level runs simulate 487 us in all, against 304 us before the
-lane sweep, the slow memory, the rotation and the scheduler cases were added,
-and the sign-off tool reported 26.0 s of simulation for them, against 40 s
-allowed. Verilator runs the top bench at 10 to 20 us of simulated time a
-second, depending on the load of the machine. An earlier version that
-simulated 522 us took 51.4 s on a loaded machine, over the limit, and the
-runs were then shortened (the sweep reads ``EVENT`` alone, eight saves in
-the dispatch race, the rotated streams closed sooner). On a machine that
-busy the present runs would take about 48 s. The workload run gave these
+The twelve top-level runs simulate 504 us in all. The short cases on
+lanes 5 to 7 added 17 us to ``+test=errors``, most of it the slow feed of
+``aligned_headers`` (94 bytes, one every 60 cycles). The sign-off tool
+reported 35.4 s of simulation for the twelve runs, against 40 s allowed, on
+a machine with a load average of 12 to 15 on its 15 cores. The same runs
+without those 17 us took 26.0 s earlier, on a lighter load. Verilator runs
+the top bench at 10 to 20 us of simulated time a second, depending on the
+load of the machine, so the 40 s holds only while the machine is not much
+busier than that. An earlier version that
+simulated 522 us took 51.4 s on a loaded machine, and the runs were then
+shortened (the sweep reads ``EVENT`` alone, eight saves in the dispatch
+race, the rotated streams closed sooner). The workload run gave these
 figures:
 
 .. list-table::
@@ -794,6 +820,27 @@ or a copy of the RTL with a fault put in by hand under ``build/``:
        and ``SAVED event of stream 11 before its record writes were
        executed`` (credits), and seven such reports in ``+test=scheduler``
 
+The checks added against the last survivors were seen to fail in the same
+way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Report
+   * - Bit 1 of lane 7's next read tag stuck at 0 (mutant)
+     - ``read 704a2 of lane 7 tagged 38, expected lane tag 2``
+       (backpressure)
+   * - Lane 5's fast distance path waits for the previous commit (mutant)
+     - ``lane 5: 3.548 cycles a command symbol in a steady run, above 3``
+       (workload)
+   * - The rate check without its 1% margin, on the RTL
+     - ``lane 0: 4.000 cycles a literal in a steady run, above 4``
+       (workload), for 10,353 cycles and 2,588 literals
+   * - A copy of the bench under ``build/`` that expects the short cases on
+       lanes 5, 7 and 6
+     - ``stream 51 went to lane 6, the lowest free lane was 7`` (errors)
+
 Two checks have not been seen to fail. A lane that raised ``CLOSED`` with a
 read in flight could not be made by removing the wait in the final state
 alone, because the close state also waits for the memory port to be quiet.
@@ -803,12 +850,12 @@ bypass matters.
 
 The sign-off tool's coverage check (``signoff run signoff/dce_top.toml
 --only coverage``) over the twelve top-level runs reached 97.7% of lines
-(3,800 of 3,889) and 95.1% of branches (1,842 of 1,937), against 90% for
-each. It was run on the version with rotation rounds of up to 120 tokens.
+(3,781 of 3,870) and 95.9% of branches (1,846 of 1,925), against 90% for
+each, on the bench in this tree.
 The same check on the lane bench (``signoff/dce_lane.toml``) reached 98.8%
 of lines (3,124 of 3,161) and 95.6% of branches (1,570 of 1,643).
 
-Not run: the gate-level checks, and any run on a netlist.
+Not run: the gate-level checks (the sign-off tool's ``gatesim``).
 
 Mutant check
 ~~~~~~~~~~~~
@@ -816,8 +863,8 @@ Mutant check
 The sign-off tool's mutant check (``signoff run CONFIG --only mutants``) draws
 single-bit mutants in the RTL and needs 26 of 30 caught over all modules and
 14 of 20 in control logic. The draw follows the text of each expression, so
-the RTL changes made for timing between the runs below changed a few of the
-control mutants and left the others.
+with the RTL frozen the same mutants come back in every run, and a survivor
+can only be answered by a better test.
 
 .. list-table::
    :header-rows: 1
@@ -833,85 +880,114 @@ control mutants and left the others.
      - 26 of 30
      - 14 of 20
    * - ``dce_top``
-     - 25 of 30
-     - 10 of 20
      - 28 of 30
-     - 13 of 20
+     - 12 of 20
+     - 30 of 30
+     - 15 of 20
 
-The top's "after" figures come from the version before the last shortening
-of the runs, which had twelve saves in the dispatch race instead of eight,
-read ``EVENT_INFO`` in the lane sweep and closed the rotated streams 300
-tokens after the last resume instead of 100. The figure has not been
-measured again on the present version. The top meets the bar over all modules and
-misses the control bar by one mutant, so its row in ``signoff/pending``
-stands. The new stimulus caught these former survivors:
+The top's figures are both on the frozen RTL. "Before" is the bench without
+the read-tag check, the rate check and the short cases on lanes 5 to 7 of
+``+test=errors``, and "after" is the bench with them, as it is in this tree.
+The check took 1,230 s with three jobs.
+
+Most of the survivors are mutations of the lane, and the tool mutates one
+lane instance at a time, so a test must put the right stream on the right
+lane. The mutation that the tool names was read in its mutated netlist. A
+stuck term of an ``if`` condition drives every assignment under that
+``if``, not only the signal that the tool names. The two mutants of
+``have()`` below therefore also move the decoder state and the bit reader,
+which is what the new cases show. The new stimulus caught these former
+survivors:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Caught by
-   * - Top: the lane field of stream 24 stuck at 1 in bit 2
-     - The lane sweep of ``+test=registers``, which reads ``STREAM_STATE`` of
-       every stream ID while it is resident. The earlier read of stream 24
-       came after its short stream had ended.
-   * - Top: the command-queue match of entry 45 inverted
-     - The lane sweep, with 56 opens queued and the stream at entry 45
-       closed. The closed stream is dispatched and the last one is lost.
-   * - Lane 7: the count of used code-length symbols never incremented
-     - The one-symbol case saved and resumed on lane 7 in the slow phase of
-       ``+test=credits``.
-   * - Lane 5: the window size loaded from every record word at a resume
-     - The rotation of ``+test=save_random +seed=2``, in which a stream with
-       a 1 KB window is resumed on lane 5 and its next dictionary reference
-       gets the wrong payload.
+   * - Lane 7: ``next_tag[1]`` stuck at 0 (``dce_memory_port.sv`` line 75)
+     - The read-tag check, at the third read of lane 7 in whichever run
+       the tool tries first: ``read 704a2 of lane 7 tagged 38, expected lane
+       tag 2`` (backpressure).
+   * - Lane 6: ``step == count[2:0]`` stuck at 0 for history byte 27 and a
+       one-byte step (``dce_history.sv`` line 85)
+     - ``near_copy_contexts`` on lane 6. Each literal leaves byte 27 of the
+       history behind, a copy that ends five or more bytes back brings a
+       stale byte into p1, and the next literal is decoded with the wrong
+       tree:
+       ``literal 2c, expected 77`` (errors).
+   * - Lane 7: ``window_fill >= need`` stuck at 1 in the ``ISLAST`` step
+       (``dce_lane.sv`` line 616, in the logic of ``last``)
+     - ``aligned_headers`` on lane 7. The lane reads ``ISLAST`` from an
+       empty window at byte 7 and stops with ``ERROR``: ``token
+       e940000000000075 (EVENT), expected e84000000c000010 (INSERT_COPY)``
+       (errors).
+   * - Lane 5: ``input_done`` stuck at 1 in the ``HSKIP`` step of a prefix
+       code (``dce_lane.sv`` line 616, in the logic of the code-length
+       clear)
+     - ``aligned_headers`` on lane 5. The lane advances two bits past an
+       empty window at the block-count code in byte 12 and stops with
+       ``ERROR`` (errors).
+   * - Lane 5: ``commit`` stuck at 0 in ``!commit_pending || commit_fire``
+       (``dce_lane.sv`` line 1831, the fast distance path)
+     - The rate check of ``+test=workload``: ``lane 5: 3.548 cycles a
+       command symbol in a steady run, above 3``.
 
 These survivors change nothing that the specification defines at the ports,
-or only what no run within the budget can reach:
+or only what no run within the budget can reach. Each was judged by reading
+the RTL and the mutated netlist, not by a proof, because the tool's own
+analysis of unused differences does not finish on a design of this size.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - Lane 6: one term of the history shift stuck at 0
-     - Not found. The history of lane 6 is exercised by every run that puts
-       a stream there, so the term is one that a copy of one to four bytes
-       at one particular history position needs.
-   * - Lane 7: bit 1 of the next read tag stuck at 0
-     - The specification fixes only the lane number in ``cm_req_tag`` bits
-       5:3. The lane's own tag is free, and responses return in order.
-   * - Lane 4: bit 24 of ``insert_left`` stuck at 0
-     - Needs an insert of 2^24 literals, a meta-block of the largest size.
-   * - Lane 6: the resume-skip condition stuck at 1 in the logic of
-       ``resume_waiting``
-     - Only the clearing of ``resume_waiting`` moves, to cycles in which it
-       is already clear, since the state still waits for the resume bits.
-   * - Lane 1: bit 6 of ``return_state`` stuck at 1 while a save is pending
-     - The lane then saves, and the value is written again before its next
-       use after a resume.
-   * - Lane 7: the input check stuck at 1 in the logic of ``last``
-     - ``last`` is loaded early while the lane waits at ``ISLAST`` and loaded
-       again with the right bit when the input comes, before any use.
-   * - Lane 5: ``input_done`` stuck at 1 in the logic of the code-length
-       clear
-     - The clear comes early while the lane waits for the two bits of
-       ``HSKIP``, when the code lengths it clears are no longer used.
-   * - Lane 6: the pool word not cleared after a write
-     - Stale symbols stay in the unused slots of a table's last word, which
-       no decode reads.
-   * - Lane 5: the fast distance path waits for the previous commit
-     - Decoding is unchanged and only slower. The command rate of lane 5
-       stays within its limit of 3.0 cycles a symbol.
-
-The last six were judged by reading the RTL around the mutant, not by a
-proof.
+   * - Lane 4: ``limit_write || symbol_start`` stuck at 1 in
+       ``limit_enable`` (``dce_lane.sv`` line 1118)
+     - The limit macro then reads in every cycle. Its output is used only in
+       the cycle after a read that the unmutated enable also makes (stage 1
+       of a prefix symbol, stage 3 of a block-switch symbol), so the extra
+       reads reach no output.
+   * - Lane 4: ``insert_left[24]`` stuck at 0 while it is held
+       (``dce_lane.sv`` line 3703)
+     - Needs an insert of 2^24 literals or more. A valid one fills a
+       meta-block of the largest size, about 67 million cycles of literals.
+       A longer one is an invalid stream, and the lane stops it with
+       ``ERROR`` at its insert-and-copy code before any of its literals.
+   * - Lane 6: the match of ``S_RESUME_SKIP`` stuck at 1 in the logic of
+       ``resume_waiting`` (``dce_lane.sv`` line 3097)
+     - ``resume_waiting`` is then cleared in every state but
+       ``S_RESUME_SWITCH`` once the resume bits are in the window. It is
+       read only in ``S_RESUME_SWITCH``, whose own assignment takes
+       precedence there, and it is clear whenever that state is entered.
+   * - Lane 1: ``return_state[6]`` stuck at 1 when a save is pending in
+       ``S_COMMAND`` (``dce_lane.sv`` line 3608)
+     - The lane goes on to ``S_SAVE`` and ends the stream with ``SAVED``.
+       ``return_state`` is read only in ``S_ALIGN``, ``S_SWITCH`` and
+       ``S_CACHE_WAIT``, and every way into them writes it first, also on a
+       resumed lane.
+   * - Lane 6: ``pool_write_q`` stuck at 0 in the clear of ``pool_word_q``
+       (``dce_table_builder.sv`` line 474)
+     - Stale symbols stay in the unused fields of a table's last pool word.
+       Tables start on a multiple of 12 slots and a complete code never
+       indexes past its symbol count, so no decode reads them.
 
 Not covered
 -----------
 
 * Lane registers 9 to 63 and the bits of ``LANE_STATUS`` other than busy and
   stream (the decoder phase) are not checked.
+* The empty-window waits of ``aligned_headers`` rely on the 60 cycles between
+  beats being longer than the lane's work from one byte to the next wait
+  point, of which the record writes at a meta-block start (about 30 cycles)
+  are the most. A lane that took longer there would still pass, and the case
+  would then no longer test the wait. The case runs on lanes 5 and 7 only,
+  and ``near_copy_contexts`` on lane 6 only, so the same faults in another
+  lane are left to the encoder streams and the lane bench, which runs
+  neither case.
+* The rate check covers the workload streams only. The encoder streams
+  that the lane bench measures above 3.0 cycles a command symbol are not
+  run to a rate check at the top.
 * ``tok_data`` is not checked for stability while ``tok_ready`` is low,
   because the specification does not require it.
 * Event-queue order between streams is checked only where the bench knows

@@ -743,7 +743,9 @@ only.
 The sign-off bench and the four-state reset simulation were run again after
 the port and spine changes, and pass, with the same workload figures. The top
 mutant run then caught 27 of 30 mutants over all modules and 12 of 20 in
-control logic. The flow was run through placement and global route as
+control logic. With the later bench checks (read tags, throughput and the
+short cases on lanes 5 to 7) it catches 30 of 30 and 15 of 20, as the
+testbench guide gives. The flow was run through placement and global route as
 described under Timing at placement.
 
 Not run: timing with a clock tree, the fast corner, gate-level simulation and

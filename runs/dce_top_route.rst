@@ -298,9 +298,12 @@ spacing), as in the runs above::
    Short                0      1   3429    155   1176     36   1334     89    454     46    595      3     16
    eolKeepOut           0      0   5856      0   2177      0   2269      0    426      0     90      0      3
 
-The second pass was running when this record was written, so the routed
-top, its GDS, the final report, the drop from the bumps and the top's
-``signoff`` run do not exist yet. The hold
+In a second attempt, on twelve threads with the machine less loaded, the
+router repeated the first pass exactly (32,995 violations, 31.6 minutes),
+then left 9,336 after the second (42.2 minutes) and 7,882 after the third
+(26.2 minutes). At that rate it would not have converged within the
+session, so it was stopped, and the second pass below was routed with a
+bounded number of router passes instead. The hold
 misses on the scan paths, the slew violations and the clock-gate enables
 are left from this pass.
 
@@ -359,3 +362,9 @@ inside single gated trees: the arbiter's flit gates drive registers spread
 along the spine, and one of them reached its farthest register 190 ps after
 its nearest at the fast corner (placement parasitics), so a delay ahead of
 the gate can't serve all of them. The second pass was not routed in detail.
+
+A clock tree with sink clusters of at most 30 um and 16 sinks
+(``CTS_CLUSTER_DIAMETER`` and ``CTS_CLUSTER_SIZE``, in place of the tree
+builder's own choice) was tried on the second pass's placement, because the
+longest leaf nets spanned up to 216 um (median 23 um). At global route its
+hold TNS was -43.3 ns against -25.9 ns, so it was not kept.

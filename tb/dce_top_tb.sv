@@ -362,6 +362,7 @@ module dce_top_tb;
   int expected_rejects[STREAMS];
   int feed_limit[STREAMS];
   int beat_limit[STREAMS];
+  int beat_gap[STREAMS];
   longint resend_after[STREAMS];
   int first_lane[STREAMS];
   bit closed_resident[STREAMS];
@@ -687,6 +688,10 @@ module dce_top_tb;
           credits[offer_stream]--;
           send_position[offer_stream] = offer_end;
           accepted_end[offer_stream] = offer_end;
+
+          // Hold back the next beat of a stream fed slowly
+          if (beat_gap[offer_stream] > 0)
+            resend_after[offer_stream] = core_cycle + longint'(beat_gap[offer_stream]);
         end
         offer_stream = -1;
         offer_drop = 0;
@@ -798,6 +803,9 @@ module dce_top_tb;
   bit record_read_back[STREAMS];
   logic [19:0] last_record_address[STREAMS];
 
+  // Tag of the next read of each lane, counted from 0 after a core reset
+  logic [2:0] read_tag_next[LANES];
+
   function automatic int region_owner(logic [19:0] address);
     for (int s = 0; s < STREAMS; s++)
       if (state[s] != ST_IDLE && address >= active_base[s] && address < active_base[s] + 20'(active_size[s]))
@@ -823,6 +831,11 @@ module dce_top_tb;
       reads_in_flight[s] = 0;
       record_pending[s] = 0;
     end
+  endfunction
+
+  function automatic void forget_read_tags();
+    for (int l = 0; l < LANES; l++)
+      read_tag_next[l] = '0;
   endfunction
 
   // Carry out one request in issue order
@@ -862,6 +875,8 @@ module dce_top_tb;
 
       // Lose everything in flight, and offer junk once the core is in reset
       forget_memory_traffic();
+      if (!core_rst_n)
+        forget_read_tags();
       credit_limit = 8;
       cm_credit <= core_cycle >= core_fall + 5 && chance(50);
       cm_rsp_valid <= core_cycle >= core_fall + 5 && chance(50);
@@ -896,6 +911,16 @@ module dce_top_tb;
           record_written[owner] = 1;
           record_read_back[owner] = 0;
           last_record_address[owner] = cm_req_addr;
+        end
+
+        // Check that every lane tags its reads 0 to 7 in issue order
+        if (!cm_req_write) begin
+          int lane;
+          lane = int'(cm_req_tag[5:3]);
+          if (cm_req_tag[2:0] !== read_tag_next[lane])
+            fail($sformatf("read %h of lane %0d tagged %h, expected lane tag %0d", cm_req_addr, lane, cm_req_tag,
+                           read_tag_next[lane]));
+          read_tag_next[lane] = cm_req_tag[2:0] + 3'd1;
         end
         if (!cm_req_write && owner >= 0) begin
           reads_in_flight[owner]++;

@@ -414,6 +414,11 @@
       end
       rate = real'(cycles) / real'(count);
       progress($sformatf("lane %0d: %0d literals in %0d cycles, %.3f cycles a literal", i, count, cycles, rate));
+
+      // Hold each lane to one literal in four cycles and one command symbol in three. Allow 1% because the
+      // merge can hold a lane's token for a cycle at either end of a run.
+      if (100 * cycles > 404 * count)
+        fail($sformatf("lane %0d: %.3f cycles a literal in a steady run, above 4", i, rate));
       if (rate > worst_literal)
         worst_literal = rate;
       checkers[streams[i]].command_rate(16, cycles, count);
@@ -424,6 +429,8 @@
       rate = real'(cycles) / real'(count);
       progress($sformatf("lane %0d: %0d command symbols in %0d cycles, %.3f cycles a symbol", i, count,
                          cycles, rate));
+      if (100 * cycles > 303 * count)
+        fail($sformatf("lane %0d: %.3f cycles a command symbol in a steady run, above 3", i, rate));
       if (rate > worst_command)
         worst_command = rate;
     end
@@ -1737,6 +1744,47 @@
     end
     wait_finishers();
     expect_state(1, ST_IDLE);
+    test_chosen_lanes();
+  endtask
+
+  // Short cases on chosen lanes, the other lanes held by streams that get no input
+  task automatic test_chosen_lanes();
+    int lanes[$] = '{5, 6, 7};
+    int streams[$] = '{50, 51, 52};
+    string names[$] = '{"aligned_headers", "near_copy_contexts", "aligned_headers"};
+    int occupant[LANES];
+    progress("short cases on lanes 5, 6 and 7");
+    for (int l = 0; l < LANES; l++) begin
+      occupant[l] = 40 + l;
+      open_stream(occupant[l], "empty_stream", 0, 16'd16);
+    end
+    for (int l = 0; l < LANES; l++)
+      wait_lane(occupant[l]);
+    foreach (lanes[i])
+      free_lane(occupant[lanes[i]], 1);
+
+    // Feed the aligned case one byte every 60 cycles, so that its lane runs dry at every byte boundary
+    foreach (streams[i]) begin
+      if (names[i] == "aligned_headers") begin
+        beat_limit[streams[i]] = 1;
+        beat_gap[streams[i]] = 60;
+      end
+      open_stream(streams[i], names[i]);
+      wait_lane(streams[i]);
+      if (first_lane[streams[i]] != lanes[i])
+        fail($sformatf("stream %0d went to lane %0d, the lowest free lane was %0d", streams[i], first_lane[streams[i]],
+                       lanes[i]));
+    end
+    foreach (streams[i])
+      spawn_finish(streams[i]);
+    wait_finishers();
+    foreach (streams[i]) begin
+      beat_limit[streams[i]] = 32;
+      beat_gap[streams[i]] = 0;
+    end
+    for (int l = 0; l < LANES; l++)
+      if (!(l inside {lanes}))
+        free_lane(occupant[l], 1);
   endtask
 
   // Main sequence
@@ -1800,6 +1848,7 @@
       active_size[s] = '0;
       feed_limit[s] = 1 << 30;
       beat_limit[s] = 32;
+      beat_gap[s] = 0;
       resend_after[s] = 0;
       first_lane[s] = -1;
       closed_resident[s] = 0;
@@ -1815,6 +1864,7 @@
     execute_min = 0;
     execute_max = 0;
     forget_memory_traffic();
+    forget_read_tags();
     for (int slot = 0; slot < 16; slot++)
       slot_owner[slot] = -1;
     for (int l = 0; l < LANES; l++) begin

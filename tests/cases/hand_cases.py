@@ -439,6 +439,91 @@ def invalid_code_lengths():
                   "second meta-block has an incomplete literal code (ERROR)", "error")
 
 
+def record_code_starts(build):
+    # Run build and note the bit position at which each prefix code begins
+    starts = []
+    originals = (Simple.write, Complex.write)
+
+    def recorder(original):
+        def write(self, writer, alphabet_size):
+            starts.append(writer.position())
+            original(self, writer, alphabet_size)
+        return write
+
+    Simple.write = recorder(originals[0])
+    Complex.write = recorder(originals[1])
+    try:
+        stream = build()
+    finally:
+        Simple.write, Complex.write = originals
+    return stream, starts
+
+
+def aligned_headers():
+    generator = random.Random(23)
+    vowels = b"aeio"
+    consonants = b"nrst"
+
+    def letters(alphabet, count):
+        return bytes(generator.choice(alphabet) for _ in range(count))
+
+    # Keep the stream short with simple literal codes, because the bench feeds it one byte at a time
+    def build():
+        stream = Stream(16)
+        stream.uncompressed(b"head")
+        stream.metadata(b"")
+        literals = letters(vowels, 12) + letters(consonants, 10) + letters(vowels, 8)
+        commands = [Command(literals[:16], 6, 5, ring=False), Command(literals[16:22], 4, 9, ring=False),
+                    tail_command(literals[22:])]
+        stream.compressed(MetaBlock(commands, literal_types=2, literal_blocks=[(0, 12), (1, 10), (0, 8)],
+                                    literal_map=[0] * 64 + [1] * 64, literal_trees=2,
+                                    literal_codes={0: Simple(list(vowels)), 1: Simple(list(consonants))},
+                                    type_codes={0: Simple([0, 1])}))
+        stream.uncompressed(b"xyz")
+        stream.compressed(MetaBlock([Command(letters(vowels, 8), 8, 7, ring=False),
+                                     tail_command(letters(vowels, 5))],
+                                    literal_codes={0: Simple(list(vowels))}), last=True)
+        return stream
+
+    # A compressed meta-block that starts on a byte boundary with two literal
+    # block types has its block-type code in the fourth byte, and a simple
+    # code of two symbols fills that byte, so the block-count code starts on
+    # the fifth
+    stream, starts = record_code_starts(build)
+    block_start = stream.meta_block_starts[2]
+    if block_start % 8 != 0 or block_start + 24 not in starts or block_start + 32 not in starts:
+        raise ValueError("aligned_headers: the block-count code does not start on a byte boundary")
+    aligned = [str(start // 8) for start in stream.meta_block_starts if start % 8 == 0]
+    return finish(stream, "aligned_headers",
+                  "meta-blocks at bytes %s and %s, the first block-count code at byte %d"
+                  % (", ".join(aligned[:-1]), aligned[-1], block_start // 8 + 4))
+
+
+def near_copy_contexts():
+    generator = random.Random(24)
+    stream = Stream(16)
+    text = inputs.english(2000, 25)
+
+    # Short literal runs, each followed by a copy from 5 to 32 bytes back, so
+    # that the next literal takes p1 and p2 from the history
+    commands = [Command(text[:8], 4, 6, ring=False)]
+    position = 8
+    produced = 12
+    for _ in range(150):
+        count = generator.randrange(1, 7)
+        literals = text[position:position + count]
+        position += count
+        produced += count
+        copy = generator.randrange(2, 8)
+        commands.append(Command(literals, copy, generator.randrange(5, min(32, produced) + 1), ring=False))
+        produced += copy
+    commands.append(tail_command(text[position:position + 16]))
+    block = MetaBlock(commands, modes=[LSB6], literal_map=[index % 4 for index in range(64)], literal_trees=4)
+    stream.compressed(block, last=True)
+    return finish(stream, "near_copy_contexts",
+                  "LSB6 rows of four trees, literal runs of 1 to 6 after copies from 5 to 32 bytes back")
+
+
 def cases():
     return [
         single_symbol_codes(),
@@ -455,4 +540,6 @@ def cases():
         empty_last(),
         empty_stream(),
         invalid_code_lengths(),
+        aligned_headers(),
+        near_copy_contexts(),
     ]

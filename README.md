@@ -55,7 +55,7 @@ which the frozen RTL keeps unchanged for the lane).
 | Lane static IR drop | 1% | passes (signoff `ir`) | run R1 |
 | SLVT share | at most 25% | lane 16.6% (routed) | `scripts/check_vt_share.py` |
 | DRC, LVS (lane) | clean | LVS passes; router leaves 8 M4 spacing markers | run R1 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26 and 14; top 28 and 12 (pending) | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 26 and 14; top 30 and 15 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 98.8% and 95.6%, top 97.7% and 95.1% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains of 928 and 929 flops (routed); top: 16 row chains of 3,956 to 3,964 flops and 4 top chains, all shift correctly (placed) | `scripts/scan_shift/` |
