@@ -260,6 +260,18 @@ halo of the macro grid, so no M3 strap runs next to a macro pin, and the
 halo of the stock macro placer, which still runs and checks the free area
 although every macro is fixed.
 
+Read data buffers
+~~~~~~~~~~~~~~~~~
+
+An SRAM's read data pin is a weak driver. In run R1 a command table's read
+data crossed the lane to the symbol engine before its first gate, and that
+wire cost 311 ps at the slow corner once routed, which the placement
+estimate did not show. ``read_buffers.tcl`` (after the keep-outs) therefore
+puts a ``BUFx6f`` on every connected read data pin of the four command
+tables (120 pins), just outside the keep-out and level with the pin, and
+marks it so the resizer keeps it. The macros and pins are set by
+``LANE_READ_BUFFER_MACROS`` and ``LANE_READ_BUFFER_PINS``.
+
 Power grid
 ----------
 

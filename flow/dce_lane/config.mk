@@ -51,7 +51,11 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 # Every bank pin faces the select channel, and about 650 nets enter it from the south. At 15 um it overflowed.
 export LANE_BANK_CHANNEL ?= 30.0
-export POST_MACRO_PLACE_TCL = $(LANE_FLOW)/keepouts.tcl
+# Keep-outs, then a fixed buffer at each command table's read data pin (run R1 missed setup on that wire)
+export POST_MACRO_PLACE_TCL = $(LANE_FLOW)/read_buffers.tcl
+export LANE_READ_BUFFER_MACROS = u_command0 u_command1 u_command2 u_command3
+export LANE_READ_BUFFER_PINS = rd_out*
+export LANE_READ_BUFFER_CELL = BUFx6f_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 # The macro placer still runs on the fixed macros and checks the free area with its own halo.
