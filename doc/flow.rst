@@ -50,6 +50,12 @@ it whose inputs have changed.
    * - ``lane-route``
      - Detailed route, fill, final report and GDS
      - ``results/.../6_final.odb``, ``6_final.gds``
+   * - ``lane-eco``
+     - Repair on the routed lane's extracted parasitics (slew, setup, hold),
+       the changed nets and those under the router's markers routed again,
+       then fill, the final report and GDS. See Routed-layout ECO
+     - ``results/.../5_route.odb`` (the routed one kept as
+       ``5_route_pre_eco.odb``), ``6_final.*``
    * - ``lane-gp``
      - Synthesis through global placement without the stage reports, then
        the checks below (the CI target)
@@ -557,3 +563,25 @@ Detailed routing, the final report, IR analysis and the scan shift
 simulation have not been run on the lane yet. On the present outline,
 ``ci_checks.tcl`` (both modes) and ``check_floorplan.tcl`` pass on run F's
 global placement, but ``lane-gp`` has not been timed from a clean start.
+
+Routed-layout ECO
+-----------------
+
+``flow/common/eco.tcl`` repairs a routed database against its own extracted
+parasitics, read into each corner. It notes every instance's cell and every
+net's pins, removes the fillers, runs ``repair_design``, ``repair_timing
+-setup`` (bounded by ``ECO_SETUP_PASSES``) and ``repair_timing -hold``, and
+legalizes only the new and resized cells, with the rest locked. It then
+removes the wires of every net whose pins changed and of the nets named in
+the router's marker report, routes them again incrementally, refills and
+writes ``5_route.odb``, from which ``lane-eco`` reruns the final report and
+the GDS.
+
+On run R1 the repairs took the extracted slack from -226.4 ps to -226.9 ps
+(the command-table path, which sizing can't mend), setup TNS from -61.9 ns
+to -23.5 ns (171 endpoints left of 878), mended the 36 hold endpoints within
+the 10 ps margin with 30 buffers and 20 slew nets with 16 buffers, and
+marked 1,763 nets for routing. The detailed route of that run grew past
+21 GB beside the top's detailed route and was stopped by the machine's
+memory limit, so the ECO has not yet been run to its end and the lane's
+sign-off record is still that of run R1.

@@ -20,7 +20,7 @@ LANE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_ROOT)/flow/dce_la
 LANE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=4
 LANE_ROUTE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=8
 
-.PHONY: platform lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
+.PHONY: lane-eco platform lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
   lane-route-picture
 
 platform:
@@ -44,6 +44,21 @@ lane-grt: lane-cts
 # Detailed route, fill, final report and GDS
 lane-route: lane-grt
 	$(LANE_ROUTE_ORFS) finish
+
+# Routed-layout ECO: slew, setup and hold repair on the extracted parasitics, the changed nets and those under
+# the router's markers routed again, then fill, the final report and the GDS again
+LANE_REPORTS = $(LANE_WORK)/reports/asap7/dce_lane/base
+LANE_ECO_CORES ?= 8
+LANE_ECO_ARGS = ECO_SPEF=$(LANE_RESULTS)/eco_input.spef ECO_DRC_REPORT=$(LANE_REPORTS)/eco_input_drc.rpt \
+  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFER_PERCENT=2
+lane-eco:
+	test -f $(LANE_RESULTS)/5_route_pre_eco.odb || cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_pre_eco.odb
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/eco_input.spef
+	cp $(LANE_REPORTS)/5_route_drc.rpt $(LANE_REPORTS)/eco_input_drc.rpt
+	$(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ECO_CORES) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco $(LANE_ECO_ARGS)
+	$(LANE_ORFS) do-finish
+	$(LANE_ORFS) do-gds
 
 # CI: synthesis through global placement, then the checks
 # The stage reports are left out to keep the CI within its 15 minutes.

@@ -1,0 +1,129 @@
+# Routed-layout ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Read the extracted parasitics for each corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc eco_report {title} {
+  puts "eco: $title"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  puts "eco:   [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+eco_report "before"
+
+# Note every instance's master and every net's pins, to find what the repairs change
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  set names {}
+  foreach pin [$net getITerms] {
+    lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  return [lsort $names]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Take out the fillers, then repair against the extracted parasitics
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+if {$::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+
+# Legalize only new and resized cells
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend moved $name
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $moved] new or resized cells"
+
+# Drop the wires of every net whose pins changed or moved, and of the nets under the router's markers
+set dirty {}
+foreach name $moved {
+  set inst [$block findInst $name]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set dirty $name 1
+  }
+}
+set markers 0
+if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
+  set stream [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $stream] \n] {
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[$block findNet $name] ne "NULL"} {
+        dict set dirty $name 1
+        incr markers
+      }
+    }
+  }
+  close $stream
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $dirty] nets to route again ($markers under markers), $destroyed wires removed"
+
+# Route the changed nets
+global_route -end_incremental
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
