@@ -46,6 +46,12 @@ that the buffers cut. The worst placed path is now the command decode
 into the bit reader's advance, about 600 ps of logic after the table's
 240 ps read; it sets the lane's remaining miss.
 
+In this pass the 120 buffers were left without supply connections, because
+``global_connect`` passes over cells kept from the resizer. The lane's
+floorplan check in CI found the 240 open supply pins. ``read_buffers.tcl``
+now ties each buffer to ``VDD`` and ``VSS`` itself. The timing figures above
+do not depend on it, but this database must not be routed.
+
 Not run: detailed route, the final report and sign-off of this pass. Its
 detailed route needs about 28 GB, as run R1's did, and could not run beside
 the top's.

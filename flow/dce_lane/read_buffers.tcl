@@ -10,6 +10,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set gap [expr {round(($::env(MACRO_ROWS_HALO_X) + 0.5) * $dbu)}]
+# Tie each buffer to the supplies here, since global_connect passes over cells kept from the resizer
+set supplies {}
+foreach {type name} {POWER VDD GROUND VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSpecial
+    $net setSigType $type
+  }
+  dict set supplies $type $net
+}
+
 set count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -50,12 +62,18 @@ foreach inst [$block getInsts] {
     if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
       error "read_buffers: no buffer alone on [$net getName]"
     }
-    [lindex $loads 0] setDoNotTouch 1
+    set buffer [lindex $loads 0]
+    foreach supply_pin [$buffer getITerms] {
+      set supply_type [[$supply_pin getMTerm] getSigType]
+      if {$supply_type in {POWER GROUND}} {
+        $supply_pin connect [dict get $supplies $supply_type]
+      }
+    }
+    $buffer setDoNotTouch 1
     incr count
   }
 }
 if {!$count} {
   error "read_buffers: no read data pin found on $::env(LANE_READ_BUFFER_MACROS)"
 }
-global_connect
 puts "read_buffers: $count read data buffers"

@@ -20,7 +20,7 @@ TOP_ORFS_ROUTE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-picture
+  top-views top-picture top-route-picture
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -65,6 +65,12 @@ top-views: top-finish
 	ls -l $(TOP_VIEWS)
 
 # Placement picture from the placed DEF
+# Picture of the routed top, cells coloured by module, lanes in grey
+top-route-picture:
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_DUMP=$(TOP_WORK)/route_dump.txt \
+	  openroad -no_init -exit $(TOP_ROOT)/flow/common/picture_dump.tcl
+	$(or $(PYTHON_EXE),python3) $(TOP_ROOT)/flow/common/picture.py $(TOP_WORK)/route_dump.txt $(TOP_ROOT)/runs/dce_top_route.png
+
 top-picture: top-place
 	$(PYTHON_EXE) $(TOP_ROOT)/flow/dce_top/picture.py $(TOP_RESULTS)/3_place.def $(TOP_WORK)/dce_top_place.png \
 	  $(wildcard $(TOP_ROOT)/build/platform/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(LANE_LEF)
