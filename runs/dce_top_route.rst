@@ -368,3 +368,47 @@ A clock tree with sink clusters of at most 30 um and 16 sinks
 builder's own choice) was tried on the second pass's placement, because the
 longest leaf nets spanned up to 216 um (median 23 um). At global route its
 hold TNS was -43.3 ns against -25.9 ns, so it was not kept.
+
+Second pass, detailed route
+---------------------------
+
+The second pass was routed in detail on ten threads with the router
+stopped after five passes (``DETAILED_ROUTE_END_ITERATION = 4``) and without
+the antenna repair that reruns it, so that a routed top would exist for
+sign-off within the session. The run took 2 h 37 min, with a peak of 22.3 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router pass
+     - Violations after it
+     - Time
+   * - 1
+     - 33,617
+     - 35.8 min
+   * - 2
+     - 9,140
+     - 47.2 min
+   * - 3
+     - 7,888
+     - 27.7 min
+   * - 4
+     - 3,074
+     - 27.5 min
+   * - 5
+     - 2,554
+     - 19.2 min
+
+The markers left after the fifth pass are not spread over the spine. Of the
+2,554, 2,515 lie in one patch of about 40 x 15 um (x 480 to 520 um, y 185 to
+200 um), the output packing of the token merge, where placement reached 77%
+of the area with 239 wire repeaters among the merge's cells. The nets under
+them are the merge's ``packed_data`` bus, its entry clock nets and its
+repeater nets::
+
+   layers  M3 724  M4 712  M2 552  M5 230  V3 110  V4 90  M6 74
+   kinds   end-of-line keep-out 1,139  short 598  spacing 306  end-of-line 258  cut spacing 208
+
+Global route saw no overflow there. The next pass spreads the merge's output
+cells (padding or a partial placement blockage over the patch) and is judged
+by a short detailed route of the patch, since global route does not show it.

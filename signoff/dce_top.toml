@@ -49,6 +49,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between the lanes of a row chain, open while their clock is low, so that a bit shifted out of one lane's segment is held for half a cycle before the next lane takes it"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address aligned to four bytes (the interface specification, register port), so its two low bits are always zero and the register port decodes reg_addr[15:2]"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dce_top.sdc"]

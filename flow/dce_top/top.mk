@@ -20,7 +20,7 @@ TOP_ORFS_ROUTE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-picture top-route-picture
+  top-views top-picture top-route-picture top-rename-nets
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -65,6 +65,10 @@ top-views: top-finish
 	ls -l $(TOP_VIEWS)
 
 # Placement picture from the placed DEF
+# Rename nets that share an instance's name in a routed database made before the clock hooks named them apart
+top-rename-nets:
+	RENAME_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit $(TOP_ROOT)/flow/dce_top/rename_nets.tcl
+
 # Picture of the routed top, cells coloured by module, lanes in grey
 top-route-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_DUMP=$(TOP_WORK)/route_dump.txt \
