@@ -67,3 +67,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and lockup latches are added after floorplan and the chains stitched after global placement"
+
+# Clock-domain crossings, as the interface specification's register port and reset sections give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_cfg.request_level", "u_register_core.done", "u_event_queue.irq"]
+reason = "the register port's request level (cfg_clk to core_clk) and done level (core_clk to cfg_clk) are levels held until the other side answers, and the interrupt is a level; each passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_cfg.request_write", "u_register_cfg.request_addr", "u_register_cfg.request_wdata"]
+reason = "the NPU holds write, address and data stable from reg_req until reg_ack falls, and core_clk takes them only on the edge of the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_core.read_data"]
+reason = "read data is held in core_clk from the access until the next request, and cfg_clk captures it only on the edge of the synchronized done level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "cfg_rst_n"]
+reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer of its own clock"

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set kind cell
   }
   set name [$inst getName]
-  set group [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "dce_lane"}]
+  set group [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : [$block getName]}]
   set box [$inst getBBox]
   puts $output "$kind [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}] $group"
 }
