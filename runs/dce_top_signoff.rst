@@ -1,0 +1,84 @@
+Top sign-off, second pass
+=========================
+
+The routed top of the second pass (``runs/dce_top_route.rst``, flow of
+commit 6472e95, lanes of run R1) was judged by ``signoff`` in four parts,
+each with its own output folder, so that the checks that don't wait for the
+DRC deck could be read within the session: the function checks (lock,
+design, bench, coverage, mutants), the logic checks, the layout and timing
+checks, and the decks. Before the logic checks could read the final
+netlist, 62 nets that the clock tree hooks had named after their buffers
+were renamed in ``6_final.odb`` (``make top-rename-nets``), since Yosys
+stops on a net and an instance of one name. The hooks now name them apart.
+
+The lane's own run, needed by ``levels``, was made again on the same GDS in
+the same session and is OPEN with the five misses of run R1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, design, bench, coverage, mutants
+     - pass
+     - coverage 97.7% of lines, 95.9% of branches; mutants 30 of 30 and
+       15 of 20 in control; bench RTL simulation 28.4 s
+   * - size
+     - pass
+     - 35,578 cells synthesized, lanes outside
+   * - structure, crossings
+     - pass after the change below
+     - first run: ``reg_addr[1:0]`` unread and no ``[[crossing]]`` entries
+   * - equiv, rtl
+     - fail
+     - the 64 lane scan inputs (``tool:`` rows); ``rtl`` also leaves two
+       scheduler registers undecided
+   * - gatesim
+     - fail
+     - the final netlist fails ``+test=reset_min`` from every start
+   * - placement, macros, grid, power, parasitics, corners, sdc,
+       constrained, exceptions
+     - pass
+     - each lane counts with the 69.5 mW of its own run
+   * - slack
+     - fail
+     - setup -341.9 ps SS, -188.3 ps TT, -98.2 ps FF (a cloned clock gate's
+       enable); hold -175.4 ps SS, -151.7 ps FF on scan inputs; removal
+       -53.9 ps on the ring reset synchronizer in shift
+   * - clocks
+     - fail
+     - port register skew 77.9 ps against 62.5; clock slew 196.4 ps at TT
+       on 131 pins
+   * - electrical
+     - fail
+     - slew on 1,350 pins at SS, worst 1.574 ns on the cloned clock gates'
+       test enables; capacitance on 2 pins
+   * - ir
+     - fail
+     - 5.16% on VDD beside ``u_lane3``, 4.68% on VSS beside ``u_lane7``,
+       from the bumps
+   * - lvs
+     - fail
+     - 108 shorts, all in the merge patch that the router left with
+       markers
+
+The structure and crossings fixes were checked in a run of their own
+(``--only crossings,structure``), which passed both. Not finished when this
+record was written: ``routing``, ``levels``, ``goals`` and ``drc``. No
+single run of every check has been made at the top, so nothing is recorded
+in ``runs/signoff.csv`` for it.
+
+Causes, as far as they were read:
+
+- The setup miss is one clock gate that the resizer cloned in the arbiter.
+  Its enable comes from ``cm_rsp_valid`` through the port's 500 ps budget
+  and reaches a gate that is clocked early.
+- Hold fails on scan inputs where a register clocked late shifts from one
+  clocked early: hub registers behind their gates against the ungated tree,
+  and lane scan outputs into hub registers. The flow's repair after global
+  route was off in this pass.
+- The test enable of the clock gates (``scan_en`` and ``test_mode``) is one
+  net to 193 gates with no buffer tree, hence the slew.
+- The drop is highest beside the east lanes, whose power enters the top's
+  grid only through the M5 to M6 connection over each lane.

@@ -9,36 +9,50 @@ pass-through packet ring. It is built in ASAP7 at 800 MHz with
 OpenROAD-flow-scripts as a hardened lane (`dce_lane`, 15 SRAM macros) placed
 eight times under a top (`dce_top`).
 
-![Routed lane, cells coloured by unit, macros in grey](runs/dce_lane_route.png)
+![Routed top, lanes in grey, the spine's cells coloured by module](runs/dce_top_route.png)
 
-The routed lane of the first full pass (run R1 in `runs/dce_lane_full.rst`),
-219.5 x 175.0 um. The top's placement is in `runs/dce_top_place.png`.
+The routed top of the second pass (`runs/dce_top_route.rst`), 919.8 x 445.9
+um, with the eight routed lanes of run R1 (`runs/dce_lane_route.png`,
+219.5 x 175.0 um) in grey.
 
 ## Status
 
 The design is not signed off. The RTL is frozen (commit 9032049, see the plan,
-RTL freeze and outline). The first full pass has taken the lane to GDS and run
-`signoff` on it in full, and has taken the top with its scan chains through
-its clock tree and global route into detailed routing, which had not ended
-at the time of writing, so the top has no sign-off run yet. Every miss of
-the lane's run stands in `signoff/pending` with its figure.
+RTL freeze and outline). Both levels have been taken to GDS. The lane's
+sign-off run is OPEN: every check passes but five, each in `signoff/pending`
+with its figure. The top was routed with its detailed router stopped after
+five passes, so that a routed top existed for sign-off. Its sign-off checks
+were run in three parts on that layout (`runs/dce_top_signoff.rst`), and
+each miss stands in `signoff/pending`; its DRC had not ended when this was
+written.
 
-The lane misses setup by 226 ps at the slow corner on extracted parasitics.
-Its worst paths start at the command tables, whose read data crosses the lane
-before the first gate, and the placement estimate does not see that wire.
+What stands between this and sign-off:
+
+- Setup. The lane misses by 226 ps at the slow corner (run R1). Its worst
+  wire, a command table's read data crossing the lane, now gets a buffer at
+  the pin, which took the second lane pass from -238 to -86 ps at global
+  route (`runs/dce_lane_pass2.rst`); the rest is the command decode into the
+  bit reader's advance. The top misses by 342 ps on one cloned clock gate's
+  enable.
+- Hold on scan paths at the top (-175 ps at the slow corner, 2,122
+  endpoints at the fast one), from clock skew between gated and ungated
+  registers and between the lanes and the hubs.
+- Routing. The top's remaining 2,554 router markers, and the 108 shorts that
+  LVS finds, lie in one 40 x 15 um patch of the token merge. The lane has 8
+  markers at SRAM pins.
+- Static drop at the top, 5.2% against 2%, beside the east lanes.
+- The top's final netlist fails one gate-level run (`reset_min`).
+
 The lane synthesizes to about three times the plan's estimate of 26,000
 cells, so its outline was sized again for 52% utilization and the die has
 grown from the plan's 778 x 386 um to 919.8 x 445.9 um.
-
-Sign-off could not match 35 flops of three recoded state machines to the RTL
-(check `rtl`). The flow now synthesizes without FSM recoding, which the next
-pass takes in.
 
 ## Targets and results
 
 Slacks rest on the SRAMs' typical-only views, so they are estimates. Run R1
 is the lane's first full pass (flow at commit 854341a, RTL of commit 80566d6,
-which the frozen RTL keeps unchanged for the lane).
+which the frozen RTL keeps unchanged for the lane). The top's second pass
+was built with the flow of commit 6472e95 on the lane of run R1.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -47,19 +61,25 @@ which the frozen RTL keeps unchanged for the lane).
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 76,311 after synthesis, 87,326 routed | run R1 |
-| Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes) | top RTL, Laudanum-DCE top level |
+| Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 35,578 synthesized with scan ports (signoff `size`) | top RTL, second pass |
 | Lane utilization | 52%, routed | 51.88% | run R1, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: -147 ps placed, -226.4 ps routed (signoff); top with scan: +77.6 ps placed, -180.0 ps after the clock tree (a clock gate's enable) | run R1, `runs/dce_top_route.rst` (First full pass) |
-| core_clk, TT | slack >= 0 | lane: -31.3 ps routed (signoff) | run R1 |
-| Hold at FF | slack >= 0 | lane: -10.2 ps on 3 scan-path endpoints (signoff); top: -222.5 ps at global route, on scan paths | run R1, `runs/dce_top_route.rst` |
-| Lane static IR drop | 1% | passes (signoff `ir`) | run R1 |
-| SLVT share | at most 25% | lane 16.6% (routed) | `scripts/check_vt_share.py` |
-| DRC, LVS (lane) | clean | LVS passes; router leaves 8 M4 spacing markers | run R1 |
+| core_clk 800 MHz, SS | slack >= 0 | lane: -147 ps placed, -226.4 ps routed; top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | run R1; top second pass (signoff `slack`) |
+| core_clk, TT | slack >= 0 | lane: -31.3 ps; top: -188.3 ps | same |
+| Hold | slack >= 0 | lane: -10.2 ps at FF on 3 scan-path endpoints; top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
+| Static IR drop | lane 1%, top 2% | lane 0.24%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir` |
+| SLVT share | at most 25% | lane 16.6%, top 9.3% | `scripts/check_vt_share.py` |
+| DRC, LVS | clean | lane: DRC and LVS pass, router leaves 8 M4 spacing markers; top: 2,554 router markers, LVS 108 shorts, DRC not finished | run R1; top second pass |
 | Mutants | 26 of 30, 14 of 20 in control | lane 26 and 14; top 30 and 15 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 98.8% and 95.6%, top 97.7% and 95.1% | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | lane 98.8% and 95.6%, top 97.7% and 95.9% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains of 928 and 929 flops (routed); top: 16 row chains of 3,956 to 3,964 flops and 4 top chains, all shift correctly (placed) | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
+
+`signoff` cannot name a hardened block's pins under `[[inserted]]`, so the
+lanes' scan inputs, which the top's chains drive, count as differences in
+its `equiv` and `rtl` checks. Those two items stand in `signoff/pending`
+with a reason that starts with `tool:`, and the top's scan shift simulation
+stands in for them.
 
 ## Using the repository
 
