@@ -78,7 +78,8 @@ Causes, as far as they were read:
   clocked early: hub registers behind their gates against the ungated tree,
   and lane scan outputs into hub registers. The flow's repair after global
   route was off in this pass.
-- The test enable of the clock gates (``scan_en`` and ``test_mode``) is one
-  net to 193 gates with no buffer tree, hence the slew.
+- The clock gates' test enables hang on a thin buffer tree. The worst net
+  runs from one ``BUFx5`` to 44 gate enables spread along the spine, and
+  its far end has 1.57 ns of slew.
 - The drop is highest beside the east lanes, whose power enters the top's
   grid only through the M5 to M6 connection over each lane.
