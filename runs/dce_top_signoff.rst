@@ -63,6 +63,13 @@ the same session and is OPEN with the five misses of run R1.
      - 108 shorts, all in the merge patch that the router left with
        markers
 
+The project's scan shift simulation (``scripts/scan_shift/run.py``) on the
+final netlist that sign-off wrote, with the lane netlist of run R1, passed
+on all 20 chains: 16 row chains of 3,956 to 3,964 flops, each with three
+lockup latches, and top chains of 3,529, 3,530, 1,154 and 84 flops, 71,657
+scan flops in all. The SLVT share of that netlist is 9.3%
+(``scripts/check_vt_share.py``).
+
 The structure and crossings fixes were checked in a run of their own
 (``--only crossings,structure``), which passed both. Not finished when this
 record was written: ``routing``, ``levels``, ``goals`` and ``drc``. No

@@ -72,7 +72,7 @@ was built with the flow of commit 6472e95 on the lane of run R1.
 | Mutants | 26 of 30, 14 of 20 in control | lane 26 and 14; top 30 and 15 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 98.8% and 95.6%, top 97.7% and 95.9% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
-| Scan | full scan | lane: 8 chains of 928 and 929 flops (routed); top: 16 row chains of 3,956 to 3,964 flops and 4 top chains, all shift correctly (placed) | `scripts/scan_shift/` |
+| Scan | full scan | lane: 8 chains of 928 and 929 flops (routed); top: 16 row chains of 3,956 to 3,964 flops with 3 lockup latches each and 4 top chains (3,529, 3,530, 1,154, 84), all shift correctly in the routed second pass | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
 
 `signoff` cannot name a hardened block's pins under `[[inserted]]`, so the
