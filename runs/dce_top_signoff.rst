@@ -40,7 +40,8 @@ the same session and is OPEN with the five misses of run R1.
    * - placement, macros, grid, power, parasitics, corners, sdc,
        constrained, exceptions
      - pass
-     - each lane counts with the 69.5 mW of its own run
+     - power 588.8 mW on the workload, of which 556.2 mW are the lanes at
+       the 69.5 mW of their own run; utilization 77.9% with the lanes
    * - slack
      - fail
      - setup -341.9 ps SS, -188.3 ps TT, -98.2 ps FF (a cloned clock gate's
@@ -58,6 +59,18 @@ the same session and is OPEN with the five misses of run R1.
      - fail
      - 5.16% on VDD beside ``u_lane3``, 4.68% on VSS beside ``u_lane7``,
        from the bumps
+   * - routing
+     - fail
+     - 2,473 router violations, among them shorts and cut shorts on V2 to
+       V6, all in the merge patch
+   * - levels
+     - open
+     - the lane's run is OPEN
+   * - goals
+     - not judged
+     - the layout part measures no bench figures, so the check stopped; the
+       function part's figures (4.000 and 2.811 cycles, 326 rebuild cycles,
+       width 8) were not judged by it
    * - lvs
      - fail
      - 108 shorts, all in the merge patch that the router left with
@@ -72,7 +85,7 @@ scan flops in all. The SLVT share of that netlist is 9.3%
 
 The structure and crossings fixes were checked in a run of their own
 (``--only crossings,structure``), which passed both. Not finished when this
-record was written: ``routing``, ``levels``, ``goals`` and ``drc``. No
+record was written: ``drc``. No
 single run of every check has been made at the top, so nothing is recorded
 in ``runs/signoff.csv`` for it.
 
