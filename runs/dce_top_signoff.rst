@@ -83,6 +83,26 @@ lockup latches, and top chains of 3,529, 3,530, 1,154 and 84 flops, 71,657
 scan flops in all. The SLVT share of that netlist is 9.3%
 (``scripts/check_vt_share.py``).
 
+Flat timing (``scripts/flat_timing.tcl``) read both levels' final netlists
+from sign-off's output with their extracted parasitics, each lane's under its
+instance, in ``func`` mode. It fails, as the levels do: 4,199 drivers had no
+parasitics, all without a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup worst / TNS
+     - Hold worst / TNS
+   * - slow
+     - -273.4 ps / -491.5 ns
+     - -196.4 ps / -57.7 ns
+   * - fast
+     - -85.5 ps / -0.1 ns
+     - -162.5 ps / -66.9 ns
+
+Flat timing in ``shift`` mode was not run.
+
 The structure and crossings fixes were checked in a run of their own
 (``--only crossings,structure``), which passed both. Not finished when this
 record was written: ``drc``. No

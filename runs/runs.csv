@@ -36,3 +36,7 @@ date,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 2026-12-25,dce_top,clock tree (first full pass),-0.180,-0.191,-0.123,,,,,c875fc2
 2026-12-25,dce_top,global route (first full pass),-0.297,-1.484,-0.222,0,,9851,70974,c875fc2
 2026-12-25,dce_top,detailed route pass 1 (first full pass),,,,0,32995,,,c875fc2
+2026-12-25,dce_top,detailed route pass 3 (first full pass; stopped),,,,0,7882,,,c875fc2
+2026-12-25,dce_top,global route (second pass; guides read again),0.027,0.000,-0.097,0,,,,6472e95
+2026-12-25,dce_lane,global route (second pass; read buffers),-0.086,-21.431,,0,,,,6d09009
+2026-12-25,dce_top,detailed route 5 passes and GDS (second pass; signoff),-0.342,,-0.175,0,2473,9664,64391,6472e95
