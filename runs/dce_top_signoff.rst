@@ -85,7 +85,7 @@ scan flops in all. The SLVT share of that netlist is 9.3%
 
 Flat timing (``scripts/flat_timing.tcl``) read both levels' final netlists
 from sign-off's output with their extracted parasitics, each lane's under its
-instance, in ``func`` mode. It fails, as the levels do: 4,199 drivers had no
+instance, in both modes. It fails, as the levels do: 4,199 drivers had no
 parasitics, all without a load.
 
 .. list-table::
@@ -100,8 +100,12 @@ parasitics, all without a load.
    * - fast
      - -85.5 ps / -0.1 ns
      - -162.5 ps / -66.9 ns
-
-Flat timing in ``shift`` mode was not run.
+   * - slow, ``shift``
+     - +731.2 ps / 0
+     - -133.8 ps / -2.6 ns
+   * - fast, ``shift``
+     - +918.2 ps / 0
+     - -81.7 ps / -4.8 ns
 
 The structure and crossings fixes were checked in a run of their own
 (``--only crossings,structure``), which passed both. Not finished when this
