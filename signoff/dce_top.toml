@@ -63,10 +63,10 @@ name = "shift"
 sdc = ["constraints/dce_top.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and lockup latches are added after floorplan and the chains stitched after global placement"
+reason = "scan flops and lockup latches are added after floorplan and the chains stitched after global placement; the lanes' scan_in pins, tied low in the RTL, are then driven by the top's chains, and with scan_en at 0 no lane reads them"
 
 # Clock-domain crossings, as the interface specification's register port and reset sections give them
 [[crossing]]
