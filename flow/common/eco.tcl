@@ -5,9 +5,19 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Read the extracted parasitics for each corner
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+# Read the extracted parasitics for each corner, or extract them here
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+} else {
+  set_thread_count $::env(NUM_CORES)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_input.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
+  }
 }
 
 proc eco_report {title} {
@@ -50,11 +60,44 @@ if {$::env(ECO_SETUP)} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 
-# Legalize only new and resized cells
+# Pad the cells of a crowded patch, so that legalization spreads them and their pins
+set spread {}
+if {[info exists ::env(ECO_SPREAD_BOX)] && $::env(ECO_SPREAD_BOX) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $::env(ECO_SPREAD_BOX) {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {^(clkbuf|clkload|delaybuf|gate_delay)} [$inst getName]] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend spread $inst
+    }
+  }
+  set cells [lmap inst $spread {sta::find_instance [$inst getName]}]
+  set_placement_padding -instances $cells -left $::env(ECO_SPREAD_PADDING) -right $::env(ECO_SPREAD_PADDING)
+  puts "eco: [llength $spread] cells in the patch $::env(ECO_SPREAD_BOX) padded by $::env(ECO_SPREAD_PADDING) sites"
+}
+
+# Legalize only new, resized and padded cells
 set moved {}
 set locked {}
+set padded {}
+foreach inst $spread {
+  lappend moved [$inst getName]
+  dict set padded [$inst getName] 1
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $padded $name]} {
+    continue
+  }
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend moved $name
     continue
@@ -120,7 +163,11 @@ puts "eco: [dict size $dirty] nets to route again ($markers under markers), $des
 # Route the changed nets
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+set route_args {}
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
+  set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
