@@ -54,7 +54,8 @@ module dce_tb_ring (
     end
 
     // Check the two-cycle delay away from resets
-    else if (ring_rst_n && ring_cycle >= rise_cycle + 8 && ring_cycle >= 8) begin
+    // Nothing is judged before the first reset, because reset_min toggles scan_en there and a scanned netlist shifts its ring flops.
+    else if (ring_rst_n && ring_cycle >= rise_cycle + 8 && fall_cycle >= 0) begin
       if (ring_out_data !== data_sent[2] || ring_out_side !== side_sent[2])
         fail($sformatf("ring output %h/%h, expected %h/%h", ring_out_side, ring_out_data[31:0],
                        side_sent[2], data_sent[2][31:0]));
