@@ -59,45 +59,13 @@ if {$::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+eco_report "after the repairs, before routing"
 
-# Pad the cells of a crowded patch, so that legalization spreads them and their pins
-set spread {}
-if {[info exists ::env(ECO_SPREAD_BOX)] && $::env(ECO_SPREAD_BOX) ne ""} {
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [lmap value $::env(ECO_SPREAD_BOX) {expr {round($value * $dbu)}}] x0 y0 x1 y1
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
-      continue
-    }
-    if {[regexp {^(clkbuf|clkload|delaybuf|gate_delay)} [$inst getName]] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      lappend spread $inst
-    }
-  }
-  set cells [lmap inst $spread {sta::find_instance [$inst getName]}]
-  set_placement_padding -instances $cells -left $::env(ECO_SPREAD_PADDING) -right $::env(ECO_SPREAD_PADDING)
-  puts "eco: [llength $spread] cells in the patch $::env(ECO_SPREAD_BOX) padded by $::env(ECO_SPREAD_PADDING) sites"
-}
-
-# Legalize only new, resized and padded cells
+# Legalize only new and resized cells
 set moved {}
 set locked {}
-set padded {}
-foreach inst $spread {
-  lappend moved [$inst getName]
-  dict set padded [$inst getName] 1
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $padded $name]} {
-    continue
-  }
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend moved $name
     continue
