@@ -128,17 +128,6 @@ foreach name [dict keys $dirty] {
 }
 puts "eco: [dict size $dirty] nets to route again ($markers under markers), $destroyed wires removed"
 
-# Route the changed nets
+# Route the changed nets globally and keep their guides for the detailed route's own session
 global_route -end_incremental
-set_thread_count $::env(NUM_CORES)
-set route_args {}
-if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
-  set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

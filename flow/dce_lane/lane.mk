@@ -57,6 +57,8 @@ lane-eco:
 	cp $(LANE_REPORTS)/5_route_drc.rpt $(LANE_REPORTS)/eco_input_drc.rpt
 	$(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ECO_CORES) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco $(LANE_ECO_ARGS)
+	$(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ECO_CORES) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_route $(LANE_ECO_ARGS)
 	$(LANE_ORFS) do-finish
 	$(LANE_ORFS) do-gds
 

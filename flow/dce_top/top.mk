@@ -79,12 +79,14 @@ top-picture: top-place
 	$(PYTHON_EXE) $(TOP_ROOT)/flow/dce_top/picture.py $(TOP_RESULTS)/3_place.def $(TOP_WORK)/dce_top_place.png \
 	  $(wildcard $(TOP_ROOT)/build/platform/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(LANE_LEF)
 
-# Routed-layout ECO: slew, setup and hold repair on parasitics extracted in the same session, the changed
-# nets routed again with the router bounded, then fill, the final report and the GDS again
+# Routed-layout ECO: slew, setup and hold repair on parasitics extracted in the same session, then in a
+# session of its own the changed nets routed again with the router bounded, then fill, the final report and
+# the GDS again
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 \
   ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_END_ITERATION=6
 top-eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
