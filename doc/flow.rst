@@ -52,8 +52,9 @@ it whose inputs have changed.
      - ``results/.../6_final.odb``, ``6_final.gds``
    * - ``lane-eco``
      - Repair on the routed lane's extracted parasitics (slew, setup, hold),
-       the changed nets and those under the router's markers routed again,
-       then fill, the final report and GDS. See Routed-layout ECO
+       the changed nets and those under the router's markers routed again
+       in a session of their own, then fill, the final report and GDS. See
+       Routed-layout ECO
      - ``results/.../5_route.odb`` (the routed one kept as
        ``5_route_pre_eco.odb``), ``6_final.*``
    * - ``lane-gp``
@@ -568,14 +569,27 @@ Routed-layout ECO
 -----------------
 
 ``flow/common/eco.tcl`` repairs a routed database against its own extracted
-parasitics, read into each corner. It notes every instance's cell and every
-net's pins, removes the fillers, runs ``repair_design``, ``repair_timing
--setup`` (bounded by ``ECO_SETUP_PASSES``) and ``repair_timing -hold``, and
-legalizes only the new and resized cells, with the rest locked. It then
-removes the wires of every net whose pins changed and of the nets named in
-the router's marker report, routes them again incrementally, refills and
-writes ``5_route.odb``, from which ``lane-eco`` reruns the final report and
-the GDS.
+parasitics, read into each corner. The lane reads the final report's SPEF.
+The top extracts its parasitics in the same session, because its final
+report writes none. The script notes every instance's cell and every net's
+pins, removes the fillers, runs ``repair_design``, ``repair_timing -setup``
+(bounded by ``ECO_SETUP_PASSES``) and ``repair_timing -hold``, and legalizes
+only the new and resized cells, with the rest locked. It then removes the
+wires of every net whose pins changed, and at the lane also those of the
+nets named in the router's marker report, routes them again globally in
+incremental mode and writes ``5_4_eco_grt.odb``.
+
+``flow/common/eco_route.tcl`` loads that database in a session of its own,
+routes the changed nets in detail (at the top bounded to six passes by
+``ECO_ROUTE_END_ITERATION``), refills and writes ``5_route.odb``, from which
+``lane-eco`` and ``top-eco`` rerun the final report and the GDS. This
+detailed route does not yet work on a routed database. At the top it read
+guides for every net and counted 3.1 million violations half way through its
+first pass, so neither target has produced a repaired layout (top ECO
+record, ``runs/dce_top_eco.rst``). The two sessions are kept apart because
+the repairs' timing data (7.6 GB at the top) would otherwise stay loaded
+under the router, which the memory limit stopped at 25.7 GB when both ran in
+one session.
 
 On run R1 the repairs took the extracted slack from -226.4 ps to -226.9 ps
 (the command-table path, which sizing can't mend), setup TNS from -61.9 ns
@@ -583,5 +597,12 @@ to -23.5 ns (171 endpoints left of 878), mended the 36 hold endpoints within
 the 10 ps margin with 30 buffers and 20 slew nets with 16 buffers, and
 marked 1,763 nets for routing. The detailed route of that run grew past
 21 GB beside the top's detailed route and was stopped by the machine's
-memory limit, so the ECO has not yet been run to its end and the lane's
-sign-off record is still that of run R1.
+memory limit, so the lane's ECO has not yet been run to its end and the
+lane's sign-off record is still that of run R1.
+
+A trial at the top also padded the 3,955 cells of the token merge's crowded
+output patch by two sites and legalized them again, and ripped up the 5,067
+nets under the router's markers. Cells moved by up to 94.8 um, and the
+incremental global route had not ended after an hour on one thread, so that
+trial was stopped and the option removed. The patch is a placement matter
+for the next pass.
