@@ -55,3 +55,13 @@ do not depend on it, but this database must not be routed.
 Not run: detailed route, the final report and sign-off of this pass. Its
 detailed route needs about 28 GB, as run R1's did, and could not run beside
 the top's.
+
+A third run to global route, from commit efa3014 with the buffers tied,
+gave the same figures to the last digit (-85.861 ps, TNS -21.4 ns, no
+overflow, hold repaired to +6.2 ps with 797 buffers), in 1 h 32 min for the
+global-route stage on 8 threads. None of its 120 read buffers has an open
+supply pin. The 3,522 open supply pins of that database belong to the cells
+that the global-route repair added (hold, wire and rebuffer cells), which the
+detailed-route stage ties, as in run R1. Its detailed route did not run in
+this session, since it needs about 29 GB and the top's sign-off runs held the
+memory.
