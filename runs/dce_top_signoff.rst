@@ -7,7 +7,10 @@ check, from commit 5e44fef (sign-off 1.6d, 70 minutes beside the top's ECO).
 Its verdict is FAIL for one reason only: ``record`` found no row for the top
 in ``runs/signoff.csv``, because the run was made without ``--record``.
 Every other check passed or is on the pending list, and the figures below
-are that run's.
+are that run's. A second full run on the same layout and commit, with
+``--record``, wrote the top's rows in ``runs/signoff.csv`` and is OPEN (21
+checks pass, ``goals`` among them; 58 minutes). Its figures equal the
+first run's.
 
 Earlier in the session the same layout was judged in four parts. Three
 changes came from them. The lanes' scan inputs, which the RTL ties low and

@@ -40,3 +40,6 @@ date,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 2026-12-25,dce_top,global route (second pass; guides read again),0.027,0.000,-0.097,0,,,,6472e95
 2026-12-25,dce_lane,global route (second pass; read buffers),-0.086,-21.431,,0,,,,6d09009
 2026-12-25,dce_top,detailed route 5 passes and GDS (second pass; signoff),-0.342,,-0.175,0,2473,9664,64391,6472e95
+2026-12-25,dce_top,sign-off of the routed second pass (one full run),-0.342,-1.183,-0.175,0,349,,,5e44fef
+2026-12-25,dce_top,ECO repairs on the second pass (own STA; detailed route failed),0.003,0.000,-0.028,,,,,7917b74
+2026-12-25,dce_lane,global route (third run; read buffers tied),-0.086,-21.431,0.006,0,,,,efa3014

@@ -18,13 +18,13 @@ um, with the eight routed lanes of run R1 (`runs/dce_lane_route.png`,
 ## Status
 
 The design is not signed off. The RTL is frozen (commit 9032049, see the plan,
-RTL freeze and outline). Both levels have been taken to GDS. The lane's
-sign-off run is OPEN: every check passes but five, each in `signoff/pending`
-with its figure. The top was routed with its detailed router stopped after
-five passes, so that a routed top existed for sign-off. Its sign-off checks
-were run in three parts on that layout (`runs/dce_top_signoff.rst`), and
-each miss stands in `signoff/pending`; its DRC had not ended when this was
-written.
+RTL freeze and outline). Both levels have been taken to GDS and judged by
+one `signoff run` of every check. The lane's run (run R1) is OPEN: every
+check passes but five, each in `signoff/pending` with its figure. The top's
+run on its second pass with `--record` (`runs/dce_top_signoff.rst`) is OPEN:
+21 checks pass, including `goals`, and routing, ir, drc, lvs, slack, clocks,
+electrical and levels are pending. The top was routed with its detailed
+router stopped after five passes, so that a routed top existed for sign-off.
 
 What stands between this and sign-off:
 
@@ -33,15 +33,22 @@ What stands between this and sign-off:
   the pin, which took the second lane pass from -238 to -86 ps at global
   route (`runs/dce_lane_pass2.rst`); the rest is the command decode into the
   bit reader's advance. The top misses by 342 ps on one cloned clock gate's
-  enable.
-- Hold on scan paths at the top (-175 ps at the slow corner, 2,122
-  endpoints at the fast one), from clock skew between gated and ungated
-  registers and between the lanes and the hubs.
-- Routing. The top's remaining 2,554 router markers, and the 108 shorts that
-  LVS finds, lie in one 40 x 15 um patch of the token merge. The lane has 8
-  markers at SRAM pins.
-- Static drop at the top, 5.2% against 2%, beside the east lanes.
-- The top's final netlist fails one gate-level run (`reset_min`).
+  enable, whose port buffer drives a long wire.
+- Hold at the top, -175 ps at the slow corner and 2,122 endpoints at the
+  fast one, mostly scan inputs, from clock skew between gated and ungated
+  registers and between the lanes and the hubs. The flow's repair after
+  global route was off in that pass. The routed-layout ECO mends setup and
+  nearly all hold in its own timing, but its detailed route does not yet
+  work on a routed database (`runs/dce_top_eco.rst`).
+- Routing. The top's 2,473 router violations, its 349 DRC markers and the
+  108 shorts that LVS finds lie in one 50 x 25 um patch of the token merge's
+  output, with 4,034 cells and 20,614 pins. The lane has 8 markers at SRAM
+  pins.
+- Static drop at the top, 5.2% against 2%, beside the east lanes, whose
+  power enters the top's grid only through the M5 to M6 connection.
+- Clocks at the top: port register skew 77.9 ps against 62.5, clock slew
+  196 ps at TT behind a long gated tree, and slew on the clock gates' test
+  enables.
 
 The lane synthesizes to about three times the plan's estimate of 26,000
 cells, so its outline was sized again for 52% utilization and the die has
@@ -68,18 +75,12 @@ was built with the flow of commit 6472e95 on the lane of run R1.
 | Hold | slack >= 0 | lane: -10.2 ps at FF on 3 scan-path endpoints; top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
 | Static IR drop | lane 1%, top 2% | lane 0.24%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir` |
 | SLVT share | at most 25% | lane 16.6%, top 9.3% | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, router leaves 8 M4 spacing markers; top: 2,554 router markers, LVS 108 shorts, DRC not finished | run R1; top second pass |
+| DRC, LVS | clean | lane: DRC and LVS pass, router leaves 8 M4 spacing markers; top: DRC 349 markers beyond the stock rules, LVS 108 shorts, 2,473 router violations, all in the merge patch | run R1; top second pass, full run |
 | Mutants | 26 of 30, 14 of 20 in control | lane 26 and 14; top 30 and 15 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 98.8% and 95.6%, top 97.7% and 95.9% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains of 928 and 929 flops (routed); top: 16 row chains of 3,956 to 3,964 flops with 3 lockup latches each and 4 top chains (3,529, 3,530, 1,154, 84), all shift correctly in the routed second pass | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
-
-`signoff` cannot name a hardened block's pins under `[[inserted]]`, so the
-lanes' scan inputs, which the top's chains drive, count as differences in
-its `equiv` and `rtl` checks. Those two items stand in `signoff/pending`
-with a reason that starts with `tool:`, and the top's scan shift simulation
-stands in for them.
 
 ## Using the repository
 
@@ -95,6 +96,7 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | `make handoff` | The hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make lane-place`, `make lane-abstract` | The lane through detailed placement, and its LEF and Liberty abstract |
 | `make top-place` | The top through detailed placement |
+| `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the changed nets routed again (the detailed route does not yet work on a routed database; see the flow guide, Routed-layout ECO) |
 | `make model` | The two Murphi models of the stream protocol and the stream table |
 | `make vectors`, `make check-model` | Regenerate the test streams and check the reference model |
 
