@@ -56,12 +56,60 @@ Not run: detailed route, the final report and sign-off of this pass. Its
 detailed route needs about 28 GB, as run R1's did, and could not run beside
 the top's.
 
-A third run to global route, from commit efa3014 with the buffers tied,
-gave the same figures to the last digit (-85.861 ps, TNS -21.4 ns, no
+Third run, routed
+-----------------
+
+A third run from commit efa3014, with the buffers tied, gave the same
+global-route figures to the last digit (-85.861 ps, TNS -21.4 ns, no
 overflow, hold repaired to +6.2 ps with 797 buffers), in 1 h 32 min for the
 global-route stage on 8 threads. None of its 120 read buffers has an open
-supply pin. The 3,522 open supply pins of that database belong to the cells
-that the global-route repair added (hold, wire and rebuffer cells), which the
-detailed-route stage ties, as in run R1. Its detailed route did not run in
-this session, since it needs about 29 GB and the top's sign-off runs held the
-memory.
+supply pin. The 3,522 open supply pins at that stage belong to the cells
+that the global-route repair added, which the detailed-route stage ties, as
+in run R1. It was then routed to GDS on 10 threads (detailed route 46 min,
+30.3 GB, 8 markers left at SRAM pins as in run R1). Picture:
+``runs/dce_lane_pass3_route.png``.
+
+Sign-off judged it in one run of the logic and layout checks from commit
+90ed457, without ``drc`` (57 minutes on run R1) and without the function
+checks, whose RTL is unchanged. That run is PARTIAL: 16 checks pass, and
+rtl, routing, slack, clocks and electrical are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - Run R1
+     - Third run
+   * - Setup, func SS
+     - -226.4 ps / -61.9 ns (881 endpoints)
+     - -94.4 ps / -20.6 ns (665)
+   * - Setup, func TT
+     - -31.3 ps (20 endpoints)
+     - met
+   * - Hold, worst of all corners
+     - -10.2 ps at FF (3 scan endpoints)
+     - +3.0 ps
+   * - Port register skew, SS
+     - 94.4 ps (151 registers)
+     - 123.4 ps (225 registers)
+   * - Slew over 0.32 ns, SS
+     - 100 pins, worst 0.397 ns
+     - 189 pins, worst 0.523 ns (a ``u_writer`` gate); at TT and FF
+       150 and 187 pins, among them clock leaf buffers
+   * - Router markers
+     - 8 (M4 at SRAM pins)
+     - 8 (M4 at SRAM pins)
+   * - LVS, IR, power
+     - pass, 0.24%, 69.5 mW
+     - pass, pass, 69.6 mW
+
+The worst setup path still starts at a command table's read data and ends
+in the bit reader's window. The ``rtl`` check still finds 458 registers whose
+next states differ from the RTL (449 in run R1) and leaves 7 SRAM inputs
+undecided, so ``-nofsm`` has not removed that difference; its cause was not
+examined in this session. The skew and slew figures are worse than run R1's
+and were not examined either.
+
+Not run: ``drc``, the function checks, a full sign-off run, the lane's
+abstract and views from this layout, and a top built on it. The lane's
+sign-off record is still run R1's.

@@ -43,3 +43,4 @@ date,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 2026-12-25,dce_top,sign-off of the routed second pass (one full run),-0.342,-1.183,-0.175,0,349,,,5e44fef
 2026-12-25,dce_top,ECO repairs on the second pass (own STA; detailed route failed),0.003,0.000,-0.028,,,,,7917b74
 2026-12-25,dce_lane,global route (third run; read buffers tied),-0.086,-21.431,0.006,0,,,,efa3014
+2026-12-25,dce_lane,detailed route and GDS (third run; signoff without drc),-0.094,-20.55,0.003,0,8,,,efa3014
