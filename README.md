@@ -31,8 +31,10 @@ What stands between this and sign-off:
 - Setup. The lane misses by 226 ps at the slow corner (run R1). Its worst
   wire, a command table's read data crossing the lane, now gets a buffer at
   the pin, which took the second lane pass from -238 to -86 ps at global
-  route (`runs/dce_lane_pass2.rst`); the rest is the command decode into the
-  bit reader's advance. The top misses by 342 ps on one cloned clock gate's
+  route (`runs/dce_lane_pass2.rst`). A third lane run with those buffers,
+  routed to GDS and judged by sign-off without `drc`, misses by 94.4 ps at
+  the slow corner, meets setup at TT and hold everywhere; the rest is the
+  command decode into the bit reader's advance. The top still uses run R1. The top misses by 342 ps on one cloned clock gate's
   enable, whose port buffer drives a long wire.
 - Hold at the top, -175 ps at the slow corner and 2,122 endpoints at the
   fast one, mostly scan inputs, from clock skew between gated and ungated
