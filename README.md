@@ -34,8 +34,9 @@ What stands between this and sign-off:
   route (`runs/dce_lane_pass2.rst`). A third lane run with those buffers,
   routed to GDS and judged by sign-off without `drc`, misses by 94.4 ps at
   the slow corner, meets setup at TT and hold everywhere; the rest is the
-  command decode into the bit reader's advance. The top still uses run R1. The top misses by 342 ps on one cloned clock gate's
-  enable, whose port buffer drives a long wire.
+  command decode into the bit reader's advance. The top still uses run R1.
+  The top misses by 342 ps on one cloned clock gate's enable, whose port
+  buffer drives a long wire.
 - Hold at the top, -175 ps at the slow corner and 2,122 endpoints at the
   fast one, mostly scan inputs, from clock skew between gated and ungated
   registers and between the lanes and the hubs. The flow's repair after
