@@ -36,7 +36,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 # FSM recoding renames the state registers, so sign-off could not match 35 lane registers to the RTL (run R1).
+# -nofsm reaches only the second synthesis pass of a hierarchical run, so the states are also marked before it.
 export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(LANE_FLOW)/keep_states.tcl
 export ADDER_MAP_FILE =
 # The command extra-bit table is a 1024 x 6 constant that Yosys lists as a memory and then maps to gates.
 export SYNTH_MEMORY_MAX_BITS = 8192
@@ -56,6 +58,8 @@ export POST_MACRO_PLACE_TCL = $(LANE_FLOW)/read_buffers.tcl
 export LANE_READ_BUFFER_MACROS = u_command0 u_command1 u_command2 u_command3
 export LANE_READ_BUFFER_PINS = rd_out*
 export LANE_READ_BUFFER_CELL = BUFx6f_ASAP7_75t_L
+# The placement before pin placement moves them, so they are put back beside their pins and made firm
+export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/read_buffers_place.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 # The macro placer still runs on the fixed macros and checks the free area with its own halo.
@@ -82,11 +86,14 @@ export IO_PLACER_V = M3 M5
 
 # Placement, with new cells tied to the supplies after each step
 export PLACE_DENSITY_LB_ADDON = 0.2
+# Repair for slew to 80% of the Liberty limit: in the third run sign-off's routed slews stood up to 20% above
+# the limit on most of the 189 pins over it, where the flow's estimates had met it
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/supplies.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supplies.tcl
 
-# Clock tree of LVT BUFx12f on M5, with the SRAM clock pins on the register tree
+# Clock tree of LVT BUFx12f on M5, with each SRAM clock pin on a buffer of its own in the register tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(LANE_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

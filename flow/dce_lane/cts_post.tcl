@@ -54,31 +54,67 @@ foreach net [$block getNets] {
 }
 puts "cts_post: [llength $leaves] ungated leaf nets"
 
-# Hang each SRAM clock pin on the nearest leaf net of its own clock, one SRAM a leaf
+# Give each SRAM clock pin a buffer of its own beside it, a sibling of the nearest leaf buffer of its clock
+# In the third run each SRAM pin (25 fF) hung on a leaf net 10 to 43 um from its buffer. Those leaves came
+# 120 ps after the mean with their registers (port register skew 123 ps against 62.5), and the command tables
+# were clocked 50 ps late, on the lane's worst setup path. A buffer on the leaf's parent net, at the pin,
+# keeps the leaf's load and gives the SRAM about the leaf's arrival. One SRAM to a parent net.
+set dbu [$block getDbUnitsPerMicron]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+if {$buffer_master eq "NULL"} {
+  error "cts_post: no master [lindex $::env(CTS_BUF_LIST) 0]"
+}
 set used {}
+set count 0
 foreach {name original} $memory_clocks {
-  set pin [[$block findInst $name] findITerm clk]
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
   set best_distance inf
   foreach leaf $leaves {
     lassign $leaf net root x y
-    if {$root ne $original || [$net getName] in $used} {
+    if {$root ne $original} {
+      continue
+    }
+    set parent NULL
+    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set parent [$iterm getNet]
+      }
+    }
+    if {$parent eq "NULL" || [$parent getName] in $used} {
       continue
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $parent
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts_post: no leaf net of $original for $name"
+    error "cts_post: no leaf of $original for $name"
   }
-  $pin connect $best
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_${count}_$original]
+  set output [odb::dbNet_create $block clknet_memory_${count}_$original]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  # Just outside the keep-out on the pin's side; detailed placement legalises it below
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $halo_x - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo_x}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
   lappend used [$best getName]
-  puts [format "cts_post: %s/clk on %s, %.1f um from its buffer" $name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr count
+  puts [format "cts_post: %s/clk on its own buffer from %s, whose nearest leaf buffer is %.1f um away" $name \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Read the constraints again, so port budgets count from the built tree
