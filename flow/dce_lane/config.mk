@@ -61,6 +61,8 @@ export LANE_READ_BUFFER_CELL = BUFx6f_ASAP7_75t_L
 # The placement before pin placement moves them, so they are put back beside their pins and made firm
 export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/read_buffers_place.tcl
 export MACRO_ROWS_HALO_X = 2.16
+# The same keep-out under a name that the flow keeps in every stage, for the placement and clock tree hooks
+export LANE_ROWS_HALO_X = $(MACRO_ROWS_HALO_X)
 export MACRO_ROWS_HALO_Y = 1.08
 # The macro placer still runs on the fixed macros and checks the free area with its own halo.
 export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)

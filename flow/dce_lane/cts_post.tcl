@@ -60,7 +60,7 @@ puts "cts_post: [llength $leaves] ungated leaf nets"
 # were clocked 50 ps late, on the lane's worst setup path. A buffer on the leaf's parent net, at the pin,
 # keeps the leaf's load and gives the SRAM about the leaf's arrival. One SRAM to a parent net.
 set dbu [$block getDbUnitsPerMicron]
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_x [expr {round($::env(LANE_ROWS_HALO_X) * $dbu)}]
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 if {$buffer_master eq "NULL"} {
   error "cts_post: no master [lindex $::env(CTS_BUF_LIST) 0]"

@@ -7,7 +7,7 @@
 # moves it. Taps, end caps and the buffers already placed are the obstacles; rows stop at the macros' keep-outs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_x [expr {round($::env(LANE_ROWS_HALO_X) * $dbu)}]
 # Rows within this many row heights of the pin, and sites within this distance of the keep-out, are tried
 set row_reach 4
 set site_reach [expr {round(12.0 * $dbu)}]
