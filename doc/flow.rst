@@ -105,7 +105,12 @@ Synthesis
   (``SYNTH_ARGS = -noabc``) in favour of the flow's own mapping to the
   Liberty cells. The command extra-bit table is a constant of 1024 by 6
   bits, which Yosys lists as a memory before it maps it to gates, so
-  ``SYNTH_MEMORY_MAX_BITS`` is raised to 8,192. ``DFFHQx4`` has no scan twin, so it is added to
+  ``SYNTH_MEMORY_MAX_BITS`` is raised to 8,192. Yosys would recode the
+  state machines into one-hot flops without RTL names, which sign-off's
+  ``rtl`` check can't match. ``-nofsm`` reaches only the second of the two
+  passes of a hierarchical synthesis, so ``flow/dce_lane/keep_states.tcl``
+  (``SYNTH_CANONICALIZE_TCL``) also marks every wire ``fsm_encoding "none"``
+  right after the RTL is read. ``DFFHQx4`` has no scan twin, so it is added to
   ``DONT_USE_CELLS`` on make's command line. The platform sets that variable
   in a way that a design configuration can't extend. The clock gates are in
   the RTL, behind ``dce_clock_gate``.
@@ -130,7 +135,9 @@ Placement
   free room (``PLACE_DENSITY_LB_ADDON = 0.2``), so it follows the RTL's size.
   ``flow/common/supplies.tcl`` connects the cells that placement and repair
   add to the supplies after each step, because the stock flow connects them
-  only in its final report.
+  only in its final report. Repair for slew aims at 80% of the Liberty limit
+  (``SLEW_MARGIN = 20``), because in the third run sign-off's routed slews
+  stood up to 20% above the limit on pins where the estimate had met it.
 
 Clock tree
   ``flow/dce_lane/cts_pre.tcl`` sets the clock wire model to M5, where the
@@ -139,9 +146,12 @@ Clock tree
   ``core_clk``. The tree builder would otherwise build the SRAMs a macro tree
   of their own, clocked well ahead of the flops, and their inputs would need
   far more hold buffers. The tree is built of ``BUFx12f_ASAP7_75t_L`` alone
-  (``CTS_BUF_LIST``). ``flow/dce_lane/cts_post.tcl`` then connects each SRAM
-  clock pin to the nearest leaf net of the ungated register tree, one SRAM a
-  leaf, and reads the SDC again with ``::clock_tree_built`` set, so the port
+  (``CTS_BUF_LIST``). ``flow/dce_lane/cts_post.tcl`` then gives each SRAM
+  clock pin a ``BUFx12f`` of its own, placed at the pin and driven from the
+  parent net of the nearest leaf buffer of the ungated register tree, one
+  SRAM to a parent. In the third run each SRAM pin (25 fF) hung on a leaf net
+  instead, up to 43 um from its buffer, and those leaves came about 120 ps
+  after the mean arrival with all their registers. The hook then reads the SDC again with ``::clock_tree_built`` set, so the port
   budgets count from the built tree. The flow's own repair after the tree is
   skipped (``SKIP_CTS_REPAIR_TIMING = 1``), because it would run before the
   SDC is read again. The hook repairs setup and hold at both corners, with
@@ -278,6 +288,16 @@ puts a ``BUFx6f`` on every connected read data pin of the four command
 tables (120 pins), just outside the keep-out and level with the pin, and
 marks it so the resizer keeps it. The macros and pins are set by
 ``LANE_READ_BUFFER_MACROS`` and ``LANE_READ_BUFFER_PINS``.
+
+The placement without pins moves every cell that is not fixed, and in the
+third run it carried 46 of the 120 buffers 10 to 45 um from their pins, so
+the SRAM drove that wire again (a 167 ps stage on the worst path). Before
+the main global placement, ``read_buffers_place.tcl``
+(``PRE_GLOBAL_PLACE_TCL``) puts each buffer on the first free sites beside
+its pin, on the nearest rows and clear of taps and end caps, and makes it
+``FIRM``, so that neither placement nor legalization moves it again. On the
+third run's database all 120 stood within 2.4 um of their pins and
+legalization then moved none of them.
 
 Power grid
 ----------

@@ -20,7 +20,7 @@ LANE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_ROOT)/flow/dce_la
 LANE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=4
 LANE_ROUTE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=8
 
-.PHONY: lane-eco platform lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
+.PHONY: lane-eco platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
   lane-route-picture
 
 platform:
@@ -34,6 +34,11 @@ lane-floorplan: lane-synth
 
 lane-place: lane-floorplan
 	$(LANE_ORFS) place
+
+# Placed timing after the flow's placement-stage setup and hold repair, as a side step
+# The chain goes on from the placement without it, since the clock tree stage repairs again.
+lane-place-timing: lane-place
+	$(LANE_ORFS) do-3_6_place_repair_timing
 
 lane-cts: lane-place
 	$(LANE_ORFS) cts
