@@ -4,6 +4,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 6_final.sdc
 
+# Drop every signal wire and route the whole block again on the kept guides
+# With the old wires in place the router read every net's guides and counted millions of violations against
+# them in its first pass at the top, so the full route from guides is the working form.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "eco_route: $dropped signal wires removed, all nets routed again from their guides"
+}
+
 # Route the changed nets
 set_thread_count $::env(NUM_CORES)
 set route_args {}

@@ -35,8 +35,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
-# FSM recoding renames the state registers, so sign-off could not match 35 lane registers to the RTL (run R1).
-# -nofsm reaches only the second synthesis pass of a hierarchical run, so the states are also marked before it.
+# Registers keep their RTL names for sign-off's rtl check: no state machine recoding, and the code-table ROMs
+# mapped before synthesis can merge their address registers into them (keep_states.tcl)
 export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_CANONICALIZE_TCL = $(LANE_FLOW)/keep_states.tcl
 export ADDER_MAP_FILE =

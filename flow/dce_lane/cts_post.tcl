@@ -54,11 +54,13 @@ foreach net [$block getNets] {
 }
 puts "cts_post: [llength $leaves] ungated leaf nets"
 
-# Give each SRAM clock pin a buffer of its own beside it, a sibling of the nearest leaf buffer of its clock
-# In the third run each SRAM pin (25 fF) hung on a leaf net 10 to 43 um from its buffer. Those leaves came
-# 120 ps after the mean with their registers (port register skew 123 ps against 62.5), and the command tables
-# were clocked 50 ps late, on the lane's worst setup path. A buffer on the leaf's parent net, at the pin,
-# keeps the leaf's load and gives the SRAM about the leaf's arrival. One SRAM to a parent net.
+# Give each SRAM clock pin a buffer of its own beside it, on the nearest leaf net of its clock
+# In the third run each SRAM pin (25 fF) hung on a leaf net 10 to 43 um from its buffer, and those leaves came
+# 120 ps after the mean with their registers (port register skew 123 ps against 62.5). A buffer on a leaf's
+# parent net instead (run 4) clocked the command tables with the flops, which moved the worst path onto
+# their address inputs (-154 ps at global route, against -86 ps). A buffer at the pin on the leaf net loads the
+# leaf with one input and clocks the SRAM one buffer after the flops, which the address paths need. One SRAM
+# to a leaf.
 set dbu [$block getDbUnitsPerMicron]
 set halo_x [expr {round($::env(LANE_ROWS_HALO_X) * $dbu)}]
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
@@ -75,26 +77,17 @@ foreach {name original} $memory_clocks {
   set best_distance inf
   foreach leaf $leaves {
     lassign $leaf net root x y
-    if {$root ne $original} {
-      continue
-    }
-    set parent NULL
-    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set parent [$iterm getNet]
-      }
-    }
-    if {$parent eq "NULL" || [$parent getName] in $used} {
+    if {$root ne $original || [$net getName] in $used} {
       continue
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $parent
+      set best $net
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts_post: no leaf of $original for $name"
+    error "cts_post: no leaf net of $original for $name"
   }
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_${count}_$original]
   set output [odb::dbNet_create $block clknet_memory_${count}_$original]
@@ -102,7 +95,8 @@ foreach {name original} $memory_clocks {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  # Just outside the keep-out on the pin's side; detailed placement legalises it below
+
+  # Place it just outside the keep-out on the pin's side; detailed placement legalises it below
   set box [$inst getBBox]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $halo_x - [$buffer_master getWidth]}]
@@ -113,7 +107,7 @@ foreach {name original} $memory_clocks {
   $buffer setPlacementStatus PLACED
   lappend used [$best getName]
   incr count
-  puts [format "cts_post: %s/clk on its own buffer from %s, whose nearest leaf buffer is %.1f um away" $name \
+  puts [format "cts_post: %s/clk on its own buffer on %s, whose buffer is %.1f um away" $name \
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 

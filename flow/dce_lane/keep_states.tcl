@@ -1,7 +1,11 @@
-# Keep state registers as written
+# Keep registers as written
 
-# Synthesis recoded three state machines (u_cache.state, switch_state, code_state) into 35 one-hot flops
-# without RTL names, so sign-off could not match 449 lane registers to the RTL (run R1). The flow's -nofsm
-# reaches only the second of its two synthesis passes, and the third run recoded them again. Marking every
-# wire fsm_encoding "none" keeps the FSM passes off them in both.
+# Mark every wire fsm_encoding "none" so that neither synthesis pass recodes the state machines
+# (u_cache.state, switch_state, code_state). The flow's -nofsm reaches only the second pass.
 setattr -set fsm_encoding {"none"} w:*
+
+# Map the code-table ROMs to logic now
+# The front end turns insert_base, copy_base, insert_bits and copy_bits into ROMs. Synthesis would then
+# merge the insert_code and copy_code registers into their read ports and rebuild them behind the tables
+# as 35 flops, 25 of them unnamed, that sign-off's rtl check cannot match (runs R1 to 4).
+memory_map -rom-only
