@@ -336,6 +336,13 @@ straps.
 The lane's share of static IR drop is 1% of the supply. It has not been
 analyzed yet, because the lane's sources are the top's straps.
 
+The abstract (``abstract.tcl``) writes each M5 supply strap as eight pieces
+of 21.6 um (``LANE_SUPPLY_PIECE``) that overlap by 1 um, in place of one pin
+shape. The top's drop analysis draws a block's current at the centre of
+each pin shape, and the pieces spread it along the strap as the cells draw
+it. The pieces cover the same metal as the straps. The Top-level flow,
+section Static drop, gives the figures.
+
 Pins
 ----
 

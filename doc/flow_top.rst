@@ -227,13 +227,21 @@ vias.
    * - M8
      - east-west
      - 1.6
-     - 25
+     - 6.25
      - whole die
    * - M9
      - north-south
      - 1.6
-     - 25
+     - 6.25
      - whole die, block pins
+
+M8 and M9 carry no signals, and the straps of each net repeat there every
+6.25 um, eight to a bump pitch. The two nets are 1.525 um apart, over the
+deck's 1 um for long wide wires (M8.S.8, M9.S.8). Wider straps were not
+used, because M8 and M9 must stay within 2 um (M8.W.5, M9.W.5). In the
+spine the supply straps cover 9.8 % of the M5 tracks, 15.2 % of M6 and
+13.6 % of M7, counting each track that passes within the wide-wire spacing
+of a strap. M8 and M9 take none of the signal tracks.
 
 The V6 arrays between the M6 and M7 straps have a cut pitch of 0.34 um
 across the M7 strap and 0.08 um along it, and the V8 arrays 0.114 um. Denser
@@ -250,8 +258,8 @@ been given, so the flow assumes a map that it can meet and that the NPU can
 follow. Each supply has a bump on a square grid of 50 um, and the ground
 grid is offset from the supply grid by half a pitch in y, so that the
 nearest pads of the two nets are 28 um apart. Each bump stands over an M9
-strap of its own net (every other strap, as the straps of one net repeat
-every 25 um) and keeps its 16 um pad inside the die. A bump feeds its strap
+strap of its own net (every eighth strap, as the straps of one net repeat
+every 6.25 um) and keeps its 16 um pad inside the die. A bump feeds its strap
 at three points, at its centre and 6 um to either side along the strap,
 because a single point per bump overstates the drop on the thin M9.
 
@@ -269,7 +277,7 @@ because a single point per bump overstates the drop on the thin M9.
    * - ``VSS`` rows
      - y = 50, 100, ... 400 um
    * - Columns
-     - every other M9 strap of the net, 8 um or more from the die edge
+     - every eighth M9 strap of the net, 8 um or more from the die edge
    * - Feed points
      - 3 a bump, 6 um apart along the strap
 
@@ -292,6 +300,61 @@ SRAMs at the specification's figures, and about 63 mW for its logic, which
 is the top's own power (25 mW for 7,700 um2 of cells) scaled to the lane's
 19,300 um2. This is an estimate. Sign-off computes power from the
 testbench's workload and takes each lane's power from the lane's own run.
+
+The analysis draws a hardened block's current at the centre of each of its
+pin shapes. The lane's abstract therefore writes each M5 supply strap as
+eight pieces of 21.6 um (``LANE_SUPPLY_PIECE``). With one shape a strap, a
+lane's whole current was drawn on its middle row, and the top's figure
+included up to 86 um of the lane's own 0.12 um straps. The lane's own
+analysis feeds the straps over their whole length, and the pieces draw the
+lane's current in the same way. The second pass was built with one shape a
+strap and M8 and M9 at 25 um.
+
+The table gives the drop on copies of the second pass's routed database,
+with the grid removed and built again by ``pdn.tcl``, each cell at its
+sign-off workload power and each lane at 69.5 mW, and each supply fed at
+the points of ``bumps.tcl``. The layers had sign-off's resistances (0.38
+ohm a square on M6, 0.401 on M7 to M9, and 11.8, 8.2, 8.2 and 6.3 ohm a
+cut on V5 to V8). Before the change, most of the drop came from carrying
+the lanes' current north and south to their middle rows. With every layer
+from V6 to M9 made ideal, ``VDD`` still dropped 11.5 mV (1.64 %), so the
+top's grid alone cannot meet 1.7 % with one pin shape a strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 pitch
+     - Lane supply pins
+     - ``VDD``
+     - ``VSS``
+   * - 25 um
+     - one shape a strap
+     - 36.1 mV (5.15 %), lanes
+     - 32.7 mV (4.68 %), lanes
+   * - 6.25 um
+     - one shape a strap
+     - 21.5 mV (3.08 %), lanes
+     - not run
+   * - 25 um
+     - 21.6 um pieces
+     - 10.2 mV (1.46 %), north edge
+     - 17.8 mV (2.54 %), north edge
+   * - 6.25 um
+     - 21.6 um pieces
+     - 8.0 mV (1.14 %), north edge
+     - 13.1 mV (1.88 %), north edge
+
+With the pieces and M8 and M9 at 6.25 um, the lanes drop 3.3 mV on
+``VDD`` and 3.7 mV on ``VSS``, and the spine less than 4 mV. The worst
+point lies in the top row of the north edge strip at x 600 to 640 um.
+About 250 ``BUFx2`` input buffers stand in that row between x 560 and
+660 um, and their current runs along the M1 and M2 rails to M5 straps
+5.4 um apart. With the rails made ideal, ``VSS`` there dropped 5.3 mV.
+Moving three in four of those buffers two, four or six rows down, which
+was done on the database for the analysis only, gave 8.5 mV (1.21 %) on
+``VSS``. ``port_buffers.tcl`` still puts them in one row, so ``VSS`` will
+read about 1.9 % until it spreads them. At the flow's 85 mW a lane,
+``VDD`` reads 8.2 mV (1.17 %).
 
 Clocking
 --------

@@ -41,6 +41,41 @@ puts "abstract: wrote $output/dce_lane_$corner.lib"
 
 # Write the LEF once
 if {$corner eq "slow"} {
+
+  # Split each M5 supply pin into pieces of LANE_SUPPLY_PIECE um
+  # The top's drop analysis draws a block's current at the centre of each pin shape, and one shape a strap
+  # put the whole lane's current on its middle row. The pieces overlap by 1 um, because pdngen removes a
+  # top via that only two abutting pieces cover (PDN-0195).
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set piece [expr {round($::env(LANE_SUPPLY_PIECE) * $dbu)}]
+  set overlap [expr {round(0.5 * $dbu)}]
+  set pieces 0
+  foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        foreach box $boxes {
+          lassign $box layer x_min y_min x_max y_max
+          set count [expr {max(1, ($y_max - $y_min) / $piece)}]
+          for {set index 0} {$index < $count} {incr index} {
+            set bottom [expr {max($y_min, $y_min + ($y_max - $y_min) * $index / $count - $overlap)}]
+            set top [expr {min($y_max, $y_min + ($y_max - $y_min) * ($index + 1) / $count + $overlap)}]
+            set new_pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $new_pin $layer $x_min $bottom $x_max $top
+            $new_pin setPlacementStatus FIRM
+            incr pieces
+          }
+        }
+      }
+    }
+  }
+  puts "abstract: supply pins written as $pieces pieces"
+
   write_abstract_lef -bloat_occupied_layers $output/dce_lane.lef
   puts "abstract: wrote $output/dce_lane.lef"
 }

@@ -68,6 +68,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+# Length of the supply pin pieces in the abstract, four pitches of the top's M6 straps
+export LANE_SUPPLY_PIECE = 21.6
 
 # Layers up to M5, power included
 export MIN_ROUTING_LAYER = M2
