@@ -44,3 +44,14 @@ date,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 2026-12-25,dce_top,ECO repairs on the second pass (own STA; detailed route failed),0.003,0.000,-0.028,,,,,7917b74
 2026-12-25,dce_lane,global route (third run; read buffers tied),-0.086,-21.431,0.006,0,,,,efa3014
 2026-12-25,dce_lane,detailed route and GDS (third run; signoff without drc),-0.094,-20.55,0.003,0,8,,,efa3014
+2026-12-26,dce_lane,detailed placement (run 4),-0.158,-18.069,,,,,,cd1c3d8
+2026-12-26,dce_lane,placement-stage repair (run 4; side step),0.000,0.000,,,,,,cd1c3d8
+2026-12-26,dce_lane,global route (run 4),-0.154,-26.810,-0.015,0,,,,cd1c3d8
+2026-12-26,dce_lane,detailed placement (run 4a; third run's synthesis),-0.178,-26.519,,,,,,cd1c3d8
+2026-12-26,dce_lane,placement-stage repair (run 4a; side step),0.000,0.000,,,,,,cd1c3d8
+2026-12-26,dce_lane,synthesis (run 5),,,,,,17406,75570,8c77d5a
+2026-12-26,dce_lane,detailed placement (run 5),-0.131,-12.969,,,,,,8c77d5a
+2026-12-26,dce_lane,placement-stage repair (run 5; side step),0.000,0.000,0.015,,,,,8c77d5a
+2026-12-26,dce_lane,clock tree (run 5),0.000,0.000,0.017,,,,,8c77d5a
+2026-12-26,dce_lane,global route (run 5),-0.077,-8.246,0.010,0,,19419,,8c77d5a
+2026-12-26,dce_lane,third run after the routed-layout ECO (sign-off slack only),-0.061,-1.348,,,8,,,8c77d5a
