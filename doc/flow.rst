@@ -577,20 +577,14 @@ check, or if a level named with ``--require`` has none.
 Status
 ------
 
-The flow has been run through detailed placement on five frozen copies of the
-RTL, the last with the present outline (run E, 48.9% placed), and
-``lane-abstract`` wrote the views of that placement. Runs E and F (the same
-netlist, with the bank channel at 15 and 30 um) went on through the clock
-tree, which met setup at the placement estimate and added about 10,000 hold
-buffers (51.4%). Run E's global route overflowed in the bank channel. Run
-F's global route has no overflow, and its setup repair on the global route's
-parasitics (from WNS -419 ps) had not finished at the time of writing. The runs, the long paths and the check
-trials are recorded in ``runs/``.
-
-Detailed routing, the final report, IR analysis and the scan shift
-simulation have not been run on the lane yet. On the present outline,
-``ci_checks.tcl`` (both modes) and ``check_floorplan.tcl`` pass on run F's
-global placement, but ``lane-gp`` has not been timed from a clean start.
+The lane has been taken to GDS three times (run R1, the third run and run
+5). Run 5 (flow of commit 8c77d5a) is the present layout and the one that
+sign-off records. Its global route met no
+overflow and left setup at -75.6 ps after 400 repair iterations, and
+sign-off then read -71.6 ps at the slow corner. ``make lane-place-timing``
+shows the placed lane meeting setup once the placement-stage repair has run
+(-130.6 ps before it, +0.08 ps after it). The runs are recorded in
+``runs/dce_lane_pass4.rst``.
 
 Routed-layout ECO
 -----------------
@@ -607,16 +601,24 @@ nets named in the router's marker report, routes them again globally in
 incremental mode and writes ``5_4_eco_grt.odb``.
 
 ``flow/common/eco_route.tcl`` loads that database in a session of its own,
-routes the changed nets in detail (at the top bounded to six passes by
+routes in detail (at the top bounded to six passes by
 ``ECO_ROUTE_END_ITERATION``), refills and writes ``5_route.odb``, from which
-``lane-eco`` and ``top-eco`` rerun the final report and the GDS. This
-detailed route does not yet work on a routed database. At the top it read
-guides for every net and counted 3.1 million violations half way through its
-first pass, so neither target has produced a repaired layout (top ECO
-record, ``runs/dce_top_eco.rst``). The two sessions are kept apart because
+``lane-eco`` and ``top-eco`` rerun the final report and the GDS. Routing only
+the changed nets does not work on a routed database. At the top the router
+read guides for every net and counted 3.1 million violations half way
+through its first pass (top ECO record, ``runs/dce_top_eco.rst``). With
+``ECO_ROUTE_ALL = 1``, which ``lane-eco`` sets, the script removes every
+signal wire first and routes the whole block again from the kept guides.
+On the lane's third run that took 50 minutes on eight threads at 27.3 GB
+and left the same 8 markers as before. The two sessions are kept apart because
 the repairs' timing data (7.6 GB at the top) would otherwise stay loaded
 under the router, which the memory limit stopped at 25.7 GB when both ran in
 one session.
+
+On the third run, with sign-off's own slow-corner parasitics, the repairs
+took setup from -94.4 ps to -32.8 ps in their own timing, and sign-off read
+-61.3 ps (TNS -20.55 to -1.35 ns) and 71 slew pins instead of 189 on the
+layout routed again (``runs/dce_lane_pass4.rst``).
 
 On run R1 the repairs took the extracted slack from -226.4 ps to -226.9 ps
 (the command-table path, which sizing can't mend), setup TNS from -61.9 ns
