@@ -92,7 +92,18 @@ stood 60 to 94 um away, because each parent took one SRAM. Run 5 puts the
 buffer on the nearest leaf net itself, one buffer after the leaf's flops.
 Run 4 was not routed: its detailed route was stopped by the kernel for want
 of memory at 18.8 GB, while other jobs ran beside it. Run 4a was stopped at
-its global route to free the machine.
+its global route to free the machine. Run 5's first detailed route was
+stopped the same way at 29.4 GB; the second, alone on the machine, took
+50 minutes on ten threads at a peak of 30.3 GB and ended after 47 passes
+with the same 8 markers at SRAM pins as every lane run.
+
+Run 5 ends setup repair at global route on the lane's own paths
+(``u_distance/distance_1[30]``) rather than on a memory's pins, and its
+worst placed path is back in the bit reader. The symbol engine still
+stands in two groups, one beside the row tables in the west and one beside
+the command tables in the north-east (``runs/dce_lane_pass5_route.png``),
+so the command tables' address and read paths cross the lane. A region for
+the symbol engine between the tables is the next placement change to judge.
 
 Placed timing
 -------------
@@ -154,3 +165,66 @@ behind the long parent nets described above. The 8 markers are M4 spacing
 between the first read data pin of eight SRAMs and the macro's own
 obstruction (``bank_read_data[0]`` at ``u_bank1/u_macro``, for example),
 which the kit's rule deck does not flag.
+
+Run 5, sign-off
+---------------
+
+Run 5 was judged by one full sign-off run with ``--record`` from commit
+990c6ef, with ``nibbles`` listed under ``[[retimed]]``: its bit 2 has no
+reset and every load writes it to 1, so synthesis keeps it as a constant,
+and without the entry ``rtl`` found 179 registers behind it. The run took
+about 25 minutes and is OPEN: 24 checks pass, among them ``rtl`` for the first
+time (7,199 of 7,453 registers proved, the rest with no difference in 64
+random runs of 20,000 cycles), ``drc``, ``lvs``, ``ir`` and ``goals``, and
+routing, slack, clocks and electrical stay pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - Third run
+     - Run 5
+   * - Setup, func SS
+     - -94.4 ps / -20.55 ns (665 endpoints)
+     - -71.6 ps / -11.61 ns (423 endpoints)
+   * - Setup, func TT / FF
+     - met / not read
+     - +142.9 ps / +210.3 ps
+   * - Hold, worst corner
+     - +3.0 ps
+     - +13.6 ps (FF)
+   * - Port register skew, SS
+     - 123.4 ps (225 registers)
+     - 93.1 ps (167 registers)
+   * - Slew over 0.32 ns, SS / TT / FF
+     - 189 / 150 / 187 pins
+     - 15 / 9 / 10 pins, worst 0.511 ns
+   * - Router markers
+     - 8
+     - 8
+   * - ``rtl``
+     - 458 registers differ
+     - pass
+   * - IR drop, VDD / VSS
+     - pass
+     - 0.25% / 0.24%
+   * - Power (TT, workload)
+     - 69.6 mW
+     - 69.42 mW
+   * - Cells (sign-off ``size``, buffers and ties aside)
+     - not read
+     - 67,687
+   * - Wire length
+     - 676,850 um
+     - 671,481 um
+
+The worst setup path runs from a command table's read data into the offset
+table's address (``u_command0/u_macro/rd_out[8]`` to
+``u_offset/u_macro/addr_in[2]``). The port register skew is held by the
+``u_builder/u_banks`` registers (0.340 ns against a mean of 0.247 ns),
+whose leaf buffers hang on long parent nets in the bank region, and the
+worst slews left are a builder gate's input and those leaf buffers' inputs.
+The lane's abstract and timing views of run 5 were written, one corner a
+session, with the supply pins in pieces, but no top has been built on them.
+Not run on run 5: the routed-layout ECO, whose detailed route needs about
+30 GB and could not run beside sign-off.

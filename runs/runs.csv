@@ -55,3 +55,4 @@ date,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 2026-12-26,dce_lane,clock tree (run 5),0.000,0.000,0.017,,,,,8c77d5a
 2026-12-26,dce_lane,global route (run 5),-0.077,-8.246,0.010,0,,19419,,8c77d5a
 2026-12-26,dce_lane,third run after the routed-layout ECO (sign-off slack only),-0.061,-1.348,,,8,,,8c77d5a
+2026-12-26,dce_lane,detailed route and GDS (run 5; one full sign-off run),-0.072,-11.61,0.014,0,8,,,990c6ef

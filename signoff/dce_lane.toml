@@ -61,3 +61,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
+
+[[retimed]]
+registers = ["nibbles"]
+reason = "nibbles has no reset and every load writes its top bit to 1 ({1'b0, window[1:0]} + 4), so synthesis keeps that bit as a constant with no register"

@@ -19,39 +19,39 @@ um, with the eight routed lanes of run R1 (`runs/dce_lane_route.png`,
 
 The design is not signed off. The RTL is frozen (commit 9032049, see the plan,
 RTL freeze and outline). Both levels have been taken to GDS and judged by
-one `signoff run` of every check. The lane's run (run R1) is OPEN: every
-check passes but five, each in `signoff/pending` with its figure. The top's
-run on its second pass with `--record` (`runs/dce_top_signoff.rst`) is OPEN:
-21 checks pass, including `goals`, and routing, ir, drc, lvs, slack, clocks,
-electrical and levels are pending. The top was routed with its detailed
-router stopped after five passes, so that a routed top existed for sign-off.
+one `signoff run` of every check. The lane's latest run, run 5
+(`runs/dce_lane_pass4.rst`), is OPEN: 24 checks pass, among them `rtl`,
+`drc`, `lvs` and `ir`, and routing, slack, clocks and electrical are
+pending. The top's run on its second pass (`runs/dce_top_signoff.rst`) is
+OPEN: 21 checks pass, including `goals`, and routing, ir, drc, lvs, slack,
+clocks, electrical and levels are pending. The top was built on the lane of
+run R1 and routed with its detailed router stopped after five passes, so
+that a routed top existed for sign-off. No top has been built on run 5 yet.
 
 What stands between this and sign-off:
 
-- Setup. The lane misses by 226 ps at the slow corner (run R1). Its worst
-  wire, a command table's read data crossing the lane, now gets a buffer at
-  the pin, which took the second lane pass from -238 to -86 ps at global
-  route (`runs/dce_lane_pass2.rst`). A third lane run with those buffers,
-  routed to GDS and judged by sign-off without `drc`, misses by 94.4 ps at
-  the slow corner, meets setup at TT and hold everywhere; the rest is the
-  command decode into the bit reader's advance. The top still uses run R1.
-  The top misses by 342 ps on one cloned clock gate's enable, whose port
-  buffer drives a long wire.
-- Hold at the top, -175 ps at the slow corner and 2,122 endpoints at the
-  fast one, mostly scan inputs, from clock skew between gated and ungated
-  registers and between the lanes and the hubs. The flow's repair after
-  global route was off in that pass. The routed-layout ECO mends setup and
-  nearly all hold in its own timing, but its detailed route does not yet
-  work on a routed database (`runs/dce_top_eco.rst`).
-- Routing. The top's 2,473 router violations, its 349 DRC markers and the
-  108 shorts that LVS finds lie in one 50 x 25 um patch of the token merge's
-  output, with 4,034 cells and 20,614 pins. The lane has 8 markers at SRAM
-  pins.
-- Static drop at the top, 5.2% against 2%, beside the east lanes, whose
-  power enters the top's grid only through the M5 to M6 connection.
+- Lane setup, -71.6 ps at the slow corner (run 5; -226.4 ps in run R1).
+  The worst paths run between the command tables and the row tables,
+  because the symbol engine stands in two groups on opposite sides of the
+  lane. The routed-layout ECO took the third run from -94.4 to -61.3 ps but
+  has not been run on run 5.
+- Lane clocks and slew: port register skew 93.1 ps against 62.5 and 15
+  pins over the slew limit, both behind long parent nets of the clock tree
+  in the bank region. The lane's router leaves 8 M4 markers at the first
+  read data pin of eight SRAMs, which the rule deck does not flag.
+- The top misses setup by 342 ps on clock gates that the tree builder
+  cloned, whose enables and test enables nothing repairs after the tree,
+  and hold by 175 ps at the slow corner, mostly on scan inputs. The flow's
+  repair after global route was off in that pass.
+- Routing at the top. The top's 2,473 router violations, its 349 DRC markers
+  and the 108 shorts that LVS finds lie in one 50 x 25 um patch of the token
+  merge's output, with 4,034 cells and 20,614 pins.
+- Static drop at the top, 5.2% against 2%. Most of it came from how the
+  lane's supply pins were drawn in its abstract. Pins written in pieces and
+  denser M8 and M9 straps gave 1.14% and 1.88% on a copy of the layout
+  (`runs/dce_top_trials.rst`), and are in the flow for the next top pass.
 - Clocks at the top: port register skew 77.9 ps against 62.5, clock slew
-  196 ps at TT behind a long gated tree, and slew on the clock gates' test
-  enables.
+  196 ps at TT behind a long gated tree.
 
 The lane synthesizes to about three times the plan's estimate of 26,000
 cells, so its outline was sized again for 52% utilization and the die has
@@ -59,10 +59,10 @@ grown from the plan's 778 x 386 um to 919.8 x 445.9 um.
 
 ## Targets and results
 
-Slacks rest on the SRAMs' typical-only views, so they are estimates. Run R1
-is the lane's first full pass (flow at commit 854341a, RTL of commit 80566d6,
-which the frozen RTL keeps unchanged for the lane). The top's second pass
-was built with the flow of commit 6472e95 on the lane of run R1.
+Slacks rest on the SRAMs' typical-only views, so they are estimates. Run 5
+is the lane's latest pass (flow of commit 8c77d5a, sign-off from commit
+990c6ef, the frozen RTL). Run R1 was its first full pass. The top's second
+pass was built with the flow of commit 6472e95 on the lane of run R1.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -70,16 +70,16 @@ was built with the flow of commit 6472e95 on the lane of run R1.
 | Command rate | 3 cycles a symbol | 2.811 (top), 2.773 (lane) a command token | same |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
-| Lane cells | about 26,000 | 76,311 after synthesis, 87,326 routed | run R1 |
+| Lane cells | about 26,000 | 75,570 after synthesis (run 5), 67,687 routed without buffers and ties (signoff `size`) | run 5 |
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 35,578 synthesized with scan ports (signoff `size`) | top RTL, second pass |
 | Lane utilization | 52%, routed | 51.88% | run R1, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: -147 ps placed, -226.4 ps routed; top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | run R1; top second pass (signoff `slack`) |
-| core_clk, TT | slack >= 0 | lane: -31.3 ps; top: -188.3 ps | same |
-| Hold | slack >= 0 | lane: -10.2 ps at FF on 3 scan-path endpoints; top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
-| Static IR drop | lane 1%, top 2% | lane 0.24%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir` |
+| core_clk 800 MHz, SS | slack >= 0 | lane: -130.6 ps placed before timing repair, +0.08 ps after the placement-stage repair, -71.6 ps routed (423 endpoints); top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | lane run 5; top second pass (signoff `slack`) |
+| core_clk, TT | slack >= 0 | lane: +142.9 ps; top: -188.3 ps | same |
+| Hold | slack >= 0 | lane: +13.6 ps (FF); top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
+| Static IR drop | lane 1%, top 2% | lane 0.25%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir`, lane run 5, top second pass |
 | SLVT share | at most 25% | lane 16.6%, top 9.3% | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, router leaves 8 M4 spacing markers; top: DRC 349 markers beyond the stock rules, LVS 108 shorts, 2,473 router violations, all in the merge patch | run R1; top second pass, full run |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26 and 14; top 30 and 15 | `signoff run --only mutants` |
+| DRC, LVS | clean | lane: DRC and LVS pass, router leaves 8 M4 spacing markers; top: DRC 349 markers beyond the stock rules, LVS 108 shorts, 2,473 router violations, all in the merge patch | lane run 5 (and run R1); top second pass, full run |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 and 14; top 30 and 15 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 98.8% and 95.6%, top 97.7% and 95.9% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains of 928 and 929 flops (routed); top: 16 row chains of 3,956 to 3,964 flops with 3 lockup latches each and 4 top chains (3,529, 3,530, 1,154, 84), all shift correctly in the routed second pass | `scripts/scan_shift/` |
