@@ -107,3 +107,23 @@ they showed:
   resizer routes every changed net again after each endpoint. Estimating
   only the changed nets from placement would bound it, but it was not run
   to completion.
+
+Top on run 5's lane views
+-------------------------
+
+The top was taken from synthesis to global route at commit 990c6ef on the
+views of lane run 5 (supply pins in pieces) with the new grid, on four
+threads. The grid built without error. Placed timing at the slow corner
+(``top_place_timing.rpt``, ideal clocks) met every group: ``core_clk``
++105.8 ps, ``ring_clk`` +92.1 ps, the ``in_*`` inputs with their holding
+register +173.0 ps, hold -28.9 ps before the tree. After the tree and its
+repair the flow's own view read setup -82.2 ps on one endpoint and hold
+-133.3 ps.
+
+The global route did not converge like the second pass's, which needed 8
+extra iterations. At its tenth iteration 348 gcells were over, 127 of them
+at x 300 to 350 um, y 200 to 225 um (the region file) and most of the rest
+in the token merge's output patch at x 400 to 550 um, y 175 to 200 um. The
+trials above with other buffering saw the same. The spine is routed close
+to its capacity around those two blocks, and the next pass has to spread
+them at placement before anything else is judged at global route.

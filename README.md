@@ -98,8 +98,9 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | `make signoff` | Both levels from a clean checkout to GDS and their hand-off views, then `signoff` on each level and the project's own checks (flat timing at both corners and modes, lane utilization, SLVT share, withdrawn shape, reset simulation, scan shift). The lane alone took 2.4 hours on eight threads |
 | `make handoff` | The hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make lane-place`, `make lane-abstract` | The lane through detailed placement, and its LEF and Liberty abstract |
+| `make lane-place-timing` | The placed lane's timing after the flow's placement-stage repair, a side step that does not feed the chain |
 | `make top-place` | The top through detailed placement |
-| `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the changed nets routed again (the detailed route does not yet work on a routed database; see the flow guide, Routed-layout ECO) |
+| `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the level routed again (the lane from its kept guides; the top's detailed route does not yet work on a routed database; see the flow guide, Routed-layout ECO) |
 | `make model` | The two Murphi models of the stream protocol and the stream table |
 | `make vectors`, `make check-model` | Regenerate the test streams and check the reference model |
 
