@@ -121,7 +121,8 @@ repair the flow's own view read setup -82.2 ps on one endpoint and hold
 -133.3 ps.
 
 The global route did not converge like the second pass's, which needed 8
-extra iterations. At its tenth iteration 348 gcells were over, 127 of them
+extra iterations, and was stopped at its fifteenth extra iteration. At its
+tenth, 348 gcells were over, 127 of them
 at x 300 to 350 um, y 200 to 225 um (the region file) and most of the rest
 in the token merge's output patch at x 400 to 550 um, y 175 to 200 um. The
 trials above with other buffering saw the same. The spine is routed close
