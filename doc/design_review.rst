@@ -258,3 +258,162 @@ estimates.
 
 The rules that the protocol models added to these fixes are listed in
 Protocol models (Decisions).
+
+Closure findings
+----------------
+
+The first full pass of both levels was read for causes: run records, the
+pending list, the layout pictures and the worst paths. Each finding below
+names the figure that showed it. C1 to C3 and C8 are RTL changes made in one
+batch ahead of the lane's next synthesis, and each is listed with its reason
+in the plan (RTL changes after the freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - 22,101 cells, 29% of the lane, sit in ``dce_lane``'s own logic
+       (headers, context maps, block switches, command sequencing, safe
+       points and stream records). The floorplan cannot place them as units
+       and the area report cannot say where they go (run 5).
+     - major
+     - Split into modules by function, one a file, proven equivalent to the
+       frozen lane on the synthesized netlists.
+     - Equivalence run of the split, both benches and the mutants
+     - open
+   * - C2
+     - Three encoder streams outside the workload take 3.02 to 3.04 cycles a
+       command symbol against 3 (lane bench).
+     - minor
+     - Cycles a command counted by cause in the lane bench, and the lane's
+       own pipeline cost fixed where it causes the excess.
+     - Lane bench, every stream
+     - open
+   * - C3
+     - No bench run reopens a stream ID (S4), drives every model
+       counterexample (M1 to M14), or delays context-memory responses by up
+       to 64 cycles at the fewest credits.
+     - major
+     - Bench runs added for each.
+     - Top and lane benches
+     - open
+   * - C4
+     - The worst setup path (-71.6 ps, run 5) runs from a command table's
+       read data to a row table's address across the lane, through command
+       logic placed 100 um east of both tables. The symbol engine stands in
+       two groups.
+     - major
+     - Limit and offset rows beside the command tables, and the symbol
+       engine, bit reader and command sequencer placed by region between the
+       row and command tables.
+     - Lane runs from run 6, worst path of each loop at placement and global
+       route
+     - open
+   * - C5
+     - Port register skew 93.1 ps against 62.5 ps (run 5). All 167 registers
+       over hang on one parent buffer, which stands west of the west bank
+       column while its leaves stand in the bank channel. With M5, the only
+       layer over a macro, running north-south, that net runs around the
+       column's end (46.8 fF, 110 ps of wire).
+     - major
+     - Stacked macros stand 2.16 um apart, so M4 can cross a column. Skew is
+       reported by region after global route.
+     - Lane runs from run 6
+     - open
+   * - C6
+     - Eight M4 spacing markers at the first read data pin of every SRAM that
+       has another SRAM abutting below it (run 5). The pin lies 48 nm above
+       the macro's edge, and the lower macro's obstruction needs 72 nm of
+       wide-metal spacing.
+     - minor
+     - The same gap between stacked macros, and the floorplan check fails on
+       stacked macros closer than it.
+     - Lane runs from run 6, ``check_floorplan.tcl``
+     - open
+   * - C7
+     - 15 pins over the slew limit at SS (run 5), among them leaf buffer
+       inputs behind the same long parent nets as C5.
+     - minor
+     - Fixed with C5, the rest by repair at 80% of the limit.
+     - Lane runs from run 6
+     - open
+   * - C8
+     - The token merge's output patch held 4,034 cells and 20,614 pins in
+       50 x 25 um, with 2,473 router violations, 349 DRC markers and 108 LVS
+       shorts (top, second pass). ``tok_ready`` loaded the whole merge.
+     - critical
+     - ``tok_ready`` registered with a skid entry, hub queues apart from the
+       port's packing, and the ``tok_`` pins spread over their queues.
+     - Top bench, top global route of the third pass
+     - open
+   * - C9
+     - The top on run 5's views stopped in global route with 348 gcells over
+       around the region file and the merge. 2,475 nets cross the spine
+       against 1,680 planned.
+     - critical
+     - Demand against track supply counted by layer across the spine, and
+       the region file and ring stages placed from that count.
+     - Top third pass, global route
+     - open
+   * - C10
+     - Setup -341.9 ps on cloned clock gates' enables from ``cm_rsp_valid``,
+       and test-enable slews up to 1.574 ns (top, second pass).
+     - critical
+     - Gates placed where their enables arrive, enables repaired after the
+       tree, and a buffered test-enable tree from ``test_mode``.
+     - Top third pass
+     - open
+   * - C11
+     - Hold -175.4 ps at SS and 2,122 endpoints at FF, mostly scan inputs,
+       behind the lanes' and hubs' skew (top, second pass).
+     - critical
+     - Top tree balanced to the lanes' clock pins with the lanes' insertion
+       delay per corner from their routed views, hold repaired after the tree
+       and after global route.
+     - Top third pass, flat timing
+     - open
+   * - C12
+     - Static drop 5.16% on VDD and 4.68% on VSS against 2% (top, second
+       pass).
+     - critical
+     - Straps every 6.25 um on M8 and M9 and the lane supply pins written in
+       pieces (1.14% and 1.88% on a copy of the second pass).
+     - Top third pass, ``ir``
+     - open
+   * - C13
+     - Top port register skew 77.9 ps against 62.5, clock slew 196 ps at TT
+       on 131 pins behind the arbiter's gated tree.
+     - major
+     - Gated branches built and repaired with the tree.
+     - Top third pass
+     - open
+   * - C14
+     - Removal -53.9 ps on the ring reset synchronizer in shift, 20 scan
+       inputs without a port buffer, 2 pins over capacitance (top, second
+       pass).
+     - minor
+     - Port buffers on every scan input, repair after the tree.
+     - Top third pass
+     - open
+   * - C15
+     - The top's detailed route was stopped after five passes, and its ECO
+       stage cannot route a routed database.
+     - major
+     - Routing runs to convergence, and the top's ECO drops the signal wires
+       and routes from the kept guides, as the lane's does.
+     - Top third pass, ``make top-eco``
+     - open
+   * - C16
+     - Flat timing has not been run on a signed-off pair of netlists.
+     - major
+     - The flat-timing script on the final netlists and SPEF at both
+       corners and both modes.
+     - ``make signoff``
+     - open
