@@ -80,10 +80,12 @@ top-picture: top-place
 	  $(wildcard $(TOP_ROOT)/build/platform/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(LANE_LEF)
 
 # Routed-layout ECO: slew, setup and hold repair on parasitics extracted in the same session, then in a
-# session of its own the changed nets routed again with the router bounded, then fill, the final report and
-# the GDS again
+# session of its own every signal wire dropped and the top routed again from the kept guides to convergence,
+# as the lane's ECO does, then fill, the final report and the GDS again
+# Routing only the changed nets on the routed top made the router count millions of violations against the
+# old wires in its first pass, so the second pass bounded it at six passes and left shorts.
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 \
-  ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_END_ITERATION=6
+  ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_ALL=1
 top-eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
