@@ -20,7 +20,7 @@ TOP_ORFS_ROUTE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-picture top-route-picture top-rename-nets top-eco
+  top-views top-picture top-route-picture top-rename-nets top-eco top-spine-report
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -38,6 +38,16 @@ top-place: top-floorplan
 # Global route of the placed design, before the clock tree, for the spine's track use
 top-place-grt: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/dce_top/global_route.tcl RUN_LOG_NAME_STEM=top_grt
+
+# Routing demand against track supply across the spine, on a placed or routed database
+# The router's layer adjustments are read from the platform's global route script and the flow's hook.
+SPINE_ODB ?= $(TOP_RESULTS)/3_place.odb
+SPINE_REPORT ?= $(TOP_WORK)/reports/asap7/dce_top/base/top_spine_demand.rpt
+top-spine-report: top-platform
+	mkdir -p $(dir $(SPINE_REPORT))
+	SPINE_ODB=$(SPINE_ODB) SPINE_REPORT=$(SPINE_REPORT) \
+	  SPINE_GRT_SCRIPTS="$(TOP_ROOT)/build/platform/asap7/fastroute.tcl $(TOP_ROOT)/flow/dce_top/grt_pre.tcl" \
+	  openroad -no_init -exit $(TOP_ROOT)/scripts/spine_demand.tcl
 
 # Clock trees, then global route, detailed route and fill, then the final report and GDS
 top-cts: top-place
