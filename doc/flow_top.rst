@@ -787,6 +787,11 @@ with the lane as an empty cell (``GDS_ALLOW_EMPTY``).
      - a global route of the placed design before the clock tree, the
        spine's track use (``top_grt_spine.rpt``) and the timing on the routed
        layers (``top_grt_timing.rpt``)
+   * - ``top-spine-report``
+     - ``top_spine_demand.rpt``: the nets that cross each 25 um column
+       boundary of the spine and that leave it for the lane rows, against
+       the free tracks of each layer, for the database that ``SPINE_ODB``
+       names (``3_place.odb`` unless you give another)
    * - ``top-cts``
      - ``4_cts.odb``, with the lane trunk's balance in the step's log
    * - ``top-grt``

@@ -352,9 +352,8 @@ proc unit_of_inst {inst} {
   if {[[$inst getMaster] getName] eq $::lane_master} {
     return $name
   }
-  set slash [string first / $name]
-  if {$slash > 0} {
-    return [string range $name 0 $slash-1]
+  if {[regexp {^([A-Za-z0-9_]+)/} $name -> unit]} {
+    return $unit
   }
   return top
 }
