@@ -5,6 +5,7 @@ SIGNOFF_OUT = $(ROOT)/build/signoff
 
 include flow/dce_lane/lane.mk
 include flow/dce_top/top.mk
+include flow/handoff.mk
 
 .PHONY: ci ci-flow check-function check-early check-withdrawn model vectors check-model design-json signoff \
   signoff-layouts signoff-checks handoff
@@ -69,9 +70,8 @@ signoff-checks:
 	  --netlist $(LANE_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
-# Hand-off views of both levels
-handoff: signoff-layouts
-	ls -l $(LANE_VIEWS) $(TOP_VIEWS)
+# Hand-off views of both levels, from the layouts and sign-off runs that make signoff leaves
+handoff: handoff-check
 
 # Protocol models, outside CI
 model:
