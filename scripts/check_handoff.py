@@ -153,6 +153,16 @@ def check_sdc(check, handoff, row):
     check.note(f"{row['file']}: clocks {expectations(row).get('clocks')}")
 
 
+def check_scan(check, handoff, row):
+    text = (handoff / row["file"]).read_text()
+    chains = set(re.findall(r"^chain (\d+)", text, re.MULTILINE))
+    wanted = int(expectations(row).get("chains", "0"))
+    if chains != {str(chain) for chain in range(wanted)}:
+        check.fail("scan", f"{row['file']} lists chains {sorted(chains, key=int)[:5]}..., expected 0 to {wanted - 1}")
+    else:
+        check.note(f"{row['file']}: {wanted} chains")
+
+
 def check_spef(check, handoff, row):
     design = None
     nets = 0
@@ -253,7 +263,7 @@ def main():
     # Every view of each level
     for level in LEVELS:
         mine = [row for row in rows if row["level"] == level]
-        wanted = {("gds", "", ""), ("lef", "", ""), ("netlist", "", "")}
+        wanted = {("gds", "", ""), ("lef", "", ""), ("netlist", "", ""), ("scan", "", "")}
         wanted |= {("spef", corner, "") for corner in CORNERS} | {("lib", corner, "") for corner in CORNERS}
         wanted |= {("sdc", corner, mode) for corner in CORNERS for mode in MODES}
         have = {(row["view"], row["corner"], row["mode"]) for row in mine}
@@ -281,6 +291,8 @@ def main():
             check_sdc(check, handoff, row)
         elif row["view"] == "spef":
             check_spef(check, handoff, row)
+        elif row["view"] == "scan":
+            check_scan(check, handoff, row)
         elif row["view"] == "table" and (handoff / row["file"]).stat().st_size == 0:
             check.fail("table", f"{row['file']} is empty")
     if layouts.get("dce_top") is not None and layouts.get("dce_lane") is not None:

@@ -26,6 +26,9 @@ PERIODS = {
     ("dce_top", "shift"): {"core_clk": 10.0, "ring_clk": 10.0, "cfg_clk": 10.0},
 }
 
+# Scan chains of each level, from the flow settings
+SCAN_CHAINS = {"dce_lane": 8, "dce_top": 20}
+
 # Masters without function, which write_verilog leaves out
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_ANTENNACELL"}
 
@@ -176,6 +179,11 @@ def level_views(args, level):
                     shutil.copyfileobj(handle, target)
         record(handoff, level, "netlist", engine, netlist, "flow/handoff.mk (lane netlist, then top netlist)", run,
                expect=f"modules=dce_lane,dce_top lanes={counts.get('dce_lane', 0)}")
+
+    # Scan chains in shift order
+    stitcher = "flow/dce_top/scan_stitch.tcl" if level == "dce_top" else "flow/common/scan_stitch.tcl"
+    copy(handoff, level, "scan", results / "scan_chains.txt", f"{level}_scan_chains.txt", f"{stitcher} (chain report)",
+         run, expect=f"chains={SCAN_CHAINS[level]}")
 
     # Constraints of each mode as sign-off read them, one file a corner for the reference register
     for mode in MODES:
