@@ -5,7 +5,8 @@ The sign-off command judges each level on its own, and leaves five questions
 to the project: the SLVT share at each level, the lane's utilization, whether
 every control output is known after reset, whether every scan chain shifts,
 and whether the design meets timing once the lanes and the top are timed
-together. Each has a short script. Every script prints its progress as it
+together. Each has a short script, and a sixth reads the hand-off views
+back. Every script prints its progress as it
 runs, ends with a ``PASS`` or ``FAIL`` line and exits non-zero on failure. A
 missing input, tool or report section, a crash or a time-out is a failure,
 never a pass.
@@ -33,6 +34,13 @@ never a pass.
      - Both levels' final netlists and parasitics, the top constraints
      - Every loaded net is annotated and setup and hold slack are not
        negative
+   * - ``scripts/check_handoff.py``
+     - ``build/handoff``, its manifest and the sources it names
+     - Every view is present, unchanged, no older than its source and of
+       the manifest's commit, and reads back as the database gave it
+       (GDS top cell and outline, instance count, Liberty pins against the
+       LEF, clocks of each SDC, design of each SPEF, the lanes merged in
+       the top's GDS)
 
 SLVT share
 ----------

@@ -101,6 +101,41 @@ clocks goes through a two-flop synchronizer of the receiving clock, and every
 reset is asserted asynchronously into a synchronizer followed by two plain
 flops, so that both its assertion and its release are clocked.
 
+Exit criteria
+-------------
+
+The specification's four exit criteria are shown on the released design by
+these checks and runs. ``make signoff`` runs the first three and ``make
+handoff`` the fourth, each on the layouts of the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exit criterion
+     - Shown by
+     - Passes when
+   * - No netlist or DEF at any level holds the withdrawn shape
+     - ``scripts/check_withdrawn.py`` in ``make signoff``, over every
+       netlist, DEF, database and layout of both levels and the platform
+       copy
+     - it finds ``fakeram_256x64`` nowhere
+   * - One literal per four cycles per lane
+     - the sustained workload of the testbench in the ``bench`` check of
+       ``signoff run`` at both levels
+     - ``bench_cycles_per_literal`` is 4.0 at each level
+   * - All targets met at lane and top level
+     - ``signoff run`` of ``signoff/dce_lane.toml`` and
+       ``signoff/dce_top.toml`` on the final layouts, and the project's own
+       checks in ``make signoff`` (Project checks)
+     - both levels give SIGNOFF PASS and every own check passes, with
+       ``signoff/pending`` empty
+   * - Hand-over of GDS, netlists, constraints, extracted parasitics and
+       lane abstracts, with both levels closed on the rebanked memories
+     - ``make handoff`` and its ``scripts/check_handoff.py`` on the layouts
+       and sign-off runs of the third criterion
+     - the check passes on every view of both levels (Laudanum-DCE
+       integration notes, Hand-off views)
+
 Documents
 ---------
 

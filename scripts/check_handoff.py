@@ -245,8 +245,8 @@ def main():
         if str(path.stat().st_size) != row["bytes"] or sha256(path) != row["sha256"]:
             check.fail("changed", f"{row['file']} differs from the manifest's size or checksum")
         if row["commit"] != header.get("commit") or row["dirty"] != header.get("dirty"):
-            check.fail("stale", f"{row['file']} was built at commit {row['commit'][:12]}, the manifest's is "
-                                f"{header.get('commit', '')[:12]}")
+            check.fail("stale", f"{row['file']} was built at commit {row['commit'][:12]} (dirty tree {row['dirty']}), "
+                                f"the manifest's is {header.get('commit', '')[:12]} (dirty tree {header.get('dirty')})")
         if args.delivered:
             continue
         source = Path(row["source"])
