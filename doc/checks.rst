@@ -311,6 +311,14 @@ failed as shown.
      - An empty constraints file
      - ``no constrained setup or hold path``, FAIL
 
+The hand-off check has a committed self-test,
+``scripts/check_handoff_selftest.sh``, which plants seven faults in a linked
+copy of ``build/handoff`` (a SPEF removed, a LEF pin removed, a netlist
+instance removed, an SDC older than its source, another commit on a
+manifest row, an unlisted file, a renamed GDS top cell) and passes only
+when the check fails and reports each of them. Its run is recorded in
+``runs/handoff_trial.rst``.
+
 Results so far
 --------------
 

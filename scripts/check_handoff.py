@@ -193,8 +193,9 @@ def check_abstract(check, handoff, level, rows, lane_rows):
         wanted = expectations(row).get("lane_view")
         lane_row = lane_views.get((row["view"], row["corner"]))
         if wanted and (lane_row is None or wanted != lane_row["source_sha256"]):
-            check.fail(row["view"], f"the top was signed off on another lane {row['view']} than the hand-off's "
-                                    f"{row['corner']} view")
+            corner = f" {row['corner']}" if row["corner"] else ""
+            check.fail(row["view"], f"the top was signed off on another lane {dict(lef='LEF', lib='Liberty')[row['view']]}{corner} view "
+                                    f"than the hand-off's")
     for row in rows:
         if row["view"] != "lib":
             continue
