@@ -194,8 +194,8 @@ def check_abstract(check, handoff, level, rows, lane_rows):
         lane_row = lane_views.get((row["view"], row["corner"]))
         if wanted and (lane_row is None or wanted != lane_row["source_sha256"]):
             corner = f" {row['corner']}" if row["corner"] else ""
-            check.fail(row["view"], f"the top was signed off on another lane {dict(lef='LEF', lib='Liberty')[row['view']]}{corner} view "
-                                    f"than the hand-off's")
+            view = {"lef": "LEF", "lib": "Liberty"}[row["view"]]
+            check.fail(row["view"], f"the top was signed off on another lane {view}{corner} view than the hand-off's")
     for row in rows:
         if row["view"] != "lib":
             continue

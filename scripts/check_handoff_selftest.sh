@@ -91,7 +91,7 @@ expected=(
   "FAIL lib dce_lane/lib/dce_lane_SS.lib pins differ from the LEF"
   "FAIL netlist dce_lane/netlist/dce_lane.v has"
   "FAIL stale dce_top/sdc/dce_top_func_SS.sdc is older than its source"
-  "FAIL stale dce_top/lib/dce_top_TT.lib was built at commit 000000000000 (dirty tree no)"
+  "FAIL stale dce_top/lib/dce_top_TT.lib was built at commit 000000000000"
   "FAIL unlisted dce_top/gds/extra.gds"
   "FAIL gds dce_lane/gds/dce_lane.gds has top cells ['dce_lane_renamed']"
 )
