@@ -92,8 +92,8 @@ Placement
 
 The engine may be placed in R0 or MY. Its pins lie on the top's M4, M6 and
 M7 tracks, and a pin stays on the track grid only where the mirror keeps its
-offset. Mirrored about the x axis (MX or R180), the west and east M4 pins
-fall half a track off the M4 grid, because 445.92 um less twice the track
+offset. Turned so that north and south swap (MX or R180), the west and
+east M4 pins fall half a track off the M4 grid, because 445.92 um less twice the track
 offset of 0.012 um is 9,289.5 pitches of 0.048 um. In R0 the origin must lie
 on a multiple of 0.064 um in x and 0.192 um in y, and in MY at 0.016 um past
 a multiple of 0.064 um in x. The table "Orientations of dce_top" in
@@ -197,10 +197,12 @@ second pass gave these figures, in ps:
      - 35.0 to 40.6
      - 28.8 to 33.7
 
-Time the engine through its Liberty, which counts from the clock pins, or
-through the netlist and parasitics with the engine's SDC. Both include the
-tree inside the engine, so you only balance your own tree to the engine's
-clock pin against your registers that talk to it.
+The port budgets count from the clock at the engine's registers, which
+arrives the insertion delay after the clock pin. Balance your tree so that
+the engine's clock pin is early by that delay against your registers that
+talk to the engine, as the top does for its lanes (Top-level flow,
+Clocking). You can time the engine through its Liberty, which counts from
+the clock pins, or through its netlist and parasitics with its SDC.
 
 Port budgets
 ------------
