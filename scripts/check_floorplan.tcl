@@ -7,7 +7,7 @@ proc fail {item message} {
 }
 
 # Load the placed lane and the flow settings
-foreach name {RESULTS_DIR LANE_ODB MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_ENABLE_PORT} {
+foreach name {RESULTS_DIR LANE_ODB MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y LANE_MACRO_GAP MAX_ROUTING_LAYER SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_ENABLE_PORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "check_floorplan: setting $name is missing"
   }
@@ -99,6 +99,27 @@ if {$legal} {
     fail keepout "$intruders cells in all lie inside macro keep-outs"
   }
 }
+
+# Stacked macros: at least the gap apart in y wherever they overlap in x
+# An abutting macro's obstruction breaks the wide-metal spacing at the first read data pin of the one above.
+set gap [expr {round($::env(LANE_MACRO_GAP) * $dbu)}]
+set close 0
+foreach lower $macros {
+  set low [$lower getBBox]
+  foreach upper $macros {
+    set high [$upper getBBox]
+    if {$upper eq $lower || [$high xMin] >= [$low xMax] || [$high xMax] <= [$low xMin] || [$high yMin] < [$low yMax]} {
+      continue
+    }
+    set distance [expr {[$high yMin] - [$low yMax]}]
+    if {$distance < $gap} {
+      incr close
+      fail stacking [format "%s stands %.3f um above %s, less than %s um" [$upper getName] \
+        [expr {$distance / $dbu}] [$lower getName] $::env(LANE_MACRO_GAP)]
+    }
+  }
+}
+puts "check_floorplan: $close stacked macros closer than $::env(LANE_MACRO_GAP) um"
 
 # Macro orientation: the side on which each macro's signal pins face
 set facing {

@@ -53,6 +53,9 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 # Every bank pin faces the select channel, and about 650 nets enter it from the south. At 15 um it overflowed.
 export LANE_BANK_CHANNEL ?= 30.0
+# Rows between stacked macros, all of it keep-out: room for M4 wires across a column, and clear of the
+# wide-metal spacing at the first read data pin
+export LANE_MACRO_GAP ?= 2.16
 # Keep-outs, then a fixed buffer at each command table's read data pin (run R1 missed setup on that wire)
 export POST_MACRO_PLACE_TCL = $(LANE_FLOW)/read_buffers.tcl
 export LANE_READ_BUFFER_MACROS = u_command0 u_command1 u_command2 u_command3

@@ -20,7 +20,7 @@ LANE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_ROOT)/flow/dce_la
 LANE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=4
 LANE_ROUTE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=8
 
-.PHONY: lane-eco platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
+.PHONY: lane-clock-groups lane-eco platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
   lane-route-picture
 
 platform:
@@ -45,6 +45,12 @@ lane-cts: lane-place
 
 lane-grt: lane-cts
 	$(LANE_ROUTE_ORFS) grt
+
+# Clock arrival by tree group, on the global route's parasitics where there is one
+LANE_CLOCK_GROUPS_ODB ?= 5_1_grt.odb
+lane-clock-groups:
+	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups \
+	  LANE_ODB=$(LANE_CLOCK_GROUPS_ODB)
 
 # Detailed route, fill, final report and GDS
 lane-route: lane-grt
