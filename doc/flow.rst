@@ -238,15 +238,17 @@ pin on an M4 track.
    * - Macros
      - Place
      - Orientation, pins facing
-   * - ``u_length``, ``u_limit``, ``u_offset``
+   * - ``u_offset``, ``u_limit``, ``u_length``
      - Stacked down the west edge from the north-west corner, in that order,
-       abutting. 32.4 um of rows is left under ``u_offset``.
+       2.16 um apart (``LANE_MACRO_GAP``). 28 um of rows is left under
+       ``u_length``.
      - MY, east
    * - ``u_bank0`` to ``u_bank3``
-     - West column of banks, from the north edge down, abutting
+     - West column of banks, from the north edge down, 2.16 um apart
      - MY, east
    * - ``u_bank4`` to ``u_bank7``
-     - East column, flush with the east edge of the core
+     - East column, flush with the east edge of the core, level with the
+       west column
      - R0, west
    * - ``u_command0`` with ``u_command1``, ``u_command2`` with ``u_command3``
      - Two back-to-back pairs on the north edge, with equal gaps of about
@@ -257,13 +259,25 @@ The two bank columns face each other across a 30 um channel
 (``LANE_BANK_CHANNEL``), which holds the bank and byte select of the literal
 read. Every pin of the eight banks faces the channel, and about 650 nets
 (write data, addresses, enables and the select output) enter it from its
-south end. At the plan's 15 um the global route overflowed there. ``u_limit`` sits in the middle of the west edge, level with the banks,
-and ``u_offset`` below it, so the literal
-loop (row read, compare, index, bank read) runs east-west across the middle of
-the lane. The command tables stand above the command decoder. The south 86 um
-of the lane east of the row memories hold no macro and take the input buffer,
-the token queue, the context-memory queue and save and restore, next to their
-pins.
+south end. At the plan's 15 um the global route overflowed there.
+
+The limit and offset rows stand at the top of the west edge, beside the
+command tables. The command loop runs from a command table's read data
+through the symbol engine and the command logic to their address in one
+cycle, and in run 5, with ``u_offset`` at the bottom of the stack, it was
+the worst path (-71.6 ps). The code-length buffer ``u_length`` stands below
+them, nearer the header logic that writes it.
+
+Stacked macros stand 2.16 um apart, a gap that is all keep-out, for two
+reasons. A macro's first read data pin lies 48 nm above its lower edge, and
+an abutting macro's obstruction below it broke the 72 nm wide-metal spacing
+of M4 there. The router left one marker at each such pin in every lane run
+up to run 5. And M5, the only layer over a macro, runs north-south, so no
+wire could cross a column of abutting macros. The clock net to the bank
+channel's registers ran around the end of the west bank column (46.8 fF,
+about 110 ps of wire in run 5), and those registers came 93 ps after the
+mean arrival. The gap gives M4 a path across each column. The floorplan
+check fails on stacked macros closer than the gap.
 
 Keep-outs
 ~~~~~~~~~
