@@ -93,6 +93,10 @@ export IO_PLACER_V = M3 M5
 
 # Placement, with new cells tied to the supplies after each step
 export PLACE_DENSITY_LB_ADDON = 0.2
+# Timing weights at six points of global placement, up to 5 on the worst nets
+# With the stock two points and 1.9, the bit reader stood 140 um from the prefix decoder, whose window,
+# decode and advance loop is one cycle, and that loop was the worst placed path (-101.2 ps, trial 6a).
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {79 64 49 29 21 15} -timing_driven_net_weight_max 5
 # Repair for slew to 80% of the Liberty limit: in the third run sign-off's routed slews stood up to 20% above
 # the limit on most of the 189 pins over it, where the flow's estimates had met it
 export SLEW_MARGIN = 20

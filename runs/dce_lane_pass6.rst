@@ -1,0 +1,158 @@
+Lane floorplan for run 6
+========================
+
+Run 5 (``runs/dce_lane_pass4.rst``) missed setup by 71.6 ps and port
+register skew by 30.6 ps in sign-off, and its router left 8 markers. Its
+paths and clock arrivals were read again for the causes before the next
+synthesis.
+
+Causes read from run 5
+----------------------
+
+Setup. Of the 420 failing endpoints at the slow corner (own timing on
+sign-off's parasitics), 101 end in the bit reader's window and 8 in the row
+tables' address, all starting at ``u_command0``'s read data. The worst path
+runs from the table's read buffer at (60, 136) um into the symbol engine at
+(83 to 105, 140), down to the command logic at (138 to 170, 64 to 70), and
+back west to ``u_offset``'s address pins at (34, 72): about 250 um of wire
+in one cycle. The other groups were ``order_entry`` into ``u_length``
+(196 endpoints, -52.7 ps), with the header logic at (78, 58) and the buffer's
+pins at the top of the west edge, and ``direct_code`` into the distance unit
+(-65.7 ps).
+
+Clock skew. All 167 registers over the limit hang on one fifth-level buffer
+of the tree, ``clkbuf_5_31``, at (151.7, 148) um, while its leaf buffers
+stand in the bank channel at (182, 138). The buffer had been legalized off
+the west bank column to its west side. M5 is the only layer over a macro
+and runs north-south, so the net ran around the south end of the column:
+46.8 fF on a buffer with 10 loads, and 139 ps from that buffer to the leaf
+buffer's output against about 33 ps elsewhere. The tree builder's estimate
+drew the wire straight across the bank and balanced it as a short one.
+
+Router markers. Every marker lies at the first read data pin of a macro with
+another macro abutting below it (``u_limit`` above ``u_offset``, ``u_length``
+above ``u_limit``, and three in each bank column). The pin lies 48 nm above
+the macro's lower edge, and the lower macro's obstruction, a wide shape,
+needs 72 nm of M4 spacing (the technology's spacing table). The bottom macro
+of each stack has none.
+
+Changes
+-------
+
+- The limit and offset rows stand at the top of the west edge, beside the
+  command tables, and the code-length buffer below them.
+- Stacked macros stand 2.16 um apart (``LANE_MACRO_GAP``), a gap that is all
+  keep-out. It clears the spacing at the first pin and lets M4 cross a
+  column. ``scripts/check_floorplan.tcl`` fails on stacked macros closer
+  than the gap. On run 5's placement it failed, as it should::
+
+     check_floorplan: FAIL stacking u_bank0/u_macro stands 0.000 um above u_bank1/u_macro, less than 2.16 um
+     ...
+     check_floorplan: 8 stacked macros closer than 2.16 um
+
+- ``scripts/clock_groups.tcl`` (``make lane-clock-groups``) reports each
+  register's clock arrival by the tree's fifth-level buffer, with global
+  route parasitics where the database has a route, so that a group behind a
+  detour shows before the detailed route.
+
+Trial 6a
+--------
+
+Trial 6a took run 5's synthesis through the new floorplan to global route
+and detailed route (flow of commit b362751, six threads, then eight for the
+route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Run 5
+     - Trial 6a
+   * - Placed WNS / TNS, ideal clocks, before repair
+     - -130.6 ps / -13.0 ns
+     - -101.2 ps / -8.9 ns
+   * - After the tree and its repair, setup / hold
+     - -0.09 ps / +17.2 ps
+     - -0.41 ps / +19.7 ps
+   * - Global route, start of repair
+     - -266.6 ps
+     - -107.5 ps
+   * - Global route, end of repair
+     - -75.6 ps / -8.05 ns
+     - -32.9 ps / -0.26 ns
+   * - Global route overflow
+     - 0
+     - 0
+   * - Latest register group over the mean arrival
+     - +93 ps (sign-off, routed)
+     - +32 ps (global route parasitics)
+
+At placement the command table's paths into the row tables went from -85.4
+to -39.9 ps and into the bit reader from -130.6 to -99.3 ps. The bit
+reader's own loop (window, prefix decoder, advance, window) is now the worst
+placed path at -101.2 ps, where it was -65.1 ps in run 5, and the placement
+repair takes it up. After global route the register groups spread from
+-18.5 to +32.2 ps around the mean, and the bank channel's group is at
++26.3 ps on average.
+
+Trial 6b: a fence for the decode core
+-------------------------------------
+
+Trial 6b tried to place the symbol engine and the bit reader by region, in
+a fence between the rows' keep-out and the command tables' keep-out, sized
+for 50% density (``regions.tcl``, not kept).
+
+- With the fence made before global placement, the placer stopped with
+  GPL-0305 (diverged). Its log counted 10,764 um2 of fixed instances into
+  the fence's 1,540 um2 and gave the fence a utilization of -9.7%, so the
+  placer's regions cannot be used with this floorplan's macros and
+  blockages.
+- With the fence made after global placement and the modules' cells drawn
+  into it in their placed order, detailed placement honoured it once
+  ``improve_placement`` was followed by another legalization, and new cells
+  whose every neighbour lay in the fence were added to its group. But the
+  cells around the core stayed where the placer had put them for the core's
+  old position. Placed WNS went from -101.2 to -299.8 ps, the bit reader's
+  loop being the worst and ``u_command3`` 100 um from the fence.
+
+The fence was dropped, and the macro arrangement of trial 6a stands for the
+floorplan half of the change.
+
+Trial 6c: timing weights in global placement
+--------------------------------------------
+
+In trial 6a the symbol engine's prefix decoder stood between the row and
+command tables at (45, 89) um, but the bit reader stood at (190, 61), near
+the token queue, the input buffer and the distance unit that also read its
+window. The reader's loop through the prefix decoder is one cycle, so it
+crossed the lane twice. The placer reweights the worst nets at two points
+with a weight of at most 1.9. Trial 6c ran 6a's global placement again with
+reweighting at six points (overflow 0.79 to 0.15) and a weight of at most 5
+(``GLOBAL_PLACEMENT_ARGS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed, ideal clocks, before repair
+     - Trial 6a
+     - Trial 6c
+   * - WNS / TNS
+     - -101.2 ps / -8.9 ns
+     - -102.6 ps / -7.07 ns
+   * - Failing endpoints
+     - 172
+     - 105
+   * - Bit reader's own loop
+     - -101.2 ps (45 endpoints)
+     - met
+   * - Command table into the bit reader
+     - -99.3 ps (58)
+     - -102.6 ps (72)
+   * - Command table into the row tables
+     - -52.3 ps (5)
+     - -1.3 ps (1)
+
+The reader still stands in the east, so its loop is met with repeaters
+rather than by distance, and the command table's path into it is the worst
+left. The setting is kept for run 6. Global placement takes about twice as
+long with six reweighting points.
