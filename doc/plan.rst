@@ -59,6 +59,44 @@ The first synthesis of the full lane gave about three times that cell count,
 so the outline has been sized again from the placed lane, and the die has
 grown with it.
 
+Command rate
+~~~~~~~~~~~~
+
+A lane must sustain one command or distance symbol in three cycles. The rate
+is taken over the steady command runs of a stream at ``ltok_``. A run is at
+least 16 consecutive ``INSERT_COPY`` and ``DISTANCE`` tokens with no literal
+between them, and it lasts from the cycle after its first token is taken to
+the cycle in which its last token is taken. Each token counts as one symbol,
+so a command whose distance is implicit counts two symbols for the one that
+it decodes. The rate of a stream is the counted cycles of its runs divided by
+their tokens after the first, and it must be at most 3.0.
+
+Every cycle of a run is counted except the stalls below, which wait on other
+agents or have their own limit. A cycle with more than one of them is left out
+under the first in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - Cycles left out
+   * - Output
+     - ``ltok_valid`` is high and ``ltok_ready`` is low.
+   * - Tail word
+     - From the request of a tail-word read to the answer that carries the
+       lane's count of ``DISTANCE`` tokens. The read-back at open is not a
+       stall.
+   * - Input
+     - ``INPUT_WAIT`` counts while the lane holds no unread beat.
+   * - Rebuild
+     - From the request of the first word of a saved tree to the cycle in
+       which ``BUILD_COUNT`` counts its table.
+
+The counted cycles therefore include block switches, distance map rows read
+from the region, the history steps of each copy, the refill of the bit
+window, and the three cycles of each rebuild in which the tree cache starts
+the reload and hands the table back.
+
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 

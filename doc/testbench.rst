@@ -455,13 +455,10 @@ takes each token.
   cycles from the beat that carries the run's first token to the beat that
   carries its last, divided by the literals after the first token. The runs of
   each lane are added up, and the figure is the worst lane.
-* ``cycles_per_command``: for each run of at least 16 consecutive
-  ``INSERT_COPY`` and ``DISTANCE`` tokens with no literal between them, the
-  cycles from the first token to the last, divided by the tokens after the
-  first. Each token counts as one symbol, so a command whose distance is
-  implicit (insert-and-copy codes 0 to 127) counts two symbols for one
-  decoded, and the figure is optimistic by up to that share. The figure is
-  the worst lane.
+* ``cycles_per_command``: the command rate of the design plan (Main sizes
+  and margins, Command rate), taken at ``tok_`` over the same runs. The top
+  bench cannot see a lane's stalls, so it counts every cycle of the runs and
+  its figure lies at or above the rate. The figure is the worst lane.
 * ``rebuild_cycles``: the largest ``BUILD_MAX`` read from the eight lanes
   after the run. The rebuild stream's first meta-block has 24 complete
   256-symbol literal trees.
@@ -520,7 +517,10 @@ the top and the window-copy engine around one lane.
        error. ``SAVED`` must follow a cycle with ``lctl_safe`` high, and its
        position must not lie beyond the bytes delivered in that cycle.
    * - Registers
-     - One-cycle accesses, read data taken in the next cycle.
+     - One-cycle accesses, read data taken in the next cycle. In the vectors
+       and stalls runs, every cycle of a stream without another access reads
+       ``INPUT_WAIT`` while the lane holds fewer than two beats and
+       ``BUILD_COUNT`` otherwise.
      - Counters clear on a write, read-only registers ignore writes,
        counters never fall or exceed what the stream can give, and
        ``LANE_STATUS`` shows the stream while it runs. After a stream that
@@ -547,7 +547,7 @@ In reset, no lane output may be high from the second cycle on.
    * - ``+test=stalls +seed=1`` and ``+seed=2``
      - The odd-index encoder streams, half in each run, with ``ltok_ready``
        at 60%, input gaps, beats of 1 to 32 bytes, slow grants and answers,
-       late events and late tail words.
+       late events and late tail words. Prints the command runs by cause.
    * - ``+test=save +seed=1`` and ``+seed=2``
      - A sixth of the encoder streams each, saved three times at random
        points (half of them in a cycle with ``lctl_safe`` high), with a short
@@ -578,7 +578,48 @@ Lane throughput figures
 
 The vectors run prints the same four figures as the top's workload run, with
 the definitions of `Throughput figures`_, measured at the ``ltok_`` port with
-``ltok_ready`` held high and no input gaps. Each stream runs on the lane by
+``ltok_ready`` held high and no input gaps. Unlike the top bench, it leaves out
+the stalls that the command rate excludes, and finds them from the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - How the bench finds it
+   * - Output
+     - ``ltok_valid`` high and ``ltok_ready`` low.
+   * - Tail word
+     - A read of region word 4 after the first one of the stream, until an
+       answer to such a read carries the number of ``DISTANCE`` tokens taken.
+   * - Input
+     - ``INPUT_WAIT`` read in consecutive cycles rises while the lane holds no
+       beat that it has not returned with ``lin_free``.
+   * - Rebuild
+     - ``BUILD_COUNT`` rises. The stall starts at the request of the tree's
+       first word, found by walking back from the last read before the count
+       (the histogram word, at the lowest address) over reads at most 11
+       words above it. A read of another kind ends the walk, and a write
+       empties the log, so a table built during a header from the lengths
+       in ``u_length`` adds no stall.
+
+A read answers with the count of two cycles before, which the bench allows
+for. A build counted while the bench reads ``INPUT_WAIT`` is placed in the
+first cycle after the last read of ``BUILD_COUNT``, which makes the rebuild
+stall shorter, never longer. The bench was compared with the lane's own
+states in a copy under ``build/`` that reads them. It gave the same class in
+every cycle of the runs but three cycles of each rebuild (the tree cache
+state before the first read and after the count) and the first cycle of
+each tail-word wait (the state before the read request), which the bench
+counts as pipeline.
+
+The run prints one line for each stream and a table of the command runs by
+cause, in cycles a symbol. The column ``counted`` is the rate, and ``all``
+counts every cycle of the runs as the top bench does. The worst stream's
+rate is printed beside the figures as ``worst stream``. The stalls runs
+print the same table for their streams, in which the output column is large
+because ``ltok_ready`` is low 40% of the time. The lane decodes on into its
+token queue while a token waits, so their counted rates lie below the
+lane's own rate. Each stream runs on the lane by
 itself, so the worst lane of the top becomes the worst of the eight workload
 streams (``workload_lane0`` to ``workload_lane7``), and a workload stream with
 no run long enough fails the run. ``rebuild_cycles`` is the largest
@@ -600,7 +641,7 @@ run's log by the words "cycles a literal" and "cycles a symbol".
      - 4.000
      - at most 4.0
    * - ``cycles_per_command``
-     - 2.773 (``workload_lane4``)
+     - 2.699 (``workload_lane4``)
      - at most 3.0
    * - ``rebuild_cycles``
      - 326
@@ -609,27 +650,38 @@ run's log by the words "cycles a literal" and "cycles a symbol".
      - 8
      - 8 to 32
 
-Three encoder streams show a command rate above 3.0 cycles a symbol:
-``quality5_window24_generic_markup`` and ``quality9_window24_generic_utf8``
-at 3.044, and ``quality11_window16_generic_utf8`` at 3.019. The last two also
-wait for tail words (``TAIL_WAIT`` 3,864 and 3,445 cycles). The first has a
-``TAIL_WAIT`` of 0. In its runs an ``INSERT_COPY`` token and the
+Three encoder streams show a command rate above 3.0 cycles a symbol, all of
+it in the lane's own pipeline. These are the lines of the vectors run
+(``signoff run signoff/dce_lane.toml --only lock,design,bench``):
+
+.. code-block:: text
+
+     stream                               symbols counted   input    tail rebuild  output     all
+     quality5_window24_generic_markup     1038      3.044   0.000   0.000   0.000   0.000   3.044
+     quality9_window24_generic_utf8       1690      3.001   0.000   0.000   0.044   0.000   3.044
+     quality11_window16_generic_utf8      1853      3.019   0.000   0.000   0.000   0.000   3.019
+     workload_lane4                        999      2.699   0.000   0.000   0.075   0.000   2.774
+
+The rebuild in the runs of each workload stream, about 75 cycles, falls out
+of the rate, so the figure reads 2.699 where every cycle gives 2.774. The tail-word
+waits of the utf8 streams lie outside their command runs. In the runs of
+``quality5_window24_generic_markup`` an ``INSERT_COPY`` token and the
 ``DISTANCE`` token after it are mostly one cycle apart, and a ``DISTANCE``
 token and the next ``INSERT_COPY`` five, so a command takes six cycles. Of
 the 2,269 gaps between consecutive command tokens of the stream, 107 are 6
 cycles and 58 are 7 (each a ``DISTANCE`` token late after its
 ``INSERT_COPY``), against at most 11 gaps of 6 and none of 7 in a workload
-stream. The cause in the lane has not been found. These
-streams are therefore a known miss of the command rate outside the workload.
-The other encoder streams read 2.736 to 2.950 cycles a symbol and 4.000
-cycles a literal.
+stream. These streams are a known miss of the command rate outside the
+workload. The other encoder streams read 2.736 to 2.950 cycles a symbol and
+4.000 cycles a literal.
 
 The vectors run was seen to fail with a short hand-built case put in place of
 ``workload_lane0`` in a copy of the bench under ``build/``. It reported that
 the case had no steady literal run and no steady command run to measure. The
 check that some 256-symbol literal table was built has not been seen to fail.
-The bench's runs took 19.2 s of simulation in the sign-off tool's bench check,
-against 40 s allowed, and the vectors run took 4.2 s of that for 660 us.
+The bench's runs took 17.8 s of simulation in the sign-off tool's bench check,
+against 40 s allowed, and the vectors run took 4.7 s of that for 661 us. The
+polled counters and the stall log added about 1.7 s to the runs.
 
 Readings of the specification
 -----------------------------

@@ -1,6 +1,6 @@
 name,figure,value
 dce_lane,bench_build_width,8
-dce_lane,bench_cycles_per_command,2.773
+dce_lane,bench_cycles_per_command,2.699
 dce_lane,bench_cycles_per_literal,4
 dce_lane,bench_rebuild_cycles,326
 dce_lane,cell_area_um2,10333.5

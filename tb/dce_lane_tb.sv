@@ -173,6 +173,7 @@ module dce_lane_tb;
 
   // Input driver, which sends a beat only into a buffer known to be free
   int offer_end;
+  bit poll_input;
   int free_cycles;
   bit input_stopped;
 
@@ -208,6 +209,7 @@ module dce_lane_tb;
         end
       end
       free_cycles = (beats_held < 2 && busy_model) ? free_cycles + 1 : 0;
+      poll_input <= beats_held < 2;
 
       // Send the next beat while a buffer is free
       if (stream_open && busy_model && !input_stopped && beats_held < 2 && send_position < vectors.byte_count &&
@@ -246,6 +248,8 @@ module dce_lane_tb;
   logic [2:0] response_tag[$];
   logic [255:0] response_data[$];
   longint response_due[$];
+  bit response_tail[$];
+  logic lcm_rsp_tail;
   bit request_waiting;
   logic [23:0] request_held;
 
@@ -260,6 +264,8 @@ module dce_lane_tb;
       response_tag.delete();
       response_data.delete();
       response_due.delete();
+      response_tail.delete();
+      lcm_rsp_tail <= 0;
     end else begin
 
       // Collect write flits, low bits first
@@ -310,9 +316,11 @@ module dce_lane_tb;
         lcm_rsp_valid <= 1;
         lcm_rsp_tag <= response_tag.pop_front();
         lcm_rsp_data <= response_data.pop_front();
+        lcm_rsp_tail <= response_tail.pop_front();
         void'(response_due.pop_front());
       end else begin
         lcm_rsp_valid <= 0;
+        lcm_rsp_tail <= 0;
         lcm_rsp_tag <= 3'($urandom);
         lcm_rsp_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       end
@@ -360,6 +368,7 @@ module dce_lane_tb;
       response_tag.push_back(tag);
       response_data.push_back(memory.read(address));
       response_due.push_back(due);
+      response_tail.push_back(address == region_base + 4);
     end
   endfunction
 
@@ -447,6 +456,103 @@ module dce_lane_tb;
         blocked[owner] = 1;
         index++;
       end
+    end
+  end
+
+  // Stall causes of the command rate, from the ports and the polled INPUT_WAIT and BUILD_COUNT. A cycle
+  // with more than one cause counts under the first of output, tail word, input and rebuild.
+  typedef enum int {CAUSE_PIPELINE, CAUSE_INPUT, CAUSE_TAIL, CAUSE_REBUILD, CAUSE_OUTPUT} cause_t;
+  bit measuring;
+  cause_t stall_cause[longint];
+  bit tail_fence;
+  bit tail_pending;
+  bit request_logged;
+  longint read_cycle[$];
+  logic [19:0] read_offset[$];
+  longint input_seen;
+  logic [31:0] input_last;
+  longint build_seen;
+  logic [31:0] build_last;
+
+  function automatic void mark_stall(longint stamp, cause_t cause);
+    if (!stall_cause.exists(stamp))
+      stall_cause[stamp] = cause;
+  endfunction
+
+  task automatic forget_stalls(bit opened);
+    if (opened)
+      stall_cause.delete();
+    tail_fence = opened;
+    tail_pending = 0;
+    request_logged = 0;
+    read_cycle.delete();
+    read_offset.delete();
+    input_seen = -10;
+    build_seen = -10;
+  endtask
+
+  // Mark the reload of a saved tree up to the cycle its table was counted. The reload reads the tree's
+  // rows and then its histogram word, the lowest of at most 12 words.
+  function automatic void mark_rebuild(longint last_stamp);
+    if (read_offset.size() > 0) begin
+      int first;
+      logic [19:0] histogram;
+      first = read_offset.size() - 1;
+      histogram = read_offset[first];
+      while (first > 0 && read_offset[first - 1] > histogram && read_offset[first - 1] <= histogram + 11)
+        first--;
+      for (longint stamp = read_cycle[first]; stamp <= last_stamp; stamp++)
+        mark_stall(stamp, CAUSE_REBUILD);
+    end
+    read_cycle.delete();
+    read_offset.delete();
+  endfunction
+
+  // Take a polled counter, which holds the count up to two cycles before. A build counted between two
+  // polls that are not consecutive is placed at the earliest cycle it can have.
+  function automatic void take_poll(int register, logic [31:0] value);
+    longint stamp;
+    stamp = cycle - 2;
+    if (register == INPUT_WAIT) begin
+      if (input_seen == stamp - 1 && value != input_last)
+        mark_stall(stamp, CAUSE_INPUT);
+      input_seen = stamp;
+      input_last = value;
+    end else begin
+      if (build_seen >= 0 && value != build_last)
+        mark_rebuild(build_seen + 1);
+      build_seen = stamp;
+      build_last = value;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : stall_monitor
+    if (measuring && stream_open && core_rst_n) begin
+
+      // Mark a token that the engine does not take
+      if (ltok_valid && !ltok_ready)
+        mark_stall(cycle, CAUSE_OUTPUT);
+
+      // Log reads for the rebuilds, and follow tail-word reads after the one that opens the stream
+      if (lcm_req_valid && !request_logged) begin
+        if (lcm_req_write) begin
+          read_cycle.delete();
+          read_offset.delete();
+        end else if (lcm_req_addr == region_base + 4) begin
+          tail_pending = !tail_fence;
+          tail_fence = 0;
+        end else begin
+          read_cycle.push_back(cycle);
+          read_offset.push_back(lcm_req_addr - region_base);
+        end
+      end
+      request_logged = lcm_req_valid && !lcm_req_grant;
+
+      // Mark the tail wait up to the answer that carries the count of DISTANCE tokens taken
+      if (tail_pending)
+        mark_stall(cycle, CAUSE_TAIL);
+      if (lcm_rsp_valid && lcm_rsp_tail && lcm_rsp_data[255:192] == 64'(scoreboard.distances))
+        tail_pending = 0;
     end
   end
 
@@ -538,6 +644,8 @@ module dce_lane_tb;
   end
 
   // Register port and command driver
+  int poll_first;
+  int poll_second;
   bit register_request;
   bit register_request_write;
   int register_request_number;
@@ -553,6 +661,10 @@ module dce_lane_tb;
   logic [15:0] command_request_size;
 
   always @(posedge core_clk) begin : port_driver
+    if (poll_second >= 0)
+      take_poll(poll_second, lreg_rdata);
+    poll_second = poll_first;
+    poll_first = -1;
     if (register_phase == 2) begin
       register_result = lreg_rdata;
       register_phase = 0;
@@ -569,6 +681,12 @@ module dce_lane_tb;
       lreg_addr <= 6'(register_request_number);
       lreg_wdata <= register_request_data;
       register_phase = 1;
+    end else if (measuring && stream_open && core_rst_n) begin
+      poll_first = poll_input ? INPUT_WAIT : BUILD_COUNT;
+      lreg_valid <= 1;
+      lreg_write <= 0;
+      lreg_addr <= 6'(poll_first);
+      lreg_wdata <= $urandom;
     end else begin
       lreg_valid <= 0;
       lreg_write <= 1'($urandom);
@@ -644,6 +762,7 @@ module dce_lane_tb;
     literals_out = 0;
     commands_out = 0;
     tail_open_written.delete(stream);
+    forget_stalls(1);
     region_stops_before = 0;
     input_stopped = 0;
     beats_held = 0;
@@ -664,6 +783,7 @@ module dce_lane_tb;
     expect_open_write = 0;
     resume_reads = 4;
     record_mask = 0;
+    forget_stalls(0);
     region_stops_before = saved.region_stops;
     input_stopped = 0;
     beats_held = 0;
@@ -1129,6 +1249,51 @@ module dce_lane_tb;
   int command_streams;
   int worst_build;
 
+  real worst_stream_command;
+  string worst_stream;
+  string rate_table[$];
+
+  // Count the cycles of the command runs by cause. The rate counts the pipeline's cycles alone.
+  task automatic measure_commands(string label, output longint count, output real rate);
+    longint first[$];
+    longint last[$];
+    int symbols[$];
+    longint cycles[CAUSE_OUTPUT + 1];
+    longint all;
+    string line;
+    scoreboard.command_runs(16, first, last, symbols);
+    count = 0;
+    all = 0;
+    cycles = '{default: 0};
+    foreach (first[r]) begin
+      count += longint'(symbols[r]);
+      all += last[r] - first[r];
+      for (longint stamp = first[r] + 1; stamp <= last[r]; stamp++)
+        cycles[stall_cause.exists(stamp) ? stall_cause[stamp] : CAUSE_PIPELINE]++;
+    end
+    rate = (count > 0) ? real'(cycles[CAUSE_PIPELINE]) / real'(count) : 0.0;
+    if (count == 0)
+      return;
+    progress($sformatf("%s: %0d command symbols in %0d cycles, %.3f cycles a symbol (%0d cycles without input, %0d on the tail word, %0d on rebuilds, %0d on output)",
+                       label, count, cycles[CAUSE_PIPELINE], rate, cycles[CAUSE_INPUT], cycles[CAUSE_TAIL],
+                       cycles[CAUSE_REBUILD], cycles[CAUSE_OUTPUT]));
+    line = $sformatf("%-36s %7d %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f", vectors.name, count, rate,
+                     real'(cycles[CAUSE_INPUT]) / real'(count), real'(cycles[CAUSE_TAIL]) / real'(count),
+                     real'(cycles[CAUSE_REBUILD]) / real'(count), real'(cycles[CAUSE_OUTPUT]) / real'(count),
+                     real'(all) / real'(count));
+    rate_table.push_back(line);
+  endtask
+
+  // Print the command runs of every stream by cause, in cycles a symbol
+  task automatic print_rate_table();
+    progress("command runs by cause, cycles a command symbol:");
+    $display("  %-36s %7s %7s %7s %7s %7s %7s %7s", "stream", "symbols", "counted", "input", "tail", "rebuild",
+             "output", "all");
+    foreach (rate_table[i])
+      $display("  %s", rate_table[i]);
+    rate_table.delete();
+  endtask
+
   // Report the rates of one finished stream, and add a workload stream's to the figures
   task automatic measure_stream(bit workload);
     longint cycles;
@@ -1153,15 +1318,16 @@ module dce_lane_tb;
     end
 
     // Measure the steady command rate
-    scoreboard.command_rate(16, cycles, count);
+    measure_commands(label, count, rate);
     if (count > 0) begin
-      rate = real'(cycles) / real'(count);
-      progress($sformatf("%s: %0d command symbols in %0d cycles, %.3f cycles a symbol", label, count, cycles,
-                         rate));
       if (workload)
         command_streams++;
       if (workload && rate > worst_command)
         worst_command = rate;
+      if (rate > worst_stream_command) begin
+        worst_stream_command = rate;
+        worst_stream = vectors.name;
+      end
     end else if (workload) begin
       fail($sformatf("%s has no steady command run to measure", vectors.name));
     end
@@ -1179,6 +1345,9 @@ module dce_lane_tb;
     logic [31:0] width;
     worst_literal = 0.0;
     worst_command = 0.0;
+    worst_stream_command = 0.0;
+    worst_stream = "none";
+    measuring = 1;
     literal_streams = 0;
     command_streams = 0;
     worst_build = 0;
@@ -1209,8 +1378,10 @@ module dce_lane_tb;
       fail("no 256-symbol literal table was built");
     progress($sformatf("%0d workload streams measured for literals, %0d for commands", literal_streams,
                        command_streams));
+    print_rate_table();
     $display("FIGURE cycles_per_literal %.3f", worst_literal);
     $display("FIGURE cycles_per_command %.3f", worst_command);
+    progress($sformatf("worst stream %s: %.3f cycles a command symbol", worst_stream, worst_stream_command));
     $display("FIGURE rebuild_cycles %0d", worst_build);
     $display("FIGURE build_width %0d", width);
   endtask
@@ -1286,6 +1457,11 @@ module dce_lane_tb;
     register_busy = 0;
     register_request = 0;
     register_phase = 0;
+    poll_first = -1;
+    poll_second = -1;
+    poll_input = 0;
+    measuring = 0;
+    forget_stalls(1);
     command_request = 0;
     input_limit = 1 << 30;
     input_stopped = 0;
@@ -1345,9 +1521,15 @@ module dce_lane_tb;
         event_ready_percent = 30;
         tail_delay_near = 60;
         tail_delay_far = 150;
+        measuring = 1;
         foreach (encoder_cases[i])
-          if (i % 4 == 2 * seed - 1)
+          if (i % 4 == 2 * seed - 1) begin
+            longint count;
+            real rate;
             run_stream(i % 64, encoder_cases[i], 20'h10000, 16'hFFFF);
+            measure_commands(encoder_cases[i], count, rate);
+          end
+        print_rate_table();
       end
       "save": begin
         ready_percent = 80;

@@ -554,6 +554,30 @@ package dce_tb_pkg;
       end
     endfunction
 
+    // Runs of at least min_run INSERT_COPY and DISTANCE tokens, with the cycles of their first and last
+    // tokens and the tokens after the first
+    function void command_runs(int min_run, ref longint first[$], ref longint last[$], ref int symbols[$]);
+      int start;
+      first.delete();
+      last.delete();
+      symbols.delete();
+      start = 0;
+      while (start < vectors.item_count()) begin
+        int stop;
+        stop = start;
+        while (stop < vectors.item_count() && !vectors.item_literal[stop] &&
+               token_kind(vectors.item_token[stop]) inside {KIND_INSERT_COPY, KIND_DISTANCE} &&
+               item_cycle[stop] >= 0)
+          stop++;
+        if (stop - start >= min_run) begin
+          first.push_back(item_cycle[start]);
+          last.push_back(item_cycle[stop - 1]);
+          symbols.push_back(stop - start - 1);
+        end
+        start = (stop == start) ? start + 1 : stop;
+      end
+    endfunction
+
     // Cycles per symbol over runs of at least min_run INSERT_COPY and DISTANCE tokens
     function void command_rate(int min_run, output longint cycles, output longint symbols);
       int start;
