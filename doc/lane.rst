@@ -649,8 +649,10 @@ A copy with a distance of at most 32 copies bytes and their valid bits from the
 history, four bytes a cycle. A copy longer than 32 bytes first finds its phase
 (the length less 32, modulo the distance, two quotient bits a cycle) and then
 copies the last 32 to 63 bytes. A copy with a longer distance, or a dictionary
-word, writes invalid bytes. The engine takes at most about 30 cycles, and the
-next literal and the next commit wait for it.
+word, writes invalid bytes, 16 or 8 a cycle while that many are left and then
+up to four, so it takes at most four cycles and fits within a command. The
+engine takes at most about 30 cycles for a long near copy, and the next
+literal and the next commit wait for it.
 
 When a literal needs a byte that is not valid, the lane flushes its literal
 packer, reads the tail word, and repeats the read 16 cycles later until the
@@ -739,7 +741,10 @@ room.
   of one unit in flight at a time.
 * Each history step copies four bytes. Two bytes a step would save about a
   thousand cells, but a copy longer than twelve bytes would then delay the
-  next command of a steady run.
+  next command of a steady run. The invalid bytes of a far copy need no
+  source byte, so they are shifted in 16 or 8 at a time, at a cost of about
+  500 cells (Yosys on ``dce_history`` alone), and a far copy of 16 to 31
+  bytes no longer holds up the next commit.
 * ``BUILD_WIDTH`` is 8, the smallest builder, because the lane is far above
   its cell estimate. A 256-symbol literal tree then takes at most 512 cycles
   to build (the table builder specification gives the figures).

@@ -126,6 +126,16 @@ holds 10,519 um2 of standard cells, taps and repair buffers included, and
        2 x 174.96 + 84 um spine + 2 edges of 6 um high
      - 919.824 x 445.92 um (2.06 : 1), channels 10 um
 
+These RTL changes were made after the freeze:
+
+* The history engine shifts in the invalid bytes of a far copy or a
+  dictionary word 16 or 8 at a time (``dce_history``), so that a far copy
+  takes at most four cycles and no longer delays the commit of the next
+  distance. The lane bench's vectors run read 3.044, 3.001 and 3.019 cycles a
+  command symbol before it on ``quality5_window24_generic_markup``,
+  ``quality9_window24_generic_utf8`` and ``quality11_window16_generic_utf8``,
+  and 2.947, 2.980 and 2.996 after it.
+
 Clocking and resets
 -------------------
 

@@ -650,9 +650,10 @@ run's log by the words "cycles a literal" and "cycles a symbol".
      - 8
      - 8 to 32
 
-Three encoder streams show a command rate above 3.0 cycles a symbol, all of
-it in the lane's own pipeline. These are the lines of the vectors run
-(``signoff run signoff/dce_lane.toml --only lock,design,bench``):
+Three encoder streams read above 3.0 cycles a command symbol before the
+history change listed in the design plan (RTL freeze and outline), all of it
+in the lane's own pipeline. The vectors run (``signoff run
+signoff/dce_lane.toml --only lock,design,bench``) printed:
 
 .. code-block:: text
 
@@ -662,18 +663,45 @@ it in the lane's own pipeline. These are the lines of the vectors run
      quality11_window16_generic_utf8      1853      3.019   0.000   0.000   0.000   0.000   3.019
      workload_lane4                        999      2.699   0.000   0.000   0.075   0.000   2.774
 
+The commands of these streams have explicit distances, which take six cycles
+each with none to spare. A far copy of 16 to 28 bytes, frequent in the markup
+stream, kept the history engine busy for five to seven cycles at four bytes a
+cycle, and the commit of the next distance waits for the engine. The next
+insert-and-copy symbol then found that distance uncommitted in its S3, could
+not start its own distance there, and went through ``S_IC_LENGTHS``,
+``S_DISTANCE`` and ``S_DIST_1``, two cycles more than the fast path besides
+the wait. This happened at 46 commands of
+``quality5_window24_generic_markup``. The history engine now shifts in the
+invalid bytes of a far copy 16 or 8 at a time, so no far copy takes more than
+four cycles, and the same run prints:
+
+.. code-block:: text
+
+     stream                               symbols counted   input    tail rebuild  output     all
+     quality5_window24_generic_markup     1038      2.947   0.000   0.000   0.000   0.000   2.947
+     quality9_window24_generic_utf8       1690      2.980   0.000   0.000   0.044   0.000   3.025
+     quality11_window16_generic_utf8      1853      2.996   0.000   0.000   0.000   0.000   2.996
+     workload_lane4                        999      2.699   0.000   0.000   0.074   0.000   2.773
+
 The rebuild in the runs of each workload stream, about 75 cycles, falls out
-of the rate, so the figure reads 2.699 where every cycle gives 2.774. The tail-word
-waits of the utf8 streams lie outside their command runs. In the runs of
-``quality5_window24_generic_markup`` an ``INSERT_COPY`` token and the
-``DISTANCE`` token after it are mostly one cycle apart, and a ``DISTANCE``
-token and the next ``INSERT_COPY`` five, so a command takes six cycles. Of
-the 2,269 gaps between consecutive command tokens of the stream, 107 are 6
-cycles and 58 are 7 (each a ``DISTANCE`` token late after its
-``INSERT_COPY``), against at most 11 gaps of 6 and none of 7 in a workload
-stream. These streams are a known miss of the command rate outside the
-workload. The other encoder streams read 2.736 to 2.950 cycles a symbol and
-4.000 cycles a literal.
+of the rate, so the figure reads 2.699 where every cycle gives 2.773. The
+tail-word waits of the utf8 streams lie outside their command runs. The other
+encoder streams of the run read 2.736 to 2.949 cycles a symbol and 4.000
+cycles a literal.
+
+The odd-index encoder streams run only in the stalls runs, where
+``ltok_ready`` is low 40% of the time. A copy of the bench under ``build/``
+that runs all 30 encoder streams in the vectors run read at most 2.996 on
+every stream but ``quality11_window22_text_markup``, which reads 3.016. Its
+runs are short and hold explicit distances only, so every command takes six
+cycles, and the cycles over that come from the bit window. After a
+distance's extra bits the next command starts at once only with 87 bits in
+the window, and a distance starts in S3 of its insert-and-copy symbol only
+with 63, otherwise the lane goes through ``S_COMMIT_WAIT`` and
+``S_COMMAND`` or the slow path above. Both checks use fixed bounds so that
+the late symbol stays off the start logic (Lane micro-architecture,
+Decisions), so they were left as they are, and this stream is a known miss
+of the command rate outside the workload.
 
 The vectors run was seen to fail with a short hand-built case put in place of
 ``workload_lane0`` in a copy of the bench under ``build/``. It reported that
@@ -1037,9 +1065,10 @@ Not covered
   and ``near_copy_contexts`` on lane 6 only, so the same faults in another
   lane are left to the encoder streams and the lane bench, which runs
   neither case.
-* The rate check covers the workload streams only. The encoder streams
-  that the lane bench measures above 3.0 cycles a command symbol are not
-  run to a rate check at the top.
+* The rate check covers the workload streams only. The lane bench prints
+  the rate of every encoder stream of its vectors run but checks only the
+  workload streams, and ``quality11_window22_text_markup`` (3.016 cycles a
+  command symbol) runs only with ``ltok_ready`` at 60%.
 * ``tok_data`` is not checked for stability while ``tok_ready`` is low,
   because the specification does not require it.
 * Event-queue order between streams is checked only where the bench knows

@@ -41,7 +41,7 @@ module dce_history (
   logic [25:0]      dividend;
   logic [5:0]       remainder;
   logic [3:0]       pairs;
-  logic [2:0]       step;
+  logic [4:0]       step;
   logic [3:0][7:0]  fresh_byte;
   logic [3:0]       fresh_valid;
   logic [31:0][7:0] shifted_bytes;
@@ -53,8 +53,25 @@ module dce_history (
   logic [5:0]       next_remainder;
 
   // Copy each byte of this step from the distance back. A literal is a
-  // one-byte step.
-  assign step = push ? 3'd1 : (left > 7'd4) ? 3'd4 : left[2:0];
+  // one-byte step. A far copy or a dictionary word writes invalid bytes, so
+  // it steps 16 or 8 bytes at a time to stay within one command's cycles.
+  always_comb begin
+    if (push) begin
+      step = 5'd1;
+    end
+    else if (unknown && (left >= 7'd16)) begin
+      step = 5'd16;
+    end
+    else if (unknown && (left >= 7'd8)) begin
+      step = 5'd8;
+    end
+    else if (left > 7'd4) begin
+      step = 5'd4;
+    end
+    else begin
+      step = left[4:0];
+    end
+  end
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
@@ -82,7 +99,7 @@ module dce_history (
       shifted_bytes[index] = bytes[index];
       shifted_valid[index] = valid[index];
       for (int count = 1; count <= 4; count++) begin
-        if (step == count[2:0]) begin
+        if (step == count[4:0]) begin
           if (index < 32 - count) begin
             shifted_bytes[index] = bytes[index + count];
             shifted_valid[index] = valid[index + count];
@@ -90,6 +107,18 @@ module dce_history (
           else begin
             shifted_bytes[index] = fresh_byte[index - (32 - count)];
             shifted_valid[index] = fresh_valid[index - (32 - count)];
+          end
+        end
+      end
+      for (int count = 8; count <= 16; count += 8) begin
+        if (step == count[4:0]) begin
+          if (index < 32 - count) begin
+            shifted_bytes[index] = bytes[index + count];
+            shifted_valid[index] = valid[index + count];
+          end
+          else begin
+            shifted_bytes[index] = 8'd0;
+            shifted_valid[index] = 1'b0;
           end
         end
       end
@@ -152,8 +181,8 @@ module dce_history (
           end
         end
         HISTORY_COPY: begin
-          left <= left - {4'd0, step};
-          if (left <= 7'd4) begin
+          left <= left - {2'd0, step};
+          if (left == {2'd0, step}) begin
             state <= HISTORY_IDLE;
           end
         end

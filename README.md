@@ -67,7 +67,7 @@ pass was built with the flow of commit 6472e95 on the lane of run R1.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Literal rate | 4 cycles a literal | 4.000 | top and lane benches, workload streams |
-| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699; top 2.811 with every cycle counted | same |
+| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.811 with every cycle counted | same |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 75,570 after synthesis (run 5), 67,687 routed without buffers and ties (signoff `size`) | run 5 |
