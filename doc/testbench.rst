@@ -540,8 +540,8 @@ In reset, no lane output may be high from the second cycle on.
        workload streams of the top bench and the rebuild stream, closed after
        200 tokens. Prints the throughput figures.
    * - ``+test=hand``
-     - The hand-built cases but ``literal_trees_256``, and the rebuild
-       stream. ``postfix3_direct120`` is closed after 900 tokens,
+     - The hand-built cases but ``literal_trees_256`` and
+       ``aligned_headers``, and the rebuild stream. ``postfix3_direct120`` is closed after 900 tokens,
        ``largest_parameters`` after 1,100 (past its second header) and the
        rebuild stream after 200; R10's ``block_types_256`` runs to its end.
    * - ``+test=stalls +seed=1`` and ``+seed=2``
@@ -930,10 +930,10 @@ bypass matters.
 
 The sign-off tool's coverage check (``signoff run signoff/dce_top.toml
 --only coverage``) over the twelve top-level runs reached 97.7% of lines
-(3,781 of 3,870) and 95.9% of branches (1,846 of 1,925), against 90% for
-each, on the bench in this tree.
+(3,799 of 3,888) and 95.9% of branches (1,850 of 1,930), against 90% for
+each, on the bench and RTL in this tree.
 The same check on the lane bench (``signoff/dce_lane.toml``) reached 98.8%
-of lines (3,124 of 3,161) and 95.6% of branches (1,570 of 1,643).
+of lines (3,123 of 3,160) and 95.3% of branches (1,559 of 1,636).
 
 Not run: the gate-level checks (the sign-off tool's ``gatesim``).
 
@@ -1052,6 +1052,43 @@ analysis of unused differences does not finish on a design of this size.
        Tables start on a multiple of 12 slots and a complete code never
        indexes past its symbol count, so no decode reads them.
 
+The history change in the design plan's list of RTL changes after the freeze
+(RTL freeze and outline) altered the text of ``dce_history``, so both levels
+drew some mutants afresh. On that RTL the check caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+   * - ``dce_lane``, bench without ``near_copy_contexts``
+     - 26 of 30
+     - 14 of 20
+   * - ``dce_lane``, bench in this tree
+     - 27 of 30
+     - 14 of 20
+   * - ``dce_top``
+     - 29 of 30
+     - 15 of 20
+
+The lane survivor ``unknown`` stuck at 1 at the start of a copy
+(``dce_history.sv``, ``unknown <= copy_unknown``) marks the bytes of every near copy invalid.
+The lane then reads the tail word before the next literal that needs them,
+so its tokens stay right. The lane bench's hand run now includes
+``near_copy_contexts``, whose literals after near copies must not wait for
+the tail word. A copy of the RTL under ``build/`` with that mutation failed
+with ``near_copy_contexts: TAIL_WAIT 4928, though every copy lies within the
+last 32 bytes`` (hand).
+
+Three survivors of the new draw have no test yet. Each is one term of the
+history shifter's step select for a single byte position: ``step ==
+count[4:0]`` stuck at 1 in the steps of one to four bytes and inverted in
+the steps of 8 and 16, each for a valid bit, in the lane, and stuck at 1 in
+the steps of 8 and 16 for a byte of lane 6 at the top. Such
+a fault moves one history byte or valid bit, which only a near copy whose
+source is that byte, or a literal whose context takes it, would show.
+
 Not covered
 -----------
 
@@ -1064,7 +1101,7 @@ Not covered
   would then no longer test the wait. The case runs on lanes 5 and 7 only,
   and ``near_copy_contexts`` on lane 6 only, so the same faults in another
   lane are left to the encoder streams and the lane bench, which runs
-  neither case.
+  ``near_copy_contexts`` in its hand run but not ``aligned_headers``.
 * The rate check covers the workload streams only. The lane bench prints
   the rate of every encoder stream of its vectors run but checks only the
   workload streams, and ``quality11_window22_text_markup`` (3.016 cycles a

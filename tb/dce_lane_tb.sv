@@ -979,7 +979,7 @@ module dce_lane_tb;
     "single_symbol_codes", "distance_trees_by_context", "postfix3_direct120", "largest_parameters",
     "literal_trees_40", "block_types_256", "firmware_65_types",
     "uniform_then_far_copy", "dictionary_utf8", "uncompressed_metadata", "empty_last",
-    "empty_stream", "invalid_code_lengths", "workload_rebuild"
+    "empty_stream", "invalid_code_lengths", "workload_rebuild", "near_copy_contexts"
   };
 
   // Short cases decoded between a save and its resume
@@ -992,7 +992,7 @@ module dce_lane_tb;
   int save_waits[$] = '{60, 300, 800, 1500, 20000, 400};
 
   // Token counts after which the longest hand cases are closed
-  int hand_close[$] = '{0, 0, 900, 1100, 0, 0, 0, 0, 0, 0, 0, 0, 0, 200};
+  int hand_close[$] = '{0, 0, 900, 1100, 0, 0, 0, 0, 0, 0, 0, 0, 0, 200, 0};
 
   // Forget the stream after a reset
   task automatic forget_stream();
