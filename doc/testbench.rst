@@ -455,13 +455,10 @@ takes each token.
   cycles from the beat that carries the run's first token to the beat that
   carries its last, divided by the literals after the first token. The runs of
   each lane are added up, and the figure is the worst lane.
-* ``cycles_per_command``: for each run of at least 16 consecutive
-  ``INSERT_COPY`` and ``DISTANCE`` tokens with no literal between them, the
-  cycles from the first token to the last, divided by the tokens after the
-  first. Each token counts as one symbol, so a command whose distance is
-  implicit (insert-and-copy codes 0 to 127) counts two symbols for one
-  decoded, and the figure is optimistic by up to that share. The figure is
-  the worst lane.
+* ``cycles_per_command``: the command rate of the design plan (Main sizes
+  and margins, Command rate), taken at ``tok_`` over the same runs. The top
+  bench cannot see a lane's stalls, so it counts every cycle of the runs and
+  its figure lies at or above the rate. The figure is the worst lane.
 * ``rebuild_cycles``: the largest ``BUILD_MAX`` read from the eight lanes
   after the run. The rebuild stream's first meta-block has 24 complete
   256-symbol literal trees.
@@ -520,7 +517,10 @@ the top and the window-copy engine around one lane.
        error. ``SAVED`` must follow a cycle with ``lctl_safe`` high, and its
        position must not lie beyond the bytes delivered in that cycle.
    * - Registers
-     - One-cycle accesses, read data taken in the next cycle.
+     - One-cycle accesses, read data taken in the next cycle. In the vectors
+       and stalls runs, every cycle of a stream without another access reads
+       ``INPUT_WAIT`` while the lane holds fewer than two beats and
+       ``BUILD_COUNT`` otherwise.
      - Counters clear on a write, read-only registers ignore writes,
        counters never fall or exceed what the stream can give, and
        ``LANE_STATUS`` shows the stream while it runs. After a stream that
@@ -540,14 +540,14 @@ In reset, no lane output may be high from the second cycle on.
        workload streams of the top bench and the rebuild stream, closed after
        200 tokens. Prints the throughput figures.
    * - ``+test=hand``
-     - The hand-built cases but ``literal_trees_256``, and the rebuild
-       stream. ``postfix3_direct120`` is closed after 900 tokens,
+     - The hand-built cases but ``literal_trees_256`` and
+       ``aligned_headers``, and the rebuild stream. ``postfix3_direct120`` is closed after 900 tokens,
        ``largest_parameters`` after 1,100 (past its second header) and the
        rebuild stream after 200; R10's ``block_types_256`` runs to its end.
    * - ``+test=stalls +seed=1`` and ``+seed=2``
      - The odd-index encoder streams, half in each run, with ``ltok_ready``
        at 60%, input gaps, beats of 1 to 32 bytes, slow grants and answers,
-       late events and late tail words.
+       late events and late tail words. Prints the command runs by cause.
    * - ``+test=save +seed=1`` and ``+seed=2``
      - A sixth of the encoder streams each, saved three times at random
        points (half of them in a cycle with ``lctl_safe`` high), with a short
@@ -578,7 +578,48 @@ Lane throughput figures
 
 The vectors run prints the same four figures as the top's workload run, with
 the definitions of `Throughput figures`_, measured at the ``ltok_`` port with
-``ltok_ready`` held high and no input gaps. Each stream runs on the lane by
+``ltok_ready`` held high and no input gaps. Unlike the top bench, it leaves out
+the stalls that the command rate excludes, and finds them from the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - How the bench finds it
+   * - Output
+     - ``ltok_valid`` high and ``ltok_ready`` low.
+   * - Tail word
+     - A read of region word 4 after the first one of the stream, until an
+       answer to such a read carries the number of ``DISTANCE`` tokens taken.
+   * - Input
+     - ``INPUT_WAIT`` read in consecutive cycles rises while the lane holds no
+       beat that it has not returned with ``lin_free``.
+   * - Rebuild
+     - ``BUILD_COUNT`` rises. The stall starts at the request of the tree's
+       first word, found by walking back from the last read before the count
+       (the histogram word, at the lowest address) over reads at most 11
+       words above it. A read of another kind ends the walk, and a write
+       empties the log, so a table built during a header from the lengths
+       in ``u_length`` adds no stall.
+
+A read answers with the count of two cycles before, which the bench allows
+for. A build counted while the bench reads ``INPUT_WAIT`` is placed in the
+first cycle after the last read of ``BUILD_COUNT``, which makes the rebuild
+stall shorter, never longer. The bench was compared with the lane's own
+states in a copy under ``build/`` that reads them. It gave the same class in
+every cycle of the runs but three cycles of each rebuild (the tree cache
+state before the first read and after the count) and the first cycle of
+each tail-word wait (the state before the read request), which the bench
+counts as pipeline.
+
+The run prints one line for each stream and a table of the command runs by
+cause, in cycles a symbol. The column ``counted`` is the rate, and ``all``
+counts every cycle of the runs as the top bench does. The worst stream's
+rate is printed beside the figures as ``worst stream``. The stalls runs
+print the same table for their streams, in which the output column is large
+because ``ltok_ready`` is low 40% of the time. The lane decodes on into its
+token queue while a token waits, so their counted rates lie below the
+lane's own rate. Each stream runs on the lane by
 itself, so the worst lane of the top becomes the worst of the eight workload
 streams (``workload_lane0`` to ``workload_lane7``), and a workload stream with
 no run long enough fails the run. ``rebuild_cycles`` is the largest
@@ -600,7 +641,7 @@ run's log by the words "cycles a literal" and "cycles a symbol".
      - 4.000
      - at most 4.0
    * - ``cycles_per_command``
-     - 2.773 (``workload_lane4``)
+     - 2.699 (``workload_lane4``)
      - at most 3.0
    * - ``rebuild_cycles``
      - 326
@@ -609,27 +650,66 @@ run's log by the words "cycles a literal" and "cycles a symbol".
      - 8
      - 8 to 32
 
-Three encoder streams show a command rate above 3.0 cycles a symbol:
-``quality5_window24_generic_markup`` and ``quality9_window24_generic_utf8``
-at 3.044, and ``quality11_window16_generic_utf8`` at 3.019. The last two also
-wait for tail words (``TAIL_WAIT`` 3,864 and 3,445 cycles). The first has a
-``TAIL_WAIT`` of 0. In its runs an ``INSERT_COPY`` token and the
-``DISTANCE`` token after it are mostly one cycle apart, and a ``DISTANCE``
-token and the next ``INSERT_COPY`` five, so a command takes six cycles. Of
-the 2,269 gaps between consecutive command tokens of the stream, 107 are 6
-cycles and 58 are 7 (each a ``DISTANCE`` token late after its
-``INSERT_COPY``), against at most 11 gaps of 6 and none of 7 in a workload
-stream. The cause in the lane has not been found. These
-streams are therefore a known miss of the command rate outside the workload.
-The other encoder streams read 2.736 to 2.950 cycles a symbol and 4.000
+Three encoder streams read above 3.0 cycles a command symbol before the
+history change listed in the design plan (RTL freeze and outline), all of it
+in the lane's own pipeline. The vectors run (``signoff run
+signoff/dce_lane.toml --only lock,design,bench``) printed:
+
+.. code-block:: text
+
+     stream                               symbols counted   input    tail rebuild  output     all
+     quality5_window24_generic_markup     1038      3.044   0.000   0.000   0.000   0.000   3.044
+     quality9_window24_generic_utf8       1690      3.001   0.000   0.000   0.044   0.000   3.044
+     quality11_window16_generic_utf8      1853      3.019   0.000   0.000   0.000   0.000   3.019
+     workload_lane4                        999      2.699   0.000   0.000   0.075   0.000   2.774
+
+The commands of these streams have explicit distances, which take six cycles
+each with none to spare. A far copy of 16 to 28 bytes, frequent in the markup
+stream, kept the history engine busy for five to seven cycles at four bytes a
+cycle, and the commit of the next distance waits for the engine. The next
+insert-and-copy symbol then found that distance uncommitted in its S3, could
+not start its own distance there, and went through ``S_IC_LENGTHS``,
+``S_DISTANCE`` and ``S_DIST_1``, two cycles more than the fast path besides
+the wait. This happened at 46 commands of
+``quality5_window24_generic_markup``. The history engine now shifts in the
+invalid bytes of a far copy 16 or 8 at a time, so no far copy takes more than
+four cycles, and the same run prints:
+
+.. code-block:: text
+
+     stream                               symbols counted   input    tail rebuild  output     all
+     quality5_window24_generic_markup     1038      2.947   0.000   0.000   0.000   0.000   2.947
+     quality9_window24_generic_utf8       1690      2.980   0.000   0.000   0.044   0.000   3.025
+     quality11_window16_generic_utf8      1853      2.996   0.000   0.000   0.000   0.000   2.996
+     workload_lane4                        999      2.699   0.000   0.000   0.074   0.000   2.773
+
+The rebuild in the runs of each workload stream, about 75 cycles, falls out
+of the rate, so the figure reads 2.699 where every cycle gives 2.773. The
+tail-word waits of the utf8 streams lie outside their command runs. The other
+encoder streams of the run read 2.736 to 2.949 cycles a symbol and 4.000
 cycles a literal.
+
+The odd-index encoder streams run only in the stalls runs, where
+``ltok_ready`` is low 40% of the time. A copy of the bench under ``build/``
+that runs all 30 encoder streams in the vectors run read at most 2.996 on
+every stream but ``quality11_window22_text_markup``, which reads 3.016. Its
+runs are short and hold explicit distances only, so every command takes six
+cycles, and the cycles over that come from the bit window. After a
+distance's extra bits the next command starts at once only with 87 bits in
+the window, and a distance starts in S3 of its insert-and-copy symbol only
+with 63, otherwise the lane goes through ``S_COMMIT_WAIT`` and
+``S_COMMAND`` or the slow path above. Both checks use fixed bounds so that
+the late symbol stays off the start logic (Lane micro-architecture,
+Decisions), so they were left as they are, and this stream is a known miss
+of the command rate outside the workload.
 
 The vectors run was seen to fail with a short hand-built case put in place of
 ``workload_lane0`` in a copy of the bench under ``build/``. It reported that
 the case had no steady literal run and no steady command run to measure. The
 check that some 256-symbol literal table was built has not been seen to fail.
-The bench's runs took 19.2 s of simulation in the sign-off tool's bench check,
-against 40 s allowed, and the vectors run took 4.2 s of that for 660 us.
+The bench's runs took 17.8 s of simulation in the sign-off tool's bench check,
+against 40 s allowed, and the vectors run took 4.7 s of that for 661 us. The
+polled counters and the stall log added about 1.7 s to the runs.
 
 Readings of the specification
 -----------------------------
@@ -850,10 +930,10 @@ bypass matters.
 
 The sign-off tool's coverage check (``signoff run signoff/dce_top.toml
 --only coverage``) over the twelve top-level runs reached 97.7% of lines
-(3,781 of 3,870) and 95.9% of branches (1,846 of 1,925), against 90% for
-each, on the bench in this tree.
+(3,799 of 3,888) and 95.9% of branches (1,850 of 1,930), against 90% for
+each, on the bench and RTL in this tree.
 The same check on the lane bench (``signoff/dce_lane.toml``) reached 98.8%
-of lines (3,124 of 3,161) and 95.6% of branches (1,570 of 1,643).
+of lines (3,123 of 3,160) and 95.3% of branches (1,559 of 1,636).
 
 Not run: the gate-level checks (the sign-off tool's ``gatesim``).
 
@@ -972,6 +1052,43 @@ analysis of unused differences does not finish on a design of this size.
        Tables start on a multiple of 12 slots and a complete code never
        indexes past its symbol count, so no decode reads them.
 
+The history change in the design plan's list of RTL changes after the freeze
+(RTL freeze and outline) altered the text of ``dce_history``, so both levels
+drew some mutants afresh. On that RTL the check caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+   * - ``dce_lane``, bench without ``near_copy_contexts``
+     - 26 of 30
+     - 14 of 20
+   * - ``dce_lane``, bench in this tree
+     - 27 of 30
+     - 14 of 20
+   * - ``dce_top``
+     - 29 of 30
+     - 15 of 20
+
+The lane survivor ``unknown`` stuck at 1 at the start of a copy
+(``dce_history.sv``, ``unknown <= copy_unknown``) marks the bytes of every near copy invalid.
+The lane then reads the tail word before the next literal that needs them,
+so its tokens stay right. The lane bench's hand run now includes
+``near_copy_contexts``, whose literals after near copies must not wait for
+the tail word. A copy of the RTL under ``build/`` with that mutation failed
+with ``near_copy_contexts: TAIL_WAIT 4928, though every copy lies within the
+last 32 bytes`` (hand).
+
+Three survivors of the new draw have no test yet. Each is one term of the
+history shifter's step select for a single byte position: ``step ==
+count[4:0]`` stuck at 1 in the steps of one to four bytes and inverted in
+the steps of 8 and 16, each for a valid bit, in the lane, and stuck at 1 in
+the steps of 8 and 16 for a byte of lane 6 at the top. Such
+a fault moves one history byte or valid bit, which only a near copy whose
+source is that byte, or a literal whose context takes it, would show.
+
 Not covered
 -----------
 
@@ -984,10 +1101,11 @@ Not covered
   would then no longer test the wait. The case runs on lanes 5 and 7 only,
   and ``near_copy_contexts`` on lane 6 only, so the same faults in another
   lane are left to the encoder streams and the lane bench, which runs
-  neither case.
-* The rate check covers the workload streams only. The encoder streams
-  that the lane bench measures above 3.0 cycles a command symbol are not
-  run to a rate check at the top.
+  ``near_copy_contexts`` in its hand run but not ``aligned_headers``.
+* The rate check covers the workload streams only. The lane bench prints
+  the rate of every encoder stream of its vectors run but checks only the
+  workload streams, and ``quality11_window22_text_markup`` (3.016 cycles a
+  command symbol) runs only with ``ltok_ready`` at 60%.
 * ``tok_data`` is not checked for stability while ``tok_ready`` is low,
   because the specification does not require it.
 * Event-queue order between streams is checked only where the bench knows
