@@ -95,6 +95,48 @@ repair takes it up. After global route the register groups spread from
 -18.5 to +32.2 ps around the mean, and the bank channel's group is at
 +26.3 ps on average.
 
+Trial 6a, routed
+~~~~~~~~~~~~~~~~
+
+Trial 6a was routed (47 minutes on eight threads, 28.8 GB) and judged by
+sign-off with ``--only routing,slack,clocks,electrical`` (commit ecde6a9,
+run 5's pending rows still in place, which is why every check with no
+failure under its row reads FAIL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - Run 5
+     - Trial 6a
+   * - Router markers
+     - 8
+     - 0
+   * - Setup, func SS
+     - -71.6 ps / -11.61 ns (423 endpoints)
+     - -7.9 ps / -0.04 ns (10 endpoints)
+   * - Hold, worst corner
+     - +13.6 ps
+     - +11.8 ps
+   * - Port register skew, SS / TT / FF
+     - 93.1 / 94.1 / 97.0 ps
+     - 29.4 / 25.0 / 26.5 ps
+   * - Clock slew, TT
+     - 29.4 ps
+     - 36.7 ps
+   * - Slew over 0.32 ns, SS / TT / FF
+     - 15 / 9 / 10 pins
+     - 0 / 0 / 0 (worst 0.282 ns)
+   * - Wire length
+     - 671,481 um
+     - 603,620 um
+
+The worst path left runs from ``direct_code[0]`` into the distance unit
+(``u_distance/distance_1[30]``), which was the third group in run 5. The
+picture is ``runs/dce_lane_trial6a_route.png``. Trial 6a has run 5's
+netlist, so it is not a candidate for sign-off itself: the RTL changes of
+this batch come with run 6.
+
 Trial 6b: a fence for the decode core
 -------------------------------------
 
