@@ -20,4 +20,8 @@ rtl/lane/dce_distance_unit.sv
 rtl/lane/dce_token_queue.sv
 rtl/lane/dce_memory_port.sv
 rtl/lane/dce_lane_registers.sv
+rtl/lane/dce_stream_record.sv
+rtl/lane/dce_header_decoder.sv
+rtl/lane/dce_map_decoder.sv
+rtl/lane/dce_command_sequencer.sv
 rtl/lane/dce_lane.sv
