@@ -6,7 +6,7 @@ SIGNOFF_OUT = $(ROOT)/build/signoff
 include flow/dce_lane/lane.mk
 include flow/dce_top/top.mk
 
-.PHONY: ci ci-flow check-function check-early check-withdrawn model vectors check-model design-json signoff \
+.PHONY: ci ci-flow check-function check-early check-withdrawn check-lane-split model vectors check-model design-json signoff \
   signoff-layouts signoff-checks handoff
 
 # Continuous integration: sources, benches, lane through global placement, early sign-off
@@ -86,3 +86,7 @@ check-model:
 
 design-json:
 	python3 scripts/make_design_json.py
+
+# Equivalence of the lane after the split into units, against the frozen lane
+check-lane-split:
+	python3 scripts/equiv_lane/run.py

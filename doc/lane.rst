@@ -71,10 +71,27 @@ Units
    * - Registers
      - ``dce_lane_registers``
      - The lane registers of the interface specification.
+   * - Stream record
+     - ``dce_stream_record`` (``u_record``)
+     - Open, resume, the boundary record, save, the final event and the
+       lane event, the safe points, the four record words and the faults.
+   * - Header decoder
+     - ``dce_header_decoder`` (``u_header``)
+     - The stream header and the meta-block header fields, the region
+       layout, the tree loop and the prefix-code reader.
+   * - Context-map decoder
+     - ``dce_map_decoder`` (``u_map``)
+     - Context-map symbols and runs, and the move-to-front pass.
+   * - Command sequencer
+     - ``dce_command_sequencer`` (``u_sequencer``)
+     - The data phase (commands, literals, distances and their commit, row
+       loads, tree misses, tail-word reads), uncompressed and metadata
+       bytes, block and stream ends, and the block-switch reader with the
+       block types and counts.
    * - Decoder control
      - ``dce_lane``
-     - The header sequencer, the data-phase sequencer, the prefix-code and
-       block-switch readers, save and restore, and the macro port muxes.
+     - The decoder state register, the merge of the unit strobes, the
+       macro port muxes and the status phase.
 
 Each macro stands behind a wrapper: ``dce_ram_bank`` (``fakeram7_128x64``),
 ``dce_ram_command`` (``fakeram7_256x32``) and ``dce_ram_row``
@@ -291,8 +308,13 @@ State machines
 Decoder control
 ~~~~~~~~~~~~~~~
 
-The decoder control in ``dce_lane`` is one state machine with two helper
-machines, the prefix-code reader and the block-switch reader.
+The decoder control is one state machine with two helper machines, the
+prefix-code reader (in ``u_header``) and the block-switch reader (in
+``u_sequencer``). The state register stays in ``dce_lane``. Every state
+belongs to one of the units ``u_record``, ``u_header``, ``u_map`` and
+``u_sequencer``, which works out the next state while the lane is in it. A
+fault or a close then takes precedence, as before. The groups below are
+those of ``LANE_STATUS`` and do not follow the units.
 
 .. list-table::
    :header-rows: 1

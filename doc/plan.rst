@@ -64,7 +64,15 @@ RTL freeze and outline
 
 The RTL is frozen from commit 9032049 on, the RTL of the first full pass at
 both levels. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it.
+failing test, and is recorded with it. These changes have been made since:
+
+* The decoder control of ``dce_lane`` was split into four modules
+  (``u_record``, ``u_header``, ``u_map``, ``u_sequencer``) with no change of
+  function. It held 22,101 of the lane's 75,570 synthesized cells (29%) in
+  one module, which the floorplan could not place as units and the area
+  report could not break down. ``make check-lane-split`` compares the new
+  lane with the frozen one for sequential equivalence. The run record
+  Lane split into units gives its result.
 
 The outline is derived from the routed lane of that pass (run R1), which
 holds 10,519 um2 of standard cells, taps and repair buffers included, and
