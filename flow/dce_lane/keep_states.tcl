@@ -1,7 +1,7 @@
 # Keep registers as written
 
 # Mark every wire fsm_encoding "none" so that neither synthesis pass recodes the state machines
-# (u_cache.state, switch_state, code_state). The flow's -nofsm reaches only the second pass.
+# (u_cache.state, u_sequencer.switch_state, u_header.code_state). The flow's -nofsm reaches only the second pass.
 setattr -set fsm_encoding {"none"} w:*
 
 # Map the code-table ROMs to logic now
