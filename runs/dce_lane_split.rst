@@ -65,7 +65,7 @@ commit 650d2bf and after on the split lane:
      - 13 of 13, 4 cycles a literal, 2.773 a command, 326 rebuild cycles
      - 13 of 13, 4, 2.773, 326
      - 17 of 17, 4, 2.811, 326
-     - not run
+     - 17 of 17, 4, 2.811, 326
    * - Coverage, lines and branches
      - 98.8%, 95.5%
      - 98.8%, 95.5%
