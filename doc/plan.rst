@@ -102,15 +102,7 @@ RTL freeze and outline
 
 The RTL is frozen from commit 9032049 on, the RTL of the first full pass at
 both levels. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it. These changes have been made since:
-
-* The decoder control of ``dce_lane`` was split into four modules
-  (``u_record``, ``u_header``, ``u_map``, ``u_sequencer``) with no change of
-  function. It held 22,101 of the lane's 75,570 synthesized cells (29%) in
-  one module, which the floorplan could not place as units and the area
-  report could not break down. ``make check-lane-split`` compares the new
-  lane with the frozen one for sequential equivalence. The run record
-  Lane split into units gives its result.
+failing test, and is recorded with it under RTL changes after the freeze.
 
 The outline is derived from the routed lane of that pass (run R1), which
 holds 10,519 um2 of standard cells, taps and repair buffers included, and
@@ -134,7 +126,16 @@ holds 10,519 um2 of standard cells, taps and repair buffers included, and
        2 x 174.96 + 84 um spine + 2 edges of 6 um high
      - 919.824 x 445.92 um (2.06 : 1), channels 10 um
 
-These RTL changes were made after the freeze:
+RTL changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The decoder control of ``dce_lane`` was split into four modules
+  (``u_record``, ``u_header``, ``u_map``, ``u_sequencer``) with no change of
+  function. It held 22,101 of the lane's 75,570 synthesized cells (29%) in
+  one module, which the floorplan could not place as units and the area
+  report could not break down. ``make check-lane-split`` compares the new
+  lane with the frozen one for sequential equivalence. The run record
+  Lane split into units gives its result.
 
 * The history engine shifts in the invalid bytes of a far copy or a
   dictionary word 16 or 8 at a time (``dce_history``), so that a far copy
