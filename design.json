@@ -38,6 +38,8 @@
     "rtl/top/dce_scheduler.sv",
     "rtl/top/dce_input.sv",
     "rtl/top/dce_arbiter.sv",
+    "rtl/top/dce_merge_queue.sv",
+    "rtl/top/dce_merge_slot.sv",
     "rtl/top/dce_merge.sv",
     "rtl/top/dce_hub.sv",
     "rtl/top/dce_top.sv"

@@ -84,8 +84,8 @@ module dce_top (
   logic [7:0]          lane_rsp_valid;
   logic [2:0]          rsp_tag;
   logic [255:0]        rsp_data;
-  logic [7:0]          lane_tok_full;
   logic [7:0]          drained;
+  logic [7:0]          leaving;
   logic [7:0]          lane_cmd_valid;
   logic [1:0]          cmd_op;
   logic [5:0]          cmd_stream;
@@ -119,6 +119,12 @@ module dce_top (
   logic [3:0][63:0]       hub_tok_data;
   logic [3:0][1:0]        hub_tok_full;
   logic [3:0]             hub_tok_credit;
+  logic [3:0][1:0]        hub_drained;
+  logic [3:0][1:0]        hub_leaving;
+  logic [3:0]             head_valid;
+  logic [3:0]             head_row;
+  logic [3:0][62:0]       head_data;
+  logic                   merge_accept;
   logic [3:0][1:0]        hub_cmd_valid;
   logic [3:0][1:0]        hub_busy;
   logic [3:0][1:0]        hub_safe;
@@ -476,20 +482,88 @@ module dce_top (
     .credit_load      (credit_load)
   );
 
-  // Output merge
+  // Output merge, slot packing and token port by the south pins
   dce_merge u_merge (
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .scan_en         (scan_en),
-    .hub_tok_valid   (hub_tok_valid),
-    .hub_tok_row     (hub_tok_row),
-    .hub_tok_data    (hub_tok_data),
-    .hub_tok_full    (lane_tok_full),
-    .hub_tok_credit  (hub_tok_credit),
-    .tok_valid       (tok_valid),
-    .tok_ready       (tok_ready),
-    .tok_data        (tok_data),
-    .drained         (drained)
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .scan_en    (scan_en),
+    .head_valid (head_valid),
+    .head_row   (head_row),
+    .head_data  (head_data),
+    .accept     (merge_accept),
+    .leaving    (leaving),
+    .tok_valid  (tok_valid),
+    .tok_ready  (tok_ready),
+    .tok_data   (tok_data)
+  );
+
+  // Hub token queues, one beside each hub
+  dce_merge_queue u_merge_queue0 (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .scan_en    (scan_en),
+    .tok_valid  (hub_tok_valid[0]),
+    .tok_row    (hub_tok_row[0]),
+    .tok_data   (hub_tok_data[0][62:0]),
+    .tok_full   (hub_tok_full[0]),
+    .tok_credit (hub_tok_credit[0]),
+    .accept     (merge_accept),
+    .head_valid (head_valid[0]),
+    .head_row   (head_row[0]),
+    .head_data  (head_data[0]),
+    .leaving    (hub_leaving[0]),
+    .drained    (hub_drained[0])
+  );
+
+  dce_merge_queue u_merge_queue1 (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .scan_en    (scan_en),
+    .tok_valid  (hub_tok_valid[1]),
+    .tok_row    (hub_tok_row[1]),
+    .tok_data   (hub_tok_data[1][62:0]),
+    .tok_full   (hub_tok_full[1]),
+    .tok_credit (hub_tok_credit[1]),
+    .accept     (merge_accept),
+    .head_valid (head_valid[1]),
+    .head_row   (head_row[1]),
+    .head_data  (head_data[1]),
+    .leaving    (hub_leaving[1]),
+    .drained    (hub_drained[1])
+  );
+
+  dce_merge_queue u_merge_queue2 (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .scan_en    (scan_en),
+    .tok_valid  (hub_tok_valid[2]),
+    .tok_row    (hub_tok_row[2]),
+    .tok_data   (hub_tok_data[2][62:0]),
+    .tok_full   (hub_tok_full[2]),
+    .tok_credit (hub_tok_credit[2]),
+    .accept     (merge_accept),
+    .head_valid (head_valid[2]),
+    .head_row   (head_row[2]),
+    .head_data  (head_data[2]),
+    .leaving    (hub_leaving[2]),
+    .drained    (hub_drained[2])
+  );
+
+  dce_merge_queue u_merge_queue3 (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .scan_en    (scan_en),
+    .tok_valid  (hub_tok_valid[3]),
+    .tok_row    (hub_tok_row[3]),
+    .tok_data   (hub_tok_data[3][62:0]),
+    .tok_full   (hub_tok_full[3]),
+    .tok_credit (hub_tok_credit[3]),
+    .accept     (merge_accept),
+    .head_valid (head_valid[3]),
+    .head_row   (head_row[3]),
+    .head_data  (head_data[3]),
+    .leaving    (hub_leaving[3]),
+    .drained    (hub_drained[3])
   );
 
   // Map lane numbers onto hubs, lane k and lane k + 4 on hub k
@@ -504,13 +578,14 @@ module dce_top (
       assign hub_cmd_valid[column][row]   = lane_cmd_valid[LANE];
       assign hub_evt_ready[column][row]   = lane_evt_ready[LANE];
       assign hub_lreg_valid[column][row]  = spine_lreg_valid[LANE];
+      assign hub_leaving[column][row]     = leaving[LANE];
 
       assign beat_free[LANE]      = hub_in_free[column][row];
       assign lane_req_valid[LANE] = hub_req_valid[column][row];
       assign lane_req_write[LANE] = hub_req_write[column][row];
       assign lane_req_addr[LANE]  = hub_req_addr[column][row];
       assign lane_req_tag[LANE]   = hub_req_tag[column][row];
-      assign lane_tok_full[LANE]  = hub_tok_full[column][row];
+      assign drained[LANE]        = hub_drained[column][row];
       assign lane_busy[LANE]      = hub_busy[column][row];
       assign lane_safe[LANE]      = hub_safe[column][row];
       assign lane_evt_valid[LANE] = hub_evt_valid[column][row];
