@@ -224,6 +224,10 @@ other bits carry no meaning. A lane can send one token every two cycles, and
 lanes k and k + 4 together one token a cycle. Their format is given under
 `Token format`_.
 
+``tok_valid`` and ``tok_data`` are driven from registers, so ``tok_valid``
+does not depend on ``tok_ready`` in the same cycle. A beat, once offered,
+stays on the port unchanged until it is taken.
+
 Packet ring, west in, east out, ``ring_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

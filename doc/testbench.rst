@@ -126,8 +126,9 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
        after 6 to 12 cycles, or 30 to 60 for a far copy (a dictionary word or
        a distance over 32). Some runs hold one stream's tail words for a long
        time.
-     - Slot 0 valid in every beat, valid slots contiguous from slot 0, and
-       every token against the vectors of its stream.
+     - Slot 0 valid in every beat, valid slots contiguous from slot 0, a
+       beat not taken offered again unchanged, and every token against the
+       vectors of its stream.
    * - Ring driver and checker (``ring_clk``)
      - Drives random data and sideband every cycle.
      - Outputs equal the inputs of two cycles before, away from a ring reset.
@@ -988,8 +989,6 @@ Not covered
 * The rate check covers the workload streams only. The encoder streams
   that the lane bench measures above 3.0 cycles a command symbol are not
   run to a rate check at the top.
-* ``tok_data`` is not checked for stability while ``tok_ready`` is low,
-  because the specification does not require it.
 * Event-queue order between streams is checked only where the bench knows
   it: ``RESIDENT`` after the final event of a lane's previous stream, queued
   streams given lanes in command order, and no refusal of a first save after

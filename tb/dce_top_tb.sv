@@ -1003,16 +1003,26 @@ module dce_top_tb;
   int tok_low_left;
   int hold_tail_stream;
   longint hold_tail_until;
+  bit offered_waiting;
+  logic [255:0] offered_data;
 
   always @(posedge core_clk) begin : token_consumer
     if (random_inputs) begin
       tok_ready <= 1'($urandom);
+      offered_waiting = 0;
     end else if (!core_rst_n || !checks_on) begin
       tok_ready <= 1;
+      offered_waiting = 0;
       tail_stream.delete();
       tail_index.delete();
       tail_due.delete();
     end else begin
+
+      // Check that a beat not taken is offered again unchanged
+      if (offered_waiting && (tok_valid !== 1'b1 || tok_data !== offered_data))
+        fail($sformatf("beat %h changed before it was taken", offered_data));
+      offered_waiting = tok_valid && !tok_ready;
+      offered_data = tok_data;
 
       // Check and take a beat
       if (tok_valid && tok_ready) begin
