@@ -1782,6 +1782,15 @@
       beat_limit[streams[i]] = 32;
       beat_gap[streams[i]] = 0;
     end
+
+    // Run the metadata case on lane 5, the lowest lane free again
+    progress("metadata and uncompressed case on lane 5");
+    open_stream(53, "uncompressed_metadata");
+    wait_lane(53);
+    if (first_lane[53] != 5)
+      fail($sformatf("stream 53 went to lane %0d, the lowest free lane was 5", first_lane[53]));
+    spawn_finish(53);
+    wait_finishers();
     for (int l = 0; l < LANES; l++)
       if (!(l inside {lanes}))
         free_lane(occupant[l], 1);
