@@ -64,7 +64,16 @@ RTL freeze and outline
 
 The RTL is frozen from commit 9032049 on, the RTL of the first full pass at
 both levels. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it.
+failing test, and is recorded with it. The changes after the freeze are:
+
+* The output merge is split into a queue instance beside each hub and a port
+  stage by the ``tok_`` pins, which takes ``tok_ready`` alone and holds a
+  skid entry (Laudanum-DCE top level, Output merge). In the top's second
+  routed pass (Top sign-off, second pass), 4,034 cells with 20,614 pins stood
+  in one 50 x 25 um patch beside the ``tok_`` pins, with 2,473 router
+  violations, 549 shorts, 349 DRC markers and 108 LVS shorts there. The
+  queues, the slot packing and the port register all stood at that point,
+  and ``tok_ready`` reached every queue register.
 
 The outline is derived from the routed lane of that pass (run R1), which
 holds 10,519 um2 of standard cells, taps and repair buffers included, and

@@ -37,9 +37,14 @@ Units
      - ``core_clk``
      - Context-memory grants, credits, write assembly, responses
    * - ``u_merge``
-     - ``dce_merge``
+     - ``dce_merge``, ``dce_merge_slot``
      - ``core_clk``
-     - Hub token queues, slot packing, ``tok_*`` port register, drain counts
+     - Slot packing, skid entry and ``tok_*`` port register, one
+       ``dce_merge_slot`` for each slot (``u_slot0`` to ``u_slot3``)
+   * - ``u_merge_queue0`` to ``u_merge_queue3``
+     - ``dce_merge_queue``
+     - ``core_clk``
+     - Token queue of hub k and the drain counts of its two lanes
    * - ``u_register_core``
      - ``dce_register_core``
      - ``core_clk``
@@ -134,10 +139,9 @@ Ports
 Every output port is driven by a flop, through nothing but the inverter on
 the flop's inverting output, so the time left after the port budget goes to
 the wire. Every input port enters a flop through at most the gates in the
-table. Two inputs control counters (``tok_ready`` and ``cm_rsp_valid``), and
-the registers behind them are arranged to keep the port off the adders,
-which synthesis keeps for ``cm_rsp_valid`` and keeps in part for
-``tok_ready``.
+table. ``cm_rsp_valid`` controls a counter, and the registers behind it are
+arranged to keep the port off the adders. ``tok_ready`` reaches only the port
+stage of the output merge.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +160,8 @@ which synthesis keeps for ``cm_rsp_valid`` and keeps in part for
        its clock gate. The read count takes an accepted response one cycle
        later from that register.
    * - ``tok_ready``
-     - An OR2 with the empty port register, then up to three gates into 42
-       registers (queue counts and read pointers, credits, port register
-       flags and its clock gate)
+     - An AND2 with ``tok_valid``, then up to three gates into 12 flags and
+       8 clock gates of the merge's port stage
    * - ``reg_*``
      - Capture logic in ``cfg_clk``, against a 4 ns budget
 
@@ -372,28 +375,39 @@ because a credit takes three cycles to return: the token is written at the end
 of the send cycle, taken into the port register in the next, and its credit
 reaches the hub one cycle later.
 
-The port register loads whenever it is empty or ``tok_ready`` is high. It
-takes the heads of all four hub queues that hold a token and packs them into
-slots from slot 0 upward, in hub order, so a beat carries at most one token of
-each hub and of each lane. All waiting hubs are served in every beat, which
-keeps the merge fair without a pointer.
+The queue of hub k is an instance of its own, ``u_merge_queue``\ k, so that
+the floorplan can place it beside its hub, while the slot packing and the
+port register stand by the ``tok_`` pins. Each queue sends its head to the
+port stage, and the port stage returns one registered signal, ``accept``.
+Whenever ``accept`` is high, every queue that holds a token gives up its
+head, and the heads are packed into slots from slot 0 upward, in hub order,
+so a beat carries at most one token of each hub and of each lane. All
+waiting hubs are served in every beat, which keeps the merge fair without a
+pointer.
 
-``tok_ready`` arrives 560 ps into the cycle, so it is kept off the adders.
-Each register that it changes (the queue counts and read pointers, the
-credits, the port register and its clock gate enable) has two next values
-prepared from registers, one for a beat taken and one for a beat kept, and
-``tok_ready`` picks one of them. Synthesis merges the two values again
-behind an OR2 with the empty port register, so the queue counts still see
-that OR2 and three gates after it.
+Each slot is a ``dce_merge_slot`` instance with its own head select, its own
+63-bit port register and its own 63-bit skid register, so its select and
+load nets stay inside the slot. ``tok_valid`` and every bit of ``tok_data``
+come from registers.
+
+``tok_ready`` arrives 560 ps into the cycle, so only the port stage sees it.
+The port stalls when ``tok_valid`` is high and ``tok_ready`` is low. In a
+cycle without a stall, the port register of each slot loads when it has a
+token to take. A beat that the queues give up while the port stalls is
+written into the skid entry, and ``accept`` is low in the next cycle. The
+skid entry moves into the port register in the cycle in which the beat ahead
+of it is taken, and ``accept`` rises again. The queues therefore never wait
+on ``tok_ready``, and a stall adds no empty cycle at the port.
 
 For each lane, the merge counts the tokens from the hub queue until the cycle
-after they leave the port register. The port register keeps a flag for each
-lane whose token it holds, and a taken beat sets those flags in a register
-that lowers the counts one cycle later. A lane has no token left in the top
-when its count is zero and its hub register is empty. A lane raises its
-final event only after its last token has passed to the hub, and the hub
-register and the event register are updated at the same edge, so stage A
-always sees the last token in the count.
+after they leave the port register. The port stage keeps the lanes of each
+beat that it holds (at most two, in the port register and the skid entry) in
+a two-entry list, and a taken beat lowers the counts of its lanes one cycle
+later. A lane has no token left in the top when its count is zero and its hub
+register is empty. A lane raises its final event only after its last token
+has passed to the hub, and the hub register and the event register are
+updated at the same edge, so stage A always sees the last token in the
+count.
 
 Register port
 -------------
@@ -468,10 +482,13 @@ their gates are held open in reset so that the clear takes effect.
    * - Flit assembly and write data
      - 4
      - Flit cycles of a write
-   * - Holding register, beat register, response port register, token port
-       register
-     - 4
-     - Beat taken, beat sent, response accepted, port register load
+   * - Holding register, beat register, response port register
+     - 3
+     - Beat taken, beat sent, response accepted
+   * - Token port register and skid register of each slot
+     - 8
+     - Slot loaded into the port register, or into the skid entry while the
+       port stalls
 
 Resets
 ------
@@ -605,6 +622,52 @@ The port and spine timing changes described under Ports, Stream scheduler,
 Context-memory arbiter and Output merge leave 23,972 cells and 11,958 flops
 with the same synthesis, against 23,983 and 11,963 on the RTL before them.
 
+The split of the output merge into queues, slots and a skid entry was
+measured on the merge alone, the four queues included, with Yosys
+(``read_slang --keep-hierarchy``, ``synth -noabc``, mapped to the ASAP7 RVT
+slow libraries, each module on its own as the flow synthesizes it). The
+fanout figures are pins on the net after flattening, and the cone of
+``tok_ready`` is every gate, flop and clock gate that it reaches before a
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Before the split
+     - After the split
+   * - Cells
+     - 1,987
+     - 2,947 (four queues of 337, port stage 1,594)
+   * - Flops
+     - 1,093
+     - 1,353 (four queues of 205, port stage 533)
+   * - Clock gates
+     - 13
+     - 20
+   * - Pins on ``tok_ready``
+     - 9
+     - 3
+   * - Cone of ``tok_ready``
+     - 80 gates, 5 deep, into 41 flops (queue counts and read pointers,
+       credits, port flags) and 1 clock gate
+     - 32 gates, 4 deep, into 12 flops and 8 clock gates, all in the port
+       stage
+   * - Slot selects
+     - 130, 92, 69 and 66 pins, decoded from the queue counts and shared by
+       the slots
+     - 126 pins (slot 3, all heads valid), each select inside one slot, and
+       52 to 80 pins on the head valid of each queue
+   * - Skid selects
+     - none
+     - 65 to 66 pins, a register in each slot
+   * - Queue read selects
+     - 64 to 65 pins, 2 a queue
+     - 64 to 65 pins, 2 a queue
+   * - ``accept``
+     - none
+     - 28 pins, 4 to 6 in each queue
+
 The rest is mostly flops that the spine's length requires. Every hub
 register and the beat, holding and response registers are needed because
 a beat or a response can arrive in every cycle. A command queue that tracks
@@ -687,9 +750,10 @@ its inverter. The third run shows the cure: with the registers by their pins
 the port paths keep more than 180 ps, and the flit buses that feed them still
 meet the cycle with 89 ps.
 
-``tok_ready`` reaches the queue counts through an OR2 with the empty port
-register, which synthesis rebuilds from the prepared values. At placement
-that OR2 drives 27 loads in 272 ps, and the counts keep 67 ps.
+On that RTL, ``tok_ready`` reached the queue counts through an OR2 with the
+empty port register, which synthesis rebuilt from the prepared values. At
+placement that OR2 drove 27 loads in 272 ps, and the counts kept 67 ps. The
+merge has since been split as described under Output merge.
 
 Known limits
 ------------
@@ -750,3 +814,36 @@ described under Timing at placement.
 
 Not run: timing with a clock tree, the fast corner, gate-level simulation and
 the scan shift simulation.
+
+The split of the output merge was checked with ``signoff run
+signoff/dce_top.toml --only lock,design,bench,coverage,mutants -j 3`` on the
+RTL before it and on this RTL. Every check passes in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the split
+     - After the split
+   * - Bench runs passed
+     - 17 of 17
+     - 17 of 17
+   * - Cycles a literal, workload
+     - 4.000
+     - 4.000
+   * - Cycles a command, workload
+     - 2.811
+     - 2.805
+   * - Lines and branches covered
+     - 97.7%, 95.9%
+     - 97.7%, 95.9%
+   * - Mutants caught, all and control
+     - 30 of 30, 15 of 20
+     - 30 of 30, 15 of 20
+
+The bits of an empty slot now keep their old value, because a slot register
+loads only for a token. The workload run, in which ``tok_ready`` is high in
+every cycle, packs its 11,521 tokens into 6,769 beats against 6,929 and ends
+16 cycles earlier. Its first difference is a token that lane 1 hands to its
+hub three cycles earlier, before any token has reached the merge. The cause
+was not isolated. The flow has not been run on this RTL.
