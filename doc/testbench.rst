@@ -361,7 +361,8 @@ the close are checked. The runs are:
        stream without input, lanes 5 to 7 are freed, and three short cases
        are opened onto them in turn: ``aligned_headers`` on lanes 5 and 7,
        fed one byte a beat with 60 cycles between beats, and
-       ``near_copy_contexts`` on lane 6.
+       ``near_copy_contexts`` on lane 6. Once they have ended,
+       ``uncompressed_metadata`` runs on lane 5.
      - ``REGION`` only at a meta-block boundary, at byte 0 for the first
        meta-block, ``STREAM_STATE`` ``FIRMWARE`` after it, and the stream
        decoded correctly after the resume. Each short case on the lane it
@@ -888,8 +889,15 @@ can only be answered by a better test.
 
 The top's figures are both on the frozen RTL. "Before" is the bench without
 the read-tag check, the rate check and the short cases on lanes 5 to 7 of
-``+test=errors``, and "after" is the bench with them, as it is in this tree.
-The check took 1,230 s with three jobs.
+``+test=errors``, and "after" is the bench with them. The check took 1,230 s
+with three jobs.
+
+The split of the output merge (the plan, RTL freeze and outline) moved the
+draw. On the new RTL the bench of that time caught 30 of 30 and 14 of 20,
+with a new survivor on lane 5 (the last row of the next table). With the
+``uncompressed_metadata`` case added on lane 5, the bench in this tree
+catches 30 of 30 and 15 of 20 (``signoff run signoff/dce_top.toml --only
+lock,design,bench,coverage,mutants -j 3``, 1,928 s for the mutants).
 
 Most of the survivors are mutations of the lane, and the tool mutates one
 lane instance at a time, so a test must put the right stream on the right
@@ -932,6 +940,12 @@ survivors:
        (``dce_lane.sv`` line 1831, the fast distance path)
      - The rate check of ``+test=workload``: ``lane 5: 3.548 cycles a
        command symbol in a steady run, above 3``.
+   * - Lane 5: the condition of the metadata step stuck at 0
+       (``dce_lane.sv`` line 2335, in the logic of ``metadata_step``)
+     - ``uncompressed_metadata`` on lane 5. The lane does not skip the
+       metadata bytes, reads them as the next meta-block and stops with
+       ``ERROR``: ``token eb40000000002ad5 (EVENT), expected
+       ea40000050000005 (INSERT_COPY)`` (errors).
 
 These survivors change nothing that the specification defines at the ports,
 or only what no run within the budget can reach. Each was judged by reading

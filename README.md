@@ -45,7 +45,10 @@ What stands between this and sign-off:
   repair after global route was off in that pass.
 - Routing at the top. The top's 2,473 router violations, its 349 DRC markers
   and the 108 shorts that LVS finds lie in one 50 x 25 um patch of the token
-  merge's output, with 4,034 cells and 20,614 pins.
+  merge's output, with 4,034 cells and 20,614 pins. The merge has since been
+  split into a queue beside each hub and a port stage that alone sees
+  `tok_ready` (the plan, RTL freeze and outline). No top has been built on
+  that RTL yet.
 - Static drop at the top, 5.2% against 2%. Most of it came from how the
   lane's supply pins were drawn in its abstract. Pins written in pieces and
   denser M8 and M9 straps gave 1.14% and 1.88% on a copy of the layout
@@ -67,11 +70,11 @@ pass was built with the flow of commit 6472e95 on the lane of run R1.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Literal rate | 4 cycles a literal | 4.000 | top and lane benches, workload streams |
-| Command rate | 3 cycles a symbol | 2.811 (top), 2.773 (lane) a command token | same |
+| Command rate | 3 cycles a symbol | 2.805 (top), 2.773 (lane) a command token | same |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 75,570 after synthesis (run 5), 67,687 routed without buffers and ties (signoff `size`) | run 5 |
-| Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 35,578 synthesized with scan ports (signoff `size`) | top RTL, second pass |
+| Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 35,578 synthesized with scan ports (signoff `size`); the merge split adds 960 cells to the merge alone | top RTL, second pass; top level, Size |
 | Lane utilization | 52%, routed | 51.88% | run R1, `scripts/check_utilization.tcl` |
 | core_clk 800 MHz, SS | slack >= 0 | lane: -130.6 ps placed before timing repair, +0.08 ps after the placement-stage repair, -71.6 ps routed (423 endpoints); top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | lane run 5; top second pass (signoff `slack`) |
 | core_clk, TT | slack >= 0 | lane: +142.9 ps; top: -188.3 ps | same |
