@@ -846,4 +846,6 @@ loads only for a token. The workload run, in which ``tok_ready`` is high in
 every cycle, packs its 11,521 tokens into 6,769 beats against 6,929 and ends
 16 cycles earlier. Its first difference is a token that lane 1 hands to its
 hub three cycles earlier, before any token has reached the merge. The cause
-was not isolated. The flow has not been run on this RTL.
+was not isolated. The four-state reset simulation
+(``scripts/reset_sim/run.py dce_top``) passes on this RTL. The flow has not
+been run on it.
