@@ -145,6 +145,15 @@ RTL changes after the freeze
   ``quality9_window24_generic_utf8`` and ``quality11_window16_generic_utf8``,
   and 2.947, 2.980 and 2.996 after it.
 
+* The output merge is split into a queue instance beside each hub and a port
+  stage by the ``tok_`` pins, which takes ``tok_ready`` alone and holds a
+  skid entry (Laudanum-DCE top level, Output merge). In the top's second
+  routed pass (Top sign-off, second pass), 4,034 cells with 20,614 pins stood
+  in one 50 x 25 um patch beside the ``tok_`` pins, with 2,473 router
+  violations, 549 shorts, 349 DRC markers and 108 LVS shorts there. The
+  queues, the slot packing and the port register all stood at that point,
+  and ``tok_ready`` reached every queue register.
+
 Clocking and resets
 -------------------
 
