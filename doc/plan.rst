@@ -108,9 +108,10 @@ failing test, and is recorded with it. These changes have been made since:
   (``u_record``, ``u_header``, ``u_map``, ``u_sequencer``) with no change of
   function. It held 22,101 of the lane's 75,570 synthesized cells (29%) in
   one module, which the floorplan could not place as units and the area
-  report could not break down. ``make check-lane-split`` compares the new
-  lane with the frozen one for sequential equivalence. The run record
-  Lane split into units gives its result.
+  report could not break down. ``make check-lane-split`` proves the new
+  lane equivalent to the lane of commit e96ba91, the last before the split,
+  which already has the history change listed below. The proof has
+  completed (run record Lane split into units, Equivalence).
 
 The outline is derived from the routed lane of that pass (run R1), which
 holds 10,519 um2 of standard cells, taps and repair buffers included, and

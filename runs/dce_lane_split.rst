@@ -16,36 +16,86 @@ register named by the flow scripts, the constraints or the benches moved.
 Equivalence
 -----------
 
-``make check-lane-split`` (``scripts/equiv_lane/run.py``) reads the frozen
-lane of commit 650d2bf from git and the lane of the working tree (or of
-``--rtl-dir``) with Yosys in the same way, flattened, with the SRAMs and clock
-gates as black boxes and no optimization beyond removing unused wires. The
-register bits of the two lanes must correspond one to one by name once the
-unit prefix (``u_record.`` and so on) is taken off. Both lanes have 7,449
-register bits, and all of them correspond (103 names mapped). The matched
-points are then proved with ``equiv_struct``, ``equiv_simple`` and
-``equiv_induct``, and the script prints PASS only when ``equiv_status``
-reports no unproven point.
+The split is proven equivalent to the lane just before it. ``make
+check-lane-split`` (``scripts/equiv_lane/run.py``) reads the reference lane of
+commit e96ba91 from git and the lane of the working tree, or of the folder
+given by ``--rtl-dir``. Commit e96ba91 is main just before the split was
+merged, so it already holds the history engine's wider steps for far copies
+(commit 1984e91) and the two sides differ only by the split. The frozen lane
+of commit 650d2bf is no longer a usable reference, because that history
+change alters the lane's behaviour on purpose.
 
-The proof has not completed yet. In the one run so far, stopped by hand after
-about 25 minutes:
+Both lanes are read by Yosys in the same way, flattened and with the SRAMs as
+black boxes. Every register bit of the new lane must pair with exactly one
+bit of the reference by name once the unit prefix (``u_record.`` and so on)
+is taken off, and all 7,449 bits pair. Each lane is then cut at its
+registers and macros. A register bit becomes an input for its state and an
+output for its next state, and a macro's read data becomes an input and its
+other pins outputs. A register behind a clock gate loads only when the
+gate's ``ENA`` or ``SE`` is high, as the ICG's latch and AND gate allow. Both
+cut lanes are written as AIGER and compared by ABC's ``cec``, with inputs and
+outputs matched by name. When every next state, every macro pin and every
+lane output are the same function of the inputs, macro read data and
+register states, the two lanes step through the same states from any common
+start state, so the proof holds for every input sequence and not only from
+reset. The script prints PASS only when ABC reports the networks equivalent,
+and it fails on a time-out, an undecided output or any unpaired name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Method
+     - Result
+     - Time
+   * - Before, reference 650d2bf
+     - ``equiv_struct``, ``equiv_simple``, ``equiv_induct``
+     - not finished, 497 points failed, all in ``u_context.g_row[*].entries``
+     - stopped after 25 min
+   * - After, reference e96ba91, lane of commit 8d5e64f
+     - register and macro cut, ABC ``cec``
+     - PASS, 9,480 inputs and 9,243 outputs on each side
+     - 158 s (``cec`` 19.5 s), 3.2 GB peak
+
+The lines of the passing run:
 
 .. code-block:: text
 
-   Found 14929 $equiv cells in equiv:
-     Of those cells 11553 are proven and 3376 are unproven.
-   Proving induction step 1. (12097259 clauses over 4462982 variables)
-   Proof for induction step failed. Trying to prove individual $equiv from workset.
-   Trying to prove $equiv for \u_context.g_row[0].entries [67]: failed.
+   equiv_lane: 7449 reference and 7449 new register bits, 7449 paired
+   equiv_lane: 9480 inputs and 9243 outputs on each side
+   equiv_lane: abc: Networks are equivalent.  Time =    19.48 sec
+   equiv_lane: PASS: the lane is equivalent to the reference lane (158 s)
 
-Of the 3,376 points left to the induction, 2,477 had been proved and 497 had
-failed when the log was last written, and every failed point was a bit of
-the context-map rows (``u_context.g_row[*].entries``), which are clocked
-through a clock gate. Whether that is a limit of the method (the solver
-ignores the gate and ``equiv_struct`` may pair the two rows' identical
-logic) or a real difference has not been settled. A run without
-``equiv_struct`` did not finish in 25 minutes. The run on a lane with one
-operator changed, which must fail, has not been made.
+The earlier failures were a limit of that method, not a difference in the
+design. The rows' next state is the same function in both lanes, and it stays
+the same when the proof is repeated with the gated registers loading on
+every cycle, which is how Yosys's SAT-based passes treat a register on a
+gated clock. Which step of the earlier flow produced the 497 failures was not
+isolated. The same lane on both sides (e96ba91 against itself) passes in 131
+s, where ABC finds the two networks equal after structural hashing.
+
+To see the check fail, a copy of the lane was given by ``--rtl-dir`` with one
+operator changed in ``dce_map_decoder.sv``. The value written for a repeated
+map symbol, ``map_symbol - {5'd0, map_run_limit}``, was made a sum. The run
+exits with status 1:
+
+.. code-block:: text
+
+   equiv_lane: abc: Networks are NOT EQUIVALENT.  Time =     7.83 sec
+   equiv_lane: abc: Verification failed for at least 3 outputs:  next:u_writer.histogram_value[1] next:u_writer.histogram_value[2] next:u_writer.row_value[6]
+   equiv_lane: abc: Output next:u_writer.histogram_value[1]: Value in Network1 = 1. Value in Network2 = 0.
+   equiv_lane: FAIL: equivalence not proven, see .../cec.log
+
+A run with a 20 s limit on each tool also fails, at the first tool that
+overruns it.
+
+The proof has these limits. It is made on the elaborated RTL, not on a
+netlist. The SRAMs stay black boxes, so their contents are not compared,
+only every pin that drives them. The clock gate is taken to be the kit's
+ICG, a latch on ``ENA`` or ``SE`` followed by an AND gate, and every register
+must be on ``core_clk`` or on such a gate of it. Undefined values (a case
+default, a shift out of range) are taken as zero on both sides, because
+AIGER has no X.
 
 Function checks
 ---------------
