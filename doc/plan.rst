@@ -133,9 +133,10 @@ RTL changes after the freeze
   (``u_record``, ``u_header``, ``u_map``, ``u_sequencer``) with no change of
   function. It held 22,101 of the lane's 75,570 synthesized cells (29%) in
   one module, which the floorplan could not place as units and the area
-  report could not break down. ``make check-lane-split`` compares the new
-  lane with the frozen one for sequential equivalence. The run record
-  Lane split into units gives its result.
+  report could not break down. ``make check-lane-split`` proves the new
+  lane equivalent to the lane of commit e96ba91, the last before the split,
+  which already has the history change listed below. The proof has
+  completed (run record Lane split into units, Equivalence).
 
 * The history engine shifts in the invalid bytes of a far copy or a
   dictionary word 16 or 8 at a time (``dce_history``), so that a far copy
