@@ -65,7 +65,8 @@
       "+test=save_hand",
       "+test=special",
       "+test=registers",
-      "+test=history"
+      "+test=history",
+      "+test=bytes"
     ]
   },
   "macros": [

@@ -110,6 +110,8 @@ module dce_lane_tb;
   int ready_percent;
   int input_gap_percent;
   bit random_beat_sizes;
+  int beat_size;
+  int beat_gap;
   int input_limit;
   int grant_delay_max;
   int latency_min;
@@ -140,6 +142,11 @@ module dce_lane_tb;
   bit expect_open_write;
   int resume_reads;
   logic [3:0] record_mask;
+  logic [19:0] record_last;
+  bit record_written;
+  bit readback_returned;
+  int distance_map_word;
+  int distance_map_reads;
   int literals_out;
   int commands_out;
   int region_stops_before;
@@ -176,6 +183,7 @@ module dce_lane_tb;
   bit poll_input;
   int free_cycles;
   bit input_stopped;
+  longint last_beat;
 
   always @(posedge core_clk) begin : input_driver
     if (!core_rst_n) begin
@@ -213,10 +221,12 @@ module dce_lane_tb;
 
       // Send the next beat while a buffer is free
       if (stream_open && busy_model && !input_stopped && beats_held < 2 && send_position < vectors.byte_count &&
-          send_position < input_limit && !chance(input_gap_percent)) begin
+          send_position < input_limit && cycle >= last_beat + longint'(beat_gap) && !chance(input_gap_percent)) begin
         int count;
         logic [255:0] data;
         count = random_beat_sizes ? random_range(1, 32) : 32;
+        if (beat_size > 0)
+          count = beat_size;
         if (send_position + count > vectors.byte_count)
           count = vectors.byte_count - send_position;
         if (send_position + count > input_limit)
@@ -226,6 +236,7 @@ module dce_lane_tb;
         for (int b = 0; b < count; b++)
           data[8 * b +: 8] = vectors.data[send_position + b];
         offer_end = send_position + count;
+        last_beat = cycle;
         lin_valid <= 1;
         lin_data <= data;
         lin_bytes <= 6'(count);
@@ -249,7 +260,9 @@ module dce_lane_tb;
   logic [255:0] response_data[$];
   longint response_due[$];
   bit response_tail[$];
+  bit response_readback[$];
   logic lcm_rsp_tail;
+  logic lcm_rsp_readback;
   bit request_waiting;
   logic [23:0] request_held;
 
@@ -265,8 +278,14 @@ module dce_lane_tb;
       response_data.delete();
       response_due.delete();
       response_tail.delete();
+      response_readback.delete();
       lcm_rsp_tail <= 0;
+      lcm_rsp_readback <= 0;
     end else begin
+
+      // Note the answer to a read-back of the last record word
+      if (lcm_rsp_valid && lcm_rsp_readback)
+        readback_returned = 1;
 
       // Collect write flits, low bits first
       if (flits_left > 0) begin
@@ -317,10 +336,12 @@ module dce_lane_tb;
         lcm_rsp_tag <= response_tag.pop_front();
         lcm_rsp_data <= response_data.pop_front();
         lcm_rsp_tail <= response_tail.pop_front();
+        lcm_rsp_readback <= response_readback.pop_front();
         void'(response_due.pop_front());
       end else begin
         lcm_rsp_valid <= 0;
         lcm_rsp_tail <= 0;
+        lcm_rsp_readback <= 0;
         lcm_rsp_tag <= 3'($urandom);
         lcm_rsp_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       end
@@ -357,6 +378,17 @@ module dce_lane_tb;
       resume_reads--;
     end
 
+    // Follow the record writes and the read-back of the last one
+    if (write && address >= region_base && address <= region_base + 3) begin
+      record_last = address;
+      record_written = 1;
+      readback_returned = 0;
+    end
+
+    // Count reads of the distance context map
+    if (!write && distance_map_word >= 0 && address == region_base + 20'(distance_map_word))
+      distance_map_reads++;
+
     // Queue the read data as it stands now
     if (!write) begin
       longint due;
@@ -369,6 +401,7 @@ module dce_lane_tb;
       response_data.push_back(memory.read(address));
       response_due.push_back(due);
       response_tail.push_back(address == region_base + 4);
+      response_readback.push_back(record_written && address == record_last);
     end
   endfunction
 
@@ -597,6 +630,9 @@ module dce_lane_tb;
         if (int'(lctl_evt_code) inside {EV_SAVED, EV_FIRMWARE, EV_REGION} && record_mask != 4'hF)
           fail($sformatf("event %s raised before the record was written (words %b)",
                          event_name(int'(lctl_evt_code)), record_mask));
+        else if (int'(lctl_evt_code) inside {EV_SAVED, EV_FIRMWARE, EV_REGION} && !readback_returned)
+          fail($sformatf("event %s raised before the read-back of record word %0d returned",
+                         event_name(int'(lctl_evt_code)), record_last - region_base));
         if (flits_left > 0)
           fail("event raised before the record write was complete");
       end
@@ -744,6 +780,12 @@ module dce_lane_tb;
       @(posedge core_clk);
   endtask
 
+  // Hand cases whose compressed meta-blocks each have two distance block types and one literal block
+  // type, so that the distance context map is region word 32 + 2 = 34. The lane holds the map rows of
+  // both types, so it reads that word at most twice a meta-block.
+  int distance_map_words[string] = '{"postfix3_direct120": 34, "largest_parameters": 34};
+  int distance_map_limits[string] = '{"postfix3_direct120": 2, "largest_parameters": 4};
+
   task automatic open_stream(int stream, string name, logic [19:0] base, logic [15:0] size);
     while (register_busy)
       @(posedge core_clk);
@@ -759,6 +801,10 @@ module dce_lane_tb;
     expect_open_write = 1;
     resume_reads = 0;
     record_mask = 0;
+    record_written = 0;
+    readback_returned = 0;
+    distance_map_word = distance_map_words.exists(name) ? distance_map_words[name] : -1;
+    distance_map_reads = 0;
     literals_out = 0;
     commands_out = 0;
     tail_open_written.delete(stream);
@@ -783,6 +829,9 @@ module dce_lane_tb;
     expect_open_write = 0;
     resume_reads = 4;
     record_mask = 0;
+    record_written = 0;
+    readback_returned = 0;
+    distance_map_word = -1;
     forget_stalls(0);
     region_stops_before = saved.region_stops;
     input_stopped = 0;
@@ -926,6 +975,14 @@ module dce_lane_tb;
       check_final(code, info);
     end
     check_counters(code == EV_END && close_after == 0);
+
+    // Check that a block switch back to a held distance type reads no map row
+    if (distance_map_word >= 0) begin
+      progress($sformatf("%s: distance context map read %0d times", name, distance_map_reads));
+      if (distance_map_reads > distance_map_limits[name])
+        fail($sformatf("%s: distance context map read %0d times, at most %0d for two distance types", name,
+                       distance_map_reads, distance_map_limits[name]));
+    end
     flush_tail_writes();
     progress($sformatf("%s done: %0d tokens, event %s", name, scoreboard.tokens_seen, event_name(code)));
   endtask
@@ -1404,6 +1461,22 @@ module dce_lane_tb;
     run_stream(34, "uniform_then_far_copy", 20'h50000, 16'hFFFF);
   endtask
 
+  // Short cases fed one byte a beat, so that the lane finds a part-filled window at every header field
+  string byte_cases[$] = '{"empty_last", "single_symbol_codes", "aligned_headers", "invalid_code_lengths",
+                           "uncompressed_metadata"};
+
+  task automatic test_bytes();
+    logic [31:0] value;
+    beat_size = 1;
+    beat_gap = 60;
+    foreach (byte_cases[i]) begin
+      run_stream(40 + i, byte_cases[i], 20'h10000 + 20'(i) * 20'h1000, 16'hFFFF);
+      lane_read(INPUT_WAIT, value);
+      if (value < 32'(vectors.byte_count))
+        fail($sformatf("%s: INPUT_WAIT %0d with one byte every %0d cycles", byte_cases[i], value, beat_gap));
+    end
+  endtask
+
   // Watchdog and progress report
   always @(posedge core_clk) begin
     if (cycle % 100000 == 0 && cycle > 0)
@@ -1469,6 +1542,7 @@ module dce_lane_tb;
     save_taken = 0;
     taken_delivered = 0;
     free_cycles = 0;
+    last_beat = 0;
     reset_cycles = 0;
     flits_left = 0;
     offer_end = 0;
@@ -1476,6 +1550,10 @@ module dce_lane_tb;
     delivered = 0;
     beats_held = 0;
     record_mask = 0;
+    record_written = 0;
+    readback_returned = 0;
+    distance_map_word = -1;
+    distance_map_reads = 0;
     expect_open_write = 0;
     resume_reads = 0;
     token_waiting = 0;
@@ -1496,6 +1574,8 @@ module dce_lane_tb;
     ready_percent = 100;
     input_gap_percent = 0;
     random_beat_sizes = 0;
+    beat_size = 0;
+    beat_gap = 0;
     grant_delay_max = 0;
     latency_min = 2;
     latency_max = 6;
@@ -1553,6 +1633,8 @@ module dce_lane_tb;
         test_registers();
       "history":
         test_history();
+      "bytes":
+        test_bytes();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
