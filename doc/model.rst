@@ -288,6 +288,10 @@ Hand-built streams
    * - ``near_copy_contexts``
      - LSB6 rows of four literal trees, with runs of one to six literals
        after copies from 5 to 32 bytes back.
+   * - ``metadata_then_uncompressed``
+     - A metadata meta-block of four skipped bytes that ends on a byte
+       boundary, followed by an uncompressed meta-block, so that a lane fed
+       one byte a beat writes the boundary record with an empty window.
 
 Workload streams
 ~~~~~~~~~~~~~~~~

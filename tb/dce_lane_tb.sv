@@ -1463,7 +1463,7 @@ module dce_lane_tb;
 
   // Short cases fed one byte a beat, so that the lane finds a part-filled window at every header field
   string byte_cases[$] = '{"empty_last", "single_symbol_codes", "aligned_headers", "invalid_code_lengths",
-                           "uncompressed_metadata"};
+                           "uncompressed_metadata", "metadata_then_uncompressed"};
 
   task automatic test_bytes();
     logic [31:0] value;

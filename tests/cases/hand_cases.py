@@ -524,6 +524,19 @@ def near_copy_contexts():
                   "LSB6 rows of four trees, literal runs of 1 to 6 after copies from 5 to 32 bytes back")
 
 
+def metadata_then_uncompressed():
+    stream = Stream(16)
+    text = inputs.english(400, 26)
+    stream.compressed(MetaBlock([Command(text[:40], 8, 20), tail_command(text[40:52])]))
+
+    # Skipped bytes end the metadata on a byte boundary, where the uncompressed header starts
+    stream.metadata(b"skip")
+    stream.uncompressed(text[52:80])
+    stream.compressed(MetaBlock([Command(text[80:90], 12, 30, ring=False), tail_command(text[90:100])]), last=True)
+    return finish(stream, "metadata_then_uncompressed",
+                  "an uncompressed meta-block straight after a metadata meta-block of four bytes")
+
+
 def cases():
     return [
         single_symbol_codes(),
@@ -542,4 +555,5 @@ def cases():
         invalid_code_lengths(),
         aligned_headers(),
         near_copy_contexts(),
+        metadata_then_uncompressed(),
     ]
