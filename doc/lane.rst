@@ -275,6 +275,12 @@ the extra bits of the count. A block switch takes about twelve cycles. The
 literal context-map row, the insert-and-copy tree and the distance map row of
 the new type are then made ready before the next symbol of that category.
 
+The lane holds the distance context-map rows of two distance block types in
+flops, the row in use and the one used before it. A distance of either type
+reads nothing from the region. A distance of a third type reads its row (one
+word of the distance context map) into the flops of the older one. Both rows
+are dropped at every meta-block header and at a resume.
+
 Headers
 ~~~~~~~
 

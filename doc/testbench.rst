@@ -489,7 +489,8 @@ the top and the window-copy engine around one lane.
        free buffer, as the top does. Stops sending once the lane takes a
        save (the first cycle with ``lctl_safe`` high after the save), is told
        to close, or raises its final event. Puts random data on ``lin_*``
-       between beats because the bus is shared.
+       between beats because the bus is shared. In the bytes run it sends
+       one byte a beat, 60 cycles apart.
      - ``lin_ready`` high when a beat is sent into a buffer free for more than
        two cycles, ``lin_free`` never beyond the beats sent and never while
        idle.
@@ -500,7 +501,10 @@ the top and the window-copy engine around one lane.
        open is the tail-word write at region word 4 with a count of all
        ones, and no later write goes there. The first four requests after a
        resume read region words 0 to 3. Every address lies within the region.
-       No word is read before it is written.
+       No word is read before it is written. ``postfix3_direct120`` and
+       ``largest_parameters`` read their distance context map (region word
+       34, for one literal block type and two distance block types) at most
+       twice in each meta-block.
    * - Tokens
      - ``ltok_ready`` always high or random, and tail words written as at
        the top.
@@ -513,7 +517,8 @@ the top and the window-copy engine around one lane.
        resume to the cycle after the final event is taken. Events held until
        taken. An event raised by an idle lane, raised while a token waits,
        raised before the stream's last token, or (``SAVED``, ``FIRMWARE``,
-       ``REGION``) raised before the four record words were written, is an
+       ``REGION``) raised before the four record words were written or
+       before the answer to a read of the last record word written, is an
        error. ``SAVED`` must follow a cycle with ``lctl_safe`` high, and its
        position must not lie beyond the bytes delivered in that cycle.
    * - Registers
@@ -572,6 +577,15 @@ In reset, no lane output may be high from the second cycle on.
      - The far-copy case with its first tail word held for 6,000 cycles
        (``TAIL_WAIT`` at least 1,000), the dictionary case, and far-copy
        streams with input gaps of 85%.
+   * - ``+test=bytes``
+     - ``empty_last``, ``single_symbol_codes``, ``aligned_headers``,
+       ``invalid_code_lengths``, ``uncompressed_metadata`` and
+       ``metadata_then_uncompressed`` fed one byte a beat, 60 cycles apart,
+       so that the lane waits at every header field with only the rest of a
+       byte in its window (for example one bit at ISUNCOMPRESSED of
+       ``empty_last``, byte 2), and writes the boundary record of an
+       uncompressed meta-block with an empty window. ``INPUT_WAIT`` must
+       reach at least the stream's byte count.
 
 Lane throughput figures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -780,10 +794,9 @@ The top bench was last run through the sign-off tool's bench check
 with ``--x-initial unique`` and ``--x-assign unique``, on the RTL and the
 bench in this tree. Every run passed. The twelve runs also passed on the
 mutated netlist of the mutant check with no mutant selected. The lane bench
-(``signoff/dce_lane.toml``) passed its runs in 19.2 s of simulation once its
-vectors run measured the workload figures. It has not been run again since
-``aligned_headers`` and ``near_copy_contexts`` were added to the vectors,
-because it does not use them.
+(``signoff/dce_lane.toml``) passed its eleven runs, 2.88 ms of simulated
+time, in 16.7 s of simulation on a machine with a load average of 4 to 9, in
+the run of `Mutant check`_.
 
 .. list-table::
    :header-rows: 1
@@ -932,8 +945,9 @@ The sign-off tool's coverage check (``signoff run signoff/dce_top.toml
 --only coverage``) over the twelve top-level runs reached 97.7% of lines
 (3,799 of 3,888) and 95.9% of branches (1,850 of 1,930), against 90% for
 each, on the bench and RTL in this tree.
-The same check on the lane bench (``signoff/dce_lane.toml``) reached 98.8%
-of lines (3,123 of 3,160) and 95.3% of branches (1,559 of 1,636).
+The same check on the lane bench (``signoff/dce_lane.toml``) reached 98.98%
+of lines (3,390 of 3,425) and 96.70% of branches (1,844 of 1,907) on the
+split lane (see `Mutant check`_).
 
 Not run: the gate-level checks (the sign-off tool's ``gatesim``).
 
@@ -1065,7 +1079,7 @@ drew some mutants afresh. On that RTL the check caught:
    * - ``dce_lane``, bench without ``near_copy_contexts``
      - 26 of 30
      - 14 of 20
-   * - ``dce_lane``, bench in this tree
+   * - ``dce_lane``, bench with ``near_copy_contexts``
      - 27 of 30
      - 14 of 20
    * - ``dce_top``
@@ -1081,17 +1095,127 @@ the tail word. A copy of the RTL under ``build/`` with that mutation failed
 with ``near_copy_contexts: TAIL_WAIT 4928, though every copy lies within the
 last 32 bytes`` (hand).
 
-Three survivors of the new draw have no test yet. Each is one term of the
-history shifter's step select for a single byte position: ``step ==
-count[4:0]`` stuck at 1 in the steps of one to four bytes and inverted in
-the steps of 8 and 16, each for a valid bit, in the lane, and stuck at 1 in
-the steps of 8 and 16 for a byte of lane 6 at the top. Such
-a fault moves one history byte or valid bit, which only a near copy whose
-source is that byte, or a literal whose context takes it, would show.
+The lane's split into units (run record Lane split into units) changed the
+text of the new modules, so the lane drew new mutants there. The draw also
+moves a little from run to run, because a mutant is replaced only when its
+proof of equivalence finishes in time. On the bench of the split (commit
+8d5e64f) one run caught 25 of 30 over all modules and 16 of 20 in control
+logic, and the run of the split record caught 24 and 15. With the bench in
+this tree, ``signoff run signoff/dce_lane.toml --only
+lock,design,bench,coverage,mutants -j 4`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control
+     - Lines
+     - Branches
+   * - Split (commit 8d5e64f)
+     - 25 of 30
+     - 16 of 20
+     - 98.98% (3,390 of 3,425)
+     - 95.18% (1,815 of 1,907)
+   * - This tree
+     - 27 of 30
+     - 17 of 20
+     - 98.98% (3,390 of 3,425)
+     - 96.70% (1,844 of 1,907)
+
+It catches these former survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - 10: ``final_code == EVENT_REGION`` in ``needs_readback`` compares
+       with 5 (``dce_stream_record.sv`` line 179), so ``REGION`` is raised
+       without the read-back and ``ERROR`` reads record word 3
+     - The read-back check: ``event REGION raised before the read-back of
+       record word 3 returned`` (special), three times, at the regions of
+       8, 12 and 45 words.
+   * - 2: the ``S_UNCOMPRESSED_BIT`` match of the header's next state reads
+       state 11 (``S_BLOCK_RECORD``) instead of 15 (``dce_header_decoder.sv``
+       line 643, as the mutated netlist has it), so the return state is
+       loaded in the boundary record, and only if a bit is in the window
+     - ``metadata_then_uncompressed`` in the bytes run. Its uncompressed
+       meta-block starts with an empty window after a metadata meta-block,
+       and the lane skips its bytes as metadata: ``token da4000001800000a
+       (INSERT_COPY), expected da0100000000006c (literal)`` (bytes).
+   * - 96 (control): ``distance_map_valid[1]`` stuck at 0 in
+       ``distance_map_other`` (``dce_command_sequencer.sv`` line 510), so
+       the lane reloads a distance map row that it holds
+     - The map read count: ``postfix3_direct120: distance context map read
+       6 times, at most 2 for two distance types`` (hand).
+
+Each was first shown on a copy of the RTL under ``build/`` with the fault put
+in by hand, with the report above. A copy in which the bit count of
+ISUNCOMPRESSED is 5 instead of 1 fails the bytes run at ``empty_last``, whose
+flag is the last bit of byte 2.
+
+These survivors change nothing that the specification defines at the ports,
+or only what the bench does not count. Each was judged by reading the RTL
+and the mutated netlist, not by a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - 5: the ``CLASS_DISTANCE`` match inverted in the logic of
+       ``distance_valid`` (``dce_tree_cache.sv`` line 478)
+     - A distance build then leaves its victim slot marked valid until the
+       build is done, which marks it valid anyway, and no symbol is decoded
+       in between. A build of another kind clears the valid bit of the slot
+       that a distance build would take, which is a free slot while one is
+       free. Only with eight distance trees resident does it drop a tree
+       that the current type does not use, which is rebuilt from the region
+       on its next use. The tokens stay the same, and the number of tree
+       reads also depends on the pool's own drops, so the bench does not
+       count them.
+   * - 16: ``copy_length[9]`` stuck at 1 in ``produced`` when the distance
+       is not positive (``dce_distance_unit.sv`` line 300)
+     - The same register stage sets ``fault``, and ``commit_fire`` is
+       blocked by the fault, so ``produced`` is never committed. The lane
+       stops with ``ERROR`` as it would otherwise.
+   * - 31: ``state[0]`` stuck at 1 in the ``S_TREE`` match of the header
+       registers (``dce_header_decoder.sv`` line 1089)
+     - ``S_ORDER_FINISH`` (50) then also loads the prefix-code fields as
+       ``S_TREE`` (51) does. The code reader reads them only after a call,
+       and ``S_TREE`` or the map code loads them again before every call.
+   * - 104 (control): ``step == 1`` stuck at 1 for valid bit 31
+       (``dce_history.sv`` line 103)
+     - The term matters only in a cycle whose step is none of 1, 2, 3, 4, 8
+       and 16. The valid bits take the shifted value only on a literal (step
+       1) or in a copy step, which is always one of those.
+   * - 105 (control): ``step == 8`` inverted for valid bit 7
+       (``dce_history.sv`` line 115)
+     - Bit 7 then takes bit 15 in steps of one to four bytes and keeps its
+       value in a step of 8. That differs from the right value only while
+       the invalid bytes of a far copy lie between positions 8 and 15 of the
+       history. A byte wrongly marked invalid costs a tail-word read. A byte
+       wrongly marked valid would have to reach p1 or p2 through a near copy
+       from 25 bytes back before a literal whose context uses it, and no
+       case has been built for that sequence.
+   * - 106 (control): ``~single`` stuck at 1 in ``literal_consume``
+       (``dce_table_builder.sv`` line 443)
+     - The builder then writes the symbol of a single-symbol literal code
+       into the banks of its own slot. A single-symbol code is decoded from
+       the limit row with no bank read, so nothing reads those words.
+
+At the top, ``step == count[4:0]`` stuck at 1 in the steps of 8 and 16 for a
+byte of lane 6 has no test yet. Such a fault moves one history byte, which
+only a near copy whose source is that byte, or a literal whose context takes
+it, would show.
 
 Not covered
 -----------
 
+* The lane bench counts distance context-map reads only for
+  ``postfix3_direct120`` and ``largest_parameters``, whose layout it is
+  given, and only while they run without a save.
 * Lane registers 9 to 63 and the bits of ``LANE_STATUS`` other than busy and
   stream (the decoder phase) are not checked.
 * The empty-window waits of ``aligned_headers`` rely on the 60 cycles between
@@ -1101,7 +1225,8 @@ Not covered
   would then no longer test the wait. The case runs on lanes 5 and 7 only,
   and ``near_copy_contexts`` on lane 6 only, so the same faults in another
   lane are left to the encoder streams and the lane bench, which runs
-  ``near_copy_contexts`` in its hand run but not ``aligned_headers``.
+  ``near_copy_contexts`` in its hand run and ``aligned_headers`` in its
+  bytes run. The lane's bytes run relies on the same 60 cycles.
 * The rate check covers the workload streams only. The lane bench prints
   the rate of every encoder stream of its vectors run but checks only the
   workload streams, and ``quality11_window22_text_markup`` (3.016 cycles a

@@ -115,3 +115,51 @@ new draw. Five survivors lie in the new modules and have no test yet:
      - ``dce_map_decoder.sv``, ``map_symbol == 10'd0`` stuck at 0
      - none: symbol 0 then takes the run branch with a run of one zero
        and no advance, which writes the same entry
+
+Mutant survivors
+----------------
+
+The survivors were answered with better tests in the lane bench, written
+from the interface specification and the lane micro-architecture: a check
+that ``SAVED``, ``FIRMWARE`` and ``REGION`` follow the answer to a read of
+the last record word written, a count of distance context-map reads in the
+two cases with two distance block types, and a run (``+test=bytes``) that
+feeds six short cases one byte a beat, among them the new case
+``metadata_then_uncompressed``. The mutated netlist showed that mutant 2 is
+the ``S_UNCOMPRESSED_BIT`` state match of the return state (state 15 read as
+11), not the bit count, so it shows only when an uncompressed meta-block
+starts with an empty window after a metadata meta-block. The draw of this
+run differs from the one above in the mutants that its proofs replaced, so
+112 did not come back and 5, 16, 104, 105 and 106 are survivors.
+
+``signoff run signoff/dce_lane.toml --only lock,design,bench,coverage,mutants
+-j 4`` on the split lane, with the ``dce_lane:mutants:all`` row taken out of
+``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 92 s
+   PASS  coverage     3 of 3 items passed, 93 s
+   PASS  mutants      2 of 2 items passed, 518 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bench of the split
+     - Bench with the new tests
+   * - Mutants, all modules
+     - 25 of 30 (FAIL, at least 26)
+     - 27 of 30
+   * - Mutants, control
+     - 16 of 20
+     - 17 of 20
+   * - Coverage, lines and branches
+     - 98.98%, 95.18%
+     - 98.98%, 96.70%
+
+Mutants 2, 10 and 96 are caught (bytes, special and hand). The survivors 5,
+16, 31, 104, 105 and 106 are judged in the testbench document (Testbenches,
+Mutant check), which also gives the report of each catch. Gate-level
+simulation and the other checks were not run.
+
