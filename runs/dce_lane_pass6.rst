@@ -198,3 +198,51 @@ The reader still stands in the east, so its loop is met with repeaters
 rather than by distance, and the command table's path into it is the worst
 left. The setting is kept for run 6. Global placement takes about twice as
 long with six reweighting points.
+
+Run 6
+-----
+
+Run 6 takes the batch of RTL changes (the lane split into units, the
+history engine's wider steps) with the floorplan of trial 6a and the
+placement weights of trial 6c, from commit 8d5e64f, on eight threads up to
+global route and ten for the detailed route.
+
+Synthesis gave 79,337 cells (run 5: 75,570) and 17,800 um2. The split costs
+about 3,500 cells, because logic is no longer shared across the new module
+boundaries, and the history change about 510. By unit: ``u_sequencer``
+10,844, ``u_header`` 4,868, ``u_record`` 3,853, ``u_map`` 3,348 and
+``dce_lane``'s own logic 2,717, against 22,101 in ``dce_lane`` before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Trial 6a
+     - Run 6
+   * - Placed WNS / TNS, ideal clocks, before repair
+     - -101.2 ps / -8.9 ns
+     - -147.0 ps / -17.3 ns
+   * - After the tree, before / after its repair
+     - -161.7 / -0.41 ps
+     - -207.1 / -21.0 ps (TNS -0.38 ns), hold +17.0 ps
+   * - Global route, start / end of repair
+     - -107.5 / -32.9 ps (TNS -0.26 ns)
+     - -100.3 / -53.5 ps (TNS -1.83 ns)
+   * - Global route overflow
+     - 0
+     - 0
+   * - Register groups around the mean, global route
+     - -18.5 to +32.2 ps
+     - -17.8 to +51.3 ps
+
+At placement the worst paths run from ``u_command3``'s read data into the
+bit reader (-147.0 ps, 89 endpoints), inside the command sequencer
+(-121.8 ps) and from the header decoder into the bit reader (-107.1 ps).
+The bit reader stands at the east edge again (x 178 to 208 um), beside the
+input buffer and the token queue, which read its byte position, and the
+sequencer across the middle of the lane. At the end of the global route's
+repair the worst endpoint is an event information register of the stream
+record (``u_record/lctl_evt_info``).
+
+Stage times: synthesis 2.5 min, floorplan 1.3, global placement 11.3, the
+rest of placement 5, clock tree 9.5, global route with its repairs 26.7.
