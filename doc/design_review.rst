@@ -285,9 +285,14 @@ in the plan (RTL changes after the freeze).
        and the area report cannot say where they go (run 5).
      - major
      - Split into modules by function, one a file, proven equivalent to the
-       frozen lane on the synthesized netlists.
+       lane before the split.
      - Equivalence run of the split, both benches and the mutants
-     - open
+     - fixed. Four modules (``u_record``, ``u_header``, ``u_map``,
+       ``u_sequencer``). ``make check-lane-split`` proves the lane
+       equivalent to the lane before the split (commit e96ba91) in 158 s.
+       Both benches pass unchanged. Lane mutants 27 of 30 and 17 of 20
+       after new tests for the split's survivors (run record Lane split
+       into units). Run 6's synthesis reports cells by unit.
    * - C2
      - Three encoder streams outside the workload take 3.02 to 3.04 cycles a
        command symbol against 3 (lane bench).
@@ -295,7 +300,11 @@ in the plan (RTL changes after the freeze).
      - Cycles a command counted by cause in the lane bench, and the lane's
        own pipeline cost fixed where it causes the excess.
      - Lane bench, every stream
-     - open
+     - fixed for the three streams (history steps of 16 and 8 bytes:
+       3.044, 3.001, 3.019 to 2.947, 2.980, 2.996). The plan's Command rate
+       says which stalls are left out. ``quality11_window22_text_markup``
+       reads 3.016 and stays a listed miss: each of its commands takes six
+       cycles by the window-fill checks.
    * - C3
      - No bench run reopens a stream ID (S4), drives every model
        counterexample (M1 to M14), or delays context-memory responses by up
@@ -315,7 +324,13 @@ in the plan (RTL changes after the freeze).
        row and command tables.
      - Lane runs from run 6, worst path of each loop at placement and global
        route
-     - open
+     - partly fixed. Trial 6a (run 5's netlist): the command table into
+       the row tables -85.4 to -39.9 ps at placement, and sign-off setup
+       -71.6 to -7.9 ps. Fences by region failed: the placer diverged
+       (GPL-0305, it counted every fixed instance into the fence), and
+       drawing the modules into a fence after placement lost 200 ps. Run 6
+       (split RTL) ended its global route at -53.5 ps, worst into the bit
+       reader, which stands at the east edge (runs/dce_lane_pass6.rst).
    * - C5
      - Port register skew 93.1 ps against 62.5 ps (run 5). All 167 registers
        over hang on one parent buffer, which stands west of the west bank
@@ -326,7 +341,8 @@ in the plan (RTL changes after the freeze).
      - Stacked macros stand 2.16 um apart, so M4 can cross a column. Skew is
        reported by region after global route.
      - Lane runs from run 6
-     - open
+     - fixed in trial 6a: port register skew 29.4 ps at SS. Run 6's
+       groups at global route from -17.8 to +51.3 ps.
    * - C6
      - Eight M4 spacing markers at the first read data pin of every SRAM that
        has another SRAM abutting below it (run 5). The pin lies 48 nm above
@@ -336,14 +352,14 @@ in the plan (RTL changes after the freeze).
      - The same gap between stacked macros, and the floorplan check fails on
        stacked macros closer than it.
      - Lane runs from run 6, ``check_floorplan.tcl``
-     - open
+     - fixed in trial 6a and run 6: no router marker.
    * - C7
      - 15 pins over the slew limit at SS (run 5), among them leaf buffer
        inputs behind the same long parent nets as C5.
      - minor
      - Fixed with C5, the rest by repair at 80% of the limit.
      - Lane runs from run 6
-     - open
+     - fixed in trial 6a: no pin over the slew limit at any corner.
    * - C8
      - The token merge's output patch held 4,034 cells and 20,614 pins in
        50 x 25 um, with 2,473 router violations, 349 DRC markers and 108 LVS
@@ -352,7 +368,10 @@ in the plan (RTL changes after the freeze).
      - ``tok_ready`` registered with a skid entry, hub queues apart from the
        port's packing, and the ``tok_`` pins spread over their queues.
      - Top bench, top global route of the third pass
-     - open
+     - RTL done: a queue beside each hub, port slots with a skid entry,
+       ``tok_ready`` reaching 12 flops and 8 gates of the port stage only.
+       Top bench 17 of 17, mutants 30 of 30 and 15 of 20. Not yet in a
+       routed top.
    * - C9
      - The top on run 5's views stopped in global route with 348 gcells over
        around the region file and the merge. 2,475 nets cross the spine
@@ -361,7 +380,10 @@ in the plan (RTL changes after the freeze).
      - Demand against track supply counted by layer across the spine, and
        the region file and ring stages placed from that count.
      - Top third pass, global route
-     - open
+     - count done (runs/dce_top_spine.rst): 2,459 nets at the hottest
+       boundary against 3,535 free tracks on M2, M4 and M6, and a floor of
+       1,940 with ideal placement against the plan's 1,680. Not yet in a
+       routed top.
    * - C10
      - Setup -341.9 ps on cloned clock gates' enables from ``cm_rsp_valid``,
        and test-enable slews up to 1.574 ns (top, second pass).
@@ -409,7 +431,8 @@ in the plan (RTL changes after the freeze).
      - Routing runs to convergence, and the top's ECO drops the signal wires
        and routes from the kept guides, as the lane's does.
      - Top third pass, ``make top-eco``
-     - open
+     - flow changed (``make top-eco`` routes from the kept guides). Not
+       yet run on a routed top.
    * - C16
      - Flat timing has not been run on a signed-off pair of netlists.
      - major
