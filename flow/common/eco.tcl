@@ -56,7 +56,11 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 if {$::env(ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap
+  set setup_args {}
+  if {[info exists ::env(ECO_SETUP_ARGS)]} {
+    set setup_args $::env(ECO_SETUP_ARGS)
+  }
+  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap {*}$setup_args
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 eco_report "after the repairs, before routing"
