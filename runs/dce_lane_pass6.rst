@@ -246,3 +246,21 @@ record (``u_record/lctl_evt_info``).
 
 Stage times: synthesis 2.5 min, floorplan 1.3, global placement 11.3, the
 rest of placement 5, clock tree 9.5, global route with its repairs 26.7.
+
+Run 6 was detailed-routed in 50 minutes on ten threads, and its router
+ended with no violation. The flow's own final timing read -40.9 ps
+(TNS -1.20 ns, 49 endpoints, worst ``u_record/lctl_evt_info[2]``) and hold
+-5.4 ps.
+
+Routed-layout ECO on run 6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lane-eco`` stopped twice in its setup repair with RSZ-0074: the
+resizer could not rebuild the tree of one net (``u_record/net26322``, eight
+pins) from the kept global routes, first while inserting buffers and then,
+with buffering off, while removing one. The lane's ECO now repairs setup
+only by sizing and threshold-voltage swaps (``ECO_SETUP_ARGS``), which
+change no net. That took the flow's own timing on the extracted parasitics
+from -40.9 ps / -1.20 ns to -9.9 ps / -0.08 ns (107 cells resized, 82 of
+them to a faster threshold voltage), and hold repair added 32 buffers for
++10.0 ps. The whole lane is then routed again from the kept guides.

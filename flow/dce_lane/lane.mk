@@ -58,13 +58,13 @@ lane-route: lane-grt
 
 # Routed-layout ECO: slew, setup and hold repair on the extracted parasitics, the changed nets and those under
 # the router's markers routed again, then fill, the final report and the GDS again
-# Setup repair sizes and swaps cells but inserts no buffer: on run 6 the rebuffering stopped with RSZ-0074, as
-# it could not rebuild a net's tree from the kept global routes.
+# Setup repair only sizes cells and swaps their threshold voltage: on run 6 every move that changes a net stopped
+# with RSZ-0074, as the resizer could not rebuild one net's tree from the kept global routes.
 LANE_REPORTS = $(LANE_WORK)/reports/asap7/dce_lane/base
 LANE_ECO_CORES ?= 8
 LANE_ECO_ARGS = ECO_SPEF=$(LANE_RESULTS)/eco_input.spef ECO_DRC_REPORT=$(LANE_REPORTS)/eco_input_drc.rpt \
   ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFER_PERCENT=2 \
-  ECO_ROUTE_ALL=1 ECO_SETUP_ARGS=-skip_buffering
+  ECO_ROUTE_ALL=1 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal -skip_gate_cloning"
 lane-eco:
 	test -f $(LANE_RESULTS)/5_route_pre_eco.odb || cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_pre_eco.odb
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/eco_input.spef
