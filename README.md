@@ -17,48 +17,39 @@ um, with the eight routed lanes of run R1 (`runs/dce_lane_route.png`,
 
 ## Status
 
-The design is not signed off. The RTL is frozen (commit 9032049, see the plan,
-RTL freeze and outline). Both levels have been taken to GDS and judged by
-one `signoff run` of every check. The lane's latest run, run 5
-(`runs/dce_lane_pass4.rst`), is OPEN: 24 checks pass, among them `rtl`,
-`drc`, `lvs` and `ir`, and routing, slack, clocks and electrical are
-pending. The top's run on its second pass (`runs/dce_top_signoff.rst`) is
-OPEN: 21 checks pass, including `goals`, and routing, ir, drc, lvs, slack,
-clocks, electrical and levels are pending. The top was built on the lane of
-run R1 and routed with its detailed router stopped after five passes, so
-that a routed top existed for sign-off. No top has been built on run 5 yet.
+The design is not signed off. Both levels have been taken to GDS and judged
+by `signoff run`. Work now follows the closure findings C1 to C16 of the
+design review (Closure findings), which lists each finding's status.
+
+The lane's latest pass is run 6 (`runs/dce_lane_pass6.rst`). It has a batch
+of RTL changes made after the freeze, each with its reason in the plan (RTL
+changes after the freeze): the lane's decoder control split into four
+modules and proven equivalent, the history engine's wider steps for far
+copies, and at the top the token merge split into a queue beside each hub
+and a port stage. Its floorplan puts the limit and offset rows beside the
+command tables and stands stacked macros 2.16 um apart. On run 5's netlist
+(trial 6a) that floorplan took sign-off setup from -71.6 to -7.9 ps, port
+register skew from 93.1 to 29.4 ps, the router's markers from 8 to 0 and the
+slew misses from 15 to 0.
+
+The top has not been built on the new RTL or on run 6 yet. Its last routed
+pass, the second, was built on the lane of run R1 and routed with its
+detailed router stopped after five passes (`runs/dce_top_signoff.rst`,
+OPEN, 21 checks pass).
 
 What stands between this and sign-off:
 
-- Lane setup, -71.6 ps at the slow corner (run 5; -226.4 ps in run R1).
-  The worst paths run between the command tables and the row tables,
-  because the symbol engine stands in two groups on opposite sides of the
-  lane. The routed-layout ECO took the third run from -94.4 to -61.3 ps but
-  has not been run on run 5.
-- Lane clocks and slew: port register skew 93.1 ps against 62.5 and 15
-  pins over the slew limit, both behind long parent nets of the clock tree
-  in the bank region. The lane's router leaves 8 M4 markers at the first
-  read data pin of eight SRAMs, which the rule deck does not flag.
-- The top misses setup by 342 ps on clock gates that the tree builder
-  cloned, whose enables and test enables nothing repairs after the tree,
-  and hold by 175 ps at the slow corner, mostly on scan inputs. The flow's
-  repair after global route was off in that pass.
-- Routing at the top. The top's 2,473 router violations, its 349 DRC markers
-  and the 108 shorts that LVS finds lie in one 50 x 25 um patch of the token
-  merge's output, with 4,034 cells and 20,614 pins. The merge has since been
-  split into a queue beside each hub and a port stage that alone sees
-  `tok_ready` (the plan, RTL freeze and outline). No top has been built on
-  that RTL yet.
-- Static drop at the top, 5.2% against 2%. Most of it came from how the
-  lane's supply pins were drawn in its abstract. Pins written in pieces and
-  denser M8 and M9 straps gave 1.14% and 1.88% on a copy of the layout
-  (`runs/dce_top_trials.rst`), and are in the flow for the next top pass.
-- Clocks at the top: port register skew 77.9 ps against 62.5, clock slew
-  196 ps at TT behind a long gated tree.
-
-The lane synthesizes to about three times the plan's estimate of 26,000
-cells, so its outline was sized again for 52% utilization and the die has
-grown from the plan's 778 x 386 um to 919.8 x 445.9 um.
+- Lane setup at the slow corner. In run 6 the bit reader stands at the east
+  edge, far from the prefix decoder and the command tables, and the worst
+  paths run from the command tables and the stream record's event
+  registers into it. Placement regions for the decode logic failed in the
+  placer (GPL-0305), and the stronger timing weights of trial 6c keep the
+  reader's own loop met but not its distance.
+- The top's third pass: the new merge and the spine demand count
+  (`runs/dce_top_spine.rst`) in placement, clock-gate enables and test
+  enables repaired after the tree, hold on scan inputs, the denser M8 and M9
+  grid (1.14% and 1.88% on a copy of the second pass, against 2%), top port
+  skew and clock slew, and a detailed route to convergence.
 
 ## Targets and results
 
