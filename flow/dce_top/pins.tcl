@@ -33,8 +33,24 @@ place_pin -pin_name core_clk -layer M7 -location [list $track $die_height] -pin_
 set north [format "%.3f-%.3f" [expr {$centre - 180.0}] [expr {$centre + 180.0}]]
 set_io_pin_constraint -region top:$north -pin_names {core_rst_n in_* cm_*}
 
-# South: tokens over the two middle lanes, 120 um wide
-set south [format "%.3f-%.3f" [expr {$centre - 60.0}] [expr {$centre + 60.0}]]
+# South: tokens between the centres of the two middle south lanes, under hubs 1 and 2
+# Packed into 120 um, the 258 token wires took 0.65 of the free M7 tracks over the south row, and the merge's
+# output patch overflowed in global route beside them.
+set middle_lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dce_lane"} {
+    set box [$inst getBBox]
+    if {[$box yMax] / $dbu < $die_height / 2.0} {
+      lappend middle_lanes [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set middle_lanes [lrange [lsort -real $middle_lanes] 1 2]
+if {[llength $middle_lanes] != 2} {
+  error "pins: found no two middle lanes in the south row"
+}
+set south [format "%.3f-%.3f" {*}$middle_lanes]
+puts "pins: tokens from $south um"
 set_io_pin_constraint -region bottom:$south -pin_names {tok_*}
 
 # West: ring input, register port, scan inputs, ring and cfg clocks and resets, within the spine

@@ -371,6 +371,37 @@ foreach entry $chains {
   incr index
 }
 
+# Buffer every scan input at its pin, with the cell that the other inputs got
+# The flow buffers the ports before the chains exist, when a scan input has no load yet.
+set port_buffer NULL
+set enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+foreach iterm [$enable_net getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set port_buffer [[$iterm getInst] getMaster]
+  }
+}
+if {$port_buffer eq "NULL"} {
+  error "scan_stitch: $::env(SCAN_ENABLE_PORT) has no port buffer to copy"
+}
+set core [$block getCoreArea]
+for {set chain 0} {$chain < $index} {incr chain} {
+  set in_term [$block findBTerm "$in_port\[$chain\]"]
+  set net [$in_term getNet]
+  set loads [$net getITerms]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [centre [$in_term getBBox]] x y
+  $buffer setLocation [expr {max($x, [$core xMin])}] $y
+  $buffer setPlacementStatus PLACED
+}
+puts "scan_stitch: $index scan inputs buffered with [$port_buffer getName]"
+
 # Remove the tie cells that held the lane inputs and the outputs low
 foreach name [lsort -unique $tie_nets] {
   release_net $name
