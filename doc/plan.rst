@@ -133,9 +133,10 @@ RTL changes after the freeze
   (``u_record``, ``u_header``, ``u_map``, ``u_sequencer``) with no change of
   function. It held 22,101 of the lane's 75,570 synthesized cells (29%) in
   one module, which the floorplan could not place as units and the area
-  report could not break down. ``make check-lane-split`` compares the new
-  lane with the frozen one for sequential equivalence. The run record
-  Lane split into units gives its result.
+  report could not break down. ``make check-lane-split`` proves the new
+  lane equivalent to the lane of commit e96ba91, the last before the split,
+  which already has the history change listed below. The proof has
+  completed (run record Lane split into units, Equivalence).
 
 * The history engine shifts in the invalid bytes of a far copy or a
   dictionary word 16 or 8 at a time (``dce_history``), so that a far copy
@@ -144,6 +145,15 @@ RTL changes after the freeze
   command symbol before it on ``quality5_window24_generic_markup``,
   ``quality9_window24_generic_utf8`` and ``quality11_window16_generic_utf8``,
   and 2.947, 2.980 and 2.996 after it.
+
+* The output merge is split into a queue instance beside each hub and a port
+  stage by the ``tok_`` pins, which takes ``tok_ready`` alone and holds a
+  skid entry (Laudanum-DCE top level, Output merge). In the top's second
+  routed pass (Top sign-off, second pass), 4,034 cells with 20,614 pins stood
+  in one 50 x 25 um patch beside the ``tok_`` pins, with 2,473 router
+  violations, 549 shorts, 349 DRC markers and 108 LVS shorts there. The
+  queues, the slot packing and the port register all stood at that point,
+  and ``tok_ready`` reached every queue register.
 
 Clocking and resets
 -------------------
