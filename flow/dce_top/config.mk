@@ -61,11 +61,7 @@ export MACRO_ROWS_HALO_X = 5.4
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/edges.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/spine_registers.tcl
-
-# Region file registers, left to the placer, stood at 0.9 density around x 335 um and overflowed in global
-# route. They are spread by bit over this box (um, left bottom right top), between ring stage 0 and hub 1.
-export REGION_FILE_BOX = 240 186 310 259
+export POST_PDN_TCL = $(TOP_FLOW)/ring.tcl
 
 # Pins by edge
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
