@@ -114,6 +114,20 @@ export TOP_SDC = $(TOP_ROOT)/constraints/dce_top.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 
+# A clock gate whose enable misses setup moves to the enable's driver if that is more than CLOCK_GATE_MOVE (um)
+# away. Enables and test enables are then repaired to the slew target, and the test enables get a buffer for
+# each column of the die.
+export CLOCK_GATE_MOVE = 20
+export ENABLE_SLEW_LIMIT = 250
+export TEST_ENABLE_COLUMN = 50
+export TEST_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+
+# Clock nets are buffered again where a register pin sees more than CLOCK_SLEW_TARGET (ps) at the slow corner,
+# which reads about 60 ps, sign-off's limit, at the typical corner. Both targets are set as margins below the
+# platform's 320 ps max_transition.
+export CLOCK_SLEW_TARGET = 80
+export LIBRARY_SLEW_LIMIT = 320
+
 # Global route
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -125,13 +139,15 @@ export MIN_CLK_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-# With the scan chains in, hold repair on the global route's parasitics added about two buffers an iteration at
-# 18 s each, so the first full pass ran without the repair hook (TOP_GRT_REPAIR = 0).
-TOP_GRT_REPAIR ?= 0
+# Repair on the global route's parasitics reroutes the changed nets after every move, so each such pass is
+# bounded, and the hold repair does its bulk on placement parasitics first. Give TOP_GRT_REPAIR=0 to route
+# without the repair.
+TOP_GRT_REPAIR ?= 1
 ifeq ($(TOP_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 endif
 export GRT_HOLD_BUFFER_PERCENT = 1.7
+export GRT_REPAIR_ITERATIONS = 30
 
 # Final report: M8 and M9 resistance, timing by corner, drop from the bumps
 # The stock drop analysis feeds the grid over all its top straps, which shows far less drop than the

@@ -8,6 +8,19 @@ set ::delay_buffer $::env(CLOCK_DELAY_BUFFER)
 set ::lane_driver $::env(LANE_CLOCK_DRIVER)
 set ::delay_counts {}
 
+# Drop the tree builder's double-spacing rule from the clock root nets
+# Confined to M6 and M7, a root net with the rule found too few free tracks in a single layer beside the
+# region file and the event queue, and global route charged it 200 a gcell: 175 of the 348 gcells over
+# on the 990c6ef top were such nets.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "cts_post: non-default rule taken off $ruled clock nets"
+
 # Read a pin's maximum clock tree path from a Liberty file, the mean of rise and fall, in ps
 proc clock_tree_path {liberty pin_name} {
   set stream [open $liberty]
@@ -149,6 +162,65 @@ set register_loads [$port_net getITerms]
 build_branch $tap_list $port_net lane_clock
 estimate_parasitics -placement
 
+# Move each clock gate whose enable misses setup over a long wire to the driver of its enable
+# The tree builder clones a gate for each distant group of its registers and moves the clone to the group,
+# which stretched the enable from cm_rsp_valid to a clone in the arbiter (-46.2 ps after the tree's repair).
+# At the driver the gate leaves that distance to its gated clock, which the slew repair below buffers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set path [find_timing_paths -path_delay max -to [get_pins [$inst getName]/ENA]]
+  if {![llength $path] || [get_property [lindex $path 0] slack] >= 0} {
+    continue
+  }
+  foreach pin [[[$inst findITerm ENA] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [[$pin getInst] getBBox]
+      set gate [$inst getBBox]
+      if {abs([$driver xMin] - [$gate xMin]) + abs([$driver yMin] - [$gate yMin]) > $::env(CLOCK_GATE_MOVE) * $dbu} {
+        $inst setLocation [$driver xMin] [$driver yMin]
+        incr moved
+      }
+    }
+  }
+}
+puts "cts_post: $moved clock gates moved to the drivers of their enables"
+
+# Buffer again the clock nets whose register pins see more than CLOCK_SLEW_TARGET at the slow corner
+# The tree builder gives a gate with few registers no leaf buffers, so a gate whose registers are strewn
+# along the spine drove them over long wires, and its own repair then put single repeaters on them. The
+# arbiter's flit registers read up to 192 ps. This runs before the gates and the lanes are balanced, so
+# that the balance counts the stages that it adds.
+proc repair_nets {nets target} {
+  set length [rsz::check_max_wire_length 0 true]
+  set margin [expr {100.0 * (1.0 - double($target) / $::env(LIBRARY_SLEW_LIMIT))}]
+  foreach name $nets {
+    rsz::repair_net_cmd [get_nets $name] $length $margin 0
+  }
+}
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set nets {}
+  set pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  foreach pin $pins {
+    if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_TARGET)} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  puts "cts_post: [dict size $nets] clock nets over $::env(CLOCK_SLEW_TARGET) ps"
+  repair_nets [dict keys $nets] $::env(CLOCK_SLEW_TARGET)
+}
+detailed_placement
+
 # Bring the registers behind each clock gate to the ungated registers of their clock
 source $::env(TOP_FLOW)/cts_gates.tcl
 balance_clock_gates
@@ -226,10 +298,131 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Give the clock gates' test enables a tree of their own from the scan-enable port buffer
+# They hung on the scan flops' enable tree, and the gates that the tree builder cloned and moved kept their
+# old branch: one BUFx5 drove 44 gates along the spine with 1.57 ns at the far end. One buffer serves the
+# gates of each TEST_ENABLE_COLUMN of the die's width, and the slew repair below buffers the trunk.
+set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
+set port_buffer NULL
+foreach pin [[$enable_port getNet] getITerms] {
+  if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+    set port_buffer [$pin getInst]
+  }
+}
+if {$port_buffer eq "NULL"} {
+  error "cts_post: no port buffer on $::env(SCAN_ENABLE_PORT)"
+}
+foreach pin [$port_buffer getITerms] {
+  if {[$pin isOutputSignal]} {
+    set enable_root [$pin getNet]
+  }
+}
+set columns {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm SE]
+    lassign [$pin getAvgXY] found x y
+    dict lappend columns [expr {int($x / ($::env(TEST_ENABLE_COLUMN) * $dbu))}] [list $pin $x $y]
+  }
+}
+set trunk [add_buffer $::env(TEST_ENABLE_BUFFER) test_enable_root [[$port_buffer getBBox] xMin] [[$port_buffer getBBox] yMin] $enable_root]
+$trunk setSigType SIGNAL
+dict for {column members} $columns {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1] / double([llength $members])}]
+    set y [expr {$y + [lindex $member 2] / double([llength $members])}]
+  }
+  set branch [add_buffer $::env(TEST_ENABLE_BUFFER) test_enable_$column $x $y $trunk]
+  $branch setSigType SIGNAL
+  foreach member $members {
+    set pin [lindex $member 0]
+    $pin disconnect
+    $pin connect $branch
+  }
+}
+puts "cts_post: test-enable tree of [dict size $columns] branches from [$port_buffer getName]"
+
+# Repair the gates' enables and test enables to ENABLE_SLEW_LIMIT
+# They were last repaired at placement, and the tree builder stretched them when it cloned and moved
+# gates. The same target on every net added 4,976 buffers after the tree, and legalization pushed port
+# buffers up to 184 um from their pins.
+set nets [list [$trunk getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach pin_name {ENA SE} {
+      lappend nets [[[$inst findITerm $pin_name] getNet] getName]
+    }
+  }
+}
+estimate_parasitics -placement
+repair_nets [lsort -unique $nets] $::env(ENABLE_SLEW_LIMIT)
+detailed_placement
+estimate_parasitics -placement
+source $::env(TOP_FLOW)/report_slews.tcl
+
 # Repair setup and hold with the flow's margins
 # Every scan input of the top (about 12,000) needs a hold buffer, which is more than the resizer's default
 # share of buffers allows (RSZ-0060 at 11,606).
 repair_timing_helper -max_buffer_percent 50
+detailed_placement
+
+# Delay the reset synchronizers' asynchronous pins until shift mode's removal check holds
+# In shift a reset pin is budgeted from the registers' mean clock arrival with a minimum delay of 0, so its
+# removal check at the synchronizer is live, while func exempts it from hold. The synchronizers' clocks
+# arrive after that mean (ring_clk by about 230 ps at the tree), and the resizer's hold repair does not
+# mend a removal check, so each pin that misses gets a chain of delay buffers of its own.
+set ::env(SIGNOFF_MODE) shift
+foreach reset {core_rst_n ring_rst_n cfg_rst_n} {
+  unset_path_exceptions -hold -from [get_ports $reset]
+}
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+set removal_pins {}
+foreach inst [$block getInsts] {
+  if {![string match u_*_reset_sync/* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getName] in {RESETN SETN}} {
+      lappend removal_pins $pin
+    }
+  }
+}
+if {![llength $removal_pins]} {
+  error "cts_post: no asynchronous pin found on a reset synchronizer"
+}
+
+# Count the chain from the slow corner's buffer delay, and add to it while the fast corner still misses
+set delayed 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  for {set index 0} {$index < [llength $removal_pins]} {incr index} {
+    set pin [lindex $removal_pins $index]
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set path [find_timing_paths -path_delay min -to [get_pins $name]]
+    if {![llength $path]} {
+      continue
+    }
+    set slack [get_property [lindex $path 0] slack]
+    set count [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / $::env(CLOCK_GATE_DELAY_STEP)))}]
+    if {$count < 1} {
+      continue
+    }
+    add_delay [list $pin] $count removal_delay_$index
+    incr delayed $count
+    puts [format "cts_post: %s removal %.1f ps in shift, %d delay buffers" $name $slack $count]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match removal_delay_* [$net getName]]} {
+    $net setSigType SIGNAL
+  }
+}
+puts "cts_post: $delayed removal delay buffers"
+unset ::env(SIGNOFF_MODE)
+source $::env(TOP_SDC)
 detailed_placement
 global_connect
 check_placement -verbose
@@ -240,4 +433,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -fields {fanout cap slew} -digits 1
+source $::env(TOP_FLOW)/report_slews.tcl
 report_design_area

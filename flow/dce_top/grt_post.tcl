@@ -9,12 +9,30 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Repair setup, then hold with at most GRT_HOLD_BUFFER_PERCENT of the cells added as buffers
-# The resizer stops with RSZ-0060 at the cap and keeps the buffers it has added, so the flow goes on and
-# the endpoints left are reported below.
+# Repair setup on the routed layers, bounded
+# On global-route parasitics the resizer routes every changed net again after each move, about 18 s a
+# time on this design, so each pass that uses them stops after GRT_REPAIR_ITERATIONS.
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+repair_timing_helper -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)
+
+# Repair hold on placement parasitics, then on the routed layers, bounded
+# Hold paths are short, so the placement estimate finds nearly all of them at no routing cost, and the
+# bounded pass after it mends what the routed layers add. The clock wires are estimated on M6, where they
+# are routed, as the tree was built. With the platform's default, the M1 figure, the estimate put 406
+# hold misses of about 100 ps on scan inputs that the tree's own estimate did not have. At most GRT_HOLD_BUFFER_PERCENT of the cells
+# may be added as buffers. The resizer stops with RSZ-0060 at that cap and keeps the buffers it has added,
+# so the flow goes on and the endpoints left are reported below.
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT)} message]} {
+  puts "grt_post: hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+estimate_parasitics -global_routing
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT) \
+  -max_iterations $::env(GRT_REPAIR_ITERATIONS)} message]} {
   puts "grt_post: hold repair stopped: $message"
 }
 global_route -start_incremental
@@ -28,4 +46,7 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+source $::env(TOP_FLOW)/report_slews.tcl
 report_design_area
