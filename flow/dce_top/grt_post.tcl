@@ -18,10 +18,10 @@ repair_timing_helper -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)
 # Repair hold on placement parasitics, then on the routed layers, bounded
 # Hold paths are short, so the placement estimate finds nearly all of them at no routing cost, and the
 # bounded pass after it mends what the routed layers add. The clock wires are estimated on M6, where they
-# are routed, as the tree was built. With the platform's default, the M1 figure, the estimate put 406
-# hold misses of about 100 ps on scan inputs that the tree's own estimate did not have. At most GRT_HOLD_BUFFER_PERCENT of the cells
-# may be added as buffers. The resizer stops with RSZ-0060 at that cap and keeps the buffers it has added,
-# so the flow goes on and the endpoints left are reported below.
+# are routed, as the tree was built. The platform's default clock wire, the M1 figure, put 406 hold misses
+# of about 100 ps on scan inputs that the tree's own estimate did not have. At most GRT_HOLD_BUFFER_PERCENT
+# of the cells may be added as buffers. The resizer stops with RSZ-0060 at that cap and keeps the buffers
+# it has added, so the flow goes on and the endpoints left are reported below.
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT)} message]} {
