@@ -114,10 +114,7 @@ export TOP_SDC = $(TOP_ROOT)/constraints/dce_top.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 
-# A clock gate whose enable misses setup moves to the enable's driver if that is more than CLOCK_GATE_MOVE (um)
-# away. Enables and test enables are then repaired to the slew target, and the test enables get a buffer for
-# each column of the die.
-export CLOCK_GATE_MOVE = 20
+# Enables and test enables after the tree: slew target, and a test-enable buffer for each column of the die
 export ENABLE_SLEW_LIMIT = 250
 export TEST_ENABLE_COLUMN = 50
 export TEST_ENABLE_BUFFER = BUFx4_ASAP7_75t_R

@@ -162,54 +162,6 @@ set register_loads [$port_net getITerms]
 build_branch $tap_list $port_net lane_clock
 estimate_parasitics -placement
 
-# Move each clock gate whose enable misses setup over a long wire to the driver of its enable
-# The tree builder clones a gate for each distant group of its registers and moves the clone to the group,
-# which stretched the enable from cm_rsp_valid to a clone in the arbiter (-46.2 ps after the tree's repair).
-# At the driver the gate leaves that distance to its gated clock, which the slew repair below buffers.
-# Only a standard cell in the spine counts as a driver. A hub gate moved to the lane that drives its
-# enable stood at the lane's corner, and its registers came out 1,980 ps late.
-set spine_bottom 0
-set spine_top [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    if {[$box yMin] > [[$block getDieArea] yMax] / 2} {
-      set spine_top [expr {min($spine_top, [$box yMin])}]
-    } else {
-      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-    }
-  }
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set path [find_timing_paths -path_delay max -to [get_pins [$inst getName]/ENA]]
-  if {![llength $path] || [get_property [lindex $path 0] slack] >= 0} {
-    continue
-  }
-  foreach pin [[[$inst findITerm ENA] getNet] getITerms] {
-    if {![$pin isOutputSignal] || [[[$pin getInst] getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set driver [[$pin getInst] getBBox]
-    set gate [$inst getBBox]
-    if {[$driver yMin] < $spine_bottom || [$driver yMax] > $spine_top} {
-      continue
-    }
-    set distance [expr {(abs([$driver xMin] - [$gate xMin]) + abs([$driver yMin] - [$gate yMin])) / $dbu}]
-    if {$distance > $::env(CLOCK_GATE_MOVE)} {
-      $inst setLocation [$driver xMin] [$driver yMin]
-      puts [format "cts_post: %s moved %.1f um to its enable's driver" [$inst getName] $distance]
-      incr moved
-    }
-  }
-}
-puts "cts_post: $moved clock gates moved to the drivers of their enables"
-
 # Buffer again the clock nets whose register pins see more than CLOCK_SLEW_TARGET at the slow corner
 # The tree builder gives a gate with few registers no leaf buffers, so a gate whose registers are strewn
 # along the spine drove them over long wires, and its own repair then put single repeaters on them. The
