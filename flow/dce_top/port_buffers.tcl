@@ -104,3 +104,51 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port_buffers: moved $registers output registers to the spine edge rows"
+
+# Pull the cells that global placement left over a lane back among their neighbours in the spine
+# On run 5's lane views 35 cells, 14 of them arbiter registers, stood over the lanes when global placement
+# stopped, and legalization put them in the edge strips up to 180 um from their unit. The tree builder then
+# cloned their clock gates out to them, and the clones' enables missed setup by up to 190 ps. Each such cell
+# moves to the median of the cells that it connects to in the spine, over nets of at most 64 pins.
+set pulled 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set port 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      set port 1
+    }
+    if {[llength [$net getITerms]] > 64} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_box [[$other getInst] getBBox]
+      if {[$other getInst] ne $inst && ![[[$other getInst] getMaster] isBlock]
+          && [$other_box yMin] >= $spine_bottom && [$other_box yMax] <= $spine_top} {
+        lappend xs [$other_box xMin]
+        lappend ys [$other_box yMin]
+      }
+    }
+  }
+  if {$port || ![llength $xs]} {
+    continue
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  $inst setLocation $x [expr {min(max($y, $bottom_row), $top_row)}]
+  incr pulled
+}
+puts "port_buffers: pulled $pulled cells from over the lanes into the spine"
