@@ -22,12 +22,15 @@ repair_timing_helper -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)
 # of about 100 ps on scan inputs that the tree's own estimate did not have. At most GRT_HOLD_BUFFER_PERCENT
 # of the cells may be added as buffers. The resizer stops with RSZ-0060 at that cap and keeps the buffers
 # it has added, so the flow goes on and the endpoints left are reported below.
+# Global route enters its incremental mode before this repair, so that it sees the new buffers' nets.
+# Entered after it, as for the passes on its own parasitics, the legalizer's call into the router crashed
+# (signal 11 in addDirtyNet).
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
+global_route -start_incremental
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT)} message]} {
   puts "grt_post: hold repair stopped: $message"
 }
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 estimate_parasitics -global_routing
