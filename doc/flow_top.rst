@@ -110,7 +110,11 @@ of the arbiter's and 260 of the input's registers were drawn to the north
 pins. After global placement, ``port_buffers.tcl`` moves the buffer of each
 north and south port into the edge row next to its pin, so that every port
 wire that crosses a lane is driven from the spine and ends at a buffer
-beside the pin.
+beside the pin. The script also pulls back every other cell that the global
+placer left over a lane (35 in the third pass, 14 of them arbiter registers)
+to the median of the spine cells that it connects to. Left there, such a
+cell was legalized into an edge strip up to 180 um from its unit, and the
+tree builder cloned its clock gate out to it.
 
 The resizer puts repeaters on those crossing wires where they lie, over a
 lane, and legalization then moves them up to 90 um to the nearest row
@@ -151,8 +155,12 @@ Pins
 
 Pins are placed by ``place_pins`` within regions set by ``pins.tcl``. The
 north and south groups lie over the two middle lanes, so that their wires
-descend on M7 straight to the spine centre. The west and east groups lie
-within the spine height, so that the ring runs straight along the spine.
+descend on M7 straight to the spine centre. The token pins span the centres
+of the two middle south lanes, under hubs 1 and 2, which puts about one
+token wire on every other free M7 track over the south row. Packed into
+120 um, they took 0.65 of those tracks, and the merge's output patch beside
+them overflowed in global route. The west and east groups lie within the
+spine height, so that the ring runs straight along the spine.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +180,7 @@ within the spine height, so that the ring runs straight along the spine.
      - ``tok_*``
      - 258
      - M7
-     - x 399.91 to 519.91
+     - x 345.17 to 574.70
    * - West
      - ``ring_in_*``, ``reg_*``, ``scan_in``, ``scan_en``, ``test_mode``,
        ``ring_clk``, ``ring_rst_n``, ``cfg_clk``, ``cfg_rst_n``
@@ -423,6 +431,20 @@ top's clock tree.
    * - ``HOLD_SLACK_MARGIN``
      - 20 ps
      - the same margin as the lane's
+   * - ``CLOCK_SLEW_TARGET``
+     - 80 ps
+     - slow-corner slew above which a clock net is buffered again, about
+       sign-off's 60 ps at the typical corner
+   * - ``ENABLE_SLEW_LIMIT``
+     - 250 ps
+     - slew target of the gates' enables and test enables
+   * - ``TEST_ENABLE_COLUMN``, ``TEST_ENABLE_BUFFER``
+     - 50 um, ``BUFx4_ASAP7_75t_R``
+     - one test-enable branch for each column of the die
+   * - ``LIBRARY_SLEW_LIMIT``
+     - 320 ps
+     - the platform's ``max_transition``, from which both slew targets
+       are set as margins
 
 ``ring_clk`` enters at the west end of the spine. The tree builder gives it
 a tree of its own over the two ring stages, each a column pair of 576
@@ -443,6 +465,39 @@ delayed 29 of the 193 gates by 47 buffers, and left the worst gate 48 ps
 late, which a chain can't mend. The spread inside one gate's tree remains:
 the arbiter's flit gates drive registers strewn along the spine, up to
 190 ps apart at the fast corner.
+
+The tree builder gives a gate with few registers no leaf buffers. A gate
+whose registers are strewn along the spine then drives them over long wires,
+and the builder's own repair puts single repeaters on them, which left the
+arbiter's flit registers of the 990c6ef top with up to 192 ps of slew at the
+slow corner. Before the gates and the lanes are balanced, ``cts_post.tcl``
+therefore buffers again, net by net, every clock net on which a register's
+or a gate's clock pin sees more than ``CLOCK_SLEW_TARGET``, so that the
+balance counts the stages that this adds. The tree builder also puts a
+double-spacing rule on each root net, which the hook takes off. Confined to
+M6 and M7, such a net found too few free tracks in one layer beside the
+region file and global route charged it 200 a gcell.
+
+The tree builder clones a gate for each distant group of its registers and
+moves the clone to its group, so the gate's enable and test enable stretch
+with it. The gates' test enables are taken off the
+scan flops' enable tree and get a tree of their own from the ``scan_en``
+port buffer, which drives the ``SE`` pin of every clock gate in the RTL:
+one ``TEST_ENABLE_BUFFER`` at the centre of the gates of each
+``TEST_ENABLE_COLUMN`` of the die. Every gate's enable and test-enable net,
+and the test-enable trunk, is then repaired net by net to
+``ENABLE_SLEW_LIMIT``. The same target on every net of the design added
+4,976 buffers after the tree in the third pass's first trial, and
+legalization pushed port buffers up to 184 um from their pins.
+
+In shift a reset pin is budgeted from the registers' mean clock arrival
+with a minimum delay of 0, so the removal check at its synchronizer is live,
+while func exempts the reset pins from hold. The synchronizers' clocks
+arrive after that mean, and the resizer's hold repair does not mend a
+removal check. The hook therefore reads the constraints in shift, measures
+the removal slack at every asynchronous pin of a reset synchronizer, and
+puts a chain of ``CLOCK_DELAY_BUFFER`` ahead of each pin that misses, in up
+to three rounds, before it reads the func constraints again.
 
 Routing
 -------
@@ -469,16 +524,25 @@ the spine end.
 
 Global route runs up to 50 extra iterations to remove overflow and writes a
 congestion report every tenth. ``grt_post.tcl`` then repairs slew,
-capacitance, setup and hold with parasitics from the global route and
-routes the changed nets again. It replaces the flow's own repair
-(``SKIP_INCREMENTAL_REPAIR``), because that kept adding hold buffers without
-end on an endpoint that it could not mend. Hold repair here may add at most
-``GRT_HOLD_BUFFER_PERCENT`` (1.7 %, about 1,000) of the cells as buffers,
-which is where the hold TNS stopped improving. The resizer then stops with
-RSZ-0060, and the hook keeps the buffers and goes on. With the scan chains
-in, that hold repair added about two buffers an iteration at 18 s each, so
-the hook is off by default (``TOP_GRT_REPAIR = 0``) and the first full pass
-ran without it. Set ``TOP_GRT_REPAIR=1`` on the make command line to use it.
+capacitance, setup and hold and routes the changed nets again. It replaces
+the flow's own repair (``SKIP_INCREMENTAL_REPAIR``), because that kept
+adding hold buffers without end on an endpoint that it could not mend.
+
+On the global route's parasitics the resizer routes every changed net again
+after its moves, so the setup pass on them stops after
+``GRT_REPAIR_ITERATIONS``. That option does not bound the resizer's hold
+repair, which only the buffer cap below stops (about 3 s an iteration and
+2.2 buffers each in the third pass). Slew, capacitance and setup are
+repaired on the global route's parasitics. Hold is repaired first on
+placement parasitics, with the clock wires estimated on M6 as the tree was
+built, which finds nearly every hold miss at no routing cost, and then by a
+bounded pass on the routed layers. Global route enters its incremental mode
+before the pass on placement parasitics, so that it routes the new buffers'
+nets. Hold repair may add at most ``GRT_HOLD_BUFFER_PERCENT`` (1.7 %, about
+1,000) of the cells as buffers. The resizer then stops with RSZ-0060, and
+the hook keeps the buffers and goes on. The hook runs by default
+(``TOP_GRT_REPAIR = 1``). Set ``TOP_GRT_REPAIR=0`` on the make command line
+to route without it.
 
 Antenna repair runs after global route and after detailed route,
 but the ASAP7 technology LEF has no antenna rules, so it finds nothing to
@@ -527,7 +591,10 @@ resizer, so that the chains are ordered by the placed locations and their
 nets do not steer the placer. Stitched before timing-driven placement,
 the chains drew the input holding registers away from the north pins into
 the spine, and ``in_*`` lost 227 ps. The scan ports are placed with the
-others on the edges that ``pins.tcl`` gives them. The script finds the
+others on the edges that ``pins.tcl`` gives them. The flow buffers the
+ports before the chains exist, when a scan input has no load, so the script
+puts a buffer of the same cell as the ``scan_en`` port buffer at every scan
+input's pin once the chains are wired. The script finds the
 lanes as block instances with a ``scan_in`` pin and splits them into a
 north and a south row by the die centre. It traces the ``CLK`` net of
 every top scan flop back through clock gates, buffers and inverters to its
@@ -813,6 +880,11 @@ with the lane as an empty cell (``GDS_ALLOW_EMPTY``).
 
 Results so far
 --------------
+
+The third pass was taken to global route on the views of lane run 5 and is
+described in the run record Top third pass to global route. Its run 2
+routed with no overflow after 11 extra iterations. The figures below are
+those of the first pass.
 
 The top has been taken through placement, its clock trees and global
 route with the flow above. Detailed route has not finished. The lane was read

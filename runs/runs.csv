@@ -56,3 +56,9 @@ date,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 2026-12-26,dce_lane,global route (run 5),-0.077,-8.246,0.010,0,,19419,,8c77d5a
 2026-12-26,dce_lane,third run after the routed-layout ECO (sign-off slack only),-0.061,-1.348,,,8,,,8c77d5a
 2026-12-26,dce_lane,detailed route and GDS (run 5; one full sign-off run),-0.072,-11.61,0.014,0,8,,,990c6ef
+2026-12-26,dce_top,detailed placement (third pass trial 1; region file by script; run 5 lane views),-0.035,-0.067,-0.028,,,,,5bfd4a8
+2026-12-26,dce_top,clock tree (third pass trial 1b),-0.046,-0.046,-0.111,,,,,bac617c
+2026-12-26,dce_top,global route (third pass trial 1; stopped at iteration 10; gcells over),,,,505,,,,bac617c
+2026-12-26,dce_top,detailed placement (third pass run 2; new merge; run 5 lane views),0.044,0.000,-0.029,,,,,d20f3b1
+2026-12-26,dce_top,clock tree (third pass run 2),-0.190,-0.490,-0.153,,,,,bac617c
+2026-12-26,dce_top,global route and repair (third pass run 2; hold repair stopped),-0.277,-0.743,-0.102,0,,,,cf6f8b0

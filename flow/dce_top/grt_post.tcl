@@ -10,8 +10,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Repair setup on the routed layers, bounded
-# On global-route parasitics the resizer routes every changed net again after each move, about 18 s a
-# time on this design, so each pass that uses them stops after GRT_REPAIR_ITERATIONS.
+# On global-route parasitics the resizer routes every changed net again after its moves, so the pass stops
+# after GRT_REPAIR_ITERATIONS. That option does not bound the hold repair, which only the buffer cap stops.
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)
 
