@@ -380,10 +380,11 @@ in the plan (RTL changes after the freeze).
      - Demand against track supply counted by layer across the spine, and
        the region file and ring stages placed from that count.
      - Top third pass, global route
-     - count done (runs/dce_top_spine.rst): 2,459 nets at the hottest
-       boundary against 3,535 free tracks on M2, M4 and M6, and a floor of
-       1,940 with ideal placement against the plan's 1,680. Not yet in a
-       routed top.
+     - partly fixed. 175 of the 348 gcells over were the tree builder's
+       double-spacing rule on clock root nets, now taken off. With the new
+       merge, the top on run 5's views routed globally with no overflow
+       after 11 extra iterations (runs/dce_top_pass3.rst). The region file
+       placed by script made it worse (505 over) and was dropped.
    * - C10
      - Setup -341.9 ps on cloned clock gates' enables from ``cm_rsp_valid``,
        and test-enable slews up to 1.574 ns (top, second pass).
@@ -391,7 +392,11 @@ in the plan (RTL changes after the freeze).
      - Gates placed where their enables arrive, enables repaired after the
        tree, and a buffered test-enable tree from ``test_mode``.
      - Top third pass
-     - open
+     - partly fixed on run 5's views: enables and test enables repaired to
+       250 ps after the tree (worst 152.9 and 261.3 ps, from 1.43 and
+       1.53 ns), a buffered test-enable tree. Setup after global route still
+       -277.4 ps at the arbiter's cloned gates, whose registers the placer
+       left over the lanes (fix committed, not yet run).
    * - C11
      - Hold -175.4 ps at SS and 2,122 endpoints at FF, mostly scan inputs,
        behind the lanes' and hubs' skew (top, second pass).
@@ -400,7 +405,8 @@ in the plan (RTL changes after the freeze).
        delay per corner from their routed views, hold repaired after the tree
        and after global route.
      - Top third pass, flat timing
-     - open
+     - open. Hold after global route -102.5 ps when its repair was
+       stopped (run 5's views).
    * - C12
      - Static drop 5.16% on VDD and 4.68% on VSS against 2% (top, second
        pass).
@@ -415,7 +421,9 @@ in the plan (RTL changes after the freeze).
      - major
      - Gated branches built and repaired with the tree.
      - Top third pass
-     - open
+     - partly fixed on run 5's views: clock nets buffered again to 80 ps,
+       worst clock-pin slew 79.3 ps at SS after the tree (191.5 before). Not
+       judged at TT or on a routed top.
    * - C14
      - Removal -53.9 ps on the ring reset synchronizer in shift, 20 scan
        inputs without a port buffer, 2 pins over capacitance (top, second
@@ -423,7 +431,9 @@ in the plan (RTL changes after the freeze).
      - minor
      - Port buffers on every scan input, repair after the tree.
      - Top third pass
-     - open
+     - partly fixed on run 5's views: a port buffer on every scan input,
+       removal in shift +4.8 ps after the tree. Not judged on a routed
+       top.
    * - C15
      - The top's detailed route was stopped after five passes, and its ECO
        stage cannot route a routed database.
