@@ -40,8 +40,8 @@ load_ff = 10
 # Ports that the interface specification defines for every lane but that this lane never drives or reads
 [[allow]]
 what = "constant_output"
-names = ["lctl_evt_code[3]", "ltok_data[63]"]
-reason = "event codes 8 and above (RESIDENT, DROPPED, REJECTED) are made by the top alone, and token bit 63 is the slot valid bit, which the top sets when it places the token in a beat"
+names = ["ltok_data[63]"]
+reason = "token bit 63 is the slot valid bit, which the top sets when it places the token in a beat"
 
 [[allow]]
 what = "unread_input"
