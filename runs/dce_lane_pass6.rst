@@ -264,3 +264,45 @@ change no net. That took the flow's own timing on the extracted parasitics
 from -40.9 ps / -1.20 ns to -9.9 ps / -0.08 ns (107 cells resized, 82 of
 them to a faster threshold voltage), and hold repair added 32 buffers for
 +10.0 ps. The whole lane is then routed again from the kept guides.
+
+After the ECO the router again ended with no violation (about 55 minutes on
+eight threads), and the flow's own final timing read -13.2 ps
+(TNS -0.155 ns).
+
+Run 6, sign-off
+~~~~~~~~~~~~~~~
+
+Run 6 after its ECO was judged by one full sign-off run with ``--record``
+(commit 9fd023e, sign-off 1.6d, about 35 minutes on six threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - Run 5
+     - Run 6 after its ECO
+   * - Setup, func SS
+     - -71.6 ps / -11.61 ns (423 endpoints)
+     - -13.2 ps / -0.155 ns (30 endpoints)
+   * - Router markers
+     - 8
+     - 0
+   * - Port register skew
+     - 93.1 ps
+     - within 62.5 ps (``clocks`` passes)
+   * - Slew over 0.32 ns, SS
+     - 15 pins
+     - 1 pin, 0.3223 ns at an output port buffer
+   * - Utilization, ``scripts/check_utilization.tcl``
+     - 51.88% (run R1)
+     - 52.37% (pass band 50 to 54%)
+   * - Scan shift, ``scripts/scan_shift/run.py``
+     - pass
+     - pass, 8 chains of 923 flops and more (7,386 scan flops)
+
+The worst setup path runs from ``u_sequencer/type_count[1]`` into
+``u_record/lctl_evt_info[2]``. The ``structure`` check failed once on a
+stale entry of its allowed list: ``lctl_evt_code[3]`` is no longer a
+constant in the split lane's netlist, because the stream record drives it
+through logic that synthesis no longer folds across the module boundary.
+The entry was removed. The picture is ``runs/dce_lane_pass6_route.png``.
