@@ -53,9 +53,9 @@ What stands between this and sign-off:
 
 ## Targets and results
 
-Slacks rest on the SRAMs' typical-only views, so they are estimates. Run 5
-is the lane's latest pass (flow of commit 8c77d5a, sign-off from commit
-990c6ef, the frozen RTL). Run R1 was its first full pass. The top's second
+Slacks rest on the SRAMs' typical-only views, so they are estimates. Run 6
+is the lane's latest pass (RTL and flow of commit 8d5e64f, its ECO and
+sign-off from commit 9fd023e, `runs/dce_lane_pass6.rst`). The top's second
 pass was built with the flow of commit 6472e95 on the lane of run R1.
 
 | Target | Required | Measured | Source |
@@ -64,10 +64,10 @@ pass was built with the flow of commit 6472e95 on the lane of run R1.
 | Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.805 with every cycle counted | same |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
-| Lane cells | about 26,000 | 75,570 after synthesis (run 5), 67,687 routed without buffers and ties (signoff `size`) | run 5 |
+| Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 35,578 synthesized with scan ports (signoff `size`); the merge split adds 960 cells to the merge alone | top RTL, second pass; top level, Size |
-| Lane utilization | 52%, routed | 51.88% | run R1, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: -130.6 ps placed before timing repair, +0.08 ps after the placement-stage repair, -71.6 ps routed (423 endpoints); top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | lane run 5; top second pass (signoff `slack`) |
+| Lane utilization | 52%, routed | 52.37% | run 6, `scripts/check_utilization.tcl` |
+| core_clk 800 MHz, SS | slack >= 0 | lane: -13.2 ps routed after the ECO (30 endpoints, TNS -0.155 ns); top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | lane run 6; top second pass (signoff `slack`) |
 | core_clk, TT | slack >= 0 | lane: +142.9 ps; top: -188.3 ps | same |
 | Hold | slack >= 0 | lane: +13.6 ps (FF); top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir`, lane run 5, top second pass |
