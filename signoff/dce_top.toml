@@ -26,6 +26,13 @@ lef = "build/flow/dce_lane/abstract/dce_lane.lef"
 gds = "build/flow/dce_lane/results/asap7/dce_lane/base/6_final.gds"
 lib = { slow = "build/flow/dce_lane/abstract/dce_lane_slow.lib", typical = "build/flow/dce_lane/abstract/dce_lane_typical.lib", fast = "build/flow/dce_lane/abstract/dce_lane_fast.lib" }
 
+# Runs of the top bench beyond the twelve that design.json holds
+[[extra_bench]]
+top = "dce_top_tb"
+files = ["tb/dce_tb_pkg.sv", "tb/dce_tb_ring.sv", "tb/dce_top_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reopen", "+test=races", "+test=slow_credits"]
+
 # Drivers and loads of every port, as the plan gives them
 [[timing.port]]
 name = ["*"]

@@ -153,6 +153,7 @@ module dce_top_tb;
   bit verbose;
   bit checks_on;
   int tail_delay_long;
+  bit drop_open_write;
 
   function automatic int random_range(int low, int high);
     return (high <= low) ? low : low + int'($urandom_range(high - low));
@@ -356,6 +357,7 @@ module dce_top_tb;
   int send_position[STREAMS];
   int accepted_end[STREAMS];
   int credits[STREAMS];
+  int credits_unpaid[STREAMS];
   bit open_tail_written[STREAMS];
   bit tail_written[STREAMS];
   int pending_rejects[STREAMS];
@@ -765,7 +767,7 @@ module dce_top_tb;
       if (in_credit_count == 2'd0 || in_credit_count == 2'd3)
         fail($sformatf("in_credit_count %0d for stream %0d", in_credit_count, s));
       credits[s] += int'(in_credit_count);
-      if (credits[s] > 2)
+      if (credits[s] > 2 + credits_unpaid[s])
         fail($sformatf("stream %0d holds %0d input credits", s, credits[s]));
       if (state[s] inside {ST_IDLE, ST_SAVED, ST_FIRMWARE})
         fail($sformatf("input credit for stream %0d in state %0d, which has no lane", s, state[s]));
@@ -788,12 +790,22 @@ module dce_top_tb;
   bit memory_slow;
   int execute_min;
   int execute_max;
+  int answer_min;
+  int answer_max;
+  int read_delay_max;
   bit pending_write[$];
   logic [19:0] pending_address[$];
   logic [255:0] pending_data[$];
   logic [5:0] pending_tag[$];
   int pending_owner[$];
   longint pending_due[$];
+  int pending_answer[$];
+
+  // Cycles from each read's issue to its answer
+  longint read_issued[$];
+  longint read_delay_least;
+  longint read_delay_most;
+  longint read_delay_count[5];
 
   // Read-back tracking of each stream
   int reads_in_flight[STREAMS];
@@ -827,6 +839,8 @@ module dce_top_tb;
     pending_tag.delete();
     pending_owner.delete();
     pending_due.delete();
+    pending_answer.delete();
+    read_issued.delete();
     for (int s = 0; s < STREAMS; s++) begin
       reads_in_flight[s] = 0;
       record_pending[s] = 0;
@@ -840,20 +854,25 @@ module dce_top_tb;
 
   // Carry out one request in issue order
   function automatic void execute_request(bit write, logic [19:0] address, logic [255:0] data, logic [5:0] tag,
-                                          int owner);
+                                          int owner, int answer);
     if (write) begin
-      if (owner >= 0 && address == active_base[owner] + 4)
+      bit open_write;
+      open_write = owner >= 0 && address == active_base[owner] + 4;
+      if (open_write)
         open_tail_written[owner] = 1;
       if (owner >= 0 && address < active_base[owner] + 4)
         record_pending[owner]--;
-      memory.write(address, data);
+
+      // Lose the lane's write at open over an old tail word, a fault that only a reopened stream ID shows
+      if (!(open_write && drop_open_write && memory.written(address)))
+        memory.write(address, data);
     end else begin
       longint due;
       if (!memory.written(address))
         fail($sformatf("read of context-memory word %h that was never written", address));
       if (owner >= 0 && address == last_record_address[owner] && record_written[owner] && record_pending[owner] == 0)
         record_read_back[owner] = 1;
-      due = memory_slow ? core_cycle + longint'(random_range(1, 3)) :
+      due = memory_slow ? core_cycle + longint'(answer) :
                           core_cycle + longint'(random_range(latency_min, latency_max));
       if (response_due.size() > 0 && due <= response_due[response_due.size() - 1])
         due = response_due[response_due.size() - 1] + 1;
@@ -928,9 +947,21 @@ module dce_top_tb;
             fail($sformatf("read %h of stream %0d tagged %h, stream is in lane %0d", cm_req_addr, owner,
                            cm_req_tag, lane_of[owner]));
         end
+        if (!cm_req_write)
+          read_issued.push_back(core_cycle);
         if (memory_slow) begin
           longint due;
+          int answer;
+          answer = random_range(answer_min, answer_max);
           due = core_cycle + longint'(random_range(execute_min, execute_max));
+
+          // Split a read's whole delay at random between its execution and its answer
+          if (!cm_req_write && read_delay_max > 0) begin
+            int delay;
+            delay = random_range(0, read_delay_max);
+            answer = random_range(0, delay);
+            due = core_cycle + longint'(delay - answer);
+          end
           if (pending_due.size() > 0 && due <= pending_due[pending_due.size() - 1])
             due = pending_due[pending_due.size() - 1] + 1;
           pending_write.push_back(cm_req_write);
@@ -939,8 +970,9 @@ module dce_top_tb;
           pending_tag.push_back(cm_req_tag);
           pending_owner.push_back(owner);
           pending_due.push_back(due);
+          pending_answer.push_back(answer);
         end else begin
-          execute_request(cm_req_write, cm_req_addr, cm_req_wdata, cm_req_tag, owner);
+          execute_request(cm_req_write, cm_req_addr, cm_req_wdata, cm_req_tag, owner, 0);
         end
         begin
           longint due;
@@ -953,21 +985,30 @@ module dce_top_tb;
 
       // Execute held requests in order
       while (pending_due.size() > 0 && pending_due[0] <= core_cycle) begin
-        execute_request(pending_write[0], pending_address[0], pending_data[0], pending_tag[0], pending_owner[0]);
+        execute_request(pending_write[0], pending_address[0], pending_data[0], pending_tag[0], pending_owner[0],
+                        pending_answer[0]);
         void'(pending_write.pop_front());
         void'(pending_address.pop_front());
         void'(pending_data.pop_front());
         void'(pending_tag.pop_front());
         void'(pending_owner.pop_front());
         void'(pending_due.pop_front());
+        void'(pending_answer.pop_front());
       end
 
       // Return read data in order
       if (response_due.size() > 0 && response_due[0] <= core_cycle) begin
         int owner;
         logic [19:0] address;
+        longint delay;
         owner = response_owner.pop_front();
         address = response_address.pop_front();
+        delay = core_cycle - read_issued.pop_front();
+        if (delay < read_delay_least)
+          read_delay_least = delay;
+        if (delay > read_delay_most)
+          read_delay_most = delay;
+        read_delay_count[delay >= 64 ? 4 : delay / 16]++;
         if (owner >= 0) begin
           reads_in_flight[owner]--;
           if (address == active_base[owner] + 4)

@@ -2,6 +2,9 @@
 
   int build_width;
 
+  // The first literal of uniform_then_far_copy that needs the tail word follows its third DISTANCE token
+  localparam int FIRST_TAIL_WAIT = 3;
+
   function automatic bit pending_tail(int stream);
     foreach (tail_stream[i])
       if (tail_stream[i] == stream)
@@ -38,7 +41,7 @@
   endtask
 
   task automatic open_stream(int stream, string name, int limit = 1 << 30, logic [15:0] size = 16'hF000,
-                             bit allow_region = 0, bit stale_tail = 0);
+                             bit allow_region = 0, int stale_count = 0, bit keep_region = 0);
     case_vectors vectors;
     vectors = get_case(name);
     if (!vectors.loaded)
@@ -52,14 +55,16 @@
     accepted_end[stream] = 0;
     feed_limit[stream] = limit;
     first_lane[stream] = -1;
-    if (slot_of[stream] >= 0 && slot_owner[slot_of[stream]] == stream)
-      slot_owner[slot_of[stream]] = -1;
-    slot_of[stream] = -1;
+    if (!keep_region) begin
+      if (slot_of[stream] >= 0 && slot_owner[slot_of[stream]] == stream)
+        slot_owner[slot_of[stream]] = -1;
+      slot_of[stream] = -1;
+    end
     set_region(stream, size);
 
-    // Leave a tail word with a count of 1 in the region, which the lane must overwrite at open
-    if (stale_tail)
-      memory.write(region_base[stream] + 4, {64'd1, {6{$urandom}}});
+    // Leave a tail word with the count of the lane's first wait in the region, which the lane must overwrite
+    if (stale_count > 0)
+      memory.write(region_base[stream] + 4, {64'(stale_count), {6{$urandom}}});
     command(OP_OPEN, stream);
   endtask
 
@@ -978,7 +983,7 @@
     hold_tail_stream = 12;
     hold_tail_until = 1 << 40;
     open_stream(12, "uniform_then_far_copy");
-    open_stream(8, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, 1);
+    open_stream(8, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, FIRST_TAIL_WAIT);
     open_stream(9, "firmware_65_types");
     open_stream(10, "single_symbol_codes");
     spawn_finish(9);
@@ -990,7 +995,7 @@
         finish_stream(8);
         while (!reopened)
           @(posedge core_clk);
-        open_stream(8, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, 1);
+        open_stream(8, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, FIRST_TAIL_WAIT);
         finish_stream(8);
         finishers--;
       end
@@ -1041,7 +1046,7 @@
       next_final(11, code, info);
       if (code != EV_CLOSED || info != 0)
         fail($sformatf("close of saved stream 11 gave %s, information %0d", event_name(code), info));
-      open_stream(11, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, 1);
+      open_stream(11, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, FIRST_TAIL_WAIT);
       spawn_finish(11);
     end
 
@@ -1787,6 +1792,274 @@
         free_lane(occupant[l], 1);
   endtask
 
+  // Previous stream of an ID, ended with the tail word of the count at which the next stream first waits
+  task automatic end_with_tail(int stream, int lane);
+    logic [255:0] word;
+    open_stream(stream, "aligned_headers");
+    wait_lane(stream);
+    if (first_lane[stream] != lane)
+      fail($sformatf("stream %0d went to lane %0d, the lowest free lane was %0d", stream, first_lane[stream], lane));
+    finish_stream(stream);
+    while (pending_tail(stream))
+      @(posedge core_clk);
+    word = memory.read(region_base[stream] + 4);
+    if (word[255:192] != 64'(FIRST_TAIL_WAIT) || word[191:0] != stream_case[stream].tails[FIRST_TAIL_WAIT])
+      fail($sformatf("stream %0d left tail word %h, expected count %0d and its own bytes", stream, word,
+                     FIRST_TAIL_WAIT));
+  endtask
+
+  // Open the ID again in the same region; the lane must overwrite the old tail word before it can match
+  task automatic reopen_over_tail(int stream, int lane);
+    logic [31:0] wait_start;
+    logic [31:0] wait_end;
+    logic [19:0] base;
+    base = region_base[stream];
+    lane_read(lane, TAIL_WAIT, wait_start);
+    open_stream(stream, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, 0, 1);
+    if (region_base[stream] != base)
+      fail($sformatf("stream %0d reopened at base %h, expected its old base %h", stream, region_base[stream], base));
+    wait_lane(stream);
+    if (first_lane[stream] != lane)
+      fail($sformatf("reopened stream %0d went to lane %0d, the lowest free lane was %0d", stream, first_lane[stream],
+                     lane));
+    finish_stream(stream);
+    lane_read(lane, TAIL_WAIT, wait_end);
+    if (wait_end <= wait_start)
+      fail($sformatf("reopened stream %0d never waited for its tail word on lane %0d", stream, lane));
+    progress($sformatf("stream %0d reopened over its old tail word of count %0d on lane %0d, tail wait %0d cycles",
+                       stream, FIRST_TAIL_WAIT, lane, wait_end - wait_start));
+  endtask
+
+  // Stream IDs reopened over their previous stream's tail word, on the same lane and on another, fast and slow
+  task automatic test_reopen();
+    tail_delay_near = 200;
+    tail_delay_far = 300;
+    enable_events();
+    progress("reopen over the old tail word, memory answering in 4 to 12 cycles");
+    end_with_tail(5, 0);
+    reopen_over_tail(5, 0);
+
+    // Reopen on another lane, with every request executed 20 to 300 cycles late
+    memory_slow = 1;
+    execute_min = 20;
+    execute_max = 300;
+    progress("reopen over the old tail word, requests executed 20 to 300 cycles late");
+    open_stream(60, "empty_stream", 0, 16'd16);
+    wait_lane(60);
+    end_with_tail(6, 1);
+    free_lane(60, 1);
+    reopen_over_tail(6, 0);
+    while (pending_due.size() > 0)
+      @(posedge core_clk);
+    wait_quiet();
+    memory_slow = 0;
+  endtask
+
+  // Two lanes freed a set number of cycles apart with three opens queued, so that the dispatches meet; a
+  // negative gap releases the second lane's input first
+  task automatic free_two_lanes(ref int occupant[LANES], input int first, input int second, input int gap,
+                                input int queued);
+    int code;
+    logic [31:0] info;
+    int ends[2];
+    for (int i = 0; i < 3; i++)
+      open_stream(queued + i, "empty_stream", 0, 16'd16);
+    if (gap < 0) begin
+      feed_limit[occupant[second]] = 1 << 30;
+      wait_cycles(-gap);
+      feed_limit[occupant[first]] = 1 << 30;
+    end else begin
+      feed_limit[occupant[first]] = 1 << 30;
+      wait_cycles(gap);
+      feed_limit[occupant[second]] = 1 << 30;
+    end
+    next_final(occupant[first], code, info);
+    check_final(occupant[first], code, info);
+    next_final(occupant[second], code, info);
+    check_final(occupant[second], code, info);
+    ends[0] = int'(checkers[occupant[first]].item_cycle[0]);
+    ends[1] = int'(checkers[occupant[second]].item_cycle[0]);
+    wait_lane(queued);
+    wait_lane(queued + 1);
+    progress($sformatf("lanes %0d and %0d ended %0d cycles apart, streams %0d and %0d went to lanes %0d and %0d",
+                       first, second, ends[1] - ends[0], queued, queued + 1, first_lane[queued],
+                       first_lane[queued + 1]));
+    if (first_lane[queued] == first_lane[queued + 1] ||
+        !(first_lane[queued] inside {first, second}) || !(first_lane[queued + 1] inside {first, second}))
+      fail($sformatf("lanes %0d and %0d freed together went to lanes %0d and %0d", first, second,
+                     first_lane[queued], first_lane[queued + 1]));
+    if (resident_serial[queued] > resident_serial[queued + 1])
+      fail($sformatf("streams %0d and %0d given lanes out of command order", queued, queued + 1));
+    expect_state(queued, ST_RESIDENT);
+    expect_state(queued + 1, ST_RESIDENT);
+    expect_state(queued + 2, ST_QUEUED);
+    free_lane(queued + 2, 1);
+    occupant[first_lane[queued]] = queued;
+    occupant[first_lane[queued + 1]] = queued + 1;
+  endtask
+
+  // Beats without a credit in every cycle from the end of a lane's stream, with the next stream queued for it.
+  // The flood starts when the END_STREAM token is taken, because the lane reports bytes that reach it before
+  // its end step as input after the last meta-block (ERROR).
+  task automatic flood_freed_lane(ref int occupant[LANES], input int lane, input int next, input string name,
+                                  input int parked);
+    int code;
+    logic [31:0] info;
+    logic [31:0] drops;
+    int stream;
+    int beats;
+    beats = 100;
+    stream = occupant[lane];
+    reg_write_word(REG_DROP_COUNT, 0);
+    open_stream(next, name);
+    credits_unpaid[stream] = beats;
+    feed_limit[stream] = 1 << 30;
+    while (!checkers[stream].finished)
+      @(posedge core_clk);
+    repeat (beats)
+      drop_stream.push_back(stream);
+    next_final(stream, code, info);
+    check_final(stream, code, info);
+    wait_lane(next);
+    if (first_lane[next] != lane)
+      fail($sformatf("stream %0d went to lane %0d, the only free lane was %0d", next, first_lane[next], lane));
+    while (drop_stream.size() > 0)
+      @(posedge core_clk);
+    wait_cycles(20);
+    credits_unpaid[stream] = 0;
+    reg_read_word(REG_DROP_COUNT, drops);
+    if (drops == 0 || drops > 32'(beats))
+      fail($sformatf("DROP_COUNT %0d after %0d beats without a credit around the end of stream %0d", drops, beats,
+                     stream));
+    else
+      progress($sformatf("%0d of %0d beats of ended stream %0d dropped, stream %0d took lane %0d", drops, beats,
+                         stream, next, lane));
+    finish_stream(next);
+
+    // Hold the lane again for the next case
+    open_stream(parked, "empty_stream", 0, 16'd16);
+    wait_lane(parked);
+    occupant[lane] = parked;
+  endtask
+
+  // Dispatches that meet (table fault 2) and beats at a lane that is being freed (table fault 3)
+  task automatic test_races();
+    int occupant[LANES];
+    int pairs[6][2] = '{'{0, 1}, '{2, 5}, '{7, 3}, '{4, 6}, '{1, 2}, '{6, 0}};
+    int next_id;
+    enable_events();
+    for (int l = 0; l < LANES; l++) begin
+      occupant[l] = 20 + l;
+      open_stream(occupant[l], "empty_stream", 0, 16'd16);
+    end
+    for (int l = 0; l < LANES; l++)
+      wait_lane(occupant[l]);
+    next_id = 30;
+    for (int step = 0; step < 6; step++) begin
+      free_two_lanes(occupant, pairs[step][0], pairs[step][1], step - 5, next_id);
+      next_id += 3;
+    end
+    flood_freed_lane(occupant, 3, 50, "single_symbol_codes", 51);
+    flood_freed_lane(occupant, 6, 52, "empty_last", 53);
+    flood_freed_lane(occupant, 0, 54, "distance_trees_by_context", 55);
+    for (int l = 0; l < LANES; l++)
+      free_lane(occupant[l], 1);
+  endtask
+
+  // Read-back rules with one context-memory credit and reads answered 0 to 96 cycles after issue
+  task automatic test_slow_credits();
+    int code;
+    logic [31:0] info;
+    enable_events();
+    reg_write_word(REG_CM_CREDITS, 1);
+    credit_limit = 1;
+    expect_register(REG_CM_CREDITS, 1, "CM_CREDITS");
+    memory_slow = 1;
+    execute_min = 0;
+    execute_max = 64;
+    read_delay_max = 96;
+    credit_delay_min = 0;
+    credit_delay_max = 64;
+    tail_delay_near = 30;
+    tail_delay_far = 120;
+    read_delay_least = 1 << 40;
+    read_delay_most = 0;
+    foreach (read_delay_count[i])
+      read_delay_count[i] = 0;
+    progress("one credit, requests executed 0 to 64 cycles late, reads answered 0 to 96 cycles after issue");
+    open_stream(1, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, FIRST_TAIL_WAIT);
+    open_stream(2, "single_symbol_codes");
+    open_stream(3, "firmware_65_types");
+    open_stream(4, "distance_trees_by_context");
+    open_stream(5, "dictionary_utf8");
+    open_stream(6, "quality5_window16_text_english", 1 << 30, 16'd8, 1);
+    open_stream(7, "aligned_headers");
+    open_stream(8, "empty_last");
+    spawn_finish(1);
+    spawn_finish(3);
+    spawn_finish(4, 300);
+    spawn_finish(5);
+    spawn_finish(7);
+    spawn_finish(8);
+
+    // Save and resume the one-symbol stream
+    finishers++;
+    fork
+      begin
+        bit saved;
+        wait_tokens(2, 40);
+        save_resume(2, 50, saved);
+        if (saved)
+          finish_stream(2);
+        finishers--;
+      end
+    join_none
+
+    // Stop at open for the region, then resume with room
+    next_final(6, code, info);
+    if (code != EV_REGION) begin
+      fail($sformatf("region of 8 words gave %s", event_name(code)));
+    end else begin
+      set_region(6, 16'hF000);
+      send_position[6] = int'(info);
+      accepted_end[6] = int'(info);
+      command(OP_RESUME, 6);
+      spawn_finish(6, 300);
+    end
+    wait_finishers();
+
+    // Close a lane that waits for its tail word, then reopen the ID
+    hold_tail_stream = 9;
+    hold_tail_until = 1 << 40;
+    open_stream(9, "uniform_then_far_copy");
+    wait_lane(9);
+    wait_distance(9);
+    wait_cycles(1500);
+    command(OP_CLOSE, 9);
+    next_final(9, code, info);
+    if (code != EV_CLOSED)
+      fail($sformatf("close of stream 9 waiting for its tail word gave %s", event_name(code)));
+    hold_tail_until = core_cycle;
+    open_stream(9, "single_symbol_codes");
+    finish_stream(9);
+    hold_tail_stream = -1;
+    while (pending_due.size() > 0)
+      @(posedge core_clk);
+    wait_quiet();
+
+    // Check that the answers spread over the whole range
+    progress($sformatf("read answers %0d to %0d cycles after issue; %0d, %0d, %0d, %0d below 16, 32, 48, 64, %0d from 64",
+                       read_delay_least, read_delay_most, read_delay_count[0], read_delay_count[1],
+                       read_delay_count[2], read_delay_count[3], read_delay_count[4]));
+    if (read_delay_least > 1 || read_delay_most < 64)
+      fail($sformatf("read answers spread over %0d to %0d cycles, not 0 to at least 64", read_delay_least,
+                     read_delay_most));
+    memory_slow = 0;
+    read_delay_max = 0;
+    reg_write_word(REG_CM_CREDITS, 8);
+    credit_limit = 8;
+  endtask
+
   // Main sequence
   initial begin
     core_cycle = 0;
@@ -1838,6 +2111,7 @@
       send_position[s] = 0;
       accepted_end[s] = 0;
       credits[s] = 0;
+      credits_unpaid[s] = 0;
       open_tail_written[s] = 0;
       tail_written[s] = 0;
       pending_rejects[s] = 0;
@@ -1863,6 +2137,11 @@
     memory_slow = 0;
     execute_min = 0;
     execute_max = 0;
+    answer_min = 1;
+    answer_max = 3;
+    read_delay_max = 0;
+    read_delay_least = 1 << 40;
+    read_delay_most = 0;
     forget_memory_traffic();
     forget_read_tags();
     for (int slot = 0; slot < 16; slot++)
@@ -1878,6 +2157,7 @@
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    drop_open_write = $test$plusargs("drop_open_write");
     test_name = test;
     void'($urandom(seed));
     cycle_limit = 200000;
@@ -1939,6 +2219,9 @@
       "reset_min":   test_reset_min();
       "save_random": test_save_random();
       "errors":      test_errors();
+      "reopen":      test_reopen();
+      "races":       test_races();
+      "slow_credits": test_slow_credits();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     final_checks();
