@@ -359,6 +359,8 @@ module dce_top_tb;
   int credits[STREAMS];
   int credits_unpaid[STREAMS];
   bit open_tail_written[STREAMS];
+  bit old_tail_known[STREAMS];
+  logic [255:0] old_tail[STREAMS];
   bit tail_written[STREAMS];
   int pending_rejects[STREAMS];
   int expected_rejects[STREAMS];
@@ -870,6 +872,10 @@ module dce_top_tb;
       longint due;
       if (!memory.written(address))
         fail($sformatf("read of context-memory word %h that was never written", address));
+      else if (owner >= 0 && address == active_base[owner] + 4 && old_tail_known[owner] && !tail_written[owner] &&
+               memory.read(address) === old_tail[owner])
+        fail($sformatf("stream %0d: tail word %h read back with the count %0d that was there before the open",
+                       owner, address, old_tail[owner][255:192]));
       if (owner >= 0 && address == last_record_address[owner] && record_written[owner] && record_pending[owner] == 0)
         record_read_back[owner] = 1;
       due = memory_slow ? core_cycle + longint'(answer) :

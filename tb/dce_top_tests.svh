@@ -65,6 +65,13 @@
     // Leave a tail word with the count of the lane's first wait in the region, which the lane must overwrite
     if (stale_count > 0)
       memory.write(region_base[stream] + 4, {64'(stale_count), {6{$urandom}}});
+
+    // Note a matchable tail word that the lane's write at open must replace
+    old_tail_known[stream] = 0;
+    if (memory.written(region_base[stream] + 4)) begin
+      old_tail[stream] = memory.read(region_base[stream] + 4);
+      old_tail_known[stream] = (old_tail[stream][255:192] !== '1);
+    end
     command(OP_OPEN, stream);
   endtask
 
@@ -1084,6 +1091,7 @@
     accepted_end[stream] = 0;
     feed_limit[stream] = 0;
     first_lane[stream] = -1;
+    old_tail_known[stream] = 0;
     command(OP_OPEN, stream);
   endtask
 
@@ -1815,11 +1823,6 @@
     logic [19:0] base;
     base = region_base[stream];
     lane_read(lane, TAIL_WAIT, wait_start);
-
-    // Hold every tail word of the new stream until 400 cycles after its third DISTANCE token, so that the
-    // engine's first writes cannot replace the old word before the lane waits
-    hold_tail_stream = stream;
-    hold_tail_until = 1 << 40;
     open_stream(stream, "uniform_then_far_copy", 1 << 30, 16'hF000, 0, 0, 1);
     if (region_base[stream] != base)
       fail($sformatf("stream %0d reopened at base %h, expected its old base %h", stream, region_base[stream], base));
@@ -1827,15 +1830,10 @@
     if (first_lane[stream] != lane)
       fail($sformatf("reopened stream %0d went to lane %0d, the lowest free lane was %0d", stream, first_lane[stream],
                      lane));
-    while (checkers[stream].distances < FIRST_TAIL_WAIT && !checkers[stream].finished)
-      @(posedge core_clk);
-    hold_tail_until = core_cycle + 400;
     finish_stream(stream);
-    hold_tail_stream = -1;
     lane_read(lane, TAIL_WAIT, wait_end);
-    if (wait_end < wait_start + 300)
-      fail($sformatf("reopened stream %0d waited %0d cycles for its tail word on lane %0d, expected 300 or more",
-                     stream, wait_end - wait_start, lane));
+    if (wait_end <= wait_start)
+      fail($sformatf("reopened stream %0d never waited for its tail word on lane %0d", stream, lane));
     progress($sformatf("stream %0d reopened over its old tail word of count %0d on lane %0d, tail wait %0d cycles",
                        stream, FIRST_TAIL_WAIT, lane, wait_end - wait_start));
   endtask
@@ -2123,6 +2121,7 @@
       credits[s] = 0;
       credits_unpaid[s] = 0;
       open_tail_written[s] = 0;
+      old_tail_known[s] = 0;
       tail_written[s] = 0;
       pending_rejects[s] = 0;
       expected_rejects[s] = 0;
