@@ -9,7 +9,7 @@ review, S1 to S6 the second.
 Each finding is covered by runs of the top-level bench (``dce_top_tb``) or the
 lane bench (``dce_lane_tb``), named by their ``+test=`` argument and described
 in Testbenches (Runs), by runs of the protocol models, or by flow runs. Every
-run of both benches passes under the sign-off tool's bench check (12 top runs
+run of both benches passes under the sign-off tool's bench check (15 top runs
 and 10 lane runs), and the 18 runs of the protocol models pass. Flow figures
 come from placement or global routing with ideal clocks, so they are
 estimates.
@@ -206,9 +206,9 @@ estimates.
        at byte 184, read after the stream's ``EVENT`` token) and
        ``+test=errors`` (resume from a ``REGION`` record). Lane
        ``+test=special`` (record written before the event)
-     - pass. The lane reads record word 3 back before the event, but no bench
-       yet delays context-memory writes enough to show that rule (model
-       cases M9 and M10).
+     - pass. The record read-back before the event is checked with writes
+       executed 20 to 300 cycles late (top ``+test=credits``, model case
+       M5) and with one context-memory credit (top ``+test=slow_credits``).
    * - S3
      - The tail word did not fit one access, so a lane could pair old bytes
        with a new count.
@@ -229,11 +229,14 @@ estimates.
      - Stream protocol model (faults 4, 6, 8 and 11). Count in the record: top
        ``+test=save_random`` seeds 1 and 2 and ``+test=backpressure``, lane
        ``+test=save`` seeds 1 and 2. Write at open: the context-memory checks
-       of both benches in every run. Reopen of a stream ID: not covered by
-       either bench
-     - model and bench runs pass. The lane reads the open write back before
-       the stream's first token, but no bench yet holds context-memory writes
-       back long enough to show that rule (model case M5).
+       of both benches in every run. Reopen of a stream ID: top
+       ``+test=reopen`` (the ID opened again in its old region, over a tail
+       word whose count is the new stream's first wait, on the same lane and
+       on another, with the memory fast and slow) and ``+test=credits``
+       (model cases M4, M6, M7 and M10)
+     - model and bench runs pass. The open read-back is checked with
+       requests executed 20 to 300 cycles late and with one credit
+       (``+test=slow_credits``).
    * - S5
      - An asynchronous reset assertion reached synchronously reset flops at
        any point of the clock cycle.

@@ -591,9 +591,9 @@ writes.
    * - 0x0004
      - ``CM_CREDITS``
      - RW
-     - Bits 4:0, default 8. Loaded into the credit counter while the core is
-       in reset and on every write. Write it only while no request is in
-       flight.
+     - Bits 4:0, default 8, at least 1. Loaded into the credit counter while
+       the core is in reset and on every write. Write it only while no
+       request is in flight.
    * - 0x0008
      - ``COMMAND``
      - WO

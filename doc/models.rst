@@ -315,7 +315,8 @@ lane's final event while the event queue lacks room, and the lane reads the
 tail word back at open and record word 3 back before ``SAVED``,
 ``FIRMWARE`` and ``REGION``. The top bench's ``+test=credits`` run executes
 context-memory requests on lanes 4 to 7 up to 300 cycles late and checks the
-read-backs there.
+read-backs there, and ``+test=slow_credits`` checks them with one credit and
+reads answered up to 99 cycles after issue.
 
 Results
 -------

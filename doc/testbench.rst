@@ -50,6 +50,10 @@ lists are in `Files`_.
    * - ``+verbose``
      - Prints every context-memory request and, in the lane bench, every beat
        and credit.
+   * - ``+drop_open_write``
+     - The top bench's context memory loses a lane's write at open when the
+       tail word has been written before, as a lane that skips that write
+       would. ``+test=reopen`` then fails.
 
 Test vectors
 ------------
@@ -109,7 +113,10 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
        one credit per request after 2 to 6 cycles (20 to 60 in the credit
        run), one a cycle. In its slow mode it executes every request, write
        or read, 20 to 300 cycles after issue and in issue order, and answers
-       a read one to three cycles after executing it.
+       a read one to three cycles after executing it. In the slow-credit run
+       it executes a write 0 to 64 cycles after issue, answers a read 0 to
+       96 cycles after issue, and returns each credit 0 to 64 cycles after
+       issue, all in issue order.
      - Requests in flight never exceed ``CM_CREDITS``. Every address lies in
        the region of an open stream. Each region starts at word
        ``0x400 + 16s`` of one of 16 blocks of 64K words, for stream *s*, so
@@ -165,7 +172,10 @@ that the ring was checked.
 
 The context-memory model follows the requests of every stream, for the
 read-back rules of the interface specification. A token of a stream must come
-after the lane's read of the tail word at open has been answered. A final
+after the lane's read of the tail word at open has been answered. When a
+stream is opened over a tail word whose count is not all ones, no read of the
+tail word before the engine's first write may return that word, because the
+lane's write at open must have replaced it. A final
 event must find no read of the stream's region in flight. ``SAVED``,
 ``FIRMWARE`` and ``REGION`` must find every record write of the residency
 executed and the last record word written read back after it, except a
@@ -227,7 +237,11 @@ Runs
 
 A run simulates about 10,000 ``core_clk`` cycles a second, so the long
 hand-built cases are closed after a set number of tokens, and the tokens up to
-the close are checked. The runs are:
+the close are checked. The sign-off tool takes at most twelve runs from
+``design.json``, so the last three runs below are listed as an extra bench of
+the same top in ``signoff/dce_top.toml``. The coverage and mutant checks run
+them with the twelve, and the bench check runs the twelve only. The runs
+are:
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +382,38 @@ the close are checked. The runs are:
        where a meta-block header (bytes 7, 8 and 74) and the first
        block-count code (byte 12) start, and the lane must wait there for
        the next byte.
+   * - ``+test=reopen``
+     - S4. A stream ID ends with ``aligned_headers``, whose last tail word
+       has count 3, and is opened again in the same region with
+       ``uniform_then_far_copy``, whose first literal that needs the tail
+       word follows its third ``DISTANCE`` token. Tail words are written 100
+       to 300 cycles after their ``DISTANCE`` token. It runs once on the
+       same lane with the memory answering in 4 to 12 cycles, and once on
+       another lane with every request executed 20 to 300 cycles late.
+     - The old tail word holds count 3 and the old stream's bytes before the
+       open, the new stream gets the old base, no read returns the old word,
+       the lane's ``TAIL_WAIT`` grows, and the new stream's literals match.
+   * - ``+test=races``
+     - M12 and M13. Every lane is held by a stream without input. Two lanes
+       are freed with three opens queued, six times, with the second lane's
+       input released 5 cycles before the first's up to at the same time.
+       Then, three times, one lane's stream ends with the next stream queued
+       for it, and from the cycle its ``END_STREAM`` token is taken the
+       bench offers a beat of the ended stream without a credit in each of
+       100 cycles.
+     - The two freed lanes go to the first two queued streams in command
+       order, the third stays ``QUEUED``, and ``STREAM_STATE`` shows each
+       dispatched stream on its own lane. After the flood, ``DROP_COUNT``
+       lies between 1 and 100, the queued stream is on the freed lane, and
+       its tokens match.
+   * - ``+test=slow_credits``
+     - The read-back rules at the fewest credits, ``CM_CREDITS`` 1, with the
+       slow-credit memory: eight streams at once with a stale tail word at
+       open, a save and resume, ``FIRMWARE``, ``REGION`` at open and its
+       resume, two closes in mid-stream, then a lane closed while it waits
+       for its tail word and the ID opened again.
+     - Requests in flight never exceed one, the read-back rules, and answers
+       spread from at most 1 to at least 64 cycles after issue.
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -397,28 +443,36 @@ event is queued is checked at the moment it is read.
      - ``+test=backpressure``
      - As R4.
    * - M4, M10
-     - ``+test=credits``
-     - A tail word with a count of 1 is left in the region before the open,
-       requests execute up to 300 cycles late, and the engine writes tail
-       words 100 to 300 cycles after their ``DISTANCE``. No token may come
-       before the tail word is read back at open, and the literals after the
-       first far copy must match.
+     - ``+test=credits``, ``+test=slow_credits``, ``+test=reopen``
+     - A tail word with a count of 3, the count at which
+       ``uniform_then_far_copy`` first waits, is left in the region before
+       the open. The engine's tail words 1 and 2 replace it before the lane
+       first reads the tail word, about 950 cycles after the third
+       ``DISTANCE`` token, so the old word is caught at the read-back at
+       open instead (see `Checks in every run`_). Requests execute up to 300
+       cycles late in ``+test=credits`` and in the second half of
+       ``+test=reopen``, and at one credit in ``+test=slow_credits``. No
+       token may come before the tail word is read back at open, and the
+       literals after the first far copy must match.
    * - M5
      - ``+test=credits``
      - ``FIRMWARE`` and ``SAVED`` with record writes executed late. Both
        must come after the writes have executed and the last record word has
        been read.
    * - M6, M7
-     - ``+test=credits``
+     - ``+test=credits``, ``+test=reopen``
      - A stream ID reopened after ``END`` once the engine has written its
        last tail word, and one closed while ``SAVED`` after its first
        ``DISTANCE`` token and reopened with a stream that needs the tail
-       word. The engine's count starts again at each open.
+       word. The engine's count starts again at each open. In
+       ``+test=reopen`` the ID is opened again in its old region over a
+       tail word whose count is the one at which the new stream first
+       waits.
    * - M8
      - ``+test=scheduler``
      - As R2.
    * - M9
-     - ``+test=credits``
+     - ``+test=credits``, ``+test=slow_credits``
      - A lane waiting for its tail word, with its reads executed late, is
        closed. ``CLOSED`` must find no read in flight, and the ID reopened on
        that lane must decode correctly.
@@ -429,16 +483,21 @@ event is queued is checked at the moment it is read.
        whose lane it will take is let run to its end (one byte). The save must be
        refused before the ``RESIDENT`` event or accepted after it.
    * - M12
-     - ``+test=scheduler``
-     - Two lanes freed in the same cycle with three opens queued. The lanes
-       end one or two cycles apart, as the input driver feeds one beat a
-       cycle, so two dispatches in consecutive cycles are likely but not
-       forced.
+     - ``+test=scheduler``, ``+test=races``
+     - Two lanes freed with three opens queued. In ``+test=races`` the
+       second lane's input is released 5, 4, 3, 2, 1 and 0 cycles before
+       the first's, so that the two ends move against each other by up to
+       five cycles. The lanes' ``END_STREAM`` tokens reach ``tok_`` 4 cycles
+       apart in every step, so the ports do not show whether two dispatches
+       met.
    * - M13
-     - not run
-     - A beat sent without a credit while the lane still takes input is
-       forwarded and its buffer returns a credit, which the bench counts as
-       a protocol error. The case needs a credit rule of its own.
+     - ``+test=races``
+     - A beat of the ended stream without a credit in each of 100 cycles
+       from its ``END_STREAM`` token on, across the final event and the
+       dispatch of the queued stream to that lane. A beat that reaches the
+       lane is not charged to the bench's credit count. The flood cannot
+       start earlier, because the lane reports bytes that reach it before
+       its end step as input after the last meta-block (``ERROR``).
    * - M14
      - ``+test=scheduler``
      - A stream ends and another is saved while the event queue holds 16
@@ -747,6 +806,25 @@ because it does not use them.
    * - ``+test=errors``
      - 25 us
      - pass
+   * - ``+test=reopen``
+     - 25 us
+     - pass
+   * - ``+test=races``
+     - 43 us
+     - pass
+   * - ``+test=slow_credits``
+     - 42 us
+     - pass
+
+The sign-off tool's bench check runs only the twelve runs of
+``design.json``, which took 32.9 s of simulation in the last run. The three
+runs of the extra bench are run by the coverage and mutant checks, and took
+8.4 s under coverage. In ``+test=races`` the ``END_STREAM`` tokens of the two
+freed lanes reached ``tok_`` 4 cycles apart in every step, the second lane's
+first in the five steps where its input was released first, and 99 of the
+100 beats of each flood were dropped. In ``+test=slow_credits`` the 127 reads
+were answered 1 to 99 cycles after issue, 50 of them after 64 cycles or
+more.
 
 Earlier versions held back the resend after a resume only once the resume's
 register write had been acknowledged. The credits of the resume come before
@@ -840,6 +918,36 @@ way:
    * - A copy of the bench under ``build/`` that expects the short cases on
        lanes 5, 7 and 6
      - ``stream 51 went to lane 6, the lowest free lane was 7`` (errors)
+
+The reopen, race and slow-credit runs were seen to fail as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Report
+   * - The context memory loses a lane's write at open over a matchable tail
+       word (``+drop_open_write``)
+     - ``stream 5: tail word 00454 read back with the count 3 that was there
+       before the open`` and the same for stream 6 (reopen).
+       ``stream 8: tail word 50484 read back with the count 3`` for streams
+       8, 11 and 12 (credits)
+   * - Stage A selects a dispatch while stage B or C holds an operation (a
+       copy of the RTL under ``build/``, which also had a lane that skips
+       the record read-back)
+     - ``stream 20 holds 4 input credits`` (races) and ``stream 1 holds 4
+       input credits`` (slow_credits), both at the first dispatches, before
+       the steps of M12
+
+Without the check of the old tail word, a lost open write went unseen in
+both runs, because the engine's tail words 1 and 2 replace the old word
+before the lane first reads it. The lane fault that skips the record
+read-back was built into the same copy, so the slow-credit run stopped at the
+dispatch fault first, and that fault has been seen to fail only in
+``+test=credits`` and ``+test=scheduler`` (above). The spread check of the
+read answers, the ``DROP_COUNT`` bounds and the lane of the queued stream
+after a flood, and the growth of ``TAIL_WAIT`` in ``+test=reopen`` have not
+been seen to fail.
 
 Two checks have not been seen to fail. A lane that raised ``CLOSED`` with a
 read in flight could not be made by removing the wait in the final state
@@ -1000,9 +1108,14 @@ Not covered
 * The read-back rules are judged when the bench reads an event, some tens of
   cycles after the scheduler queues it, so a read-back missing by less than
   that is not seen.
-* M13 (a beat at a lane that is being freed) is not run, and M12 makes two
-  dispatches in consecutive cycles likely but does not force them (see
-  `Protocol model cases`_).
+* M12 sweeps the spacing of two lanes' ends, but the bench cannot see the
+  cycle of a dispatch, so it does not know which step made two dispatches
+  meet. M13 starts its beats at the ``END_STREAM`` token, a few cycles
+  after the lane raises its final event.
+* M2 offers its beat 0 to 2 cycles after the resume request reaches the
+  register port, before the command crosses into ``core_clk``, so no run
+  has a beat in the holding register in the cycle of the dispatch (model
+  fault 2).
 * The exact ``DROP_COUNT`` after a save is not predicted, because beats sent
   after the safe point are dropped.
 * Scan chains and ``test_mode`` are driven only before the first reset; scan
