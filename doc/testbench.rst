@@ -413,7 +413,7 @@ are:
        resume, two closes in mid-stream, then a lane closed while it waits
        for its tail word and the ID opened again.
      - Requests in flight never exceed one, the read-back rules, and answers
-       spread from at most 1 to at least 64 cycles after issue.
+       spread from 8 cycles or less to 64 cycles or more after issue.
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
