@@ -817,14 +817,16 @@ because it does not use them.
      - pass
 
 The sign-off tool's bench check runs only the twelve runs of
-``design.json``, which took 32.9 s of simulation in the last run. The three
+``design.json``, which took 31.1 s of simulation in the last run. The three
 runs of the extra bench are run by the coverage and mutant checks, and took
-8.4 s under coverage. In ``+test=races`` the ``END_STREAM`` tokens of the two
+8.1 s under coverage. With them the coverage stays at 97.7% of lines and
+95.9% of branches, and the mutant check at 30 of 30 and 15 of 20, with the
+same five survivors. In ``+test=races`` the ``END_STREAM`` tokens of the two
 freed lanes reached ``tok_`` 4 cycles apart in every step, the second lane's
 first in the five steps where its input was released first, and 99 of the
 100 beats of each flood were dropped. In ``+test=slow_credits`` the 127 reads
 were answered 1 to 99 cycles after issue, 50 of them after 64 cycles or
-more.
+more, and 3 to 112 cycles on the netlist of the mutant check.
 
 Earlier versions held back the resend after a resume only once the resume's
 register write had been acknowledged. The credits of the resume come before
