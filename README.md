@@ -39,12 +39,15 @@ OPEN, 21 checks pass).
 
 What stands between this and sign-off:
 
-- Lane setup at the slow corner. In run 6 the bit reader stands at the east
-  edge, far from the prefix decoder and the command tables, and the worst
-  paths run from the command tables and the stream record's event
-  registers into it. Placement regions for the decode logic failed in the
-  placer (GPL-0305), and the stronger timing weights of trial 6c keep the
-  reader's own loop met but not its distance.
+- Lane setup, -13.2 ps at the slow corner on 30 endpoints (run 6 after its
+  routed-layout ECO, which could only size cells because the resizer could
+  not rebuild one net's tree from the kept global routes), and one output
+  port buffer's input at 0.3223 ns against a 0.32 ns slew limit. In run 6
+  the bit reader and the stream record stand at the east edge, away from
+  the command tables and the prefix decoder. Placement regions for the
+  decode logic failed in the placer (GPL-0305). Run 6's sign-off
+  (`--record`, commit 9fd023e) passed 25 checks, among them `rtl`, `drc`,
+  `lvs`, `clocks` (port register skew 48.4 ps), `routing` and `ir`.
 - The top's third pass: the new merge and the spine demand count
   (`runs/dce_top_spine.rst`) in placement, clock-gate enables and test
   enables repaired after the tree, hold on scan inputs, the denser M8 and M9
@@ -68,15 +71,15 @@ pass was built with the flow of commit 6472e95 on the lane of run R1.
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 35,578 synthesized with scan ports (signoff `size`); the merge split adds 960 cells to the merge alone | top RTL, second pass; top level, Size |
 | Lane utilization | 52%, routed | 52.37% | run 6, `scripts/check_utilization.tcl` |
 | core_clk 800 MHz, SS | slack >= 0 | lane: -13.2 ps routed after the ECO (30 endpoints, TNS -0.155 ns); top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | lane run 6; top second pass (signoff `slack`) |
-| core_clk, TT | slack >= 0 | lane: +142.9 ps; top: -188.3 ps | same |
-| Hold | slack >= 0 | lane: +13.6 ps (FF); top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
-| Static IR drop | lane 1%, top 2% | lane 0.25%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir`, lane run 5, top second pass |
-| SLVT share | at most 25% | lane 16.6%, top 9.3% | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, router leaves 8 M4 spacing markers; top: DRC 349 markers beyond the stock rules, LVS 108 shorts, 2,473 router violations, all in the merge patch | lane run 5 (and run R1); top second pass, full run |
+| core_clk, TT | slack >= 0 | lane: +178.0 ps; top: -188.3 ps | same |
+| Hold | slack >= 0 | lane: +7.7 ps (FF); top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
+| Static IR drop | lane 1%, top 2% | lane 0.25%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir`, lane run 6, top second pass |
+| SLVT share | at most 25% | lane 19.2% (run 6), top 9.3% | `scripts/check_vt_share.py` |
+| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: DRC 349 markers beyond the stock rules, LVS 108 shorts, 2,473 router violations, all in the merge patch | lane run 6; top second pass, full run |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 17 (split lane); top 29 and 15 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.0% and 96.7% (split lane), top 97.7% and 95.9% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
-| Scan | full scan | lane: 8 chains of 928 and 929 flops (routed); top: 16 row chains of 3,956 to 3,964 flops with 3 lockup latches each and 4 top chains (3,529, 3,530, 1,154, 84), all shift correctly in the routed second pass | `scripts/scan_shift/` |
+| Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 16 row chains of 3,956 to 3,964 flops with 3 lockup latches each and 4 top chains (3,529, 3,530, 1,154, 84), all shift correctly in the routed second pass | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
 
 ## Using the repository
