@@ -332,8 +332,9 @@ in the plan (RTL changes after the freeze).
        -71.6 to -7.9 ps. Fences by region failed: the placer diverged
        (GPL-0305, it counted every fixed instance into the fence), and
        drawing the modules into a fence after placement lost 200 ps. Run 6
-       (split RTL) ended its global route at -53.5 ps, worst into the bit
-       reader, which stands at the east edge (runs/dce_lane_pass6.rst).
+       (split RTL) ended its global route at -53.5 ps and reads -13.2 ps in
+       sign-off after its ECO (30 endpoints). The bit reader and the stream
+       record stand at the east edge (runs/dce_lane_pass6.rst).
    * - C5
      - Port register skew 93.1 ps against 62.5 ps (run 5). All 167 registers
        over hang on one parent buffer, which stands west of the west bank
@@ -344,8 +345,8 @@ in the plan (RTL changes after the freeze).
      - Stacked macros stand 2.16 um apart, so M4 can cross a column. Skew is
        reported by region after global route.
      - Lane runs from run 6
-     - fixed in trial 6a: port register skew 29.4 ps at SS. Run 6's
-       groups at global route from -17.8 to +51.3 ps.
+     - fixed: port register skew 29.4 ps at SS in trial 6a and 48.4 ps in
+       run 6 (sign-off ``clocks`` passes).
    * - C6
      - Eight M4 spacing markers at the first read data pin of every SRAM that
        has another SRAM abutting below it (run 5). The pin lies 48 nm above
@@ -362,7 +363,8 @@ in the plan (RTL changes after the freeze).
      - minor
      - Fixed with C5, the rest by repair at 80% of the limit.
      - Lane runs from run 6
-     - fixed in trial 6a: no pin over the slew limit at any corner.
+     - fixed for the clock: no pin over in trial 6a. Run 6 has one output
+       port buffer's input at 0.3223 ns at SS, left by its ECO (pending).
    * - C8
      - The token merge's output patch held 4,034 cells and 20,614 pins in
        50 x 25 um, with 2,473 router violations, 349 DRC markers and 108 LVS
