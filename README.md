@@ -97,7 +97,9 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | `make lane-place`, `make lane-abstract` | The lane through detailed placement, and its LEF and Liberty abstract |
 | `make lane-place-timing` | The placed lane's timing after the flow's placement-stage repair, a side step that does not feed the chain |
 | `make top-place` | The top through detailed placement |
-| `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the level routed again (the lane from its kept guides; the top's detailed route does not yet work on a routed database; see the flow guide, Routed-layout ECO) |
+| `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the level routed again (both from their kept guides; see the flow guide, Routed-layout ECO) |
+| `make check-lane-split` | Proves the lane equivalent to the lane before its split into units (ABC `cec` on the register-cut RTL) |
+| `make lane-clock-groups`, `make top-spine-report` | Clock arrival by tree group on the lane's global route; the top's routing demand against free tracks across the spine |
 | `make model` | The two Murphi models of the stream protocol and the stream table |
 | `make vectors`, `make check-model` | Regenerate the test streams and check the reference model |
 
