@@ -62,3 +62,8 @@ date,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 2026-12-26,dce_top,detailed placement (third pass run 2; new merge; run 5 lane views),0.044,0.000,-0.029,,,,,d20f3b1
 2026-12-26,dce_top,clock tree (third pass run 2),-0.190,-0.490,-0.153,,,,,bac617c
 2026-12-26,dce_top,global route and repair (third pass run 2; hold repair stopped),-0.277,-0.743,-0.102,0,,,,cf6f8b0
+2026-12-26,dce_lane,global route (trial 6a; run 5 netlist; gaps and row order),-0.0329,-0.26,,0,,,,b362751
+2026-12-26,dce_lane,sign-off (trial 6a routed; routing slack clocks electrical only),-0.0079,-0.041,0.0118,,0,,,ecde6a9
+2026-12-26,dce_lane,detailed placement (trial 6c; timing weights),-0.1026,-7.07,,,,,,ecde6a9
+2026-12-26,dce_lane,global route (run 6; split RTL),-0.0535,-1.83,,0,,17800,79337,8d5e64f
+2026-12-26,dce_lane,sign-off (run 6 after its ECO),-0.0132,-0.155,0.0077,0,0,10577,79322,9fd023e
