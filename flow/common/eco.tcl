@@ -54,6 +54,11 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# A level's own edits ahead of the repairs, such as clock buffers for useful skew
+if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
+  source $::env(ECO_PRE_TCL)
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 if {$::env(ECO_SETUP)} {
   set setup_args {}

@@ -20,7 +20,7 @@ LANE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_ROOT)/flow/dce_la
 LANE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=4
 LANE_ROUTE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=8
 
-.PHONY: lane-clock-groups lane-eco platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
+.PHONY: lane-clock-groups lane-eco lane-eco-skew lane-signed platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
   lane-route-picture
 
 platform:
@@ -62,9 +62,12 @@ lane-route: lane-grt
 # with RSZ-0074, as the resizer could not rebuild one net's tree from the kept global routes.
 LANE_REPORTS = $(LANE_WORK)/reports/asap7/dce_lane/base
 LANE_ECO_CORES ?= 8
+LANE_ECO_PRE_TCL ?=
+LANE_ECO_SLEW_MARGIN ?= 0
 LANE_ECO_ARGS = ECO_SPEF=$(LANE_RESULTS)/eco_input.spef ECO_DRC_REPORT=$(LANE_REPORTS)/eco_input_drc.rpt \
-  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFER_PERCENT=2 \
-  ECO_ROUTE_ALL=1 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal -skip_gate_cloning"
+  ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFER_PERCENT=2 \
+  ECO_ROUTE_ALL=1 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal -skip_gate_cloning" \
+  ECO_PRE_TCL=$(LANE_ECO_PRE_TCL)
 lane-eco:
 	test -f $(LANE_RESULTS)/5_route_pre_eco.odb || cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_pre_eco.odb
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/eco_input.spef
@@ -75,6 +78,18 @@ lane-eco:
 	  RUN_LOG_NAME_STEM=5_5_eco_route $(LANE_ECO_ARGS)
 	$(LANE_ORFS) do-finish
 	$(LANE_ORFS) do-gds
+
+# Second ECO round on the first one's result: a later clock for the registers that flow/dce_lane/eco_skew.tcl
+# names (with its reason), and slew repair with a 10% margin, which the first round's 0% left one pin over
+# on run 6 (0.3223 ns against 0.32 at SS).
+lane-eco-skew:
+	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-eco LANE_ECO_PRE_TCL=$(LANE_ROOT)/flow/dce_lane/eco_skew.tcl \
+	  LANE_ECO_SLEW_MARGIN=10
+
+# The signed lane: routed, then both ECO rounds
+lane-signed: lane-route
+	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-eco
+	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-eco-skew
 
 # CI: synthesis through global placement, then the checks
 # The stage reports are left out to keep the CI within its 15 minutes.
@@ -91,7 +106,7 @@ lane-abstract: lane-place
 	  LANE_SPEF=$(LANE_ABSTRACT_SPEF) LANE_ABSTRACT_DIR=$(LANE_WORK)/abstract$(newline))
 
 # Views of the routed lane for the top, from its extracted parasitics
-lane-abstract-routed: lane-route
+lane-abstract-routed: lane-signed
 	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-abstract-only LANE_ABSTRACT_SOURCE=6_final.odb \
 	  LANE_ABSTRACT_SPEF=$(LANE_RESULTS)/6_final.spef
 
