@@ -31,8 +31,10 @@ check-function:
 	signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function -j 4 || status=1; \
 	exit $$status
 
-# The top reads the lane as a macro, through its abstract
-top-synth: lane-abstract
+# The top reads the lane as a macro, through its abstract: the placed lane's for the CI's early checks,
+# the routed lane's in sign-off, which writes those views first and empties this prerequisite
+TOP_LANE_ABSTRACT ?= lane-abstract
+top-synth: $(TOP_LANE_ABSTRACT)
 
 # Constraints and taps before routing: the placed lane, the synthesized top
 check-early: lane-gp top-synth
@@ -48,7 +50,7 @@ signoff: signoff-layouts
 	$(MAKE) signoff-checks
 
 signoff-layouts: lane-views
-	$(MAKE) top-views
+	$(MAKE) top-views TOP_LANE_ABSTRACT=
 
 signoff-checks:
 	status=0; \
