@@ -65,7 +65,11 @@ if {$::env(ECO_SETUP)} {
   if {[info exists ::env(ECO_SETUP_ARGS)]} {
     set setup_args $::env(ECO_SETUP_ARGS)
   }
-  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap {*}$setup_args
+  set setup_margin 0
+  if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $setup_margin -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap {*}$setup_args
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 eco_report "after the repairs, before routing"

@@ -64,8 +64,9 @@ LANE_REPORTS = $(LANE_WORK)/reports/asap7/dce_lane/base
 LANE_ECO_CORES ?= 8
 LANE_ECO_PRE_TCL ?=
 LANE_ECO_SLEW_MARGIN ?= 0
+LANE_ECO_SETUP_MARGIN ?= 0
 LANE_ECO_ARGS = ECO_SPEF=$(LANE_RESULTS)/eco_input.spef ECO_DRC_REPORT=$(LANE_REPORTS)/eco_input_drc.rpt \
-  ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFER_PERCENT=2 \
+  ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFER_PERCENT=2 \
   ECO_ROUTE_ALL=1 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal -skip_gate_cloning" \
   ECO_PRE_TCL=$(LANE_ECO_PRE_TCL)
 lane-eco:
@@ -80,11 +81,12 @@ lane-eco:
 	$(LANE_ORFS) do-gds
 
 # Second ECO round on the first one's result: a later clock for the registers that flow/dce_lane/eco_skew.tcl
-# names (with its reason), and slew repair with a 10% margin, which the first round's 0% left one pin over
-# on run 6 (0.3223 ns against 0.32 at SS).
+# names (with its reason), slew repair with a 10% margin, which the first round's 0% left one pin over on
+# run 6 (0.3223 ns against 0.32 at SS), and setup repair to 10 ps, since the route after an ECO cost run 6
+# 3.3 ps against the repair's own figure.
 lane-eco-skew:
 	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-eco LANE_ECO_PRE_TCL=$(LANE_ROOT)/flow/dce_lane/eco_skew.tcl \
-	  LANE_ECO_SLEW_MARGIN=10
+	  LANE_ECO_SLEW_MARGIN=10 LANE_ECO_SETUP_MARGIN=10
 
 # The signed lane: routed, then both ECO rounds
 lane-signed: lane-route
