@@ -332,9 +332,13 @@ in the plan (RTL changes after the freeze).
        -71.6 to -7.9 ps. Fences by region failed: the placer diverged
        (GPL-0305, it counted every fixed instance into the fence), and
        drawing the modules into a fence after placement lost 200 ps. Run 6
-       (split RTL) ended its global route at -53.5 ps and reads -13.2 ps in
-       sign-off after its ECO (30 endpoints). The bit reader and the stream
-       record stand at the east edge (runs/dce_lane_pass6.rst).
+       (split RTL) ended its global route at -53.5 ps and read -13.2 ps in
+       sign-off after its first ECO (30 endpoints, all into the stream
+       record's event registers). A second ECO round gave those registers a
+       later clock, and the signed lane reads +7.3 ps at SS (sign-off PASS,
+       commit f132a8f, runs/dce_lane_pass6.rst). The bit reader and the
+       stream record still stand at the east edge, which the next lane
+       placement should answer.
    * - C5
      - Port register skew 93.1 ps against 62.5 ps (run 5). All 167 registers
        over hang on one parent buffer, which stands west of the west bank
@@ -363,8 +367,9 @@ in the plan (RTL changes after the freeze).
      - minor
      - Fixed with C5, the rest by repair at 80% of the limit.
      - Lane runs from run 6
-     - fixed for the clock: no pin over in trial 6a. Run 6 has one output
-       port buffer's input at 0.3223 ns at SS, left by its ECO (pending).
+     - fixed: no clock pin over in trial 6a, and the second ECO round on
+       run 6, which repairs slew with a 10% margin, leaves no pin over at
+       any corner (worst 0.2999 ns at SS, sign-off PASS, commit f132a8f).
    * - C8
      - The token merge's output patch held 4,034 cells and 20,614 pins in
        50 x 25 um, with 2,473 router violations, 349 DRC markers and 108 LVS

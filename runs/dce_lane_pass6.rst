@@ -306,3 +306,93 @@ stale entry of its allowed list: ``lctl_evt_code[3]`` is no longer a
 constant in the split lane's netlist, because the stream record drives it
 through logic that synthesis no longer folds across the module boundary.
 The entry was removed. The picture is ``runs/dce_lane_pass6_route.png``.
+
+Second ECO round on run 6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 29 failing endpoints of run 6 were ``u_record/lctl_evt_info[*]``, reached
+from ``u_sequencer/type_count[1]`` through about 35 gates of the header
+decoder's event condition and one buffered enable that fans out to all 32
+bits. The logic was already sized and almost entirely SLVT, so the round
+works on the clock instead. These registers took their clock at 221 ps,
+70 ps before the launching register (291 ps) and 19 ps before the mean
+register arrival (240 ps), and they drive only the ``lctl_evt_info``
+outputs, which had 526 ps of setup slack. ``flow/dce_lane/eco_skew.tcl``
+puts a BUFx2 between each of their ten leaf nets and their clock pins, and
+gives the 32 registers the SLVT cell of the same size::
+
+   eco_skew: eco_skew_buf_1 on clknet_leaf_260_core_clk_regs for 8 registers at (171.29, 33.11) um
+   ...
+   eco_skew: 10 buffers, 32 registers to SLVT
+
+On the extracted parasitics, before any routing, the new clock alone took
+all 29 endpoints out of the failing set and left -0.3 ps on an unrelated
+path into ``u_offset/u_macro/addr_in[4]``. The same round repairs slew with a 10%
+margin (the first round's 0% had left ``output1182/A`` at 0.3223 ns, behind
+an INVx1 driving 18 fF of wire) and setup to a margin of 10 ps, since
+routing after the first round had cost 3.3 ps against the repair's own
+figure. It resized 9 cells and added 3 slew buffers and 11 hold buffers.
+The whole lane was then routed again from the kept guides (about 45
+minutes on eight threads, 28.8 GB peak), and the router ended with no
+violation. ``make lane-eco-skew`` runs this round, and ``make lane-signed``
+chains the route and both rounds.
+
+Sign-off of the signed lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One full ``signoff run signoff/dce_lane.toml --record`` (commit f132a8f,
+sign-off 1.6d, six threads, about 35 minutes) ended with
+``SIGNOFF PASS dce_lane: 28 passed``. The first attempt, from commit
+00747d2, was stopped once ``slack`` and ``electrical`` had failed only on
+their stale pending rows, which were then removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - Run 6 after its first ECO
+     - After the second round
+   * - Setup, func SS
+     - -13.2 ps / -0.155 ns (30 endpoints)
+     - +7.3 ps (``state[0]`` to ``u_context/g_row[0].entries[84]``)
+   * - Setup, func TT and FF
+     - +178.0 ps, not read
+     - +163.1 ps, +248.7 ps
+   * - Hold, SS / TT / FF
+     - +7.7 ps at FF
+     - +11.8 / +8.2 / +6.3 ps
+   * - Slew over 0.32 ns
+     - 1 pin (0.3223 ns)
+     - none, worst 0.2999 ns at SS
+   * - Port register skew, SS / TT / FF
+     - 48.4 ps at SS
+     - 48.2 / 47.1 / 47.6 ps (at most 62.5)
+   * - Clock slew, TT
+     - 31.3 ps
+     - 32.5 ps (at most 60)
+   * - Router markers, DRC beyond the stock rules, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - Static IR drop, VDD / VSS
+     - 0.25%
+     - 0.25% / 0.25% (at most 1%)
+   * - Power
+     - 69.2 mW
+     - 69.2 mW
+   * - Mutants, all / control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - Coverage, lines / branches
+     - 99.0% / 96.7%
+     - 99.0% / 96.7%
+
+The project's own checks on the same layout all pass: utilization 52.37%
+(``scripts/check_utilization.tcl``, pass band 50 to 54%), SLVT share 19.3%
+of 89,732 cells (``scripts/check_vt_share.py``, at most 25%) and scan shift
+on all eight chains (``scripts/scan_shift/run.py``). The mutant run still
+lists six survivors (three in the control set). The picture of the signed
+lane is ``runs/dce_lane_route.png``.
+
+The lane views for the top were written again from this layout, one corner
+a session. The LEF is unchanged, and the slow view's clock tree path reads
+314.5 ps against 320.7 ps from run 6 after its first ECO.
