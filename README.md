@@ -21,7 +21,10 @@ The design is not signed off. Both levels have been taken to GDS and judged
 by `signoff run`. Work now follows the closure findings C1 to C16 of the
 design review (Closure findings), which lists each finding's status.
 
-The lane's latest pass is run 6 (`runs/dce_lane_pass6.rst`). It has a batch
+The lane is signed off: `signoff run signoff/dce_lane.toml --record` ends
+with SIGNOFF PASS (28 checks) on run 6 after its two routed-layout ECO rounds
+(commit f132a8f, `runs/dce_lane_pass6.rst`, picture `runs/dce_lane_route.png`).
+Run 6 has a batch
 of RTL changes made after the freeze, each with its reason in the plan (RTL
 changes after the freeze): the lane's decoder control split into four
 modules and proven equivalent, the history engine's wider steps for far
@@ -39,15 +42,9 @@ OPEN, 21 checks pass).
 
 What stands between this and sign-off:
 
-- Lane setup, -13.2 ps at the slow corner on 30 endpoints (run 6 after its
-  routed-layout ECO, which could only size cells because the resizer could
-  not rebuild one net's tree from the kept global routes), and one output
-  port buffer's input at 0.3223 ns against a 0.32 ns slew limit. In run 6
-  the bit reader and the stream record stand at the east edge, away from
-  the command tables and the prefix decoder. Placement regions for the
-  decode logic failed in the placer (GPL-0305). Run 6's sign-off
-  (`--record`, commit 9fd023e) passed 25 checks, among them `rtl`, `drc`,
-  `lvs`, `clocks` (port register skew 48.4 ps), `routing` and `ir`.
+- Nothing at the lane. Its margins are thin (setup +7.3 ps at SS, hold
+  +6.3 ps at FF), and the bit reader and the stream record still stand at
+  the east edge, away from the command tables and the prefix decoder.
 - The top's third pass: the new merge and the spine demand count
   (`runs/dce_top_spine.rst`) in placement, clock-gate enables and test
   enables repaired after the tree, hold on scan inputs, the denser M8 and M9
@@ -69,12 +66,12 @@ pass was built with the flow of commit 6472e95 on the lane of run R1.
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 35,578 synthesized with scan ports (signoff `size`); the merge split adds 960 cells to the merge alone | top RTL, second pass; top level, Size |
-| Lane utilization | 52%, routed | 52.37% | run 6, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: -13.2 ps routed after the ECO (30 endpoints, TNS -0.155 ns); top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | lane run 6; top second pass (signoff `slack`) |
-| core_clk, TT | slack >= 0 | lane: +178.0 ps; top: -188.3 ps | same |
-| Hold | slack >= 0 | lane: +7.7 ps (FF); top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
+| Lane utilization | 52%, routed | 52.37% | run 6 signed, `scripts/check_utilization.tcl` |
+| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | lane run 6, signed (commit f132a8f); top second pass (signoff `slack`) |
+| core_clk, TT | slack >= 0 | lane: +163.1 ps; top: -188.3 ps | same |
+| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir`, lane run 6, top second pass |
-| SLVT share | at most 25% | lane 19.2% (run 6), top 9.3% | `scripts/check_vt_share.py` |
+| SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.3% | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: DRC 349 markers beyond the stock rules, LVS 108 shorts, 2,473 router violations, all in the merge patch | lane run 6; top second pass, full run |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 17 (split lane); top 29 and 15 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.0% and 96.7% (split lane), top 97.7% and 95.9% | `signoff run --only coverage` |
@@ -98,6 +95,7 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | `make lane-place-timing` | The placed lane's timing after the flow's placement-stage repair, a side step that does not feed the chain |
 | `make top-place` | The top through detailed placement |
 | `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the level routed again (both from their kept guides; see the flow guide, Routed-layout ECO) |
+| `make lane-eco-skew`, `make lane-signed` | The lane's second ECO round (a later clock for the registers that `flow/dce_lane/eco_skew.tcl` names, with its reason, and slew and setup repair with margins); the routed lane through both rounds |
 | `make check-lane-split` | Proves the lane equivalent to the lane before its split into units (ABC `cec` on the register-cut RTL) |
 | `make lane-clock-groups`, `make top-spine-report` | Clock arrival by tree group on the lane's global route; the top's routing demand against free tracks across the spine |
 | `make model` | The two Murphi models of the stream protocol and the stream table |
