@@ -57,6 +57,15 @@ it whose inputs have changed.
        Routed-layout ECO
      - ``results/.../5_route.odb`` (the routed one kept as
        ``5_route_pre_eco.odb``), ``6_final.*``
+   * - ``lane-eco-skew``
+     - A second ECO round on the first one's result, with the clock hook
+       ``flow/dce_lane/eco_skew.tcl`` and margins of 10% on slew and 10 ps
+       on setup
+     - as ``lane-eco``
+   * - ``lane-signed``
+     - ``lane-route``, then both ECO rounds: the lane that sign-off and the
+       top read
+     - as ``lane-eco``
    * - ``lane-gp``
      - Synthesis through global placement without the stage reports, then
        the checks below (the CI target)
@@ -640,8 +649,17 @@ to -23.5 ns (171 endpoints left of 878), mended the 36 hold endpoints within
 the 10 ps margin with 30 buffers and 20 slew nets with 16 buffers, and
 marked 1,763 nets for routing. The detailed route of that run grew past
 21 GB beside the top's detailed route and was stopped by the machine's
-memory limit, so the lane's ECO has not yet been run to its end and the
-lane's sign-off record is still that of run R1.
+memory limit, so that ECO was not run to its end.
+
+Run 6 needed two rounds. The resizer could not rebuild one net's tree from
+the kept global routes (RSZ-0074), so the lane's setup repair only sizes
+cells and swaps their threshold voltage (``ECO_SETUP_ARGS``). The first round
+left -13.2 ps on 29 of the stream record's event registers. ``ECO_PRE_TCL``
+names a script that the round sources after reading the parasitics and
+before its repairs. The lane's ``eco_skew.tcl`` gives those registers a
+later clock through a buffer on each of their leaf nets, with its reason in
+the file. The second round then signed the lane off at +7.3 ps
+(``runs/dce_lane_pass6.rst``).
 
 A trial at the top also padded the 3,955 cells of the token merge's crowded
 output patch by two sites and legalized them again, and ripped up the 5,067
