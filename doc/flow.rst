@@ -600,14 +600,53 @@ check, or if a level named with ``--require`` has none.
 Status
 ------
 
-The lane has been taken to GDS three times (run R1, the third run and run
-5). Run 5 (flow of commit 8c77d5a) is the present layout and the one that
-sign-off records. Its global route met no
-overflow and left setup at -75.6 ps after 400 repair iterations, and
-sign-off then read -71.6 ps at the slow corner. ``make lane-place-timing``
-shows the placed lane meeting setup once the placement-stage repair has run
-(-130.6 ps before it, +0.08 ps after it). The runs are recorded in
-``runs/dce_lane_pass4.rst``.
+The signed lane is run 6 (RTL and flow of commit 8d5e64f) after both ECO
+rounds, and sign-off passes on it (commit f132a8f, ``runs/dce_lane_pass6.rst``).
+Earlier layouts (run R1, the third run, run 5) are recorded in
+``runs/dce_lane_pass4.rst`` and ``runs/dce_lane_pass5.rst``.
+
+Run time
+--------
+
+``make signoff`` must finish well within six hours from a clean checkout.
+The stages of the signed lane and of the top's third pass on run 6's views
+took the times below on this machine (threads as given). Together they come
+to more than eight hours before either sign-off run, so the chain does not
+fit yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane, run 6
+     - Top, third pass on run 6
+   * - Synthesis, floorplan
+     - 4 min (4 threads)
+     - 4 min (4 threads)
+   * - Placement
+     - 17 min
+     - 13 min
+   * - Clock tree and its repairs
+     - 10 min
+     - 10 min
+   * - Global route and its repairs
+     - 27 min (8 threads)
+     - 52 min (8 threads), 49 of them in hold repair on the routed layers
+   * - Detailed route, fill, final report
+     - 50 min (8 threads)
+     - 35 min for the router's first pass alone (8 threads)
+   * - ECO rounds, each with a full route from the kept guides
+     - 2 x about 50 min (8 threads)
+     - not run
+   * - Views, one corner a session
+     - 3 x about 3 min
+     - not run
+
+The largest items are the lane's second ECO round, which a first round
+with the clock hook would make unnecessary, the full route of every ECO,
+and the top's hold repair on global-route parasitics, which reroutes after
+every ten moves. The lane's sign-off (about 35 minutes on six threads) can
+run beside the top's flow.
 
 Routed-layout ECO
 -----------------
