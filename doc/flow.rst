@@ -603,7 +603,7 @@ Status
 The signed lane is run 6 (RTL and flow of commit 8d5e64f) after both ECO
 rounds, and sign-off passes on it (commit f132a8f, ``runs/dce_lane_pass6.rst``).
 Earlier layouts (run R1, the third run, run 5) are recorded in
-``runs/dce_lane_pass4.rst`` and ``runs/dce_lane_pass5.rst``.
+``runs/dce_lane_pass4.rst``.
 
 Run time
 --------
