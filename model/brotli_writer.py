@@ -350,6 +350,10 @@ def dictionary_word(length, transform, index):
     stream = Stream(window_bits=10, placeholder_words=True)
     word_id = (transform << model.DICTIONARY_SIZE_BITS[length]) | index
     produced = model.transformed_length(length, transform)
+
+    # A transform can omit every byte of the word, and a meta-block cannot be empty
+    if produced == 0:
+        return b""
     stream.compressed(MetaBlock([Command(b"", length, ("distance", 1 + word_id))], length=produced), last=True)
     return brotli.decompress(stream.finish())
 

@@ -537,6 +537,85 @@ def metadata_then_uncompressed():
                   "an uncompressed meta-block straight after a metadata meta-block of four bytes")
 
 
+def eight_distance_trees():
+    generator = random.Random(27)
+    stream = Stream(16)
+    text = inputs.english(700, 27)
+    stream.uncompressed(text[:600])
+
+    # Copy lengths 2, 3, 4 and 6 take distance contexts 0 to 3, and map entry
+    # 4t + c names tree 4t + c, so both distance types use all eight trees
+    commands = []
+    position = 600
+    for _ in range(5):
+        for copy in (2, 3, 4, 6):
+            literals = text[position:position + generator.randrange(0, 3)]
+            position += len(literals)
+            commands.append(Command(literals, copy, ("distance", generator.randrange(40, 560)), ring=False))
+    commands.append(tail_command(text[position:position + 12]))
+
+    # Both distance types are resident before insert-and-copy types 1 and 2
+    # are first used, and distance type 0 returns after them
+    block = MetaBlock(commands,
+                      command_types=3, command_blocks=[(0, 8), (1, 4), (2, 4), (0, 5)],
+                      distance_types=2, distance_blocks=[(0, 4), (1, 8), (0, 4), (1, 4)],
+                      distance_map=list(range(8)), distance_trees=8)
+    stream.compressed(block, last=True)
+    return finish(stream, "eight_distance_trees",
+                  "two distance types of four trees each, resident while two more insert-and-copy types are loaded")
+
+
+def far_copies_refilled():
+    stream = Stream(16)
+    text = inputs.english(1500, 28)
+    stream.uncompressed(text[:240])
+    position = 240
+
+    # Follow which output bytes the lane knows: literals and near copies of
+    # known bytes, but not far copies or dictionary words
+    known = [True] * 240
+    commands = []
+
+    def add(literals, copy, distance):
+        for _ in literals:
+            if not (known[-1] and known[-2]):
+                raise ValueError("far_copies_refilled: a literal takes an unknown byte")
+            known.append(True)
+        if distance[0] == "dictionary":
+            known.extend([False] * model.transformed_length(copy, distance[1]))
+        elif distance[1] > 32:
+            known.extend([False] * copy)
+        else:
+            for _ in range(copy):
+                known.append(known[-distance[1]])
+        commands.append(Command(literals, copy, distance, ring=False))
+
+    # Each far copy is followed by a near copy of known bytes, so that no
+    # literal waits for the tail word. The literals after it then move the
+    # unknown bytes through the history, and a copy from about 25 bytes back
+    # brings known bytes from beside them into p1 and p2. Transform 34 omits
+    # the first four bytes of a four-byte word, so the dictionary words add
+    # nothing.
+    for far, count in ((12, 4), (9, 3), (20, 7), (16, 5), (24, 9), (28, 6), (11, 8), (18, 2)):
+        add(b"", far, ("distance", 150 + 7 * far))
+        add(b"", 2, ("distance", far + 3))
+        literals = text[position:position + count]
+        position += count
+        for distance in sorted(range(3, 33), key=lambda value: abs(value - 25)):
+            if known[len(known) + count - distance] and known[len(known) + count - distance + 1]:
+                break
+        add(literals, 2, ("distance", distance))
+        add(text[position:position + 3], 4, ("dictionary", 34, 17 * far))
+        position += 3
+        add(text[position:position + 2], 5, ("distance", 7))
+        position += 2
+    commands.append(tail_command(text[position:position + 20]))
+    block = MetaBlock(commands, modes=[UTF8], literal_map=[index % 4 for index in range(64)], literal_trees=4)
+    stream.compressed(block, last=True)
+    return finish(stream, "far_copies_refilled",
+                  "far copies refilled by near copies, and empty dictionary words, under UTF8 rows whose literals take no unknown byte")
+
+
 def cases():
     return [
         single_symbol_codes(),
@@ -556,4 +635,6 @@ def cases():
         aligned_headers(),
         near_copy_contexts(),
         metadata_then_uncompressed(),
+        eight_distance_trees(),
+        far_copies_refilled(),
     ]
