@@ -7,6 +7,13 @@ synth = "build/flow/dce_lane/results/asap7/dce_lane/base/1_2_yosys.v"
 odb = "build/flow/dce_lane/results/asap7/dce_lane/base/6_final.odb"
 gds = "build/flow/dce_lane/results/asap7/dce_lane/base/6_final.gds"
 
+# Runs of the lane bench beyond those that design.json holds
+[[extra_bench]]
+top = "dce_lane_tb"
+files = ["tb/dce_tb_pkg.sv", "tb/dce_tb_ring.sv", "tb/dce_lane_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=residency"]
+
 # Behavioural models: the platform ships stubs for two shapes, and its 256x32 model ORs writes
 [[macro]]
 name = "fakeram7_128x64"

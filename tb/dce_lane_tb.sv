@@ -147,6 +147,8 @@ module dce_lane_tb;
   bit readback_returned;
   int distance_map_word;
   int distance_map_reads;
+  int distance_tree_word;
+  int distance_tree_loads[8];
   int literals_out;
   int commands_out;
   int region_stops_before;
@@ -388,6 +390,14 @@ module dce_lane_tb;
     // Count reads of the distance context map
     if (!write && distance_map_word >= 0 && address == region_base + 20'(distance_map_word))
       distance_map_reads++;
+
+    // Count loads of each distance tree by its histogram word, the first of its two words
+    if (!write && distance_tree_word >= 0) begin
+      int offset;
+      offset = int'(address - region_base) - distance_tree_word;
+      if (offset >= 0 && offset < 16 && offset % 2 == 0)
+        distance_tree_loads[offset / 2]++;
+    end
 
     // Queue the read data as it stands now
     if (!write) begin
@@ -786,6 +796,15 @@ module dce_lane_tb;
   int distance_map_words[string] = '{"postfix3_direct120": 34, "largest_parameters": 34};
   int distance_map_limits[string] = '{"postfix3_direct120": 2, "largest_parameters": 4};
 
+  // Region word of the first distance tree of a case with eight distance trees of 64 symbols and no
+  // table dropped from the pool: 32, two literal map words, one distance map word, one literal tree of
+  // five words and three insert-and-copy trees of twelve. The eight slots hold every tree, so each is
+  // loaded once.
+  int distance_tree_words[string] = '{"eight_distance_trees": 76};
+
+  // Cases whose literals never take a byte written by a far copy or a dictionary word
+  bit known_history_cases[string] = '{"far_copies_refilled": 1};
+
   task automatic open_stream(int stream, string name, logic [19:0] base, logic [15:0] size);
     while (register_busy)
       @(posedge core_clk);
@@ -805,6 +824,8 @@ module dce_lane_tb;
     readback_returned = 0;
     distance_map_word = distance_map_words.exists(name) ? distance_map_words[name] : -1;
     distance_map_reads = 0;
+    distance_tree_word = distance_tree_words.exists(name) ? distance_tree_words[name] : -1;
+    distance_tree_loads = '{default: 0};
     literals_out = 0;
     commands_out = 0;
     tail_open_written.delete(stream);
@@ -832,6 +853,7 @@ module dce_lane_tb;
     record_written = 0;
     readback_returned = 0;
     distance_map_word = -1;
+    distance_tree_word = -1;
     forget_stalls(0);
     region_stops_before = saved.region_stops;
     input_stopped = 0;
@@ -890,6 +912,11 @@ module dce_lane_tb;
     lane_read(TAIL_WAIT, value);
     if (whole && vectors.near_copies_only() && value != 0)
       fail($sformatf("%s: TAIL_WAIT %0d, though every copy lies within the last 32 bytes", vectors.name, value));
+
+    // Check that literals on known bytes never wait for it either
+    if (whole && known_history_cases.exists(vectors.name) && value != 0)
+      fail($sformatf("%s: TAIL_WAIT %0d, though no literal takes a byte of a far copy or a dictionary word",
+                     vectors.name, value));
   endtask
 
   // Clear the counters before a stream
@@ -982,6 +1009,19 @@ module dce_lane_tb;
       if (distance_map_reads > distance_map_limits[name])
         fail($sformatf("%s: distance context map read %0d times, at most %0d for two distance types", name,
                        distance_map_reads, distance_map_limits[name]));
+    end
+
+    // Check that every distance tree stays in its slot once loaded
+    if (distance_tree_word >= 0) begin
+      string counts;
+      counts = "";
+      foreach (distance_tree_loads[t])
+        counts = {counts, $sformatf(" %0d", distance_tree_loads[t])};
+      progress($sformatf("%s: distance trees 0 to 7 loaded%s times", name, counts));
+      foreach (distance_tree_loads[t])
+        if (distance_tree_loads[t] != 1)
+          fail($sformatf("%s: distance tree %0d loaded %0d times, expected once with eight slots for eight trees",
+                         name, t, distance_tree_loads[t]));
     end
     flush_tail_writes();
     progress($sformatf("%s done: %0d tokens, event %s", name, scoreboard.tokens_seen, event_name(code)));
@@ -1477,6 +1517,12 @@ module dce_lane_tb;
     end
   endtask
 
+  // Distance trees held in all eight slots, and history bytes whose valid bits spare the tail word
+  task automatic test_residency();
+    run_stream(50, "eight_distance_trees", 20'h10000, 16'hFFFF);
+    run_stream(51, "far_copies_refilled", 20'h20000, 16'hFFFF);
+  endtask
+
   // Watchdog and progress report
   always @(posedge core_clk) begin
     if (cycle % 100000 == 0 && cycle > 0)
@@ -1554,6 +1600,7 @@ module dce_lane_tb;
     readback_returned = 0;
     distance_map_word = -1;
     distance_map_reads = 0;
+    distance_tree_word = -1;
     expect_open_write = 0;
     resume_reads = 0;
     token_waiting = 0;
@@ -1635,6 +1682,8 @@ module dce_lane_tb;
         test_history();
       "bytes":
         test_bytes();
+      "residency":
+        test_residency();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
