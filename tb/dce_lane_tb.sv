@@ -1228,6 +1228,7 @@ module dce_lane_tb;
     run_stream(12, "quality2_window16_generic_runs", 20'h30000, 16'hFFFF);
     run_stream(13, "firmware_65_types", 20'h40000, 16'hFFFF);
     run_stream(14, "invalid_code_lengths", 20'h50000, 16'hFFFF);
+    run_stream(19, "zero_distance", 20'h58000, 16'hFFFF);
     run_stream(15, "quality1_window16_generic_noise", 20'h60000, 16'hFFFF);
   endtask
 

@@ -616,6 +616,20 @@ def far_copies_refilled():
                   "far copies refilled by near copies, and empty dictionary words, under UTF8 rows whose literals take no unknown byte")
 
 
+def zero_distance():
+    stream = Stream(16)
+    text = inputs.english(300, 29)
+    stream.uncompressed(text[:100])
+
+    # Ring code 8 takes three from the last distance, 3, which gives 0 (ERROR)
+    commands = [Command(text[100:110], 6, ("distance", 40), ring=False),
+                Command(text[110:114], 5, ("distance", 3), ring=False),
+                Command(text[114:118], 4, ("code", 8)),
+                tail_command(text[118:130])]
+    stream.compressed(MetaBlock(commands), last=True)
+    return finish(stream, "zero_distance", "a ring code that gives distance 0 after two commands (ERROR)", "error")
+
+
 def cases():
     return [
         single_symbol_codes(),
@@ -637,4 +651,5 @@ def cases():
         metadata_then_uncompressed(),
         eight_distance_trees(),
         far_copies_refilled(),
+        zero_distance(),
     ]
