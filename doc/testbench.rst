@@ -565,7 +565,9 @@ the top and the window-copy engine around one lane.
        No word is read before it is written. ``postfix3_direct120`` and
        ``largest_parameters`` read their distance context map (region word
        34, for one literal block type and two distance block types) at most
-       twice in each meta-block.
+       twice in each meta-block. ``eight_distance_trees`` reads the
+       histogram word of each of its eight distance trees exactly once
+       (see `Residency run`_).
    * - Tokens
      - ``ltok_ready`` always high or random, and tail words written as at
        the top.
@@ -591,7 +593,8 @@ the top and the window-copy engine around one lane.
        counters never fall or exceed what the stream can give, and
        ``LANE_STATUS`` shows the stream while it runs. After a stream that
        ran to its end with no copy beyond 32 bytes and no dictionary
-       reference, ``TAIL_WAIT`` reads zero.
+       reference, ``TAIL_WAIT`` reads zero, and so it does after
+       ``far_copies_refilled``, whose literals take no byte of a far copy.
 
 In reset, no lane output may be high from the second cycle on.
 
@@ -628,7 +631,9 @@ In reset, no lane output may be high from the second cycle on.
        header with a second save ignored, a region of 8 words and its
        resume, regions of 12, 45 and 90 words that stop a stream at a later
        meta-block and are resumed with room, a reset in mid-stream, the
-       firmware and invalid cases, and a stream after each.
+       firmware and invalid cases, a ring code that gives distance 0
+       (``zero_distance``, which must end with ``ERROR``), and a stream
+       after each.
    * - ``+test=registers``
      - Read-only registers, counter clears, every register polled while a
        stream runs with its input held back for 3,000 cycles, a clear of
@@ -647,6 +652,38 @@ In reset, no lane output may be high from the second cycle on.
        ``empty_last``, byte 2), and writes the boundary record of an
        uncompressed meta-block with an empty window. ``INPUT_WAIT`` must
        reach at least the stream's byte count.
+   * - ``+test=residency``
+     - ``eight_distance_trees`` and ``far_copies_refilled`` (see
+       `Residency run`_). It is listed as an extra bench of the same top in
+       ``signoff/dce_lane.toml``, so the coverage and mutant checks run it
+       and the bench check does not.
+
+Residency run
+~~~~~~~~~~~~~
+
+The residency run checks what the lane keeps between symbols, through the
+context-memory reads that the lane makes when it lacks something.
+
+``eight_distance_trees`` has two distance block types whose four copy-length
+contexts name eight different trees, and three insert-and-copy block types.
+Both distance types are used before insert-and-copy types 1 and 2 are first
+used, and distance type 0 is used again after them. The eight distance slots
+hold all eight trees, and loading an insert-and-copy tree must not take a
+distance slot, so each distance tree must be read from the region once. The
+bench counts reads of each tree's histogram word. The distance trees start
+at region word 76: 32, two words of the literal map, one of the distance
+map, one literal tree of five words and three insert-and-copy trees of
+twelve. Each tree of 64 symbols takes two words. No table is dropped from
+the pool, because the case's tables hold few symbols.
+
+``far_copies_refilled`` runs UTF8 literals on rows of four trees, so every
+literal needs p1 and p2. Each far copy is followed by a near copy of bytes
+that the lane holds, and literals then move the unknown bytes of the far
+copy through the history, until a copy from about 25 bytes back brings the
+bytes beside them into p1 and p2. Each round also has a dictionary word of
+four bytes under transform 34, which omits all four, straight after a
+literal. The case generator checks that no literal takes a byte of a far
+copy, so ``TAIL_WAIT`` must read zero after the stream.
 
 Lane throughput figures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -824,6 +861,10 @@ below. A design that reads it otherwise fails the check named.
    * - Tail word for near copies
      - A lane holds the last 32 output bytes, so a stream whose copies all
        lie within 32 bytes never waits for the tail word.
+   * - Empty dictionary word
+     - A dictionary word whose transform omits every byte adds nothing to
+       the output, so the bytes before it keep their valid bits and the
+       next literal does not wait for the tail word.
    * - Save at the start of a stream
      - A save of a stream that has received no input completes at once with
        ``SAVED`` at byte 0, the start of the stream being taken as a
@@ -856,8 +897,9 @@ with ``--x-initial unique`` and ``--x-assign unique``, on the RTL and the
 bench in this tree. Every run passed. The twelve runs also passed on the
 mutated netlist of the mutant check with no mutant selected. The lane bench
 (``signoff/dce_lane.toml``) passed its eleven runs, 2.88 ms of simulated
-time, in 16.7 s of simulation on a machine with a load average of 4 to 9, in
-the run of `Mutant check`_.
+time, in 10.2 s of simulation on a machine with a load average of about 10,
+in the bench check of the last run of `Mutant check`_. The residency run,
+which the bench check does not run, simulates 8 us in under 0.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -1225,9 +1267,11 @@ text of the new modules, so the lane drew new mutants there. The draw also
 moves a little from run to run, because a mutant is replaced only when its
 proof of equivalence finishes in time. On the bench of the split (commit
 8d5e64f) one run caught 25 of 30 over all modules and 16 of 20 in control
-logic, and the run of the split record caught 24 and 15. With the bench in
-this tree, ``signoff run signoff/dce_lane.toml --only
-lock,design,bench,coverage,mutants -j 4`` gave:
+logic, and the run of the split record caught 24 and 15. ``signoff run
+signoff/dce_lane.toml --only lock,design,bench,coverage,mutants -j 4`` gave
+the first two rows below. The last row is the bench in this tree, from
+``--only lock,design,bench,coverage -j 3`` and then ``--only mutants -j 3``
+(592 s), on the same RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1242,13 +1286,18 @@ lock,design,bench,coverage,mutants -j 4`` gave:
      - 16 of 20
      - 98.98% (3,390 of 3,425)
      - 95.18% (1,815 of 1,907)
-   * - This tree
+   * - Commit f132a8f
      - 27 of 30
      - 17 of 20
      - 98.98% (3,390 of 3,425)
      - 96.70% (1,844 of 1,907)
+   * - This tree, with the residency run and ``zero_distance``
+     - 28 of 30
+     - 19 of 20
+     - 99.07% (3,393 of 3,425)
+     - 96.75% (1,845 of 1,907)
 
-It catches these former survivors:
+The bench of commit f132a8f caught these survivors of the split's bench:
 
 .. list-table::
    :header-rows: 1
@@ -1280,55 +1329,78 @@ in by hand, with the report above. A copy in which the bit count of
 ISUNCOMPRESSED is 5 instead of 1 fails the bytes run at ``empty_last``, whose
 flag is the last bit of byte 2.
 
-These survivors change nothing that the specification defines at the ports,
-or only what the bench does not count. Each was judged by reading the RTL
-and the mutated netlist, not by a proof.
+The six survivors of commit f132a8f (5, 16, 31, 104, 105 and 106) were each put
+by hand into one copy of the RTL under ``build/``, where a plusarg selects
+the fault, and the copy ran every run of the lane bench. For mutant 5 the
+elaborated design that the tool mutates has one multiplexer that clears
+``distance_valid``, selected by the ``CLASS_DISTANCE`` match alone, so the
+inverted match makes every build but a distance build clear the distance
+slot that a distance build would take. The residency run catches three of
+the six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - 5: the ``CLASS_DISTANCE`` match inverted in the logic of
+       ``distance_valid`` (``dce_tree_cache.sv`` line 478). The load of an
+       insert-and-copy or literal tree clears a distance slot, which with
+       eight trees resident drops a tree of the other distance type
+     - The tree-load count: ``eight_distance_trees: distance tree 0 loaded
+       2 times, expected once with eight slots for eight trees`` and the
+       same for tree 4 (residency). Insert-and-copy types 1 and 2 drop tree
+       0, and the return of type 0 drops tree 4.
+   * - 104 (control): ``step == 1`` stuck at 1 for valid bit 31
+       (``dce_history.sv`` line 103). A history step of 0 bytes, which only
+       a dictionary word that its transform empties makes, then marks p1
+       invalid
+     - ``far_copies_refilled: TAIL_WAIT 384, though no literal takes a byte
+       of a far copy or a dictionary word`` (residency). The hand copy,
+       which changes the valid bit alone, read 366.
+   * - 105 (control): ``step == 8`` inverted for valid bit 7
+       (``dce_history.sv`` line 115). Bit 7 takes bit 15 in steps of one to
+       four bytes, so a literal marks byte 7 invalid while byte 15 is
+       unknown and byte 8 is known
+     - ``far_copies_refilled: TAIL_WAIT 166, though no literal takes a byte
+       of a far copy or a dictionary word`` (residency)
+
+The mutant check of this tree gives the same three reports and leaves 16,
+31 and 106 as its only survivors. These change nothing at the ports. Their
+hand copies passed every run, and the runs reach the mutated logic of each:
+``zero_distance`` (special) the distance of 16, the context maps with
+move-to-front coding of ``literal_trees_40`` (hand) the state of 31, and
+``single_symbol_codes`` (hand, bytes) the single-symbol literal code of
+106.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - 5: the ``CLASS_DISTANCE`` match inverted in the logic of
-       ``distance_valid`` (``dce_tree_cache.sv`` line 478)
-     - A distance build then leaves its victim slot marked valid until the
-       build is done, which marks it valid anyway, and no symbol is decoded
-       in between. A build of another kind clears the valid bit of the slot
-       that a distance build would take, which is a free slot while one is
-       free. Only with eight distance trees resident does it drop a tree
-       that the current type does not use, which is rebuilt from the region
-       on its next use. The tokens stay the same, and the number of tree
-       reads also depends on the pool's own drops, so the bench does not
-       count them.
    * - 16: ``copy_length[9]`` stuck at 1 in ``produced`` when the distance
        is not positive (``dce_distance_unit.sv`` line 300)
-     - The same register stage sets ``fault``, and ``commit_fire`` is
-       blocked by the fault, so ``produced`` is never committed. The lane
-       stops with ``ERROR`` as it would otherwise.
-   * - 31: ``state[0]`` stuck at 1 in the ``S_TREE`` match of the header
-       registers (``dce_header_decoder.sv`` line 1089)
-     - ``S_ORDER_FINISH`` (50) then also loads the prefix-code fields as
-       ``S_TREE`` (51) does. The code reader reads them only after a call,
-       and ``S_TREE`` or the map code loads them again before every call.
-   * - 104 (control): ``step == 1`` stuck at 1 for valid bit 31
-       (``dce_history.sv`` line 103)
-     - The term matters only in a cycle whose step is none of 1, 2, 3, 4, 8
-       and 16. The valid bits take the shifted value only on a literal (step
-       1) or in a copy step, which is always one of those.
-   * - 105 (control): ``step == 8`` inverted for valid bit 7
-       (``dce_history.sv`` line 115)
-     - Bit 7 then takes bit 15 in steps of one to four bytes and keeps its
-       value in a step of 8. That differs from the right value only while
-       the invalid bytes of a far copy lie between positions 8 and 15 of the
-       history. A byte wrongly marked invalid costs a tail-word read. A byte
-       wrongly marked valid would have to reach p1 or p2 through a near copy
-       from 25 bytes back before a literal whose context uses it, and no
-       case has been built for that sequence.
+     - ``produced`` and ``fault`` are loaded in the same register stage, and
+       that branch sets ``fault``. ``produced`` is read only by the commit
+       (``remaining`` and ``output_position``) and by the history copy,
+       which both happen only on ``commit_fire``, and ``commit_fire``
+       requires ``fault`` low (``dce_command_sequencer.sv`` lines 583 and
+       933 to 940), so the lane stops with ``ERROR`` either way.
+   * - 31: ``state[0]`` stuck at 1 in the ``S_TREE`` match of
+       ``code_alphabet`` (``dce_header_decoder.sv`` line 1089)
+     - ``S_ORDER_FINISH`` (50), the last state of a context map, then also
+       loads ``code_alphabet`` as ``S_TREE`` (51) does. ``code_alphabet`` is
+       read only by the prefix-code reader and as the length writer's entry
+       count, at the start of a code, and every code is started after a
+       load of its own (``S_TYPES``, ``S_TYPE_BUILD``, ``S_TREE`` or the map
+       code).
    * - 106 (control): ``~single`` stuck at 1 in ``literal_consume``
        (``dce_table_builder.sv`` line 443)
      - The builder then writes the symbol of a single-symbol literal code
-       into the banks of its own slot. A single-symbol code is decoded from
-       the limit row with no bank read, so nothing reads those words.
+       into the bank words of the slot being built, and nowhere else. A
+       single-symbol code is decoded from the limit row with no bank read
+       (``dce_symbol_engine.sv`` line 127), and no literal is decoded while
+       a literal tree is built, so nothing reads those words.
 
 At the top, ``step == count[4:0]`` stuck at 1 in the steps of 8 and 16 for a
 byte of lane 6 has no test yet. Such a fault moves one history byte, which
@@ -1341,6 +1413,10 @@ Not covered
 * The lane bench counts distance context-map reads only for
   ``postfix3_direct120`` and ``largest_parameters``, whose layout it is
   given, and only while they run without a save.
+* The lane bench counts distance-tree loads only for
+  ``eight_distance_trees``, and requires ``TAIL_WAIT`` to read zero after a
+  stream with far copies only for ``far_copies_refilled``, because it does
+  not follow the region layout or the history's valid bits of other cases.
 * Lane registers 9 to 63 and the bits of ``LANE_STATUS`` other than busy and
   stream (the decoder phase) are not checked.
 * The empty-window waits of ``aligned_headers`` rely on the 60 cycles between
