@@ -154,6 +154,7 @@ module dce_top_tb;
   bit checks_on;
   int tail_delay_long;
   bit drop_open_write;
+  bit beat_after_dispatch;
 
   function automatic int random_range(int low, int high);
     return (high <= low) ? low : low + int'($urandom_range(high - low));
@@ -663,7 +664,10 @@ module dce_top_tb;
   int offer_stream;
   int offer_end;
   bit offer_drop;
+  bit offer_early;
+  logic early_beat;
   int drop_stream[$];
+  int early_stream[$];
   int feed_next;
 
   always @(posedge core_clk) begin : input_driver
@@ -673,10 +677,13 @@ module dce_top_tb;
       in_bytes <= 6'($urandom);
       in_last <= 1'($urandom);
       in_data <= {8{$urandom}};
+      early_beat <= 0;
     end else if (!core_rst_n) begin
 
       // Offer a beat in reset to check that it is refused
       offer_stream = -1;
+      offer_early = 0;
+      early_beat <= 0;
       core_high_cycles = 0;
       in_valid <= 1;
       in_stream <= 6'($urandom);
@@ -699,6 +706,7 @@ module dce_top_tb;
         end
         offer_stream = -1;
         offer_drop = 0;
+        offer_early = 0;
       end
 
       // Check that in_ready stays high out of reset, counting edges here to avoid a race with the reset monitor
@@ -723,6 +731,15 @@ module dce_top_tb;
           offer_stream = drop_stream.pop_front();
           offer_drop = 1;
           offer_end = 32;
+        end else if (early_stream.size() > 0) begin
+
+          // Offer the stream's own next bytes without a credit, so that a lane that takes them decodes them twice
+          offer_stream = early_stream.pop_front();
+          offer_drop = 1;
+          offer_early = 1;
+          offer_end = send_position[offer_stream] + 32;
+          if (offer_end > stream_case[offer_stream].byte_count)
+            offer_end = stream_case[offer_stream].byte_count;
         end else begin
           for (int i = 0; i < STREAMS; i++) begin
             int s;
@@ -748,16 +765,22 @@ module dce_top_tb;
           logic [255:0] data;
           for (int w = 0; w < 8; w++)
             data[32 * w +: 32] = $urandom;
-          if (!offer_drop)
+          if (!offer_drop || offer_early)
             for (int b = send_position[offer_stream]; b < offer_end; b++)
               data[8 * (b - send_position[offer_stream]) +: 8] = stream_case[offer_stream].data[b];
           in_data <= data;
           in_stream <= 6'(offer_stream);
-          in_bytes <= offer_drop ? 6'd32 : 6'(offer_end - send_position[offer_stream]);
-          in_last <= offer_drop ? 1'b0 : (offer_end == stream_case[offer_stream].byte_count);
+          if (offer_drop && !offer_early) begin
+            in_bytes <= 6'd32;
+            in_last <= 1'b0;
+          end else begin
+            in_bytes <= 6'(offer_end - send_position[offer_stream]);
+            in_last <= (offer_end == stream_case[offer_stream].byte_count);
+          end
         end
       end
       in_valid <= (offer_stream >= 0);
+      early_beat <= (offer_stream >= 0) && offer_early;
     end
   end
 
@@ -773,6 +796,29 @@ module dce_top_tb;
         fail($sformatf("stream %0d holds %0d input credits", s, credits[s]));
       if (state[s] inside {ST_IDLE, ST_SAVED, ST_FIRMWARE})
         fail($sformatf("input credit for stream %0d in state %0d, which has no lane", s, state[s]));
+    end
+  end
+
+  // Edges of a watched stream's beat without a credit and of its first credit, counted here alone so that
+  // both are seen at the same edge
+  int watch_stream;
+  longint watch_edge;
+  longint early_edge;
+  longint first_credit_edge;
+  longint other_credit_edge;
+  longint request_edge;
+
+  always @(posedge core_clk) begin : dispatch_monitor
+    watch_edge++;
+    if (core_rst_n && watch_stream >= 0) begin
+      if (reg_req && reg_addr == REG_COMMAND && int'(reg_wdata[13:8]) == watch_stream && request_edge < 0)
+        request_edge = watch_edge;
+      if (in_valid && in_ready && early_beat && int'(in_stream) == watch_stream)
+        early_edge = watch_edge;
+      if (in_credit_valid && int'(in_credit_stream) == watch_stream && first_credit_edge < 0)
+        first_credit_edge = watch_edge;
+      else if (in_credit_valid && int'(in_credit_stream) != watch_stream)
+        other_credit_edge = watch_edge;
     end
   end
 

@@ -2078,6 +2078,219 @@
     credit_limit = 8;
   endtask
 
+  // Stage C of a dispatch claims the lane, its credit count is set at the next edge and in_credit_* at the
+  // one after, which the bench samples one edge later. No other lane may owe credits then, or the round
+  // robin can put the stream's credit off.
+  localparam int CREDIT_AFTER_DISPATCH = 3;
+
+  task automatic watch(int stream);
+    watch_stream = stream;
+    early_edge = -1;
+    first_credit_edge = -1;
+    other_credit_edge = -1;
+    request_edge = -1;
+  endtask
+
+  // Edge of the watched stream's dispatch, counted from the edge after which stage C holds it
+  function automatic longint dispatch_edge();
+    if (first_credit_edge - other_credit_edge <= 8)
+      fail($sformatf("credit of another stream %0d cycles before the first credit of stream %0d", first_credit_edge -
+                     other_credit_edge, watch_stream));
+    return first_credit_edge - CREDIT_AFTER_DISPATCH;
+  endfunction
+
+  // Resume a stream saved at byte 0 and offer its first bytes without a credit, offset cycles after the
+  // request reaches the register port. Returns the cycle in which the holding register held them, counted
+  // from the dispatch.
+  task automatic resume_with_early_beat(input int stream, input int offset, output int position);
+    logic [31:0] drops;
+    longint start;
+    reg_write_word(REG_DROP_COUNT, 0);
+    dropped_info.delete();
+    dropped_stream.delete();
+    first_lane[stream] = -1;
+    watch(stream);
+    fork
+      command(OP_RESUME, stream);
+      begin
+        while (!(reg_req && reg_addr == REG_COMMAND && int'(reg_wdata[13:8]) == stream))
+          @(posedge core_clk);
+        wait_cycles(offset);
+        early_stream.push_back(stream);
+      end
+    join
+
+    // Wait for the beat and the first credit, then for the drop to be counted
+    start = core_cycle;
+    while ((early_edge < 0 || first_credit_edge < 0) && core_cycle - start < 2000)
+      @(posedge core_clk);
+    watch_stream = -1;
+    if (early_edge < 0 || first_credit_edge < 0) begin
+      fail($sformatf("stream %0d: no beat taken or no credit within 2000 cycles of its resume", stream));
+      position = 0;
+      return;
+    end
+    position = int'(early_edge - dispatch_edge());
+    wait_cycles(4);
+    reg_read_word(REG_DROP_COUNT, drops);
+    if (drops != 1)
+      fail($sformatf("DROP_COUNT %0d after a beat of stream %0d without a credit, %0d cycles from its dispatch",
+                     drops, stream, position));
+  endtask
+
+  // M2 at the dispatch. A stream saved before any input is resumed again and again with its first bytes
+  // offered without a credit, one cycle later each time, from the register port's request across the
+  // crossing into core_clk up to the cycle of the dispatch. A beat taken after that cycle would be sent
+  // without a credit to a resident stream, which the specification does not allow.
+  task automatic test_resume_beats();
+    int stream;
+    int position;
+    int hits;
+    int last;
+    logic [31:0] info;
+    bit saved;
+    stream = 12;
+    position = -1;
+    hits = 0;
+    last = beat_after_dispatch ? 1 : 0;
+    progress("resume beats swept up to the dispatch");
+    open_stream(stream, "single_symbol_codes", 0);
+    wait_lane(stream);
+    resend_after[stream] = 1 << 40;
+    for (int offset = 0; offset < 40 && position < last; offset++) begin
+      save_only(stream, saved, info);
+      if (!saved || info != 0) begin
+        fail($sformatf("save of stream %0d without input gave no SAVED at byte 0 (information %0d)", stream, info));
+        break;
+      end
+      resume_with_early_beat(stream, offset, position);
+      progress($sformatf("beat of stream %0d offered %0d cycles after the request reached the port, in the holding register %0d cycles after the dispatch",
+                         stream, offset, position));
+      if (position == 0)
+        hits++;
+      wait_lane(stream);
+
+      // Read the DROPPED event, which the queue holds before the next SAVED
+      for (int c = 0; c < 3000 && dropped_stream.size() == 0; c++)
+        @(posedge core_clk);
+      if (dropped_stream.size() != 1 || dropped_stream[0] != stream || dropped_info[0] != 1)
+        fail($sformatf("%0d DROPPED events after a drop of stream %0d", dropped_stream.size(), stream));
+    end
+    if (hits == 0)
+      fail($sformatf("no beat in the holding register in the cycle of the dispatch, the last %0d cycles after it",
+                     position));
+    else
+      progress($sformatf("%0d beat in the holding register in the cycle of the dispatch, dropped", hits));
+
+    // Decode the stream, which no dropped beat may have reached
+    resend_after[stream] = 0;
+    feed_limit[stream] = 1 << 30;
+    finish_stream(stream);
+  endtask
+
+  // Steps of the save sweep, and when its input release and its save start, which put the dispatch five
+  // cycles before the save in the first step
+  localparam int SAVE_STEPS = 12;
+  localparam int SAVE_RELEASE_FIRST = 4;
+  localparam int SAVE_EDGES = 5;
+
+  // Saves of a queued stream that meet its dispatch in every cycle. The release of a lane's input moves one
+  // cycle a step against a save written at a fixed cfg_clk edge, so the step before the first refusal puts
+  // the save in stage B in the cycle of the dispatch's stage C, where only the bypass gives it RESIDENT.
+  task automatic test_save_at_dispatch();
+    int occupant[LANES];
+    int accepted_last;
+    int refused_first;
+    longint spacing;
+    longint spacing_last;
+    string outcome;
+    int code;
+    logic [31:0] info;
+    progress("saves swept across the dispatch of a queued stream");
+    for (int l = 0; l < LANES; l++) begin
+      occupant[l] = 20 + l;
+      open_stream(occupant[l], "empty_stream", 0, 16'd16);
+    end
+    for (int l = 0; l < LANES; l++)
+      wait_lane(occupant[l]);
+    accepted_last = -1;
+    refused_first = -1;
+    spacing_last = 0;
+    for (int step = 0; step < SAVE_STEPS; step++) begin
+      int lane;
+      int queued;
+      bit accepted;
+      lane = step % LANES;
+      queued = 32 + step;
+      open_stream(queued, "empty_stream", 0, 16'd16);
+      pending_rejects[queued]++;
+      pause_events();
+      watch(queued);
+
+      // Release the lane's input on a falling edge of core_clk, one cycle later each step against a save
+      // written at a set cfg_clk edge, so that the input driver sees it at the next rising edge
+      @(posedge cfg_clk);
+      fork
+        begin
+          repeat (SAVE_RELEASE_FIRST + step + 1)
+            @(negedge core_clk);
+          feed_limit[occupant[lane]] = 1 << 30;
+        end
+        begin
+          repeat (SAVE_EDGES)
+            @(posedge cfg_clk);
+          @(posedge core_clk);
+          command(OP_SAVE, queued);
+        end
+      join
+      events_enabled = 1;
+      next_final(occupant[lane], code, info);
+      check_final(occupant[lane], code, info);
+      wait_lane(queued);
+      occupant[lane] = queued;
+      for (int c = 0; c < 2000 && pending_rejects[queued] > 0 && !has_final_event(queued); c++)
+        @(posedge core_clk);
+      accepted = has_final_event(queued);
+      spacing = dispatch_edge() - request_edge;
+      outcome = accepted ? "accepted" : "refused";
+      progress($sformatf("step %0d: input released %0d cycles after a cfg_clk edge, dispatch %0d cycles after the save's request, save %s",
+                         step, SAVE_RELEASE_FIRST + step + 1, spacing, outcome));
+
+      // Check that each step moves a dispatch that the save does not hold back by one cycle
+      if (accepted && step > 0 && spacing != spacing_last + 1)
+        fail($sformatf("dispatch of step %0d came %0d cycles after the save's request, %0d in the step before", step,
+                       spacing, spacing_last));
+      spacing_last = spacing;
+      watch_stream = -1;
+      if (accepted) begin
+        next_final(queued, code, info);
+        if (code != EV_SAVED || info != 0)
+          fail($sformatf("save of stream %0d at its start gave %s at %0d", queued, event_name(code), info));
+        pending_rejects[queued]--;
+        first_lane[queued] = -1;
+        command(OP_RESUME, queued);
+        wait_lane(queued);
+        if (refused_first >= 0)
+          fail($sformatf("save of step %0d accepted after a refusal in step %0d, though its dispatch came later",
+                         step, refused_first));
+        accepted_last = step;
+      end else if (refused_first < 0) begin
+        refused_first = step;
+      end
+    end
+    if (accepted_last < 0 || refused_first != accepted_last + 1)
+      fail($sformatf("saves accepted up to step %0d and refused from step %0d, so the sweep did not cross the dispatch",
+                     accepted_last, refused_first));
+    for (int l = 0; l < LANES; l++)
+      free_lane(occupant[l], 1);
+  endtask
+
+  task automatic test_dispatch();
+    enable_events();
+    test_resume_beats();
+    test_save_at_dispatch();
+  endtask
+
   // Main sequence
   initial begin
     core_cycle = 0;
@@ -2107,6 +2320,13 @@
     in_ready_low = 0;
     core_high_cycles = 0;
     offer_drop = 0;
+    offer_early = 0;
+    watch_stream = -1;
+    watch_edge = 0;
+    early_edge = -1;
+    first_credit_edge = -1;
+    other_credit_edge = -1;
+    request_edge = -1;
     offer_end = 0;
     feed_next = 0;
     credit_limit = 8;
@@ -2181,6 +2401,7 @@
     void'($urandom(seed));
     cycle_limit = 200000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    beat_after_dispatch = $test$plusargs("beat_after_dispatch");
     tok_ready_percent = 100;
     tok_hold = 0;
     tok_burst = 0;
@@ -2202,6 +2423,7 @@
     in_stream = '0;
     in_bytes = '0;
     in_last = 0;
+    early_beat = 0;
     cm_credit = 0;
     cm_rsp_valid = 0;
     cm_rsp_tag = '0;
@@ -2241,6 +2463,7 @@
       "reopen":      test_reopen();
       "races":       test_races();
       "slow_credits": test_slow_credits();
+      "dispatch":    test_dispatch();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     final_checks();
