@@ -849,8 +849,14 @@ module dce_top_tb;
   longint pending_due[$];
   int pending_answer[$];
 
+  // Read held back for a close
+  localparam int LATE_READ_CYCLES = 1000;
+  int late_read_stream;
+  bit late_read_held;
+
   // Cycles from each read's issue to its answer
   longint read_issued[$];
+  bit read_counted[$];
   longint read_delay_least;
   longint read_delay_most;
   longint read_delay_count[5];
@@ -889,6 +895,7 @@ module dce_top_tb;
     pending_due.delete();
     pending_answer.delete();
     read_issued.delete();
+    read_counted.delete();
     for (int s = 0; s < STREAMS; s++) begin
       reads_in_flight[s] = 0;
       record_pending[s] = 0;
@@ -999,8 +1006,10 @@ module dce_top_tb;
             fail($sformatf("read %h of stream %0d tagged %h, stream is in lane %0d", cm_req_addr, owner,
                            cm_req_tag, lane_of[owner]));
         end
-        if (!cm_req_write)
+        if (!cm_req_write) begin
           read_issued.push_back(core_cycle);
+          read_counted.push_back(!(memory_slow && owner >= 0 && owner == late_read_stream));
+        end
         if (memory_slow) begin
           longint due;
           int answer;
@@ -1013,6 +1022,14 @@ module dce_top_tb;
             delay = random_range(0, read_delay_max);
             answer = random_range(0, delay);
             due = core_cycle + longint'(delay - answer);
+          end
+
+          // Hold the next read of a chosen stream, so that a close meets it in flight, and leave it out of the spread
+          if (!cm_req_write && owner >= 0 && owner == late_read_stream) begin
+            due = core_cycle + longint'(LATE_READ_CYCLES);
+            answer = 1;
+            late_read_stream = -1;
+            late_read_held = 1;
           end
           if (pending_due.size() > 0 && due <= pending_due[pending_due.size() - 1])
             due = pending_due[pending_due.size() - 1] + 1;
@@ -1056,11 +1073,13 @@ module dce_top_tb;
         owner = response_owner.pop_front();
         address = response_address.pop_front();
         delay = core_cycle - read_issued.pop_front();
-        if (delay < read_delay_least)
-          read_delay_least = delay;
-        if (delay > read_delay_most)
-          read_delay_most = delay;
-        read_delay_count[delay >= 64 ? 4 : delay / 16]++;
+        if (read_counted.pop_front()) begin
+          if (delay < read_delay_least)
+            read_delay_least = delay;
+          if (delay > read_delay_most)
+            read_delay_most = delay;
+          read_delay_count[delay >= 64 ? 4 : delay / 16]++;
+        end
         if (owner >= 0) begin
           reads_in_flight[owner]--;
           if (address == active_base[owner] + 4)

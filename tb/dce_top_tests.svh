@@ -2052,6 +2052,15 @@
     wait_lane(9);
     wait_distance(9);
     wait_cycles(1500);
+
+    // Close it while one of its reads is held for 1,000 cycles, longer than the bench takes to read an event
+    late_read_held = 0;
+    late_read_stream = 9;
+    for (int c = 0; c < 5000 && !late_read_held; c++)
+      @(posedge core_clk);
+    if (!late_read_held)
+      fail("stream 9 issued no read in 5000 cycles of its tail-word wait");
+    late_read_stream = -1;
     command(OP_CLOSE, 9);
     next_final(9, code, info);
     if (code != EV_CLOSED)
@@ -2322,6 +2331,8 @@
     offer_drop = 0;
     offer_early = 0;
     watch_stream = -1;
+    late_read_stream = -1;
+    late_read_held = 0;
     watch_edge = 0;
     early_edge = -1;
     first_credit_edge = -1;
