@@ -190,11 +190,12 @@ estimates.
        discards its unread beats, and ``SAVED`` reports the input byte
        position from which the NPU resends.
      - Stream protocol model (faults 2 and 9). Top ``+test=scheduler`` (resend
-       position beyond the header) and ``+test=save_random`` seeds 1 and 2
-       (resend held back after half the resumes). Lane ``+test=save`` seeds 1
-       and 2, ``+test=save_hand`` and ``+test=special``
-     - pass. No bench run sends a beat in the cycle of a resume's dispatch
-       (model fault 2).
+       position beyond the header), ``+test=save_random`` seeds 1 and 2
+       (resend held back after half the resumes) and ``+test=dispatch`` (a
+       beat without a credit in the holding register in the cycle of the
+       resume's dispatch). Lane ``+test=save`` seeds 1 and 2,
+       ``+test=save_hand`` and ``+test=special``
+     - pass
    * - S2
      - A firmware-path event freed the lane without saving the state that
        firmware needs to decode the meta-block and continue the stream.

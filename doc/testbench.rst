@@ -54,6 +54,10 @@ lists are in `Files`_.
      - The top bench's context memory loses a lane's write at open when the
        tail word has been written before, as a lane that skips that write
        would. ``+test=reopen`` then fails.
+   * - ``+beat_after_dispatch``
+     - The resume sweep of ``+test=dispatch`` goes one cycle past the
+       dispatch, and the stream is then resent from byte 0. The run fails
+       (see `Not covered`_).
 
 Test vectors
 ------------
@@ -101,8 +105,9 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
      - Sends 32-byte beats (1 to 32 bytes in some runs, one byte for chosen
        streams, some of them with a fixed gap between beats) round robin over
        the streams that hold a credit, with random bytes beyond
-       ``in_bytes``. Counts ``in_credit_*`` per stream. Can inject beats,
-       without a credit, for streams that are not resident.
+       ``in_bytes``. Counts ``in_credit_*`` per stream. Can inject beats
+       without a credit, with random bytes or with the stream's own next
+       bytes, for streams that are not resident.
      - ``in_credit_count`` is 1 or 2, no stream holds more than two credits,
        and no credit arrives for a stream that the events read so far leave
        without a lane (``IDLE``, ``SAVED`` or ``FIRMWARE``).
@@ -116,7 +121,8 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
        a read one to three cycles after executing it. In the slow-credit run
        it executes a write 0 to 64 cycles after issue, answers a read 0 to
        96 cycles after issue, and returns each credit 0 to 64 cycles after
-       issue, all in issue order.
+       issue, all in issue order. It can hold one read of a chosen stream for
+       1,000 cycles, and the requests behind it wait.
      - Requests in flight never exceed ``CM_CREDITS``. Every address lies in
        the region of an open stream. Each region starts at word
        ``0x400 + 16s`` of one of 16 blocks of 64K words, for stream *s*, so
@@ -239,7 +245,7 @@ Runs
 A run simulates about 10,000 ``core_clk`` cycles a second, so the long
 hand-built cases are closed after a set number of tokens, and the tokens up to
 the close are checked. The sign-off tool takes at most twelve runs from
-``design.json``, so the last three runs below are listed as an extra bench of
+``design.json``, so the last four runs below are listed as an extra bench of
 the same top in ``signoff/dce_top.toml``. The coverage and mutant checks run
 them with the twelve, and the bench check runs the twelve only. The runs
 are:
@@ -413,9 +419,41 @@ are:
        slow-credit memory: eight streams at once with a stale tail word at
        open, a save and resume, ``FIRMWARE``, ``REGION`` at open and its
        resume, two closes in mid-stream, then a lane closed while it waits
-       for its tail word and the ID opened again.
-     - Requests in flight never exceed one, the read-back rules, and answers
-       spread from 8 cycles or less to 64 cycles or more after issue.
+       for its tail word, with one of its reads held for 1,000 cycles, and
+       the ID opened again.
+     - Requests in flight never exceed one, the read-back rules, ``CLOSED``
+       only after the held read is answered, and answers spread from 8
+       cycles or less to 64 cycles or more after issue (the held read left
+       out).
+   * - ``+test=dispatch``
+     - M2 and M11 in the cycle of a dispatch. A stream saved before any
+       input is resumed 16 times, with its first 32 bytes offered without a
+       credit 0, 1, 2 and up to 15 cycles after the resume request reaches
+       the register port, until the holding register holds them in the cycle
+       of the dispatch. The stream is then decoded. Then every lane is held
+       by a stream without input, and 12 times a lane's input is released
+       while a save of the stream queued for that lane is written at a set
+       ``cfg_clk`` edge, the release one cycle later each time.
+     - Each early beat is dropped, counted in ``DROP_COUNT`` and reported by
+       ``DROPPED``, one of them in the cycle of the dispatch, and the
+       stream's tokens match. The saves are accepted up to a step and
+       refused from the next, the dispatch moves one cycle a step while the
+       saves are accepted, and no first save is refused after ``RESIDENT``.
+
+The dispatch run finds the cycle of a dispatch at the ports. Stage C of the
+dispatch sets the lane's credit count at the next edge and ``in_credit_*`` at
+the one after, so the stream's first credit is sampled three rising edges
+after the edge that starts stage C, as long as no other lane owes credits. The
+run gives no other lane input, and it fails when another stream's credit
+comes within eight cycles before that one. A copy of the bench under
+``build/`` that also reads the scheduler's and the input's registers gave
+the same cycle in all 16 steps of the resume sweep. The last step whose save
+is accepted puts the save in stage B while the dispatch is in stage C, so
+only the bypass gives it ``RESIDENT``. The next step meets the dispatch in
+stage A, where the register operation goes first. The ``cfg_clk`` period is
+exactly eight ``core_clk`` periods, so a register request always reaches
+``core_clk`` at the same phase. The save sweep therefore moves the input
+release against a fixed request, not the request.
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -437,10 +475,13 @@ event is queued is checked at the moment it is read.
        without a lane, at most two credits held, and the count starts again
        from zero at each open or resume.
    * - M2
-     - ``+test=save_random``
+     - ``+test=save_random``, ``+test=dispatch``
      - A beat of the stream sent without a credit 0 to 2 cycles after each
        resume request of the rotation reaches the register port. It must be
-       dropped, or the resumed lane decodes it and its tokens differ.
+       dropped, or the resumed lane decodes it and its tokens differ. In
+       ``+test=dispatch`` the beat holds the stream's own first bytes and is
+       moved one cycle a resume until it is in the holding register in the
+       cycle of the dispatch.
    * - M3
      - ``+test=backpressure``
      - As R4.
@@ -477,13 +518,19 @@ event is queued is checked at the moment it is read.
      - ``+test=credits``, ``+test=slow_credits``
      - A lane waiting for its tail word, with its reads executed late, is
        closed. ``CLOSED`` must find no read in flight, and the ID reopened on
-       that lane must decode correctly.
+       that lane must decode correctly. In ``+test=slow_credits`` the close
+       meets a read held for 1,000 cycles, longer than the bench takes to
+       read the event.
    * - M11
-     - ``+test=scheduler``
+     - ``+test=scheduler``, ``+test=dispatch``
      - A save of a queued stream written 10 to 45 cycles, in steps of 5,
-       after the stream
-       whose lane it will take is let run to its end (one byte). The save must be
-       refused before the ``RESIDENT`` event or accepted after it.
+       after the stream whose lane it will take is let run to its end (one
+       byte). The save's request reaches ``core_clk`` at a fixed phase, so
+       these steps move the save against the dispatch by whole ``cfg_clk``
+       periods. On the RTL in this tree two of them fall in the cycle after
+       the dispatch's stage A. ``+test=dispatch`` moves the dispatch one
+       cycle a step across the save instead. The save must be refused before
+       the ``RESIDENT`` event or accepted after it.
    * - M12
      - ``+test=scheduler``, ``+test=races``
      - Two lanes freed with three opens queued. In ``+test=races`` the
@@ -830,7 +877,8 @@ below. A design that reads it otherwise fails the check named.
        meta-block boundary.
    * - Beat before a dispatch
      - A beat taken by ``in_ready`` before the register port has handled the
-       resume command is for a stream that is not resident and is dropped.
+       resume command, or held in the holding register up to the cycle of
+       the dispatch, is for a stream that is not resident and is dropped.
    * - Record read back
      - The last record word written is the last one issued to the context
        memory, whatever its offset.
@@ -1016,7 +1064,8 @@ way:
        lanes 5, 7 and 6
      - ``stream 51 went to lane 6, the lowest free lane was 7`` (errors)
 
-The reopen, race and slow-credit runs were seen to fail as follows:
+The reopen, race, slow-credit and dispatch runs were seen to fail as
+follows. Each copy under ``build/`` changed one term.
 
 .. list-table::
    :header-rows: 1
@@ -1030,28 +1079,59 @@ The reopen, race and slow-credit runs were seen to fail as follows:
        ``stream 8: tail word 50484 read back with the count 3`` for streams
        8, 11 and 12 (credits)
    * - Stage A selects a dispatch while stage B or C holds an operation (a
-       copy of the RTL under ``build/``, which also had a lane that skips
-       the record read-back)
+       copy of the RTL, which also had a lane that skips the record
+       read-back)
      - ``stream 20 holds 4 input credits`` (races) and ``stream 1 holds 4
        input credits`` (slow_credits), both at the first dispatches, before
        the steps of M12
+   * - Stage B reads the stream table without the bypass from stage C (RTL)
+     - ``first save of stream 36 refused after its RESIDENT event``
+       (dispatch, step 4) and ``first save of stream 37 refused after its
+       RESIDENT event`` (scheduler)
+   * - ``DROP_COUNT`` does not count (RTL)
+     - ``DROP_COUNT 0 after 100 beats without a credit around the end of
+       stream 36`` (races)
+   * - ``DROP_COUNT`` counts two for each drop (RTL)
+     - ``DROP_COUNT 198 after 100 beats without a credit around the end of
+       stream 36`` (races)
+   * - The bench expects the queued stream on the lane after the freed one
+       (bench)
+     - ``stream 50 went to lane 3, the only free lane was 4`` (races)
+   * - ``TAIL_WAIT`` does not count (RTL, ``dce_lane_registers``)
+     - ``reopened stream 5 never waited for its tail word on lane 0``
+       (reopen)
+   * - The slow-credit memory answers reads at most 40 cycles after issue
+       instead of 96 (bench)
+     - ``read answers spread over 0 to 55 cycles, not from 8 or less to 64
+       or more`` (slow_credits), the answers in order pushing some of them
+       later
+   * - The lane leaves its close state at once and raises ``CLOSED``
+       without waiting for the memory port (RTL, ``dce_stream_record``)
+     - ``CLOSED event of stream 9 with 1 context-memory reads of its region
+       in flight`` (slow_credits)
 
 Without the check of the old tail word, a lost open write went unseen in
 both runs, because the engine's tail words 1 and 2 replace the old word
 before the lane first reads it. The lane fault that skips the record
-read-back was built into the same copy, so the slow-credit run stopped at the
-dispatch fault first, and that fault has been seen to fail only in
-``+test=credits`` and ``+test=scheduler`` (above). The spread check of the
-read answers, the ``DROP_COUNT`` bounds and the lane of the queued stream
-after a flood, and the growth of ``TAIL_WAIT`` in ``+test=reopen`` have not
-been seen to fail.
+read-back was built into the same copy as the dispatch fault, so the
+slow-credit run stopped at the dispatch fault first, and that fault has been
+seen to fail only in ``+test=credits`` and ``+test=scheduler`` (above).
 
-Two checks have not been seen to fail. A lane that raised ``CLOSED`` with a
-read in flight could not be made by removing the wait in the final state
-alone, because the close state also waits for the memory port to be quiet.
-A scheduler without the stage-B bypass did not refuse any of the eight saves
-of the dispatch race, which then did not meet the one cycle in which the
-bypass matters.
+The close fault passed ``+test=slow_credits`` and ``+test=credits`` before
+the slow-credit run held a read of the closing stream. The bench reads an
+event about 250 cycles after the lane raises it, and by then the one read in
+flight at a close (in ``+test=credits``) had been answered. The held read of
+1,000 cycles now outlasts that delay. A copy of the RTL without the bypass
+fails both runs because two of the eight saves of the scheduler run's
+dispatch race also fall in the cycle after the dispatch's stage A on this RTL.
+
+The lane of the queued stream after a flood has been seen to fail only on a
+copy of the bench. With one lane free, a dispatch fault can send the stream
+to another lane only by breaking the choice of lane for every dispatch, and a
+copy of the RTL whose dispatch always takes lane 0 failed at the eight opens
+that fill the lanes (``stream 20 (empty_stream) item 0 of 1: literal 52 where
+END_STREAM was expected``). The check would need a fault that moves a
+dispatch only while beats are being dropped to fail on its own.
 
 The sign-off tool's coverage check (``signoff run signoff/dce_top.toml
 --only coverage``) over the twelve top-level runs reached 97.7% of lines
@@ -1366,14 +1446,27 @@ Not covered
 * The read-back rules are judged when the bench reads an event, some tens of
   cycles after the scheduler queues it, so a read-back missing by less than
   that is not seen.
-* M12 sweeps the spacing of two lanes' ends, but the bench cannot see the
-  cycle of a dispatch, so it does not know which step made two dispatches
-  meet. M13 starts its beats at the ``END_STREAM`` token, a few cycles
-  after the lane raises its final event.
-* M2 offers its beat 0 to 2 cycles after the resume request reaches the
-  register port, before the command crosses into ``core_clk``, so no run
-  has a beat in the holding register in the cycle of the dispatch (model
-  fault 2).
+* M12 sweeps the spacing of two lanes' ends, but when two lanes owe credits
+  at once the round robin can delay either stream's first credit, so the
+  bench does not know which step made two dispatches meet. M13 starts its
+  beats at the ``END_STREAM`` token, a few cycles after the lane raises its
+  final event.
+* The cycle of a dispatch is known only in ``+test=dispatch``, from the
+  first credit of a stream while no other lane owes credits (see `Runs`_).
+  It rests on the credit path of the top, so a change of that path moves the
+  cycle that the bench calls the dispatch. The two sweeps then still check
+  their outcomes, and the resume sweep fails when its beat lands after the
+  cycle it takes for the dispatch.
+* The resume sweep stops at the cycle of the dispatch, because the
+  specification allows no beat without a credit for a resident stream. With
+  ``+beat_after_dispatch`` the beat is taken one cycle after the dispatch.
+  It reaches the lane before the lane takes input, and is lost without being
+  counted: ``DROP_COUNT 0 after a beat of stream 12 without a credit, 1
+  cycles from its dispatch``. The top's count of the lane's free buffers
+  stays one low for the residency, so the second credited beat of the
+  resend is dropped, and the stream decodes the wrong bytes: ``literal 72,
+  expected 20``. What a beat without a credit for a resident stream must do
+  is not given by the interface specification.
 * The exact ``DROP_COUNT`` after a save is not predicted, because beats sent
   after the safe point are dropped.
 * Scan chains and ``test_mode`` are driven only before the first reset; scan

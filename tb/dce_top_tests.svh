@@ -776,8 +776,8 @@
     for (int l = 0; l < LANES; l++)
       wait_lane(occupant[l]);
 
-    // Release the input of one lane's stream 10 to 45 cycles before a save of the queued stream is written,
-    // in steps of 5 cycles so that the steps fall at every phase of cfg_clk
+    // Release the input of one lane's stream 10 to 45 cycles before a save of the queued stream is written.
+    // The save's request reaches core_clk at a fixed phase, so the steps move it by whole cfg_clk periods.
     next_id = 32;
     for (int step = 0; step < 8; step++) begin
       int lane;
