@@ -898,10 +898,11 @@ below. A design that reads it otherwise fails the check named.
 Results
 -------
 
-The top bench was last run through the sign-off tool's bench check
-(``signoff run signoff/dce_top.toml --only design,bench``), which builds it
-with ``--x-initial unique`` and ``--x-assign unique``, on the RTL and the
-bench in this tree. Every run passed. The twelve runs also passed on the
+The top bench was last run through the sign-off tool's bench and coverage
+checks (``signoff run signoff/dce_top.toml --only
+lock,design,bench,coverage -j 3``), which build it with ``--x-initial
+unique`` and ``--x-assign unique``, on the RTL and the bench in this tree.
+Every run passed, and the table gives the simulated time of each. The twelve runs also passed on the
 mutated netlist of the mutant check with no mutant selected. The lane bench
 (``signoff/dce_lane.toml``) passed its eleven runs, 2.88 ms of simulated
 time, in 16.7 s of simulation on a machine with a load average of 4 to 9, in
@@ -923,10 +924,10 @@ the run of `Mutant check`_.
      - 70 us
      - pass
    * - ``+test=history``
-     - 16 us
+     - 18 us
      - pass
    * - ``+test=backpressure``
-     - 18 us
+     - 17 us
      - pass
    * - ``+test=credits``
      - 51 us
@@ -935,7 +936,7 @@ the run of `Mutant check`_.
      - 93 us
      - pass
    * - ``+test=resets``
-     - 26 us
+     - 25 us
      - pass
    * - ``+test=reset_min``
      - 35 us
@@ -944,31 +945,39 @@ the run of `Mutant check`_.
      - 51 us
      - pass
    * - ``+test=save_random +seed=2``
-     - 49 us
+     - 50 us
      - pass
    * - ``+test=errors``
-     - 25 us
+     - 29 us
      - pass
    * - ``+test=reopen``
-     - 25 us
+     - 24 us
      - pass
    * - ``+test=races``
-     - 43 us
+     - 42 us
      - pass
    * - ``+test=slow_credits``
-     - 42 us
+     - 44 us
+     - pass
+   * - ``+test=dispatch``
+     - 50 us
      - pass
 
 The sign-off tool's bench check runs only the twelve runs of
-``design.json``, which took 31.1 s of simulation in the last run. The three
-runs of the extra bench are run by the coverage and mutant checks, and took
-8.1 s under coverage. With them the coverage stays at 97.7% of lines and
-95.9% of branches, and the mutant check at 30 of 30 and 15 of 20, with the
-same five survivors. In ``+test=races`` the ``END_STREAM`` tokens of the two
-freed lanes reached ``tok_`` 4 cycles apart in every step, the second lane's
-first in the five steps where its input was released first, and 99 of the
-100 beats of each flood were dropped. In ``+test=slow_credits`` the 127 reads
-were answered 1 to 99 cycles after issue, 50 of them after 64 cycles or
+``design.json``, which took 40.0 s of simulation in that run, against 40 s
+allowed, on a machine with a load average of 9 to 10. The tool noted that
+over 40 s makes its gate-level and mutant checks slow. The four runs of the
+extra bench are run by the coverage and mutant checks, and took 15.3 s under
+coverage, 4.7 s of it ``+test=dispatch``. In ``+test=races`` the
+``END_STREAM`` tokens of the two freed lanes reached ``tok_`` 4 cycles apart
+in every step, the second lane's first in the five steps where its input was
+released first, and 99 of the 100 beats of each flood were dropped. In
+``+test=slow_credits`` 128 reads were answered 0 to 99 cycles after issue,
+44 of them after 64 cycles or more, besides the read held for the close. In
+``+test=dispatch`` the sixteenth resume put the beat in the holding register
+in the cycle of the dispatch, and the saves were accepted in steps 0 to 4
+and refused from step 5. Before the slow-credit run held a read, it reported
+127 reads answered 1 to 99 cycles after issue, 50 of them after 64 cycles or
 more, and 3 to 112 cycles on the netlist of the mutant check.
 
 Earlier versions held back the resend after a resume only once the resume's
@@ -1065,7 +1074,8 @@ way:
      - ``stream 51 went to lane 6, the lowest free lane was 7`` (errors)
 
 The reopen, race, slow-credit and dispatch runs were seen to fail as
-follows. Each copy under ``build/`` changed one term.
+follows. Each copy under ``build/`` made for the last seven faults changed
+one term.
 
 .. list-table::
    :header-rows: 1
@@ -1133,10 +1143,15 @@ that fill the lanes (``stream 20 (empty_stream) item 0 of 1: literal 52 where
 END_STREAM was expected``). The check would need a fault that moves a
 dispatch only while beats are being dropped to fail on its own.
 
-The sign-off tool's coverage check (``signoff run signoff/dce_top.toml
---only coverage``) over the twelve top-level runs reached 97.7% of lines
-(3,799 of 3,888) and 95.9% of branches (1,850 of 1,930), against 90% for
-each, on the bench and RTL in this tree.
+The sign-off tool's coverage check over the sixteen top-level runs
+(``signoff run signoff/dce_top.toml --only lock,design,bench,coverage -j
+3``) reached 98.06% of lines (4,088 of 4,169) and 95.43% of branches (2,090
+of 2,190), against 90% for each, on the bench and RTL in this tree. The
+tool gave the twelve runs of ``design.json`` alone the same figures to a
+tenth of a percent (98.1% and 95.4%), so the four runs of the extra bench
+add few or no points. The same
+check gave 97.7% (3,799 of 3,888) and 95.9% (1,850 of 1,930) on the RTL
+before the lane's split into units, the history change and the merge split.
 The same check on the lane bench (``signoff/dce_lane.toml``) reached 98.98%
 of lines (3,390 of 3,425) and 96.70% of branches (1,844 of 1,907) on the
 split lane (see `Mutant check`_).
@@ -1453,10 +1468,10 @@ Not covered
   final event.
 * The cycle of a dispatch is known only in ``+test=dispatch``, from the
   first credit of a stream while no other lane owes credits (see `Runs`_).
-  It rests on the credit path of the top, so a change of that path moves the
-  cycle that the bench calls the dispatch. The two sweeps then still check
-  their outcomes, and the resume sweep fails when its beat lands after the
-  cycle it takes for the dispatch.
+  It rests on the top's credit path. If that path grew by a cycle, the beat
+  counted as the hit would come after the dispatch and fail the drop check,
+  but if it shrank by one, the hit would fall a cycle before the dispatch
+  unseen.
 * The resume sweep stops at the cycle of the dispatch, because the
   specification allows no beat without a credit for a resident stream. With
   ``+beat_after_dispatch`` the beat is taken one cycle after the dispatch.
