@@ -902,8 +902,9 @@ The top bench was last run through the sign-off tool's bench and coverage
 checks (``signoff run signoff/dce_top.toml --only
 lock,design,bench,coverage -j 3``), which build it with ``--x-initial
 unique`` and ``--x-assign unique``, on the RTL and the bench in this tree.
-Every run passed, and the table gives the simulated time of each. The twelve runs also passed on the
-mutated netlist of the mutant check with no mutant selected. The lane bench
+Every run passed, and the table gives the simulated time of each. The
+sixteen runs also passed on the mutated netlist of the mutant check with no
+mutant selected. The lane bench
 (``signoff/dce_lane.toml``) passed its eleven runs, 2.88 ms of simulated
 time, in 16.7 s of simulation on a machine with a load average of 4 to 9, in
 the run of `Mutant check`_.
@@ -1429,6 +1430,57 @@ At the top, ``step == count[4:0]`` stuck at 1 in the steps of 8 and 16 for a
 byte of lane 6 has no test yet. Such a fault moves one history byte, which
 only a near copy whose source is that byte, or a literal whose context takes
 it, would show.
+
+The top's figures of 30 of 30 and 15 of 20 above were taken on the RTL
+before the lane's split into units, whose new modules the tool draws afresh.
+With the bench and RTL in this tree, ``signoff
+run signoff/dce_top.toml --only mutants -j 3`` (3,446 s) caught 26 of 30
+over all modules and 14 of 20 in control logic, which are the bars. The
+tool gave the same figures for the twelve runs of ``design.json`` alone, so
+the four runs of the extra bench caught no mutant that the others missed.
+The sixteen runs passed on the mutated netlist with no mutant selected, and
+``+test=dispatch`` met the dispatch at the same steps there. These survivors
+are open, and each needs a test that puts the fault on the lane that it
+names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Status
+   * - 3: lane 4, the case match of the map step stuck at 0
+       (``dce_map_decoder.sv`` line 193, in the logic of
+       ``symbol_pool_base``)
+     - no test yet
+   * - 4: lane 6, ``window[0]`` stuck at 1 in ``if (!window[0])``
+       (``dce_header_decoder.sv`` line 283, in the logic of
+       ``window_bits_fault``)
+     - no test yet
+   * - 7: lane 6, ``step == count[4:0]`` stuck at 1 (``dce_history.sv``
+       line 114)
+     - the history survivor above, no test yet
+   * - 10: lane 2, ``state[4]`` stuck at 0 in ``if (memory_accept)``
+       (``dce_stream_record.sv`` line 412, in the logic of
+       ``state_owned``)
+     - no test yet
+   * - 91 (control): lane 4, ``limit_write || symbol_start`` stuck at 1
+       (``dce_lane.sv`` line 722)
+     - judged above as reaching no output
+   * - 92 (control): lane 5, the condition of ``if (distance_map_other)``
+       stuck at 0 (``dce_command_sequencer.sv`` line 1460)
+     - no test yet
+   * - 94 (control): lane 2, the end condition of a code-length run stuck at
+       0 (``dce_header_decoder.sv`` line 1203)
+     - no test yet
+   * - 96 (control): lane 2, ``window_fill >= need`` stuck at 1 in the logic
+       of ``simple_count`` (``dce_lane_pkg.sv`` line 238)
+     - no test yet
+   * - 98 (control): lane 2, bit 4 of ``mode_index`` after ``have(fill,
+       input_done, 7'd32)`` stuck at 0 (``dce_header_decoder.sv`` line 1052)
+     - no test yet
+   * - 102 (control): lane 6, ``pool_write_q`` stuck at 0 in the clear of
+       ``pool_word_q`` (``dce_table_builder.sv`` line 474)
+     - judged above as reaching no output
 
 Not covered
 -----------

@@ -76,7 +76,7 @@ pass was built with the flow of commit 6472e95 on the lane of run R1.
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir`, lane run 6, top second pass |
 | SLVT share | at most 25% | lane 19.2% (run 6), top 9.3% | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: DRC 349 markers beyond the stock rules, LVS 108 shorts, 2,473 router violations, all in the merge patch | lane run 6; top second pass, full run |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 and 17 (split lane); top 29 and 15 | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 and 17 (split lane); top 26 and 14 (split lane and merge) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.0% and 96.7% (split lane), top 98.1% and 95.4% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 16 row chains of 3,956 to 3,964 flops with 3 lockup latches each and 4 top chains (3,529, 3,530, 1,154, 84), all shift correctly in the routed second pass | `scripts/scan_shift/` |
