@@ -160,6 +160,59 @@ set register_loads [$port_net getITerms]
 
 # Build the lane trunk from the clock port, a buffer at each branch point
 build_branch $tap_list $port_net lane_clock
+
+# Put repeaters on the trunk's long wires
+# With one buffer at each branch point the trunk was wire-bound: one 230 um net of it took 226 ps at FF on
+# global-route parasitics, and the lanes' clock pins arrived at 0.80 of their slow-corner time at FF against
+# 0.74 for the registers, which broke hold into the lanes at FF. Repeaters at most LANE_TRUNK_SPACING apart
+# keep its delay in the cells, so it scales with the corner as the register trees do.
+proc repeat_wire {net sink spacing name} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lassign [$pin getAvgXY] found x0 y0
+    }
+  }
+  lassign [$sink getAvgXY] found x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  if {$count < 1} {
+    return 0
+  }
+  $sink disconnect
+  set input $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $dbu * $index / ($count + 1)}]
+    set horizontal [expr {abs($x1 - $x0)}]
+    if {$along <= $horizontal} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $horizontal)}]
+    }
+    set input [add_buffer $::trunk_buffer ${name}_$index $x $y $input]
+  }
+  $sink connect $input
+  return $count
+}
+set repeaters 0
+foreach net [$block getNets] {
+  if {![string match lane_clock* [$net getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend sinks $pin
+    }
+  }
+  set index 0
+  foreach sink $sinks {
+    incr repeaters [repeat_wire $net $sink $::env(LANE_TRUNK_SPACING) "[$net getName]_repeat[incr index]"]
+  }
+}
+puts "cts_post: $repeaters repeaters on the lane trunk"
 estimate_parasitics -placement
 
 # Buffer again the clock nets whose register pins see more than CLOCK_SLEW_TARGET at the slow corner
