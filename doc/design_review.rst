@@ -381,8 +381,10 @@ in the plan (RTL changes after the freeze).
      - Top bench, top global route of the third pass
      - RTL done: a queue beside each hub, port slots with a skid entry,
        ``tok_ready`` reaching 12 flops and 8 gates of the port stage only.
-       Top bench 17 of 17, mutants 30 of 30 and 15 of 20. Not yet in a
-       routed top.
+       In the third pass on lane run 6's views the router converged to no
+       violation, ``routing`` and ``lvs`` pass and the patch is gone
+       (runs/dce_top_pass3.rst). Fixed, with ``drc`` still to be read on
+       that layout.
    * - C9
      - The top on run 5's views stopped in global route with 348 gcells over
        around the region file and the merge. 2,475 nets cross the spine
@@ -395,7 +397,9 @@ in the plan (RTL changes after the freeze).
        double-spacing rule on clock root nets, now taken off. With the new
        merge, the top on run 5's views routed globally with no overflow
        after 11 extra iterations (runs/dce_top_pass3.rst). The region file
-       placed by script made it worse (505 over) and was dropped.
+       placed by script made it worse (505 over) and was dropped. Fixed:
+       the third pass on run 6's views routed globally with no overflow
+       after 12 extra iterations and in detail with no violation.
    * - C10
      - Setup -341.9 ps on cloned clock gates' enables from ``cm_rsp_valid``,
        and test-enable slews up to 1.574 ns (top, second pass).
@@ -407,7 +411,10 @@ in the plan (RTL changes after the freeze).
        250 ps after the tree (worst 152.9 and 261.3 ps, from 1.43 and
        1.53 ns), a buffered test-enable tree. Setup after global route still
        -277.4 ps at the arbiter's cloned gates, whose registers the placer
-       left over the lanes (fix committed, not yet run).
+       left over the lanes. With the pull-back of stranded cells, the third
+       pass on run 6's views reads -78.6 ps on that gate in sign-off. Open:
+       the gate's clock arrives early in its tree, and its enable comes from
+       a port with a 680 ps budget.
    * - C11
      - Hold -175.4 ps at SS and 2,122 endpoints at FF, mostly scan inputs,
        behind the lanes' and hubs' skew (top, second pass).
@@ -416,8 +423,12 @@ in the plan (RTL changes after the freeze).
        delay per corner from their routed views, hold repaired after the tree
        and after global route.
      - Top third pass, flat timing
-     - open. Hold after global route -102.5 ps when its repair was
-       stopped (run 5's views).
+     - open. Third pass on run 6's views: hold -49.6 ps at SS and
+       -77.6 ps at FF (1,556 endpoints, 1,312 of them scan inputs), flat
+       hold -83.2 ps at SS. On its global route the lane clock pins spread
+       over 181 ps, behind one unbuffered 230 um trunk net. Repeaters on the
+       trunk (commit 3877ba7) put them within 34 ps in a trial to global
+       route; not yet routed. No ECO on the routed top yet.
    * - C12
      - Static drop 5.16% on VDD and 4.68% on VSS against 2% (top, second
        pass).
@@ -425,7 +436,8 @@ in the plan (RTL changes after the freeze).
      - Straps every 6.25 um on M8 and M9 and the lane supply pins written in
        pieces (1.14% and 1.88% on a copy of the second pass).
      - Top third pass, ``ir``
-     - open
+     - fixed: 0.92% on VDD and 1.28% on VSS from the bumps (third pass on
+       run 6's views, sign-off ``ir``).
    * - C13
      - Top port register skew 77.9 ps against 62.5, clock slew 196 ps at TT
        on 131 pins behind the arbiter's gated tree.
@@ -433,8 +445,10 @@ in the plan (RTL changes after the freeze).
      - Gated branches built and repaired with the tree.
      - Top third pass
      - partly fixed on run 5's views: clock nets buffered again to 80 ps,
-       worst clock-pin slew 79.3 ps at SS after the tree (191.5 before). Not
-       judged at TT or on a routed top.
+       worst clock-pin slew 79.3 ps at SS after the tree (191.5 before).
+       Third pass on run 6's views in sign-off: port register skew 91.8 ps
+       (38 registers) and clock slew 114.1 ps at TT on 76 pins, worst at the
+       arbiter's assembly registers. Open.
    * - C14
      - Removal -53.9 ps on the ring reset synchronizer in shift, 20 scan
        inputs without a port buffer, 2 pins over capacitance (top, second
@@ -443,8 +457,10 @@ in the plan (RTL changes after the freeze).
      - Port buffers on every scan input, repair after the tree.
      - Top third pass
      - partly fixed on run 5's views: a port buffer on every scan input,
-       removal in shift +4.8 ps after the tree. Not judged on a routed
-       top.
+       removal in shift +4.8 ps after the tree. Third pass in sign-off:
+       2 scan outputs without a port buffer, removal -19.8 ps in shift at FF
+       on the core reset synchronizer, shift hold -99.3 ps on the ring reset
+       delay. Open.
    * - C15
      - The top's detailed route was stopped after five passes, and its ECO
        stage cannot route a routed database.
@@ -452,12 +468,15 @@ in the plan (RTL changes after the freeze).
      - Routing runs to convergence, and the top's ECO drops the signal wires
        and routes from the kept guides, as the lane's does.
      - Top third pass, ``make top-eco``
-     - flow changed (``make top-eco`` routes from the kept guides). Not
-       yet run on a routed top.
+     - routing fixed: the third pass's detailed route converged to no
+       violation in 99 minutes. ``make top-eco`` (routing from the kept
+       guides) not yet run on it.
    * - C16
      - Flat timing has not been run on a signed-off pair of netlists.
      - major
      - The flat-timing script on the final netlists and SPEF at both
        corners and both modes.
      - ``make signoff``
-     - open
+     - run on the third pass with lane run 6: setup -96.4 ps and hold
+       -83.2 ps at SS in func, shift hold -99.3 ps (runs/dce_top_pass3.rst).
+       Open until both levels meet timing.

@@ -272,3 +272,130 @@ Nothing was checked at the typical corner, where sign-off judges clock slew,
 and the flow's view of shift mode is the removal check alone. The lane
 abstract is that of run 5, and the top must be built again on the next
 routed lane.
+
+Third pass on run 6's views
+---------------------------
+
+The top was built again from synthesis to GDS on the routed views of lane
+run 6 (flow of commit 7486010, four threads up to the tree and eight for
+routing), with the pull-back of stranded cells in ``port_buffers.tcl`` in
+the flow for the first time. The lane views were written again after the
+lane's second ECO round. Their LEF is unchanged, so the layout stands, and
+the top's sign-off read the new views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result in the flow's own view
+   * - Placement
+     - 13 min
+     - setup +40.0 ps, hold -21.2 ps (ideal clocks)
+   * - Clock tree and repairs
+     - 10 min
+     - setup -118.0 ps (one clock gate's enable from ``cm_rsp_valid``), hold
+       -94.2 ps after 11,558 hold buffers
+   * - Global route and repairs
+     - 52 min
+     - no overflow after 12 extra iterations; setup -92.9 ps on the same
+       gate, hold -74.8 ps when the repair stopped at its buffer cap
+       (2,440 buffers)
+   * - Detailed route
+     - 99 min
+     - 37,475, 9,087, 7,420, 537, 58, 21, 16, 16 and 0 violations
+   * - Final report
+     - 14 min
+     - setup -96.4 ps, hold -77.6 ps
+
+The router converged, where the second pass had stopped with 2,554
+markers in the token merge's output patch. The new merge (a queue beside
+each hub, port slots with a skid entry) spread that patch.
+
+Sign-off, third pass
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dce_top.toml`` was run on the physical and timing
+checks (``--only`` with lock, design, size, equiv, structure, crossings,
+placement, macros, grid, routing, power, ir, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, levels and goals,
+commit 3877ba7, eight threads, 30 minutes). The function checks, ``rtl``,
+``gatesim`` and ``drc`` were left out of that run. ``goals`` reports no
+bench figure in such a run, and ``levels`` finds no lane run under the
+top's own sign-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - Second pass (lane R1)
+     - Third pass (lane run 6)
+   * - Setup, func SS / TT / FF
+     - -341.9 / -188.3 / -98.2 ps
+     - -96.4 ps (26 endpoints, TNS -0.75 ns) / +55.2 / +133.0 ps
+   * - Hold, func SS / TT / FF
+     - -175.4 / -159.5 / -151.7 ps (2,122 endpoints at FF)
+     - -49.6 / -61.5 / -77.6 ps (1,556 endpoints at FF, 1,312 of them scan
+       inputs)
+   * - Hold and removal, shift
+     - removal -53.9 ps
+     - hold -99.3 ps at SS (``ring_rst_n`` into the ring reset delay),
+       removal -19.8 ps at FF (core reset synchronizer)
+   * - Router violations, opens, shorts
+     - 2,473, -, 549
+     - 0, 0, 0 (``routing`` passes)
+   * - LVS
+     - 108 shorts
+     - pass
+   * - Static IR drop, VDD / VSS, from the bumps
+     - 5.16% / 4.68%
+     - 0.92% / 1.28% (at most 2%)
+   * - Port register skew, core_clk, SS
+     - 77.9 ps (15 registers)
+     - 91.8 ps (38 of 1,110, worst ``u_arbiter/cm_req_addr[15]``)
+   * - Clock slew, TT
+     - 196.4 ps on 131 pins
+     - 114.1 ps on 76 pins (the arbiter's assembly registers)
+   * - Slew over 0.32 ns, SS
+     - 1,350 pins, worst 1.574 ns
+     - 1,279 pins, worst 0.583 ns at long-wire repeaters' inputs
+   * - Scan inputs and outputs without a port buffer
+     - 20
+     - 2 (``scan_out[14]``, ``scan_out[15]``)
+
+The worst setup paths run from ``u_scheduler/region_stream[3]`` into the
+scheduler's base registers (``c_base``), from ``cm_rsp_valid`` into the
+cloned response gate of the arbiter (-78.6 ps), and from
+``u_input/pending[13]`` into the input credit registers (-78.4 ps). The
+functional hold misses at FF are mostly shifts of the scheduler's command
+queue (-46.5 ps). The scan-input misses come from chain neighbours on
+different branches of the tree.
+
+Flat timing (``scripts/flat_timing.tcl`` on both final netlists and their
+sign-off parasitics) read, at the slow corner, setup -96.4 ps in func and
++724.4 ps in shift, and hold -83.2 ps in func and -99.3 ps in shift. Inside
+the lanes hold is thus up to 34 ps worse flat than at the top with the lane
+views.
+
+Clock balance on the global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the global route's parasitics the lane clock pins of the third pass
+spread over 181 ps at SS: lanes 0, 1, 4 and 5 arrived at 937 to 961 ps
+and the others at 780 to 783 ps. The trunk has one buffer at each branch
+point, and its west branch is a single 230 um net on M6 that took 226 ps at
+FF. The lanes' pins also arrived at 0.80 to 0.82 of their slow-corner time
+at FF, against 0.75 for the registers, because wire delay does not scale
+with the corner. ``cts_post.tcl`` now puts repeaters at most 60 um apart on
+the trunk (commit 3877ba7). A trial from the same placement, judged at
+global route without its repairs, put the pins within 34 ps at SS and 28 ps
+at FF (782 to 816 ps and 615 to 643 ps). That trial was not routed.
+
+Not run
+~~~~~~~
+
+The top's ECO was not run on this layout, so no hold or slew repair has
+been made on its extracted parasitics. The ``drc`` check was started
+separately (below). The lane's sign-off run lies outside the top's
+sign-off folder, so ``levels`` could not pass here. The picture of this
+layout is ``runs/dce_top_route.png``.

@@ -11,8 +11,8 @@ eight times under a top (`dce_top`).
 
 ![Routed top, lanes in grey, the spine's cells coloured by module](runs/dce_top_route.png)
 
-The routed top of the second pass (`runs/dce_top_route.rst`), 919.8 x 445.9
-um, with the eight routed lanes of run R1 (`runs/dce_lane_route.png`,
+The routed top of the third pass (`runs/dce_top_pass3.rst`), 919.8 x 445.9
+um, with the eight signed lanes of run 6 (`runs/dce_lane_route.png`,
 219.5 x 175.0 um) in grey.
 
 ## Status
@@ -35,28 +35,39 @@ command tables and stands stacked macros 2.16 um apart. On run 5's netlist
 register skew from 93.1 to 29.4 ps, the router's markers from 8 to 0 and the
 slew misses from 15 to 0.
 
-The top has not been built on the new RTL or on run 6 yet. Its last routed
-pass, the second, was built on the lane of run R1 and routed with its
-detailed router stopped after five passes (`runs/dce_top_signoff.rst`,
-OPEN, 21 checks pass).
+The top's third pass was built on the new RTL and the routed views of
+run 6 (`runs/dce_top_pass3.rst`). Its detailed route converged to no
+violation, and in sign-off `routing`, `lvs` and `ir` (0.92% on VDD and
+1.28% on VSS) now pass. Its timing is open: setup -96.4 ps at SS on 26
+endpoints, hold -49.6 ps at SS and -77.6 ps at FF, mostly on scan inputs.
+No ECO has been run on it yet.
 
 What stands between this and sign-off:
 
 - Nothing at the lane. Its margins are thin (setup +7.3 ps at SS, hold
   +6.3 ps at FF), and the bit reader and the stream record still stand at
   the east edge, away from the command tables and the prefix decoder.
-- The top's third pass: the new merge and the spine demand count
-  (`runs/dce_top_spine.rst`) in placement, clock-gate enables and test
-  enables repaired after the tree, hold on scan inputs, the denser M8 and M9
-  grid (1.14% and 1.88% on a copy of the second pass, against 2%), top port
-  skew and clock slew, and a detailed route to convergence.
+- The top's timing: the scheduler's base registers and the arbiter's
+  response gate (setup), hold on scan inputs and the scheduler's command
+  queue, port register skew (91.8 ps against 62.5) and clock slew at TT,
+  1,279 slew pins at SS, two scan outputs without a port buffer, and
+  `drc` on the third pass's GDS. The next pass adds repeaters on the lane
+  clock trunk, which took the lane clock pins' spread at global route from
+  181 to 34 ps in a trial; then the top's ECO.
+- A beat that the NPU sends without a credit and that reaches the holding
+  register one cycle after its stream's dispatch is lost without being
+  counted, and the lane's free-buffer count stays one low for the stream's
+  residency (top bench `+test=dispatch +beat_after_dispatch`, listed in the
+  testbench guide). The RTL is not changed yet.
 
 ## Targets and results
 
-Slacks rest on the SRAMs' typical-only views, so they are estimates. Run 6
-is the lane's latest pass (RTL and flow of commit 8d5e64f, its ECO and
-sign-off from commit 9fd023e, `runs/dce_lane_pass6.rst`). The top's second
-pass was built with the flow of commit 6472e95 on the lane of run R1.
+Slacks rest on the SRAMs' typical-only views, so they are estimates. The
+signed lane is run 6 (RTL and flow of commit 8d5e64f, both ECO rounds,
+sign-off from commit f132a8f, `runs/dce_lane_pass6.rst`). The top's third
+pass was built with the flow of commit 7486010 on run 6's views and judged
+by sign-off from commit 3877ba7 without the function checks and `drc`
+(`runs/dce_top_pass3.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -65,14 +76,14 @@ pass was built with the flow of commit 6472e95 on the lane of run R1.
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
-| Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 35,578 synthesized with scan ports (signoff `size`); the merge split adds 960 cells to the merge alone | top RTL, second pass; top level, Size |
+| Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 36,940 synthesized with scan ports (signoff `size`, third pass; 35,578 in the second, before the merge split) | top RTL; top level, Size |
 | Lane utilization | 52%, routed | 52.37% | run 6 signed, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -341.9 ps routed (one clock gate's enable, 32 endpoints) | lane run 6, signed (commit f132a8f); top second pass (signoff `slack`) |
-| core_clk, TT | slack >= 0 | lane: +163.1 ps; top: -188.3 ps | same |
-| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -175.4 ps at SS, -151.7 ps at FF, on scan inputs | same |
-| Static IR drop | lane 1%, top 2% | lane 0.25%; top 5.16% (VDD), 4.68% (VSS) | signoff `ir`, lane run 6, top second pass |
-| SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.3% | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: DRC 349 markers beyond the stock rules, LVS 108 shorts, 2,473 router violations, all in the merge patch | lane run 6; top second pass, full run |
+| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -96.4 ps routed (26 endpoints, TNS -0.75 ns) | lane run 6, signed (commit f132a8f); top third pass (signoff `slack`) |
+| core_clk, TT | slack >= 0 | lane: +163.1 ps; top: +55.2 ps | same |
+| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -49.6 ps at SS, -77.6 ps at FF (1,556 endpoints, 1,312 of them scan inputs), -99.3 ps in shift | same |
+| Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.92% (VDD), 1.28% (VSS) from the bumps | signoff `ir`, lane run 6, top third pass |
+| SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.7% (third pass) | `scripts/check_vt_share.py` |
+| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS passes and the router left no violation (third pass), `drc` not yet read on it | lane run 6; top third pass |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 26 and 14 (split lane and merge) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.4% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
