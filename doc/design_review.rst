@@ -480,3 +480,17 @@ in the plan (RTL changes after the freeze).
      - run on the third pass with lane run 6: setup -96.4 ps and hold
        -83.2 ps at SS in func, shift hold -99.3 ps (runs/dce_top_pass3.rst).
        Open until both levels meet timing.
+   * - C17
+     - A beat sent without a credit that reaches the holding register one
+       cycle after its stream's dispatch goes to a lane that does not yet
+       take input. The lane discards it uncounted, the top's free-buffer
+       count for that lane stays one low for the residency, and a later
+       credited beat is dropped, so the stream decodes wrong bytes. The
+       interface guide says such a beat is dropped and counted, and that a
+       beat sent with a credit always finds a free buffer.
+     - major
+     - The top holds back, or drops and counts, a beat for a lane that does
+       not yet take input, without charging that lane's free-buffer count.
+     - Top ``+test=dispatch +beat_after_dispatch``
+     - open: the RTL is unchanged, and the run's default sweep stops at the
+       dispatch cycle.

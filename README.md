@@ -18,7 +18,7 @@ um, with the eight signed lanes of run 6 (`runs/dce_lane_route.png`,
 ## Status
 
 The design is not signed off. Both levels have been taken to GDS and judged
-by `signoff run`. Work now follows the closure findings C1 to C16 of the
+by `signoff run`. Work now follows the closure findings C1 to C17 of the
 design review (Closure findings), which lists each finding's status.
 
 The lane is signed off: `signoff run signoff/dce_lane.toml --record` ends
