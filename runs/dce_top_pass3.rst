@@ -367,15 +367,28 @@ The worst setup paths run from ``u_scheduler/region_stream[3]`` into the
 scheduler's base registers (``c_base``), from ``cm_rsp_valid`` into the
 cloned response gate of the arbiter (-78.6 ps), and from
 ``u_input/pending[13]`` into the input credit registers (-78.4 ps). The
+first of them selects a region across the region file through nets of 13
+to 30 loads behind single-drive cells, at slews of 0.20 to 0.27 ns, and it
+carries five hold buffers (about 180 ps) that the repair after global route
+put on its last gates::
+
+   13   21.3181    0.2721    0.1747    0.9752 ^ u_scheduler/region_stream[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   30   41.5491    0.2442    0.1720    1.2354 ^ u_region_file/_4650_/Y (INVx3_ASAP7_75t_SL)
+   27   35.3312    0.2368    0.2096    1.4450 ^ u_region_file/place31340/Y (BUFx2_ASAP7_75t_L)
+    ...
+    1    0.9315    0.0123    0.0300    2.1051 v hold57218/Y (BUFx2_ASAP7_75t_R)
+
+These slews are among the 1,279 pins over the limit, which no repair has
+yet seen on extracted parasitics. The
 functional hold misses at FF are mostly shifts of the scheduler's command
 queue (-46.5 ps). The scan-input misses come from chain neighbours on
 different branches of the tree.
 
 Flat timing (``scripts/flat_timing.tcl`` on both final netlists and their
-sign-off parasitics) read, at the slow corner, setup -96.4 ps in func and
-+724.4 ps in shift, and hold -83.2 ps in func and -99.3 ps in shift. Inside
-the lanes hold is thus up to 34 ps worse flat than at the top with the lane
-views.
+sign-off parasitics) read setup -96.4 ps (SS) and +148.2 ps (FF) in func and
++724.4 ps (SS) in shift, and hold -83.2 ps (SS) and -77.6 ps (FF) in func
+and -99.3 ps (SS) in shift. At SS, hold is thus 34 ps worse flat than at
+the top with the lane views.
 
 Clock balance on the global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
