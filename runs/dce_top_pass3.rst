@@ -387,8 +387,11 @@ different branches of the tree.
 Flat timing (``scripts/flat_timing.tcl`` on both final netlists and their
 sign-off parasitics) read setup -96.4 ps (SS) and +148.2 ps (FF) in func and
 +724.4 ps (SS) in shift, and hold -83.2 ps (SS) and -77.6 ps (FF) in func
-and -99.3 ps (SS) in shift. At SS, hold is thus 34 ps worse flat than at
-the top with the lane views.
+and -99.3 ps (SS) and -86.1 ps (FF) in shift, with shift setup +724.4 ps
+(SS) and +907.1 ps (FF). At SS, hold in func is thus 34 ps worse flat than
+at the top with the lane views. The project's scan script
+(``scripts/scan_shift/run.py``) shifted a pattern through all 20 chains of
+the final top netlist with the signed lane's netlist (71,557 scan flops).
 
 Clock balance on the global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
