@@ -411,7 +411,9 @@ Not run
 ~~~~~~~
 
 The top's ECO was not run on this layout, so no hold or slew repair has
-been made on its extracted parasitics. The ``drc`` check was started
-separately (below). The lane's sign-off run lies outside the top's
+been made on its extracted parasitics. The ``drc`` check was started on its
+own (``--only drc``, eight threads) and read about 14 of the deck's windows
+a minute, some 530 in its first 40 minutes. It was stopped with the session,
+so the third pass has no DRC figure. The lane's sign-off run lies outside the top's
 sign-off folder, so ``levels`` could not pass here. The picture of this
 layout is ``runs/dce_top_route.png``.
