@@ -405,7 +405,29 @@ at FF, against 0.75 for the registers, because wire delay does not scale
 with the corner. ``cts_post.tcl`` now puts repeaters at most 60 um apart on
 the trunk (commit 3877ba7). A trial from the same placement, judged at
 global route without its repairs, put the pins within 34 ps at SS and 28 ps
-at FF (782 to 816 ps and 615 to 643 ps). That trial was not routed.
+at FF (782 to 816 ps and 615 to 643 ps). The same trial taken through the
+repairs after global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global route and its repairs
+     - Third pass
+     - Trial with trunk repeaters
+   * - Hold endpoints entering the bounded pass on routed layers
+     - 6,611
+     - 4,432
+   * - Hold, worst
+     - -74.8 ps
+     - -68.6 ps
+   * - Setup, worst (one endpoint in both)
+     - -92.9 ps
+     - -238.3 ps
+
+The one setup endpoint is the enable of the arbiter's cloned response gate
+from ``cm_rsp_valid`` in both runs, and the hold pass on routed layers
+made it worse in the trial. That gate (C10) needs its own answer in the
+same pass as the repeaters. The trial was not routed in detail.
 
 Not run
 ~~~~~~~
