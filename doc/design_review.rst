@@ -414,7 +414,8 @@ in the plan (RTL changes after the freeze).
        left over the lanes. With the pull-back of stranded cells, the third
        pass on run 6's views reads -78.6 ps on that gate in sign-off. Open:
        the gate's clock arrives early in its tree, and its enable comes from
-       a port with a 680 ps budget.
+       a port with a 680 ps budget. In the trial with trunk repeaters the
+       same enable read -238.3 ps after global route.
    * - C11
      - Hold -175.4 ps at SS and 2,122 endpoints at FF, mostly scan inputs,
        behind the lanes' and hubs' skew (top, second pass).
@@ -428,7 +429,8 @@ in the plan (RTL changes after the freeze).
        hold -83.2 ps at SS. On its global route the lane clock pins spread
        over 181 ps, behind one unbuffered 230 um trunk net. Repeaters on the
        trunk (commit 3877ba7) put them within 34 ps in a trial to global
-       route; not yet routed. No ECO on the routed top yet.
+       route, where hold after the repairs read -68.6 ps (-74.8 without
+       them); not yet routed. No ECO on the routed top yet.
    * - C12
      - Static drop 5.16% on VDD and 4.68% on VSS against 2% (top, second
        pass).
