@@ -131,7 +131,13 @@ if {$mode eq "shift"} {
     set_input_delay 0 -clock $clock [get_ports $reset]
     # The pin is asynchronous and reaches only its own synchronizer, so it is bounded by one period and has no hold check.
     set_max_delay [get_property [get_clocks $clock] period] -ignore_clock_latency -from [get_ports $reset]
-    set_false_path -hold -from [get_ports $reset]
+    if {$test_free} {
+      # With test_mode free the pin also reaches its reset delay register's data pin through the synchronizer's
+      # bypass, which shift times for hold from the registers' mean clock arrival: the flow repairs that path.
+      set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $reset]
+    } else {
+      set_false_path -hold -from [get_ports $reset]
+    }
   }
 }
 

@@ -402,6 +402,23 @@ for {set chain 0} {$chain < $index} {incr chain} {
 }
 puts "scan_stitch: $index scan inputs buffered with [$port_buffer getName]"
 
+# Buffer every scan output at its pin too: a chain that ends on a flop of the top shares that flop's output
+# net with its functional loads, which the flow's port buffering, run before the chains exist, never saw.
+for {set chain 0} {$chain < $index} {incr chain} {
+  set out_term [$block findBTerm "$out_port\[$chain\]"]
+  set net [$out_term getNet]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $out_term disconnect
+  $out_term connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [centre [$out_term getBBox]] x y
+  $buffer setLocation [expr {min($x, [$core xMax] - [[$buffer getMaster] getWidth])}] $y
+  $buffer setPlacementStatus PLACED
+}
+puts "scan_stitch: $index scan outputs buffered with [$port_buffer getName]"
+
 # Remove the tie cells that held the lane inputs and the outputs low
 foreach name [lsort -unique $tie_nets] {
   release_net $name

@@ -58,7 +58,6 @@ module dce_arbiter (
   logic [63:0]                    flit_bus;
   logic [2:0][63:0]               assembly;
   logic                           wdata_clock;
-  logic                           rsp_clock;
   logic                           rsp_valid;
   logic [5:0]                     rsp_tag;
   logic                           rsp_accept;
@@ -215,7 +214,7 @@ module dce_arbiter (
   assign reads_open = (reads_pending > {5'd0, rsp_valid});
   assign rsp_accept = cm_rsp_valid && reads_open;
 
-  // Count an accepted response one cycle late, from rsp_valid, so that cm_rsp_valid meets only one gate.
+  // Count an accepted response one cycle late, from rsp_valid, so that cm_rsp_valid reaches only one register.
   // reads_open takes that late response off again.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -226,14 +225,10 @@ module dce_arbiter (
   end
 
   // Route read responses by the lane number in the tag
-  dce_clock_gate u_rsp_gate (
-    .clock       (core_clk),
-    .enable      (rsp_accept),
-    .test_enable (scan_en),
-    .gated_clock (rsp_clock)
-  );
-
-  always_ff @(posedge rsp_clock) begin
+  // The response port registers take the port in every cycle, with no clock gate: an enable from cm_rsp_valid
+  // would meet a gate that is clocked ahead of the registers by its own branch of the tree, inside the port's
+  // budget. The lanes read the data only with lane_rsp_valid.
+  always_ff @(posedge core_clk) begin
     rsp_tag       <= cm_rsp_tag;
     lane_rsp_data <= cm_rsp_data;
   end

@@ -20,6 +20,7 @@ module dce_input (
   input  logic [7:0][5:0] lane_stream,
   input  logic [7:0]      lane_accept,
   input  logic [7:0]      lane_start,
+  input  logic [7:0]      lane_busy,
 
   // Beats to the hubs
   output logic [7:0]      beat_valid,
@@ -44,6 +45,7 @@ module dce_input (
   logic           hold_clock;
   logic           beat_clock;
   logic [7:0]     match;
+  logic [7:0]     starting;
   logic [7:0]     send_lane;
   logic           send;
   logic           drop;
@@ -82,9 +84,19 @@ module dce_input (
     end
   end
 
+  // A dispatched lane takes input once it has taken its start command, which the top sees as lane_busy.
+  // Until then a beat for its stream is dropped and counted, and the stream's first credits wait.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      starting <= '0;
+    end else begin
+      starting <= lane_start | (starting & ~lane_busy);
+    end
+  end
+
   // Look the stream up among the lanes that accept input
   for (genvar lane = 0; lane < 8; lane++) begin : g_match
-    assign match[lane]     = lane_accept[lane] && (lane_stream[lane] == hold_stream);
+    assign match[lane]     = lane_accept[lane] && !starting[lane] && (lane_stream[lane] == hold_stream);
     assign send_lane[lane] = hold_valid && match[lane] && (space[lane] != 2'd0);
   end
 
@@ -113,7 +125,8 @@ module dce_input (
     end
   end
 
-  // Count free lane buffers and credits owed, both two at the start of a stream
+  // Count free lane buffers and credits owed: two buffers at the start of a stream, and two credits once its
+  // lane takes input
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     assign has_pending[lane] = (pending[lane] != 2'd0);
 
@@ -123,11 +136,13 @@ module dce_input (
         pending[lane] <= 2'd0;
       end else if (lane_start[lane]) begin
         space[lane]   <= 2'd2;
-        pending[lane] <= 2'd2;
+        pending[lane] <= 2'd0;
       end else begin
         space[lane] <= space[lane] + {1'b0, beat_free[lane]} - {1'b0, send_lane[lane]};
         if (!lane_accept[lane]) begin
           pending[lane] <= 2'd0;
+        end else if (starting[lane]) begin
+          pending[lane] <= lane_busy[lane] ? 2'd2 : 2'd0;
         end else if (served[lane]) begin
           pending[lane] <= pending[lane] + {1'b0, beat_free[lane]} - (pending[lane][1] ? 2'd2 : 2'd1);
         end else begin

@@ -442,6 +442,7 @@ module dce_top (
     .lane_stream       (lane_stream),
     .lane_accept       (lane_stream_accept),
     .lane_start        (lane_start),
+    .lane_busy         (lane_busy),
     .beat_valid        (beat_valid),
     .beat_data         (beat_data),
     .beat_bytes        (beat_bytes),
