@@ -137,7 +137,8 @@ Compressed input, north edge, ``core_clk``
 A stream holds two input credits while it is resident. The NPU must send a
 beat of a stream only while it holds a credit for it, and spends one credit on
 each beat. When a stream becomes resident (after an open or a resume), two
-credits are returned for it. After that one credit is returned each time its
+credits are returned for it once its lane has taken the start command, a few
+cycles after the dispatch. After that one credit is returned each time its
 lane empties one of its two beat buffers. A beat sent with a credit always
 finds a free buffer in its lane, so the block never holds ``in_ready`` low
 and a lane that stops consuming input never stops the others. Credits stop
@@ -148,7 +149,8 @@ void once the stream leaves the lane.
 A beat is accepted, dropped and counted in ``DROP_COUNT`` when its stream is
 not resident, is ``CLOSING``, is ``SAVING`` and its lane has been seen at the
 safe point, or its lane has raised its final event, and also when its lane
-has no free buffer, which only a beat sent without a credit can meet. The
+has no free buffer or has not yet taken the stream's start command, which only
+a beat sent without a credit can meet. The
 first drop after ``DROP_COUNT`` is cleared raises a
 ``DROPPED`` event. A beat that reaches a lane after the lane has passed its
 safe point, but before the top has seen it there, is discarded by the lane
