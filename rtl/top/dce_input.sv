@@ -46,6 +46,8 @@ module dce_input (
   logic           beat_clock;
   logic [7:0]     match;
   logic [7:0]     starting;
+  logic [7:0]     wait_busy;
+  logic [7:0]     credit_out;
   logic [7:0]     send_lane;
   logic           send;
   logic           drop;
@@ -84,13 +86,18 @@ module dce_input (
     end
   end
 
-  // A dispatched lane takes input once it has taken its start command, which the top sees as lane_busy.
-  // Until then a beat for its stream is dropped and counted, and the stream's first credits wait.
+  // Hold a new stream's first credits until its lane has taken the start command (seen as lane_busy), and
+  // drop its beats until the cycle after the first credit leaves the port. Only a beat sent without a credit
+  // can arrive before that, and the lane would not yet take it.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      starting <= '0;
+      wait_busy  <= '0;
+      starting   <= '0;
+      credit_out <= '0;
     end else begin
-      starting <= lane_start | (starting & ~lane_busy);
+      wait_busy  <= lane_start | (wait_busy & ~lane_busy);
+      starting   <= lane_start | (starting & ~credit_out);
+      credit_out <= served & has_pending;
     end
   end
 
@@ -141,7 +148,7 @@ module dce_input (
         space[lane] <= space[lane] + {1'b0, beat_free[lane]} - {1'b0, send_lane[lane]};
         if (!lane_accept[lane]) begin
           pending[lane] <= 2'd0;
-        end else if (starting[lane]) begin
+        end else if (wait_busy[lane]) begin
           pending[lane] <= lane_busy[lane] ? 2'd2 : 2'd0;
         end else if (served[lane]) begin
           pending[lane] <= pending[lane] + {1'b0, beat_free[lane]} - (pending[lane][1] ? 2'd2 : 2'd1);
