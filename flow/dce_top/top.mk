@@ -94,8 +94,14 @@ top-picture: top-place
 # as the lane's ECO does, then fill, the final report and the GDS again
 # Routing only the changed nets on the routed top made the router count millions of violations against the
 # old wires in its first pass, so the second pass bounded it at six passes and left shorts.
-TOP_ECO_ARGS = ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 \
-  ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_ALL=1
+# Ahead of the repairs, flow/dce_top/eco_skew.tcl gives port registers that stand more than ECO_SKEW_TOLERANCE (ps)
+# from the mean clock arrival a buffer from a nearby clock net that brings them to it.
+# The slew margin covers the change from the repair's parasitics to the new route's (the third pass's ECO left
+# 233 slew violations at a margin of 0).
+TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 \
+  ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_ALL=1 \
+  ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_RADIUS=80 \
+  ECO_SKEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_SKEW_DRIVERS='BUFx12f_ASAP7_75t_*'
 top-eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)

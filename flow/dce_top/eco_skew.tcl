@@ -1,0 +1,231 @@
+# Top ECO hook: port registers onto clock branches near the mean arrival
+#
+# Reason (third pass, routed parasitics, slow corner): the leaf buffers of core_clk take their input
+# between 675 and 826 ps, so the port registers on the latest and earliest branches stood +99 and -76 ps
+# from the mean register arrival, against the port register skew limits of 62.5 ps (core_clk) and 50 ps
+# (ring_clk). The ring's reset delay register, pulled to its port at the west edge, hung 80 um from its
+# leaf buffer behind a long-wire repeater (+76 ps). Each such group of port registers on one leaf net gets
+# a clock buffer of its own beside it, driven from the nearby clock net of the same gate domain whose
+# arrival brings the group nearest the mean.
+#
+# Sourced by flow/common/eco.tcl after the parasitics are read and before the repairs.
+
+set eco_skew_block [ord::get_db_block]
+set eco_skew_dbu [$eco_skew_block getDbUnitsPerMicron]
+set eco_skew_tolerance $::env(ECO_SKEW_TOLERANCE)
+set eco_skew_radius [expr {$::env(ECO_SKEW_RADIUS) * $eco_skew_dbu}]
+set eco_skew_master [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)]
+if {$eco_skew_master eq "NULL"} {
+  error "eco_skew: no master $::env(ECO_SKEW_BUFFER)"
+}
+
+proc eco_skew_arrival {inst_name term_name} {
+  set pin [sta::find_pin "$inst_name/$term_name"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc eco_skew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Name the clock gate above a clock net, or the clock port for an ungated net
+proc eco_skew_domain {net} {
+  global eco_skew_domains
+  set name [$net getName]
+  if {[info exists eco_skew_domains($name)]} {
+    return $eco_skew_domains($name)
+  }
+  set driver [eco_skew_driver $net]
+  set domain none
+  if {$driver eq "NULL"} {
+    foreach bterm [$net getBTerms] {
+      set domain [$bterm getName]
+    }
+  } else {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set domain [$inst getName]
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set domain [eco_skew_domain [$iterm getNet]]
+          break
+        }
+      }
+    }
+  }
+  set eco_skew_domains($name) $domain
+  return $domain
+}
+
+# Find the port registers: ends of paths from the data inputs, starts of paths to the outputs
+set eco_skew_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode core_rst_n ring_rst_n cfg_rst_n}} {
+    lappend eco_skew_inputs $port
+  }
+}
+set eco_skew_ports {}
+foreach path [find_timing_paths -from $eco_skew_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  dict set eco_skew_ports [get_full_name $cell] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    continue
+  }
+  dict set eco_skew_ports [get_full_name [get_cells -of_objects $start]] 1
+}
+puts "eco_skew: [dict size $eco_skew_ports] cells at the ports"
+
+# Candidate driving nets: every clock net driven by a strong clock buffer, with its arrival and place
+set eco_skew_candidates {}
+foreach net [$eco_skew_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [eco_skew_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match $::env(ECO_SKEW_DRIVERS) [[$inst getMaster] getName]]} {
+    continue
+  }
+  set arrival [eco_skew_arrival [$inst getName] [[$driver getMTerm] getName]]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend eco_skew_candidates [list $net $arrival $x $y [eco_skew_domain $net]]
+}
+puts "eco_skew: [llength $eco_skew_candidates] clock nets to drive from"
+
+set eco_skew_index 0
+foreach clock {core_clk ring_clk} {
+  # Mean arrival over the top's own registers of the clock
+  set total 0.0
+  set count 0
+  set groups {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    incr count
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [dict exists $eco_skew_ports [get_full_name [get_cells -of_objects $pin]]]} {
+      dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
+    }
+  }
+  set mean [expr {$total / $count}]
+  puts [format "eco_skew: %s, %d registers, mean arrival %.1f ps, port registers on %d leaf nets" $clock $count $mean [dict size $groups]]
+
+  dict for {leaf members} $groups {
+    # Take the group's registers that stand outside the tolerance, all on one side of the mean
+    set late {}
+    set early {}
+    foreach member $members {
+      lassign $member iterm arrival
+      if {$arrival > $mean + $eco_skew_tolerance} {
+        lappend late $member
+      } elseif {$arrival < $mean - $eco_skew_tolerance} {
+        lappend early $member
+      }
+    }
+    set moved [expr {[llength $late] >= [llength $early] ? $late : $early}]
+    if {![llength $moved]} {
+      continue
+    }
+
+    # Delay through a leaf buffer and its wire, read off the present leaf
+    set leaf_net [$eco_skew_block findNet $leaf]
+    set driver [eco_skew_driver $leaf_net]
+    set driver_inst [$driver getInst]
+    set leaf_input ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set leaf_input [eco_skew_arrival [$driver_inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    set xs {}
+    set ys {}
+    set arrivals {}
+    foreach member $moved {
+      lassign $member iterm arrival
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      lappend arrivals $arrival
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set old [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$leaf_input eq ""} {
+      set stage 40.0
+    } else {
+      set stage [expr {$old - $leaf_input}]
+    }
+
+    # Pick the nearby net of the same domain that brings the group nearest the mean
+    set domain [eco_skew_domain $leaf_net]
+    set best ""
+    set best_cost inf
+    foreach candidate $eco_skew_candidates {
+      lassign $candidate net arrival cx cy cdomain
+      if {$cdomain ne $domain || $net eq $leaf_net} {
+        continue
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance > $eco_skew_radius} {
+        continue
+      }
+      set cost [expr {abs($arrival + $stage - $mean) + 0.1 * $distance / $eco_skew_dbu}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      puts "eco_skew: no clock net within reach of the [llength $moved] port registers on $leaf"
+      continue
+    }
+    lassign $best net arrival cx cy
+    set expected [expr {$arrival + $stage}]
+    if {abs($expected - $mean) >= abs($old - $mean)} {
+      puts [format "eco_skew: %s kept, %d port registers at %+.1f ps, best %s at %+.1f ps" $leaf [llength $moved] \
+        [expr {$old - $mean}] [$net getName] [expr {$expected - $mean}]]
+      continue
+    }
+
+    # Buffer the group from that net
+    set buffer [odb::dbInst_create $eco_skew_block $eco_skew_master eco_skew_buf_$eco_skew_index]
+    set output [odb::dbNet_create $eco_skew_block eco_skew_net_$eco_skew_index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach member $moved {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco_skew: %s for %d port registers of %s, from %s (%.0f um away): %+.1f ps expected, %+.1f ps before" \
+      [$buffer getName] [llength $moved] $leaf [$net getName] [expr {(abs($cx - $x) + abs($cy - $y)) / double($eco_skew_dbu)}] \
+      [expr {$expected - $mean}] [expr {$old - $mean}]]
+    incr eco_skew_index
+  }
+}
+puts "eco_skew: $eco_skew_index buffers"
