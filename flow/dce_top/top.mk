@@ -96,9 +96,8 @@ top-picture: top-place
 # old wires in its first pass, so the second pass bounded it at six passes and left shorts.
 # Ahead of the repairs, flow/dce_top/eco_skew.tcl gives port registers that stand more than ECO_SKEW_TOLERANCE (ps)
 # from the mean clock arrival a buffer from a nearby clock net that brings them to it.
-# The slew margin covers the change from the repair's parasitics to the new route's (the third pass's ECO left
-# 233 slew violations at a margin of 0).
-TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 \
+# The slew and setup margins cover the change from the repair's parasitics to the new route's.
+TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
   ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_ALL=1 \
   ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_RADIUS=80 \
   ECO_SKEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_SKEW_DRIVERS='BUFx12f_ASAP7_75t_*'
