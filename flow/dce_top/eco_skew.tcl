@@ -229,3 +229,79 @@ foreach clock {core_clk ring_clk} {
   }
 }
 puts "eco_skew: $eco_skew_index buffers"
+
+# Split every clock net whose sinks see more than ECO_CLOCK_SLEW (ps) at the slow corner
+# Reason (third pass): the clock slew limit of 60 ps at the typical corner failed on 76 pins, leaf nets up to
+# 106 um long behind one buffer (the arbiter's assembly and write-data registers, some hub registers), whose
+# wire sets the slew at every corner alike. The half of the sinks farther from the driver gets a buffer of
+# the driver's master from the same parent net, so its arrival stays that of its neighbours.
+set eco_slew_split 0
+foreach net [$eco_skew_block getNets] {
+  # The lane trunk is balanced by cts_post.tcl and stays as it is
+  if {[$net getSigType] ne "CLOCK" || [string match eco_skew_net_* [$net getName]] || [string match lane_clock_* [$net getName]]} {
+    continue
+  }
+  set driver [eco_skew_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set parent NULL
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && $pin ne "NULL"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 2 || $parent eq "NULL"} {
+    continue
+  }
+
+  # Cut the sinks across the longer side of their box, and move the half farther from the driver
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low_centre [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / double([llength $low])}]
+  set high_centre [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / double([llength $high])}]
+  set moved [expr {abs($low_centre - $driver_position) > abs($high_centre - $driver_position) ? $low : $high}]
+
+  set buffer [odb::dbInst_create $eco_skew_block $master eco_slew_buf_$eco_slew_split]
+  set output [odb::dbNet_create $eco_skew_block eco_slew_net_$eco_slew_split]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  foreach sink $moved {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $output
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / double([llength $moved]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / double([llength $moved]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "eco_skew: %s takes %d of %d sinks of %s (%.1f ps)" [$buffer getName] [llength $moved] [llength $sinks] \
+    [$net getName] $worst]
+  incr eco_slew_split
+}
+puts "eco_skew: $eco_slew_split clock nets split for slew"
