@@ -155,6 +155,24 @@ RTL changes after the freeze
   queues, the slot packing and the port register all stood at that point,
   and ``tok_ready`` reached every queue register.
 
+* The arbiter's response port registers (``rsp_tag``, ``lane_rsp_data``)
+  take the context-memory port in every cycle, without a clock gate. Their
+  gate was enabled from ``cm_rsp_valid`` and was clocked ahead of its
+  registers by its own branch of the tree, so the enable missed setup in
+  every top pass (-341.9, -189.9 and -78.6 ps at SS, design review C10).
+  The lanes read the data only with ``lane_rsp_valid``, so nothing changes at
+  the ports.
+
+* The input distribution holds a new stream's first credits until its lane
+  has taken the start command (``lane_busy`` seen), and drops and counts the
+  stream's beats up to the cycle after its first credit leaves the port. Before
+  the change, a beat sent without a credit that reached the holding register
+  one cycle after the dispatch went to a lane that did not yet take input, was
+  discarded uncounted and left the lane's free-buffer count one low, so a
+  later credited beat was dropped (design review C17, top bench
+  ``+test=dispatch +beat_after_dispatch``). The interfaces document gives
+  the new rule.
+
 Clocking and resets
 -------------------
 
