@@ -4,9 +4,11 @@
 # between 675 and 826 ps, so the port registers on the latest and earliest branches stood +99 and -76 ps
 # from the mean register arrival, against the port register skew limits of 62.5 ps (core_clk) and 50 ps
 # (ring_clk). The ring's reset delay register, pulled to its port at the west edge, hung 80 um from its
-# leaf buffer behind a long-wire repeater (+76 ps). Each such group of port registers on one leaf net gets
-# a clock buffer of its own beside it, driven from the nearby clock net of the same gate domain whose
-# arrival brings the group nearest the mean.
+# leaf buffer behind a long-wire repeater (+76 ps). In the fourth pass a ring register stood 264 ps after
+# its scan neighbour, four repeaters from its leaf buffer, and hold repair left -133.8 ps on its scan input.
+# Each group of such registers on one leaf net (port registers over ECO_SKEW_TOLERANCE from the mean, any
+# register over ECO_SKEW_OUTLIER) gets a clock buffer of its own beside it, driven from the nearby clock net
+# of the same gate domain whose arrival brings the group nearest the mean.
 #
 # Sourced by flow/common/eco.tcl after the parasitics are read and before the repairs.
 
@@ -105,17 +107,31 @@ foreach net [$eco_skew_block getNets] {
   if {$arrival eq ""} {
     continue
   }
+
+  # Leave alone the nets that clock a gate, whose delay the gate balance has set
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {$gates} {
+    continue
+  }
   lassign [$driver getAvgXY] found x y
   lappend eco_skew_candidates [list $net $arrival $x $y [eco_skew_domain $net]]
 }
 puts "eco_skew: [llength $eco_skew_candidates] clock nets to drive from"
 
+# Each net drives one new buffer at most, so that its own sinks keep their arrival
 set eco_skew_index 0
+set eco_skew_used {}
 foreach clock {core_clk ring_clk} {
   # Mean arrival over the top's own registers of the clock
   set total 0.0
   set count 0
   set groups {}
+  set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} {
@@ -124,13 +140,23 @@ foreach clock {core_clk ring_clk} {
     set arrival [get_property $pin arrival_max_rise]
     set total [expr {$total + $arrival}]
     incr count
+    lappend arrivals [list $inst $arrival [get_full_name [get_cells -of_objects $pin]]]
+  }
+  set mean [expr {$total / $count}]
+
+  # Port registers outside the tolerance, and any register that stands far out (hold on its scan input)
+  foreach entry $arrivals {
+    lassign $entry inst arrival name
     set iterm [$inst findITerm CLK]
-    if {$iterm ne "NULL" && [dict exists $eco_skew_ports [get_full_name [get_cells -of_objects $pin]]]} {
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set port [dict exists $eco_skew_ports $name]
+    if {($port && abs($arrival - $mean) > $eco_skew_tolerance) || abs($arrival - $mean) > $::env(ECO_SKEW_OUTLIER)} {
       dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
     }
   }
-  set mean [expr {$total / $count}]
-  puts [format "eco_skew: %s, %d registers, mean arrival %.1f ps, port registers on %d leaf nets" $clock $count $mean [dict size $groups]]
+  puts [format "eco_skew: %s, %d registers, mean arrival %.1f ps, registers to move on %d leaf nets" $clock $count $mean [dict size $groups]]
 
   dict for {leaf members} $groups {
     # Take the group's registers that stand outside the tolerance, all on one side of the mean
@@ -184,7 +210,7 @@ foreach clock {core_clk ring_clk} {
     set best_cost inf
     foreach candidate $eco_skew_candidates {
       lassign $candidate net arrival cx cy cdomain
-      if {$cdomain ne $domain || $net eq $leaf_net} {
+      if {$cdomain ne $domain || $net eq $leaf_net || [dict exists $eco_skew_used [$net getName]]} {
         continue
       }
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
@@ -198,13 +224,13 @@ foreach clock {core_clk ring_clk} {
       }
     }
     if {$best eq ""} {
-      puts "eco_skew: no clock net within reach of the [llength $moved] port registers on $leaf"
+      puts "eco_skew: no clock net within reach of the [llength $moved] registers on $leaf"
       continue
     }
     lassign $best net arrival cx cy
     set expected [expr {$arrival + $stage}]
     if {abs($expected - $mean) >= abs($old - $mean)} {
-      puts [format "eco_skew: %s kept, %d port registers at %+.1f ps, best %s at %+.1f ps" $leaf [llength $moved] \
+      puts [format "eco_skew: %s kept, %d registers at %+.1f ps, best %s at %+.1f ps" $leaf [llength $moved] \
         [expr {$old - $mean}] [$net getName] [expr {$expected - $mean}]]
       continue
     }
@@ -222,7 +248,8 @@ foreach clock {core_clk ring_clk} {
     }
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    puts [format "eco_skew: %s for %d port registers of %s, from %s (%.0f um away): %+.1f ps expected, %+.1f ps before" \
+    dict set eco_skew_used [$net getName] 1
+    puts [format "eco_skew: %s for %d registers of %s, from %s (%.0f um away): %+.1f ps expected, %+.1f ps before" \
       [$buffer getName] [llength $moved] $leaf [$net getName] [expr {(abs($cx - $x) + abs($cy - $y)) / double($eco_skew_dbu)}] \
       [expr {$expected - $mean}] [expr {$old - $mean}]]
     incr eco_skew_index

@@ -99,7 +99,7 @@ top-picture: top-place
 # The slew and setup margins cover the change from the repair's parasitics to the new route's.
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
   ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_ALL=1 \
-  ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_RADIUS=80 \
+  ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_OUTLIER=60 ECO_SKEW_RADIUS=80 \
   ECO_SKEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_SKEW_DRIVERS='BUFx12f_ASAP7_75t_*' ECO_CLOCK_SLEW=62
 top-eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
