@@ -429,11 +429,44 @@ from ``cm_rsp_valid`` in both runs, and the hold pass on routed layers
 made it worse in the trial. That gate (C10) needs its own answer in the
 same pass as the repeaters. The trial was not routed in detail.
 
+ECO on the third pass
+~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco`` of commit 3877ba7 (the ECO settings before commit 5710be4,
+slew margin 0, no clock hook) was run on this layout on eight threads. Its
+repairs, on parasitics extracted in the session, took 5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the ECO's own view
+     - Before
+     - After the repairs
+   * - Setup, worst / TNS
+     - -96.4 ps / -0.69 ns
+     - 0.0 ps / 0.0 ns (11 cells resized)
+   * - Hold, worst / TNS
+     - -77.6 ps / -28.1 ns
+     - +7.3 ps / 0.0 ns (3,038 hold buffers)
+   * - Slew violations
+     - 1,281
+     - 233 (600 buffers, 110 cells resized)
+
+The detailed route of the whole top from the kept guides then did not
+converge: 40,637, 13,980, 11,981, 4,718, 4,017 and 3,859 violations after
+its first six passes, and about 3,700 in the seventh, after 150 minutes at
+21.8 GB. The third pass's own route had 537 after its fourth pass. The run
+was stopped there so that the fourth pass could be routed, and no repaired
+layout exists. The route from the guides of an incremental global route is
+the weak step of the ECO at the top (C15): its 3,759 new or resized cells
+stand in rows that the first route had already filled, and the incremental
+route that made their guides does not spread congestion as the full global
+route does.
+
 Not run
 ~~~~~~~
 
-The top's ECO was not run on this layout, so no hold or slew repair has
-been made on its extracted parasitics. The ``drc`` check was started on its
+No repaired layout of the third pass exists (see above). The ``drc`` check was started on its
 own (``--only drc``, eight threads) and read about 14 of the deck's windows
 a minute, some 530 in its first 40 minutes. It was stopped with the session,
 so the third pass has no DRC figure. The lane's sign-off run lies outside the top's
