@@ -457,11 +457,12 @@ converge: 40,637, 13,980, 11,981, 4,718, 4,017 and 3,859 violations after
 its first six passes, and about 3,700 in the seventh, after 150 minutes at
 21.8 GB. The third pass's own route had 537 after its fourth pass. The run
 was stopped there so that the fourth pass could be routed, and no repaired
-layout exists. The route from the guides of an incremental global route is
-the weak step of the ECO at the top (C15): its 3,759 new or resized cells
-stand in rows that the first route had already filled, and the incremental
-route that made their guides does not spread congestion as the full global
-route does.
+layout exists. The route from the guides is the weak step of the ECO at the
+top (C15). Where its violations stood was not read, since the router writes
+its marker report only at the end. One likely cause, not checked, is that
+the 3,759 new or resized cells stand in rows that the first route had
+already filled, and the incremental global route that made their guides
+does not spread congestion as the full global route does.
 
 Not run
 ~~~~~~~
