@@ -28,7 +28,9 @@ set route_args {}
 if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
   set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args
+# Write the markers every fifth pass too, to see where a route that does not converge is stuck
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
+  -drc_report_iter_step 5 {*}$route_args
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
