@@ -143,4 +143,10 @@ puts "eco: [dict size $dirty] nets to route again ($markers under markers), $des
 
 # Route the changed nets globally and keep their guides for the detailed route's own session
 global_route -end_incremental
+
+# Or route every net globally again, with the flow's congestion passes, for a detailed route of the whole block
+if {[info exists ::env(ECO_GLOBAL_ROUTE_FULL)] && $::env(ECO_GLOBAL_ROUTE_FULL)} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  puts "eco: every net routed globally again"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -97,8 +97,10 @@ top-picture: top-place
 # Ahead of the repairs, flow/dce_top/eco_skew.tcl gives port registers that stand more than ECO_SKEW_TOLERANCE (ps)
 # from the mean clock arrival a buffer from a nearby clock net that brings them to it.
 # The slew and setup margins cover the change from the repair's parasitics to the new route's.
+# The detailed route starts from a full global route: from the guides of the incremental one, the third pass's
+# ECO route stalled at about 3,700 violations after seven passes.
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
-  ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_ALL=1 \
+  ECO_HOLD_BUFFER_PERCENT=10 ECO_ROUTE_ALL=1 ECO_GLOBAL_ROUTE_FULL=1 \
   ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_OUTLIER=60 ECO_SKEW_RADIUS=80 \
   ECO_SKEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_SKEW_DRIVERS='BUFx12f_ASAP7_75t_*' ECO_CLOCK_SLEW=62
 top-eco:
