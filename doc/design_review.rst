@@ -412,10 +412,12 @@ in the plan (RTL changes after the freeze).
        1.53 ns), a buffered test-enable tree. Setup after global route still
        -277.4 ps at the arbiter's cloned gates, whose registers the placer
        left over the lanes. With the pull-back of stranded cells, the third
-       pass on run 6's views reads -78.6 ps on that gate in sign-off. Open:
-       the gate's clock arrives early in its tree, and its enable comes from
-       a port with a 680 ps budget. In the trial with trunk repeaters the
-       same enable read -238.3 ps after global route.
+       pass on run 6's views reads -78.6 ps on that gate in sign-off. In the
+       trial with trunk repeaters the same enable read -238.3 ps after
+       global route. Fixed in the fourth pass: the gate is gone, the
+       response port registers take the port in every cycle (RTL change
+       after the freeze), and setup after the tree read +5.9 ps
+       (runs/dce_top_pass4.rst).
    * - C11
      - Hold -175.4 ps at SS and 2,122 endpoints at FF, mostly scan inputs,
        behind the lanes' and hubs' skew (top, second pass).
@@ -494,5 +496,10 @@ in the plan (RTL changes after the freeze).
      - The top holds back, or drops and counts, a beat for a lane that does
        not yet take input, without charging that lane's free-buffer count.
      - Top ``+test=dispatch +beat_after_dispatch``
-     - open: the RTL is unchanged, and the run's default sweep stops at the
-       dispatch cycle.
+     - fixed in the RTL (commits bdaa126 and a666bec, RTL changes after the
+       freeze): a new stream's first credits wait until its lane has taken
+       the start command, and its beats are dropped and counted up to the
+       cycle after the first credit leaves the port. The interfaces
+       document gives the rule. With that RTL the sixteen top bench runs
+       pass, and ``+test=dispatch +beat_after_dispatch`` passes where it
+       failed before. The fourth pass is built on it.

@@ -700,6 +700,25 @@ later clock through a buffer on each of their leaf nets, with its reason in
 the file. The second round then signed the lane off at +7.3 ps
 (``runs/dce_lane_pass6.rst``).
 
+At the top, ``top-eco`` sources ``flow/dce_top/eco_skew.tcl`` before the
+repairs. It finds the port registers from the timing paths of the data ports
+and reads every register's clock arrival at the slow corner against the
+mean of its clock. Each group of registers on one leaf net that stands more
+than ``ECO_SKEW_TOLERANCE`` (30 ps) from the mean, port registers only, or
+more than ``ECO_SKEW_OUTLIER`` (60 ps), any register, gets a clock buffer of
+its own beside it, driven from the clock net of the same gate domain within
+``ECO_SKEW_RADIUS`` (80 um) whose arrival brings the group nearest the mean.
+A net drives one such buffer at most, and nets that clock a gate are left
+alone. The hook then splits every clock net whose sinks see more than
+``ECO_CLOCK_SLEW`` (62 ps) at the slow corner, which at the top's leaf nets
+reads about 60 ps at the typical corner: the half of its sinks farther from
+the driver gets a buffer of the driver's master from the same parent net.
+The lane clock trunk is left as ``cts_post.tcl`` balanced it. The top's ECO
+also routes every net globally again with the flow's congestion passes
+(``ECO_GLOBAL_ROUTE_FULL``) before the detailed route of the whole top,
+since from the incremental route's guides the third pass's ECO route stalled
+at about 3,700 violations after seven passes (``runs/dce_top_pass3.rst``).
+
 A trial at the top also padded the 3,955 cells of the token merge's crowded
 output patch by two sites and legalized them again, and ripped up the 5,067
 nets under the router's markers. Cells moved by up to 94.8 um, and the
