@@ -712,7 +712,7 @@ A net drives one such buffer at most, and nets that clock a gate are left
 alone. The hook then splits every clock net whose sinks see more than
 ``ECO_CLOCK_SLEW`` (62 ps) at the slow corner, close to the typical
 corner's limit of 60 ps because the wire sets most of these slews at every
-corner (the third pass read 120.2 ps at SS and 114.1 ps at TT at the
+corner (the third pass read at worst 120.2 ps at SS and 114.1 ps at TT on the
 arbiter's assembly registers): the half of its sinks farther from
 the driver gets a buffer of the driver's master from the same parent net.
 The lane clock trunk is left as ``cts_post.tcl`` balanced it. The top's ECO
