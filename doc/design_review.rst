@@ -432,7 +432,12 @@ in the plan (RTL changes after the freeze).
        over 181 ps, behind one unbuffered 230 um trunk net. Repeaters on the
        trunk (commit 3877ba7) put them within 34 ps in a trial to global
        route, where hold after the repairs read -68.6 ps (-74.8 without
-       them); not yet routed. No ECO on the routed top yet.
+       them). The fourth pass, with the repeaters, reads hold -195.0 ps at
+       FF on 662 endpoints (TNS -7.86 ns, against -28.1 ns in the third
+       pass) before its ECO, the worst on one ring register behind four
+       long-wire repeaters. Its ECO's repairs reached +10.0 ps with 2,062
+       buffers in their own timing; the routed result is not yet read.
+       Open.
    * - C12
      - Static drop 5.16% on VDD and 4.68% on VSS against 2% (top, second
        pass).
@@ -452,7 +457,12 @@ in the plan (RTL changes after the freeze).
        worst clock-pin slew 79.3 ps at SS after the tree (191.5 before).
        Third pass on run 6's views in sign-off: port register skew 91.8 ps
        (38 registers) and clock slew 114.1 ps at TT on 76 pins, worst at the
-       arbiter's assembly registers. Open.
+       arbiter's assembly registers. Fourth pass before its ECO: 84.4 ps on
+       ``core_clk`` (16 registers), 303.4 ps on ``ring_clk`` (one ring
+       register behind four long-wire repeaters), clock slew 124.3 ps at TT
+       on 70 pins. The top's ECO now moves such registers to nearer clock
+       nets and splits slow clock nets (``flow/dce_top/eco_skew.tcl``); its
+       result is not yet read. Open.
    * - C14
      - Removal -53.9 ps on the ring reset synchronizer in shift, 20 scan
        inputs without a port buffer, 2 pins over capacitance (top, second
@@ -464,7 +474,10 @@ in the plan (RTL changes after the freeze).
        removal in shift +4.8 ps after the tree. Third pass in sign-off:
        2 scan outputs without a port buffer, removal -19.8 ps in shift at FF
        on the core reset synchronizer, shift hold -99.3 ps on the ring reset
-       delay. Open.
+       delay. Fixed in the fourth pass: a port buffer on every scan output,
+       the reset pins hold-timed in the flow when ``test_mode`` is free, and
+       sign-off reads no removal miss, no reset path among the hold misses
+       in shift and no scan port without a buffer (runs/dce_top_pass4.rst).
    * - C15
      - The top's detailed route was stopped after five passes, and its ECO
        stage cannot route a routed database.
@@ -473,8 +486,11 @@ in the plan (RTL changes after the freeze).
        and routes from the kept guides, as the lane's does.
      - Top third pass, ``make top-eco``
      - routing fixed: the third pass's detailed route converged to no
-       violation in 99 minutes. ``make top-eco`` (routing from the kept
-       guides) not yet run on it.
+       violation in 99 minutes, the fourth pass's in 108. The ECO's route is
+       open: on the third pass, from the incremental global route's guides,
+       it stalled at about 3,700 violations after seven passes and was
+       stopped. The ECO now routes every net globally again first; that is
+       not yet run to its end.
    * - C16
      - Flat timing has not been run on a signed-off pair of netlists.
      - major

@@ -35,39 +35,42 @@ command tables and stands stacked macros 2.16 um apart. On run 5's netlist
 register skew from 93.1 to 29.4 ps, the router's markers from 8 to 0 and the
 slew misses from 15 to 0.
 
-The top's third pass was built on the new RTL and the routed views of
-run 6 (`runs/dce_top_pass3.rst`). Its detailed route converged to no
-violation, and in sign-off `routing`, `lvs` and `ir` (0.92% on VDD and
-1.28% on VSS) now pass. Its timing is open: setup -96.4 ps at SS on 26
-endpoints, hold -49.6 ps at SS and -77.6 ps at FF, mostly on scan inputs.
-No ECO has been run on it yet.
+The top's fourth pass (`runs/dce_top_pass4.rst`) was built on two RTL
+changes made for closure findings C10 and C17 (the arbiter's response port
+registers without a clock gate, and a new stream's beats and first credits
+held back until its lane has taken the start command), repeaters on the
+lane clock trunk and a port buffer on every scan output. Its detailed route
+converged to no violation. Its sign-off run without the function checks and
+`drc` (commit 854f672): `lvs` and `ir` pass; setup -17.7 ps at SS on 2
+endpoints (third pass -96.4 ps on 26); hold -195.0 ps at FF on 662
+endpoints (third pass -77.6 ps on 1,556), the worst on one ring register
+whose clock arrives through four long-wire repeaters. Its ECO was started
+and had not ended when this was written.
 
 What stands between this and sign-off:
 
 - Nothing at the lane. Its margins are thin (setup +7.3 ps at SS, hold
   +6.3 ps at FF), and the bit reader and the stream record still stand at
   the east edge, away from the command tables and the prefix decoder.
-- The top's timing: the scheduler's base registers and the arbiter's
-  response gate (setup), hold on scan inputs and the scheduler's command
-  queue, port register skew (91.8 ps against 62.5) and clock slew at TT,
-  1,279 slew pins at SS, two scan outputs without a port buffer, and
-  `drc` on the third pass's GDS. The next pass adds repeaters on the lane
-  clock trunk, which took the lane clock pins' spread at global route from
-  181 to 34 ps in a trial; then the top's ECO.
-- A beat that the NPU sends without a credit and that reaches the holding
-  register one cycle after its stream's dispatch is lost without being
-  counted, and the lane's free-buffer count stays one low for the stream's
-  residency (top bench `+test=dispatch +beat_after_dispatch`, listed in the
-  testbench guide). The RTL is not changed yet.
+- The top's ECO on the fourth pass. Its repairs took setup to +4.3 ps, hold
+  to +10.0 ps (2,062 buffers) and slew violations from 950 to 26 in their own
+  timing, after its clock hook moved 85 groups of registers to clock nets
+  nearer the mean arrival (port register skew 84.4 ps on `core_clk` and
+  303.4 ps on `ring_clk` before it) and split 73 clock nets for slew (124.3
+  ps at TT before it). On the third pass the ECO's detailed route from the
+  incremental global route's guides did not converge (about 3,700 violations
+  after seven passes), so the ECO now routes every net globally again first.
+- `drc` at the top, which takes hours and has not been read since the
+  second pass.
 
 ## Targets and results
 
 Slacks rest on the SRAMs' typical-only views, so they are estimates. The
 signed lane is run 6 (RTL and flow of commit 8d5e64f, both ECO rounds,
-sign-off from commit f132a8f, `runs/dce_lane_pass6.rst`). The top's third
-pass was built with the flow of commit 7486010 on run 6's views and judged
-by sign-off from commit 3877ba7 without the function checks and `drc`
-(`runs/dce_top_pass3.rst`).
+sign-off from commit f132a8f, `runs/dce_lane_pass6.rst`). The top's fourth
+pass was built with the RTL and flow of commit a666bec on run 6's views and
+judged before its ECO by sign-off from commit 854f672 without the function
+checks and `drc` (`runs/dce_top_pass4.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -78,12 +81,12 @@ by sign-off from commit 3877ba7 without the function checks and `drc`
 | Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 36,940 synthesized with scan ports (signoff `size`, third pass; 35,578 in the second, before the merge split) | top RTL; top level, Size |
 | Lane utilization | 52%, routed | 52.37% | run 6 signed, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -96.4 ps routed (26 endpoints, TNS -0.75 ns) | lane run 6, signed (commit f132a8f); top third pass (signoff `slack`) |
-| core_clk, TT | slack >= 0 | lane: +163.1 ps; top: +55.2 ps | same |
-| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -49.6 ps at SS, -77.6 ps at FF (1,556 endpoints, 1,312 of them scan inputs), -99.3 ps in shift | same |
-| Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.92% (VDD), 1.28% (VSS) from the bumps | signoff `ir`, lane run 6, top third pass |
+| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -17.7 ps routed (2 endpoints, TNS -0.02 ns) | lane run 6, signed (commit f132a8f); top fourth pass before its ECO (signoff `slack`) |
+| core_clk, TT | slack >= 0 | lane: +163.1 ps; top: +117.5 ps | same |
+| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -150.5 ps at SS, -195.0 ps at FF (662 endpoints, TNS -7.86 ns), the same in shift, worst on one ring register's scan input | same |
+| Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.97% (VDD), 1.27% (VSS) from the bumps | signoff `ir`, lane run 6, top fourth pass |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.7% (third pass) | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS passes and the router left no violation (third pass), `drc` not yet read on it | lane run 6; top third pass |
+| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS passes and the router left no violation (third and fourth pass), `drc` not yet read on either | lane run 6; top fourth pass |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 26 and 14 (split lane and merge) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.4% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
