@@ -58,3 +58,80 @@ through four long-wire repeaters after its leaf buffer, and hold repair left
 it at -133.8 ps at global route. ``flow/dce_top/eco_skew.tcl`` now gives a
 register that stands over 60 ps from the mean clock arrival a buffer of its
 own from a nearby clock net.
+
+Sign-off before the ECO
+-----------------------
+
+``signoff run signoff/dce_top.toml`` was run from commit 854f672 on the
+physical and timing checks (``--only`` with lock, design, size, equiv,
+structure, crossings, placement, macros, grid, routing, power, ir, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, levels and goals, six threads, beside the ECO's repairs). The
+function checks, ``rtl``, ``gatesim`` and ``drc`` were left out. Those that
+had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - Third pass
+     - Fourth pass, before its ECO
+   * - Setup, func SS / TT / FF
+     - -96.4 ps (26 endpoints) / +55.2 / +133.0 ps
+     - -17.7 ps (2 endpoints, TNS -0.02 ns) / +117.5 / +163.1 ps
+   * - Hold, func SS / TT / FF
+     - -49.6 / -61.5 / -77.6 ps (1,556 endpoints at FF)
+     - -150.5 / -177.5 / -195.0 ps (29, 153 and 662 endpoints, TNS at FF
+       -7.86 ns)
+   * - Hold and removal, shift
+     - hold -99.3 ps (ring reset delay), removal -19.8 ps
+     - no reset path among the misses, no removal miss; the scan input
+       above at -195.0 ps
+   * - LVS, static IR drop VDD / VSS
+     - pass, 0.92% / 1.28%
+     - pass, 0.97% / 1.27%
+   * - Port register skew, SS
+     - 91.8 ps core, 71.5 ps ring
+     - 84.4 ps core (16 registers, ``u_input/hold_data[246]``), 303.4 ps
+       ring (``u_ring_stage0/data_out[507]``)
+   * - Clock slew, TT
+     - 114.1 ps on 76 pins
+     - 124.3 ps on 70 pins (``u_input/hold_data[246]``)
+   * - Slew over 0.32 ns, SS / TT / FF
+     - 1,279 / 391 / 354 pins
+     - 950 / 203 / 165 pins, worst 0.942 ns at ``u_hub0/_1414_/A``
+   * - Scan ports without a port buffer
+     - 2
+     - none
+
+Size, structure, placement, equiv, crossings, design, parasitics, corners,
+grid, power, macros, exceptions, constrained, sdc, lvs and ir pass. The
+``routing``, ``levels`` and ``goals`` checks had not ended. The worst setup
+path runs from the register port's address register into an event-queue
+entry gate's enable.
+
+ECO
+---
+
+``make top-eco`` (commit 854f672) was started on this layout. Its clock hook
+moved 85 groups of registers to clock nets nearer the mean arrival and split
+73 clock nets for slew. Its repairs then read, in their own timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the ECO's own view
+     - Before
+     - After the repairs
+   * - Setup, worst / TNS
+     - -42.6 ps / -0.37 ns
+     - +4.3 ps / 0.0 ns
+   * - Hold, worst / TNS
+     - -195.0 ps / -7.76 ns
+     - +10.0 ps / 0.0 ns (2,062 hold buffers)
+   * - Slew violations
+     - 950
+     - 26 (890 buffers, 274 cells resized)
+
+Its global and detailed route had not ended when this record was written,
+so the repaired layout is not yet judged.

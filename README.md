@@ -11,8 +11,8 @@ eight times under a top (`dce_top`).
 
 ![Routed top, lanes in grey, the spine's cells coloured by module](runs/dce_top_route.png)
 
-The routed top of the third pass (`runs/dce_top_pass3.rst`), 919.8 x 445.9
-um, with the eight signed lanes of run 6 (`runs/dce_lane_route.png`,
+The routed top of the fourth pass before its ECO (`runs/dce_top_pass4.rst`),
+919.8 x 445.9 um, with the eight signed lanes of run 6 (`runs/dce_lane_route.png`,
 219.5 x 175.0 um) in grey.
 
 ## Status
