@@ -87,9 +87,9 @@ had ended when this record was written:
      - hold -99.3 ps (ring reset delay), removal -19.8 ps
      - no reset path among the misses, no removal miss; the scan input
        above at -195.0 ps
-   * - LVS, static IR drop VDD / VSS
-     - pass, 0.92% / 1.28%
-     - pass, 0.97% / 1.27%
+   * - Routing, LVS, static IR drop VDD / VSS
+     - pass, pass, 0.92% / 1.28%
+     - pass, pass, 0.97% / 1.27%
    * - Port register skew, SS
      - 91.8 ps core, 71.5 ps ring
      - 84.4 ps core (16 registers, ``u_input/hold_data[246]``), 303.4 ps
@@ -105,8 +105,10 @@ had ended when this record was written:
      - none
 
 Size, structure, placement, equiv, crossings, design, parasitics, corners,
-grid, power, macros, exceptions, constrained, sdc, lvs and ir pass. The
-``routing``, ``levels`` and ``goals`` checks had not ended. The worst setup
+grid, power, macros, exceptions, constrained, sdc, routing, lvs and ir
+pass (18 checks, 51 minutes). As in the third pass, ``levels`` fails because
+the lane's own sign-off run lies outside the top's sign-off folder, and
+``goals`` because a run without the bench measures no bench figure. The worst setup
 path runs from the register port's address register into an event-queue
 entry gate's enable.
 
