@@ -5,6 +5,16 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Keep out the cells that every stage of the flow leaves out
+# Without this the ECO's slew repair drove routed wires of up to 190 um from HB1xp67 cells (fourth pass).
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Estimate every net from its placement, then read the extracted parasitics over the nets that exist
+# The resizer estimates the nets that it makes or changes from their placement. With only the extracted
+# parasitics it timed them with no wire at all, and its +4.3 ps became -584.9 ps on the routed ECO (fourth pass).
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
 # Read the extracted parasitics for each corner, or extract them here
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   foreach corner $::env(CORNERS) {
@@ -150,3 +160,12 @@ if {[info exists ::env(ECO_GLOBAL_ROUTE_FULL)] && $::env(ECO_GLOBAL_ROUTE_FULL)}
   puts "eco: every net routed globally again"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+
+# Time the new global route, and stop ahead of the detailed route when setup has fallen below ECO_STOP_SETUP (ps)
+estimate_parasitics -global_routing
+eco_report "after global route"
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {[info exists ::env(ECO_STOP_SETUP)] && $worst_setup < $::env(ECO_STOP_SETUP)} {
+  error [format "eco: setup %.1f ps on the global route, below %s ps, so the detailed route is not started" \
+    $worst_setup $::env(ECO_STOP_SETUP)]
+}

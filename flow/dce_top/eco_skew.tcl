@@ -8,7 +8,9 @@
 # its scan neighbour, four repeaters from its leaf buffer, and hold repair left -133.8 ps on its scan input.
 # Each group of such registers on one leaf net (port registers over ECO_SKEW_TOLERANCE from the mean, any
 # register over ECO_SKEW_OUTLIER) gets a clock buffer of its own beside it, driven from the nearby clock net
-# of the same gate domain whose arrival brings the group nearest the mean.
+# of the same gate domain whose arrival brings the group nearest the mean. A group is at most ECO_SKEW_SPREAD
+# (um) across: in the fourth pass's ECO one buffer took six registers and a seventh 100 um away, whose clock
+# then came 106 ps late through the new wire (hold -118 ps, clock slew 311 ps).
 #
 # Sourced by flow/common/eco.tcl after the parasitics are read and before the repairs.
 
@@ -16,6 +18,8 @@ set eco_skew_block [ord::get_db_block]
 set eco_skew_dbu [$eco_skew_block getDbUnitsPerMicron]
 set eco_skew_tolerance $::env(ECO_SKEW_TOLERANCE)
 set eco_skew_radius [expr {$::env(ECO_SKEW_RADIUS) * $eco_skew_dbu}]
+set eco_skew_spread [expr {$::env(ECO_SKEW_SPREAD) * $eco_skew_dbu}]
+set eco_skew_wire $::env(ECO_SKEW_WIRE)
 set eco_skew_master [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)]
 if {$eco_skew_master eq "NULL"} {
   error "eco_skew: no master $::env(ECO_SKEW_BUFFER)"
@@ -170,8 +174,8 @@ foreach clock {core_clk ring_clk} {
         lappend early $member
       }
     }
-    set moved [expr {[llength $late] >= [llength $early] ? $late : $early}]
-    if {![llength $moved]} {
+    set side [expr {[llength $late] >= [llength $early] ? $late : $early}]
+    if {![llength $side]} {
       continue
     }
 
@@ -185,74 +189,96 @@ foreach clock {core_clk ring_clk} {
         set leaf_input [eco_skew_arrival [$driver_inst getName] [[$iterm getMTerm] getName]]
       }
     }
-    set xs {}
-    set ys {}
-    set arrivals {}
-    foreach member $moved {
-      lassign $member iterm arrival
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-      lappend arrivals $arrival
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set old [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$leaf_input eq ""} {
-      set stage 40.0
-    } else {
-      set stage [expr {$old - $leaf_input}]
+
+    # Cut the registers into clusters at most ECO_SKEW_SPREAD across
+    set clusters {}
+    while {[llength $side]} {
+      lassign [[lindex $side 0 0] getAvgXY] found seed_x seed_y
+      set cluster {}
+      set rest {}
+      foreach member $side {
+        lassign [[lindex $member 0] getAvgXY] found x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $eco_skew_spread} {
+          lappend cluster $member
+        } else {
+          lappend rest $member
+        }
+      }
+      lappend clusters $cluster
+      set side $rest
     }
 
-    # Pick the nearby net of the same domain that brings the group nearest the mean
-    set domain [eco_skew_domain $leaf_net]
-    set best ""
-    set best_cost inf
-    foreach candidate $eco_skew_candidates {
-      lassign $candidate net arrival cx cy cdomain
-      if {$cdomain ne $domain || $net eq $leaf_net || [dict exists $eco_skew_used [$net getName]]} {
-        continue
+    foreach moved $clusters {
+      set xs {}
+      set ys {}
+      set arrivals {}
+      foreach member $moved {
+        lassign $member iterm arrival
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        lappend arrivals $arrival
       }
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$distance > $eco_skew_radius} {
-        continue
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set old [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$leaf_input eq ""} {
+        set stage 40.0
+      } else {
+        set stage [expr {$old - $leaf_input}]
       }
-      set cost [expr {abs($arrival + $stage - $mean) + 0.1 * $distance / $eco_skew_dbu}]
-      if {$cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      puts "eco_skew: no clock net within reach of the [llength $moved] registers on $leaf"
-      continue
-    }
-    lassign $best net arrival cx cy
-    set expected [expr {$arrival + $stage}]
-    if {abs($expected - $mean) >= abs($old - $mean)} {
-      puts [format "eco_skew: %s kept, %d registers at %+.1f ps, best %s at %+.1f ps" $leaf [llength $moved] \
-        [expr {$old - $mean}] [$net getName] [expr {$expected - $mean}]]
-      continue
-    }
 
-    # Buffer the group from that net
-    set buffer [odb::dbInst_create $eco_skew_block $eco_skew_master eco_skew_buf_$eco_skew_index]
-    set output [odb::dbNet_create $eco_skew_block eco_skew_net_$eco_skew_index]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach member $moved {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $output
+      # Pick the nearby net of the same domain that brings the group nearest the mean
+      # The new wire from that net to the buffer adds ECO_SKEW_WIRE (ps/um) to the leaf's own stage.
+      set domain [eco_skew_domain $leaf_net]
+      set best ""
+      set best_cost inf
+      foreach candidate $eco_skew_candidates {
+        lassign $candidate net arrival cx cy cdomain
+        if {$cdomain ne $domain || $net eq $leaf_net || [dict exists $eco_skew_used [$net getName]]} {
+          continue
+        }
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance > $eco_skew_radius} {
+          continue
+        }
+        set cost [expr {abs($arrival + $stage + $eco_skew_wire * $distance / $eco_skew_dbu - $mean) + 0.1 * $distance / $eco_skew_dbu}]
+        if {$cost < $best_cost} {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} {
+        puts "eco_skew: no clock net within reach of the [llength $moved] registers on $leaf"
+        continue
+      }
+      lassign $best net arrival cx cy
+      set expected [expr {$arrival + $stage + $eco_skew_wire * (abs($cx - $x) + abs($cy - $y)) / $eco_skew_dbu}]
+      if {abs($expected - $mean) >= abs($old - $mean)} {
+        puts [format "eco_skew: %s kept, %d registers at %+.1f ps, best %s at %+.1f ps" $leaf [llength $moved] \
+          [expr {$old - $mean}] [$net getName] [expr {$expected - $mean}]]
+        continue
+      }
+
+      # Buffer the group from that net
+      set buffer [odb::dbInst_create $eco_skew_block $eco_skew_master eco_skew_buf_$eco_skew_index]
+      set output [odb::dbNet_create $eco_skew_block eco_skew_net_$eco_skew_index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach member $moved {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      dict set eco_skew_used [$net getName] 1
+      puts [format "eco_skew: %s for %d registers of %s, from %s (%.0f um away): %+.1f ps expected, %+.1f ps before" \
+        [$buffer getName] [llength $moved] $leaf [$net getName] [expr {(abs($cx - $x) + abs($cy - $y)) / double($eco_skew_dbu)}] \
+        [expr {$expected - $mean}] [expr {$old - $mean}]]
+      incr eco_skew_index
     }
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    dict set eco_skew_used [$net getName] 1
-    puts [format "eco_skew: %s for %d registers of %s, from %s (%.0f um away): %+.1f ps expected, %+.1f ps before" \
-      [$buffer getName] [llength $moved] $leaf [$net getName] [expr {(abs($cx - $x) + abs($cy - $y)) / double($eco_skew_dbu)}] \
-      [expr {$expected - $mean}] [expr {$old - $mean}]]
-    incr eco_skew_index
   }
 }
 puts "eco_skew: $eco_skew_index buffers"
