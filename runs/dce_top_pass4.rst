@@ -135,5 +135,71 @@ moved 85 groups of registers to clock nets nearer the mean arrival and split
      - 950
      - 26 (890 buffers, 274 cells resized)
 
-Its global and detailed route had not ended when this record was written,
-so the repaired layout is not yet judged.
+Its full global route needed 18 extra iterations and no overflow was left.
+The detailed route of the whole top from those guides converged in 113
+minutes (34,439, 7,921, 5,544, 229, 9, 8, 8 and 0 violations), and fill,
+the final report and the GDS followed. The final report, on parasitics
+extracted from that route, read setup -584.9 ps and TNS -78.0 ns.
+
+Sign-off after the ECO (the same checks as above, commit 854f672, folder
+``so_eco``) and the project's own checks on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup, func SS / TT
+     - -17.7 ps (2 endpoints) / +117.5 ps
+     - -469.9 ps (324 endpoints, TNS -48.9 ns) / -122.7 ps
+   * - Output setup, func SS
+     - met
+     - -398.1 ps (16 ports, worst ``cm_req_wdata[111]``)
+   * - Hold, func SS / TT / FF
+     - -150.5 / -177.5 / -195.0 ps (662 at FF)
+     - -102.0 / -112.0 / -116.0 ps (873 at FF, TNS -16.1 ns)
+   * - Port register skew, SS
+     - 84.4 ps core, 303.4 ps ring
+     - 142.0 ps core (``u_input/hold_data[246]``), 56.9 ps ring
+   * - Clock slew, TT
+     - 124.3 ps on 70 pins
+     - 310.7 ps on 20 pins (``u_input/hold_data[246]``)
+   * - Slew and capacitance, SS
+     - 950 slew pins, no capacitance pin
+     - 1,489 slew pins (worst 1.363 ns), 398 capacitance pins
+   * - Flat timing, slow func (lane run 6's netlist and SPEF)
+     - not run
+     - setup -495.8 ps, hold -118.0 ps
+   * - Flat timing, hold in slow shift / fast func / fast shift
+     - not run
+     - -96.8 / -119.1 / -85.8 ps, setup met in all three
+   * - Routing, LVS, IR drop, scan shift
+     - pass
+     - pass (IR not changed), scan shift of all 20 chains passes
+
+Reading the worst paths showed three faults of the ECO script itself, not of
+the layout it started from:
+
+* The ECO did not apply the flow's dont-use list, so its slew repair chose
+  the weakest buffer. 694 new long-wire buffers are HB1xp67 cells, one of
+  which drives 186 um to the output buffer of ``cm_req_wdata[111]``
+  (435 ps on that stage), and the 2,062 hold buffers are HB4xp67.
+* The repairs timed against the extracted parasitics alone. Every net they
+  made had no parasitics, so in their own view a weak buffer on a long wire
+  cost nothing. The ECO's +4.3 ps setup became -584.9 ps once the new
+  wires were extracted.
+* The skew hook gave one buffer to every late register of a leaf net,
+  wherever it stood. ``eco_skew_buf_42`` took six ``hold_stream``
+  registers and ``hold_data[246]``, 100 um away, and was placed at their
+  mean, so that register's clock arrived through 106 ps of new wire (hold
+  -118 ps, clock slew 311 ps).
+
+The ring's port skew fell from 303.4 ps to 56.9 ps, which shows that the
+hook's moves work where a group stands together. Commit 3ce2fa9 applies the
+dont-use list in the ECO, estimates every net from its placement before the
+extracted parasitics are read over the existing nets (the resizer then
+estimates the nets it makes or changes), cuts the hook's groups at 20 um,
+adds 0.3 ps/um for the new wire to its estimate, times the ECO's new global
+route and stops before the detailed route when setup there is below -50 ps.
+The ECO was run again from the routed layout before the first ECO.
