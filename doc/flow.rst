@@ -654,13 +654,21 @@ Routed-layout ECO
 ``flow/common/eco.tcl`` repairs a routed database against its own extracted
 parasitics, read into each corner. The lane reads the final report's SPEF.
 The top extracts its parasitics in the same session, because its final
-report writes none. The script notes every instance's cell and every net's
+report writes none. The script applies the flow's dont-use list, as every
+stage of the flow does, and estimates every net from its placement before it
+reads the extracted parasitics over the nets that exist, so that the resizer
+estimates each net that it makes or changes. Without the two, the fourth
+pass's ECO chose HB1xp67 cells for long wires and timed its new nets with no
+wire at all: its +4.3 ps of setup became -584.9 ps on the routed result
+(``runs/dce_top_pass4.rst``). The script notes every instance's cell and every net's
 pins, removes the fillers, runs ``repair_design``, ``repair_timing -setup``
 (bounded by ``ECO_SETUP_PASSES``) and ``repair_timing -hold``, and legalizes
 only the new and resized cells, with the rest locked. It then removes the
 wires of every net whose pins changed, and at the lane also those of the
 nets named in the router's marker report, routes them again globally in
-incremental mode and writes ``5_4_eco_grt.odb``.
+incremental mode and writes ``5_4_eco_grt.odb``. It then times that global
+route, and when ``ECO_STOP_SETUP`` is set and setup there is below it (-50 ps
+at the top), it stops before the detailed route.
 
 ``flow/common/eco_route.tcl`` loads that database in a session of its own,
 routes in detail (at the top bounded to six passes by
@@ -707,7 +715,11 @@ mean of its clock. Each group of registers on one leaf net that stands more
 than ``ECO_SKEW_TOLERANCE`` (30 ps) from the mean, port registers only, or
 more than ``ECO_SKEW_OUTLIER`` (60 ps), any register, gets a clock buffer of
 its own beside it, driven from the clock net of the same gate domain within
-``ECO_SKEW_RADIUS`` (80 um) whose arrival brings the group nearest the mean.
+``ECO_SKEW_RADIUS`` (50 um) whose arrival brings the group nearest the mean.
+The estimate adds ``ECO_SKEW_WIRE`` (0.3 ps/um) for the new wire to the
+buffer. A group is cut into clusters at most ``ECO_SKEW_SPREAD`` (20 um)
+across, since in the fourth pass one buffer placed at the mean of six
+registers and a seventh 100 um away gave that register 106 ps of new wire.
 A net drives one such buffer at most, and nets that clock a gate are left
 alone. The hook then splits every clock net whose sinks see more than
 ``ECO_CLOCK_SLEW`` (62 ps) at the slow corner, close to the typical
