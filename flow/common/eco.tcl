@@ -9,25 +9,18 @@ set block [ord::get_db_block]
 # Without this the ECO's slew repair drove routed wires of up to 190 um from HB1xp67 cells (fourth pass).
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Estimate every net from its placement, then read the extracted parasitics over the nets that exist
-# The resizer estimates the nets that it makes or changes from their placement. With only the extracted
-# parasitics it timed them with no wire at all, and its +4.3 ps became -584.9 ps on the routed ECO (fourth pass).
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
 # Read the extracted parasitics for each corner, or extract them here
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
-  }
+  set spef $::env(ECO_SPEF)
 } else {
   set_thread_count $::env(NUM_CORES)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_input.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
-  }
+  set spef $::env(RESULTS_DIR)/eco_input.spef
+  write_spef $spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 
 proc eco_report {title} {
@@ -69,6 +62,18 @@ global_route -start_incremental
 if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
   source $::env(ECO_PRE_TCL)
 }
+
+# Estimate every net from its placement, then read the extracted parasitics again over the nets that exist
+# The resizer estimates the nets that it makes or changes from their placement. With only the extracted
+# parasitics it timed them with no wire at all, and its +4.3 ps became -584.9 ps on the routed ECO (fourth
+# pass). The estimate comes after the hook's edits, since the resizer refuses to start on nets that were
+# changed after an estimate (EST-0104).
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+eco_report "before the repairs"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 if {$::env(ECO_SETUP)} {
   set setup_args {}
