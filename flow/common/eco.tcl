@@ -30,6 +30,8 @@ proc eco_report {title} {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   puts "eco:   [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+  report_checks -path_delay max -format full_clock_expanded -fields {cap slew} -digits 1
+  report_checks -path_delay min -format full_clock_expanded -fields {cap slew} -digits 1
 }
 eco_report "before"
 
@@ -54,9 +56,14 @@ foreach net [$block getNets] {
 }
 
 # Take out the fillers, then repair against the extracted parasitics
+# A full global route after the repairs needs no incremental one, whose tracking of the changed nets stopped
+# the setup repair on a pin that its routes did not reach (GRT-0703).
+set full_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE_FULL)] && $::env(ECO_GLOBAL_ROUTE_FULL)}]
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # A level's own edits ahead of the repairs, such as clock buffers for useful skew
 if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
@@ -156,13 +163,13 @@ foreach name [dict keys $dirty] {
 }
 puts "eco: [dict size $dirty] nets to route again ($markers under markers), $destroyed wires removed"
 
-# Route the changed nets globally and keep their guides for the detailed route's own session
-global_route -end_incremental
-
-# Or route every net globally again, with the flow's congestion passes, for a detailed route of the whole block
-if {[info exists ::env(ECO_GLOBAL_ROUTE_FULL)] && $::env(ECO_GLOBAL_ROUTE_FULL)} {
+# Route the changed nets globally and keep their guides for the detailed route's own session, or route every
+# net globally again with the flow's congestion passes for a detailed route of the whole block
+if {$full_route} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   puts "eco: every net routed globally again"
+} else {
+  global_route -end_incremental
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 
