@@ -165,7 +165,20 @@ puts "eco: [dict size $dirty] nets to route again ($markers under markers), $des
 
 # Route the changed nets globally and keep their guides for the detailed route's own session, or route every
 # net globally again with the flow's congestion passes for a detailed route of the whole block
+# The router keeps the wires that exist as obstacles and routes only the nets without one, so the full route
+# drops every signal wire first. With the other nets' wires in place the fourth pass's second ECO routed 10,003
+# nets around them and stopped with 320 gcells over after 50 passes.
 if {$full_route} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   puts "eco: every net routed globally again"
 } else {
