@@ -202,4 +202,36 @@ extracted parasitics are read over the existing nets (the resizer then
 estimates the nets it makes or changes), cuts the hook's groups at 20 um,
 adds 0.3 ps/um for the new wire to its estimate, times the ECO's new global
 route and stops before the detailed route when setup there is below -50 ps.
-The ECO was run again from the routed layout before the first ECO.
+The ECO was run again from the routed layout before the first ECO, on the
+parasitics that the second attempt had extracted (``ECO_SPEF``), with twelve
+threads for its route. Three attempts stopped before the detailed route,
+each on a fault of the script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Where it stopped
+     - Cause and fix
+   * - 2
+     - ``repair_design``, EST-0104 (inconsistent parasitics state)
+     - The placement estimate came before the skew hook's edits. It now
+       follows them (commit 15e9563).
+   * - 3
+     - ``repair_timing -setup``, GRT-0703 (no segment reaches the pin)
+     - The incremental global route tracked every change. With the full
+       global route that follows, it is no longer started (commit ae680a8).
+   * - 4
+     - global route, GRT-0116 (320 gcells over after 50 passes)
+     - The router kept the wires of every other net as obstacles and
+       routed only the 10,003 nets without one (the first ECO also routed
+       only 7,946). The full route now drops every signal wire first and
+       saves the repaired placement before it.
+
+In attempt 4 the repairs, on extracted parasitics with placement estimates
+for the nets they made, read setup +12.4 ps and hold +10.0 ps with 939 slew
+buffers and 1,185 hold buffers of the allowed cells, and 19 slew pins. Before
+them the skew hook had left the ring register ``data_out[507]`` at -271.7 ps
+of setup, because the hold buffers that the flow had put on its input for
+its late clock stayed after its clock was brought to the mean. The setup
+repair mended that endpoint.
