@@ -22,6 +22,24 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   puts "eco_route: $dropped signal wires removed, all nets routed again from their guides"
 }
 
+# Remove the buffers that drive nothing and their nets
+# A clock buffer whose sinks the skew hook moved all away kept its old guides, which the router refused
+# (DRT-0222, fourth pass).
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "eco_route: $removed buffers without a load removed"
+
 # Route the changed nets
 set_thread_count $::env(NUM_CORES)
 set route_args {}

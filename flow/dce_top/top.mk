@@ -20,7 +20,7 @@ TOP_ORFS_ROUTE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-picture top-route-picture top-rename-nets top-eco top-spine-report
+  top-views top-picture top-route-picture top-rename-nets top-eco top-eco-route top-spine-report
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -107,6 +107,10 @@ TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=
 top-eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
+	$(MAKE) -f $(TOP_ROOT)/flow/dce_top/top.mk top-eco-route
+
+# The ECO's detailed route, fill, final report and GDS, from the repairs' 5_4_eco_grt.odb
+top-eco-route:
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
