@@ -309,11 +309,18 @@ foreach net [$eco_skew_block getNets] {
       set parent [$iterm getNet]
     }
   }
+  # Split leaf nets only. A buffer on a net that drives other clock buffers delays their whole subtree: in the
+  # fourth pass's second ECO one on clknet_1_0_2_core_clk added 58 ps ahead of the arbiter's assembly
+  # registers, the worst hold endpoint in sign-off (-97.2 ps at FF).
   set sinks {}
   set worst 0.0
+  set trunk 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 1
     }
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin ne "" && $pin ne "NULL"} {
@@ -322,7 +329,7 @@ foreach net [$eco_skew_block getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }
-  if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 2 || $parent eq "NULL"} {
+  if {$trunk || $worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 2 || $parent eq "NULL"} {
     continue
   }
 
