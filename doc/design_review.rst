@@ -435,9 +435,13 @@ in the plan (RTL changes after the freeze).
        them). The fourth pass, with the repeaters, reads hold -195.0 ps at
        FF on 662 endpoints (TNS -7.86 ns, against -28.1 ns in the third
        pass) before its ECO, the worst on one ring register behind four
-       long-wire repeaters. Its ECO's repairs reached +10.0 ps with 2,062
-       buffers in their own timing; the routed result is not yet read.
-       Open.
+       long-wire repeaters. The ECO's first run made hold -116.0 ps at FF
+       on 873 endpoints through faults of the ECO script. After their fix
+       its second run reads -40.4 / -78.7 / -97.2 ps at SS / TT / FF (381
+       endpoints at FF, TNS -4.99 ns), worst the scan input of
+       ``u_arbiter/assembly[24]`` behind a clock buffer that the hook put on
+       a trunk net (now leaf nets only, not yet run). Flat hold -93.6 ps
+       at SS in func (runs/dce_top_pass4.rst). Open.
    * - C12
      - Static drop 5.16% on VDD and 4.68% on VSS against 2% (top, second
        pass).
@@ -461,8 +465,10 @@ in the plan (RTL changes after the freeze).
        ``core_clk`` (16 registers), 303.4 ps on ``ring_clk`` (one ring
        register behind four long-wire repeaters), clock slew 124.3 ps at TT
        on 70 pins. The top's ECO now moves such registers to nearer clock
-       nets and splits slow clock nets (``flow/dce_top/eco_skew.tcl``); its
-       result is not yet read. Open.
+       nets and splits slow clock nets (``flow/dce_top/eco_skew.tcl``).
+       After its second run: ``ring_clk`` port skew met, ``core_clk``
+       111.8 ps (7 registers, ``u_arbiter/lane_rsp_data[59]`` early), clock
+       slew 83.9 ps at TT on 21 pins. Open.
    * - C14
      - Removal -53.9 ps on the ring reset synchronizer in shift, 20 scan
        inputs without a port buffer, 2 pins over capacitance (top, second
@@ -489,8 +495,10 @@ in the plan (RTL changes after the freeze).
        violation in 99 minutes, the fourth pass's in 108. The ECO's route is
        open: on the third pass, from the incremental global route's guides,
        it stalled at about 3,700 violations after seven passes and was
-       stopped. The ECO now routes every net globally again first; that is
-       not yet run to its end.
+       stopped. Fixed in the fourth pass: the ECO drops every signal wire,
+       routes all 77,842 top nets globally (no overflow) and in detail to
+       no violation in 95 minutes, and LVS passes on the result
+       (runs/dce_top_pass4.rst).
    * - C16
      - Flat timing has not been run on a signed-off pair of netlists.
      - major
@@ -499,7 +507,11 @@ in the plan (RTL changes after the freeze).
      - ``make signoff``
      - run on the third pass with lane run 6: setup -96.4 ps and hold
        -83.2 ps at SS in func, shift hold -99.3 ps (runs/dce_top_pass3.rst).
-       Open until both levels meet timing.
+       Fourth pass after its second ECO: setup -65.4 ps and hold -93.6 ps at
+       SS in func, hold -47.2 ps in shift, the setup miss at an output
+       whose budget the constraints take from the mean register arrival,
+       which the flat view takes over the lanes' registers too
+       (runs/dce_top_pass4.rst). Open until both levels meet timing.
    * - C17
      - A beat sent without a credit that reaches the holding register one
        cycle after its stream's dispatch goes to a lane that does not yet
@@ -518,4 +530,9 @@ in the plan (RTL changes after the freeze).
        cycle after the first credit leaves the port. The interfaces
        document gives the rule. With that RTL the sixteen top bench runs
        pass, and ``+test=dispatch +beat_after_dispatch`` passes where it
-       failed before. The fourth pass is built on it.
+       failed before. The fourth pass is built on it. Open again: a probe
+       of the resume sweep up to the cycle in which the first credit is
+       seen at the port found the beat sent in that cycle, without a
+       credit, passed to the lane (testbench guide, Survivors of the input
+       distribution's change). The probe passed in one simulator build and
+       failed in two, so the cycle is not yet settled.

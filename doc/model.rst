@@ -292,6 +292,13 @@ Hand-built streams
      - A metadata meta-block of four skipped bytes that ends on a byte
        boundary, followed by an uncompressed meta-block, so that a lane fed
        one byte a beat writes the boundary record with an empty window.
+   * - ``header_corners``
+     - Window bits 16 and a first meta-block of 10 bytes, whose first seven
+       bits would spell the reserved window code if the window bit were
+       misread. A small compressed meta-block, then one with 17 literal
+       block types on two trees (a move-to-front map), a distance map of
+       three trees, distance types 0, 1, 0, 1, and a simple code for
+       literal tree 1 whose ``NSYM`` field starts byte 100.
 
 Workload streams
 ~~~~~~~~~~~~~~~~

@@ -376,13 +376,17 @@ are:
        reaching a lane.
    * - ``+test=errors``
      - An invalid stream, a region of 8 words (too small for a header) and
-       the resume of that stream with room, an empty stream, and the
-       uncompressed and empty-last cases. Then every lane is held by a
-       stream without input, lanes 5 to 7 are freed, and three short cases
-       are opened onto them in turn: ``aligned_headers`` on lanes 5 and 7,
-       fed one byte a beat with 60 cycles between beats, and
-       ``near_copy_contexts`` on lane 6. Once they have ended,
-       ``uncompressed_metadata`` runs on lane 5.
+       the resume of that stream with room, an empty stream, the
+       uncompressed and empty-last cases, and ``header_corners`` on lanes 5
+       and 6, the next free lanes. Then every lane is held by a stream
+       without input, lanes 2 and 5 to 7 are freed, and four short cases
+       are opened onto them in turn: ``header_corners`` on lane 2, whose
+       input is held after byte 99 until ``INPUT_WAIT`` shows the lane
+       waiting at the NSYM field of a simple code, ``aligned_headers`` on
+       lanes 5 and 7, fed one byte a beat with 60 cycles between beats, and
+       ``near_copy_contexts`` on lane 6, whose ``TAIL_WAIT`` must not grow
+       since every copy lies within the last 32 bytes. Once they have
+       ended, ``uncompressed_metadata`` runs on lane 5.
      - ``REGION`` only at a meta-block boundary, at byte 0 for the first
        meta-block, ``STREAM_STATE`` ``FIRMWARE`` after it, and the stream
        decoded correctly after the resume. Each short case on the lane it
@@ -1643,3 +1647,33 @@ Files
        directory)
    * - ``dce_lane_tb``
      - ``tb/dce_tb_pkg.sv``, ``tb/dce_lane_tb.sv``
+
+Survivors of the input distribution's change
+--------------------------------------------
+
+The top mutants of commit 302f7cd's RTL drew survivors 3, 4, 7, 10 and 18
+over all modules (25 of 30 caught, the bar is 26) and 91, 92, 94, 96, 98 and
+102 in control logic (14 of 20). The test case ``header_corners`` (a first
+meta-block at window bits 16, two literal trees by block type, a distance
+map of three trees, and a simple code whose NSYM field lies at byte 100) and
+the ``TAIL_WAIT`` check of ``near_copy_contexts`` are aimed at survivors 4,
+7, 92, 96 and 98 on the lanes that the tool names. They were seen to catch
+those mutants on commit bdaa126's RTL when they stood in a run of their
+own. With these checks in ``+test=errors``, the
+function checks of this bench were started and had not ended when this was
+written, so the new figures are not yet read.
+
+Survivor 18 inverts bit 2 of the reset value of ``wait_busy`` in the input
+distribution. The register only acts on a lane that accepts input, and the
+scheduler sets a lane's accept only together with its start command, which
+also sets ``wait_busy``. No sequence at the ports can show it.
+
+A probe of the dispatch run's resume sweep, extended to every beat up to
+the cycle in which the stream's first credit is seen at the port, found the
+beat sent in that credit's own cycle passed to the lane instead of dropped.
+Such a beat is sent without a credit. The lane's two buffers then hold it
+and the sender's two credited beats compete for the second one. The probe
+passed in the plain bench build and failed in the coverage and mutant
+builds, so its timing against the credit is not yet settled either. It is
+not in the bench, and it stands as an open finding (design review, C17).
+

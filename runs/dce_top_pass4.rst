@@ -235,3 +235,62 @@ them the skew hook had left the ring register ``data_out[507]`` at -271.7 ps
 of setup, because the hold buffers that the flow had put on its input for
 its late clock stayed after its clock was brought to the mean. The setup
 repair mended that endpoint.
+
+Second ECO
+----------
+
+Attempt 5 (repairs and global route with the flow of commit d57f3e1, its
+detailed route with commit 1d53ff1, on the pre-ECO layout, twelve threads
+for the route) ran to its end. The skew hook added 80 buffers, now in clusters,
+and split 74 clock nets. The repairs inserted 939 slew buffers and 1,185 hold
+buffers of the allowed cells and resized 266 cells. The full global route
+of all 77,842 top nets left no overflow after 14 extra passes and read
+setup -5.2 ps and hold -59.5 ps on its own parasitics. The detailed route
+converged in 95 minutes (33,901, 8,634, 7,064, 760, 191, 14, 6, 6 and 0
+violations, peak 23.9 GB). Eight buffers that the hook had left without a
+load were removed before it (DRT-0222 in the first try of that route). The
+final report was stopped and the GDS streamed by hand, to start sign-off
+sooner.
+
+Sign-off on that layout (the same checks from commit 1d53ff1, folder
+``so_eco5``) and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - First ECO
+     - Second ECO
+   * - Setup, func SS
+     - -17.7 ps (2 endpoints)
+     - -469.9 ps (324)
+     - -5.4 ps (4 endpoints, TNS -0.014 ns), ``cm_rsp_data[207]`` into
+       ``u_arbiter/lane_rsp_data[207]``
+   * - Setup, TT and FF
+     - met
+     - -122.7 ps at TT
+     - met
+   * - Hold, func SS / TT / FF
+     - -150.5 / -177.5 / -195.0 ps (662 at FF, TNS -7.86 ns)
+     - -102.0 / -112.0 / -116.0 ps (873, -16.1 ns)
+     - -40.4 / -78.7 / -97.2 ps (381 at FF, TNS -4.99 ns), worst the scan
+       input of ``u_arbiter/assembly[24]``
+   * - Port register skew, SS
+     - 84.4 ps core, 303.4 ps ring
+     - 142.0 ps core, 56.9 ps ring
+     - 111.8 ps core (7 registers, ``u_arbiter/lane_rsp_data[59]`` early),
+       ring met
+   * - Clock slew, TT
+     - 124.3 ps on 70 pins
+     - 310.7 ps on 20 pins
+     - 83.9 ps on 21 pins (``u_arbiter/assembly[90]``)
+   * - Slew over 0.32 ns, SS / TT / FF
+     - 950 / 203 / 165 pins
+     - 1,489 / 1,017 / 564, and 398 capacitance pins
+     - 437 / 126 / 103 (worst 0.608 ns at ``place35646/A``), no capacitance
+       pin
+   * - LVS, scan shift, SLVT share
+     - pass, pass (second pass), 9.7% (third pass)
+     - pass, pass, not read
+     - pass, pass on all 20 chains, 8.9%

@@ -1731,18 +1731,30 @@
 
   // Invalid stream, region too small, and the small special cases
   task automatic test_errors();
+    int error_streams[$] = '{7, 1, 2, 3, 4, 55, 56};
     int code;
     logic [31:0] info;
     enable_events();
 
-    // A region too small for the first header, then resume with room
-    open_stream(7, "quality5_window16_text_english", 1 << 30, 16'd8, 1);
-    open_stream(1, "invalid_code_lengths");
-    open_stream(2, "empty_stream");
-    open_stream(3, "uncompressed_metadata");
-    open_stream(4, "empty_last");
-    for (int s = 1; s <= 4; s++)
-      spawn_finish(s);
+    // A region too small for the first header, then resume with room. The header corner case goes to lanes 5
+    // and 6, the next free lanes, so every input is held until both are resident.
+    open_stream(7, "quality5_window16_text_english", 0, 16'd8, 1);
+    open_stream(1, "invalid_code_lengths", 0);
+    open_stream(2, "empty_stream", 0);
+    open_stream(3, "uncompressed_metadata", 0);
+    open_stream(4, "empty_last", 0);
+    open_stream(55, "header_corners", 0);
+    open_stream(56, "header_corners", 0);
+    wait_lane(55);
+    wait_lane(56);
+    if (first_lane[55] != 5 || first_lane[56] != 6)
+      fail($sformatf("streams 55 and 56 went to lanes %0d and %0d, the next free lanes were 5 and 6", first_lane[55],
+                     first_lane[56]));
+    foreach (error_streams[i]) begin
+      feed_limit[error_streams[i]] = 1 << 30;
+      if (error_streams[i] != 7)
+        spawn_finish(error_streams[i]);
+    end
     next_final(7, code, info);
     if (code != EV_REGION) begin
       fail($sformatf("region of 8 words gave %s", event_name(code)));
@@ -1761,12 +1773,19 @@
   endtask
 
   // Short cases on chosen lanes, the other lanes held by streams that get no input
+  localparam int CORNER_HOLD_BYTES = 100;
+
   task automatic test_chosen_lanes();
-    int lanes[$] = '{5, 6, 7};
-    int streams[$] = '{50, 51, 52};
-    string names[$] = '{"aligned_headers", "near_copy_contexts", "aligned_headers"};
+    int lanes[$] = '{2, 5, 6, 7};
+    int streams[$] = '{54, 50, 51, 52};
+    string names[$] = '{"header_corners", "aligned_headers", "near_copy_contexts", "aligned_headers"};
     int occupant[LANES];
-    progress("short cases on lanes 5, 6 and 7");
+    longint start;
+    logic [31:0] wait_start;
+    logic [31:0] wait_end;
+    logic [31:0] tail_start;
+    logic [31:0] tail_end;
+    progress("short cases on lanes 2, 5, 6 and 7");
     for (int l = 0; l < LANES; l++) begin
       occupant[l] = 40 + l;
       open_stream(occupant[l], "empty_stream", 0, 16'd16);
@@ -1777,12 +1796,13 @@
       free_lane(occupant[lanes[i]], 1);
 
     // Feed the aligned case one byte every 60 cycles, so that its lane runs dry at every byte boundary
+    lane_read(6, TAIL_WAIT, tail_start);
     foreach (streams[i]) begin
       if (names[i] == "aligned_headers") begin
         beat_limit[streams[i]] = 1;
         beat_gap[streams[i]] = 60;
       end
-      open_stream(streams[i], names[i]);
+      open_stream(streams[i], names[i], (names[i] == "header_corners") ? CORNER_HOLD_BYTES : 1 << 30);
       wait_lane(streams[i]);
       if (first_lane[streams[i]] != lanes[i])
         fail($sformatf("stream %0d went to lane %0d, the lowest free lane was %0d", streams[i], first_lane[streams[i]],
@@ -1790,22 +1810,46 @@
     end
     foreach (streams[i])
       spawn_finish(streams[i]);
+
+    // Release lane 2's input once the lane holds every byte sent and INPUT_WAIT shows it waiting. With the
+    // bytes up to 99 in the lane, the first field that needs more is the NSYM field of literal tree 1's simple
+    // code, so the lane waits there with an empty window.
+    start = core_cycle;
+    while (!(accepted_end[54] == CORNER_HOLD_BYTES && credits[54] == 2) && core_cycle - start < 20000)
+      @(posedge core_clk);
+    do begin
+      lane_read(2, INPUT_WAIT, wait_start);
+      wait_cycles(100);
+      lane_read(2, INPUT_WAIT, wait_end);
+    end while (wait_end - wait_start < 100 && core_cycle - start < 20000);
+    if (core_cycle - start >= 20000)
+      fail($sformatf("stream 54: lane 2 not seen waiting for input 20000 cycles after its open, %0d bytes taken",
+                     accepted_end[54]));
+    progress($sformatf("stream 54: input released after byte %0d", CORNER_HOLD_BYTES - 1));
+    feed_limit[54] = 1 << 30;
     wait_finishers();
     foreach (streams[i]) begin
       beat_limit[streams[i]] = 32;
       beat_gap[streams[i]] = 0;
     end
 
-    // Run the metadata case on lane 5, the lowest lane free again
+    // Check that lane 6 never waited for the tail word, since every copy of its case lies within 32 bytes
+    lane_read(6, TAIL_WAIT, tail_end);
+    if (tail_end != tail_start)
+      fail($sformatf("near_copy_contexts: TAIL_WAIT of lane 6 grew by %0d, though every copy lies within the last 32 bytes",
+                     tail_end - tail_start));
+
+    // Hold lane 2 again, so that the metadata case goes to lane 5, the lowest free lane
     progress("metadata and uncompressed case on lane 5");
+    open_stream(occupant[2], "empty_stream", 0, 16'd16);
+    wait_lane(occupant[2]);
     open_stream(53, "uncompressed_metadata");
     wait_lane(53);
     if (first_lane[53] != 5)
       fail($sformatf("stream 53 went to lane %0d, the lowest free lane was 5", first_lane[53]));
-    spawn_finish(53);
-    wait_finishers();
+    finish_stream(53);
     for (int l = 0; l < LANES; l++)
-      if (!(l inside {lanes}))
+      if (l == 2 || !(l inside {lanes}))
         free_lane(occupant[l], 1);
   endtask
 

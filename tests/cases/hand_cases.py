@@ -439,10 +439,10 @@ def invalid_code_lengths():
                   "second meta-block has an incomplete literal code (ERROR)", "error")
 
 
-def record_code_starts(build):
-    # Run build and note the bit position at which each prefix code begins
+def record_code_starts(build, kinds=(Simple, Complex)):
+    # Run build and note the bit position at which each prefix code of the given kinds begins
     starts = []
-    originals = (Simple.write, Complex.write)
+    originals = [kind.write for kind in kinds]
 
     def recorder(original):
         def write(self, writer, alphabet_size):
@@ -450,12 +450,13 @@ def record_code_starts(build):
             original(self, writer, alphabet_size)
         return write
 
-    Simple.write = recorder(originals[0])
-    Complex.write = recorder(originals[1])
+    for kind, original in zip(kinds, originals):
+        kind.write = recorder(original)
     try:
         stream = build()
     finally:
-        Simple.write, Complex.write = originals
+        for kind, original in zip(kinds, originals):
+            kind.write = original
     return stream, starts
 
 
@@ -630,6 +631,59 @@ def zero_distance():
     return finish(stream, "zero_distance", "a ring code that gives distance 0 after two commands (ERROR)", "error")
 
 
+def header_corners():
+    generator = random.Random(31)
+    text = inputs.english(400, 30)
+    alphabets = (b"aeio", b"nrst")
+
+    def build():
+        stream = Stream(16)
+        stream.uncompressed(text[:10])
+        stream.compressed(MetaBlock([Command(text[10:20], 5, ("distance", 7), ring=False),
+                                     Command(text[20:26], 9, ("distance", 15), ring=False),
+                                     tail_command(text[26:30])]))
+
+        # Take each literal from the alphabet of its type's tree, even types on tree 0 and odd on tree 1
+        counts = [generator.randrange(3, 7) for _ in range(12)] + [8]
+        literal_blocks = type_plan(generator, 17, sum(counts), 2, 4)
+        types = []
+        for block_type, count in literal_blocks:
+            types += [block_type] * count
+        commands = []
+        position = 0
+        for index, count in enumerate(counts):
+            literals = bytes(generator.choice(alphabets[types[position + k] % 2]) for k in range(count))
+            position += count
+            if index == len(counts) - 1:
+                commands.append(tail_command(literals))
+            else:
+                commands.append(Command(literals, (2, 3, 4, 6)[index % 4],
+                                        ("distance", generator.randrange(1, 30 + position)), ring=False))
+        block = MetaBlock(commands,
+                          literal_types=17, literal_blocks=literal_blocks,
+                          literal_map=[literal_type % 2 for literal_type in range(17) for _ in range(64)],
+                          literal_trees=2, map_run_max={0: 6}, map_mtf=True,
+                          literal_codes={0: Simple(list(alphabets[0])), 1: Simple(list(alphabets[1]))},
+                          distance_types=2, distance_blocks=[(0, 3), (1, 3), (0, 3), (1, 3)],
+                          distance_map=[0, 1, 2, 2, 2, 2, 1, 0], distance_trees=3,
+                          type_codes={2: Simple([0, 1])}, count_codes={2: Simple([0, 1])})
+        stream.compressed(block, last=True)
+        return stream
+
+    # The first meta-block's MLEN - 1 ends in bits 001 right after ISLAST and MNIBBLES, which with window
+    # bits 16 spell the reserved window code if the first bit is misread as 1. The simple code of literal
+    # tree 1 follows that of tree 0 and its NSYM field starts byte 100, where the bench holds the input
+    # back. The last field before it that reads ahead, a distance map symbol, needs no bit beyond byte 99.
+    stream, starts = record_code_starts(build, (Simple,))
+    if stream.finish()[0] & 0x7F != 0x10:
+        raise ValueError("header_corners: the first seven bits must be WBITS 0, ISLAST 0, MNIBBLES 0 and 001")
+    if starts[-2:] != [761, 798]:
+        raise ValueError("header_corners: the simple code of literal tree 1 does not start at bit 798")
+    return finish(stream, "header_corners",
+                  "a 10-byte first meta-block, 17 literal block types, literal and distance maps, distance types "
+                  "0, 1, 0, 1, and a simple code whose NSYM field starts byte 100")
+
+
 def cases():
     return [
         single_symbol_codes(),
@@ -652,4 +706,5 @@ def cases():
         eight_distance_trees(),
         far_copies_refilled(),
         zero_distance(),
+        header_corners(),
     ]

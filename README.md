@@ -40,37 +40,41 @@ changes made for closure findings C10 and C17 (the arbiter's response port
 registers without a clock gate, and a new stream's beats and first credits
 held back until its lane has taken the start command), repeaters on the
 lane clock trunk and a port buffer on every scan output. Its detailed route
-converged to no violation. Its sign-off run without the function checks and
-`drc` (commit 854f672): `lvs` and `ir` pass; setup -17.7 ps at SS on 2
-endpoints (third pass -96.4 ps on 26); hold -195.0 ps at FF on 662
-endpoints (third pass -77.6 ps on 1,556), the worst on one ring register
-whose clock arrives through four long-wire repeaters. Its ECO was started
-and had not ended when this was written.
+converged to no violation. Before its ECO, sign-off (commit 854f672, without
+the function checks and `drc`) read setup -17.7 ps at SS and hold -195.0 ps
+at FF on 662 endpoints. The ECO's first run made setup -469.9 ps through
+three faults of the ECO script (no dont-use list, no parasitics for the
+nets that it made, and clock buffers placed far from some of their
+registers). After their fix, its second run routed every net again to no
+violation, and sign-off of that layout (commit 1d53ff1, the same checks)
+reads `lvs` pass, setup -5.4 ps at SS on 4 endpoints, hold -97.2 ps at FF on
+381 endpoints, 437 slew pins at SS, port register skew 111.8 ps on
+`core_clk` with `ring_clk` met, and clock slew 83.9 ps at TT on 21 pins.
 
 What stands between this and sign-off:
 
 - Nothing at the lane. Its margins are thin (setup +7.3 ps at SS, hold
   +6.3 ps at FF), and the bit reader and the stream record still stand at
   the east edge, away from the command tables and the prefix decoder.
-- The top's ECO on the fourth pass. Its repairs took setup to +4.3 ps, hold
-  to +10.0 ps (2,062 buffers) and slew violations from 950 to 26 in their own
-  timing, after its clock hook moved 85 groups of registers to clock nets
-  nearer the mean arrival (port register skew 84.4 ps on `core_clk` and
-  303.4 ps on `ring_clk` before it) and split 73 clock nets for slew (124.3
-  ps at TT before it). On the third pass the ECO's detailed route from the
-  incremental global route's guides did not converge (about 3,700 violations
-  after seven passes), so the ECO now routes every net globally again first.
-- `drc` at the top, which takes hours and has not been read since the
-  second pass.
+- Top hold, port skew, clock slew and slew after the second ECO, as above.
+  The worst hold endpoint sits behind a clock buffer that the ECO's hook put
+  on a trunk net, which the hook no longer does (not yet run). Flat timing
+  on that layout reads setup -65.4 ps and hold -93.6 ps at SS in func.
+- The input distribution passes to the lane a new stream's beat sent in
+  the cycle of its first credit, found by a probe of the dispatch run
+  (design review, C17). The probe is not in the bench.
+- `drc` at the top, which takes about eight hours at -j 4 and has not been
+  read since the second pass.
 
 ## Targets and results
 
 Slacks rest on the SRAMs' typical-only views, so they are estimates. The
 signed lane is run 6 (RTL and flow of commit 8d5e64f, both ECO rounds,
 sign-off from commit f132a8f, `runs/dce_lane_pass6.rst`). The top's fourth
-pass was built with the RTL and flow of commit a666bec on run 6's views and
-judged before its ECO by sign-off from commit 854f672 without the function
-checks and `drc` (`runs/dce_top_pass4.rst`).
+pass was built with the RTL and flow of commit a666bec on run 6's views, and
+its second ECO with the flow of commits d57f3e1 and 1d53ff1. It was judged
+by sign-off from commit 1d53ff1 without the function checks and `drc`
+(`runs/dce_top_pass4.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -81,16 +85,16 @@ checks and `drc` (`runs/dce_top_pass4.rst`).
 | Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 36,940 synthesized with scan ports (signoff `size`, third pass; 35,578 in the second, before the merge split) | top RTL; top level, Size |
 | Lane utilization | 52%, routed | 52.37% | run 6 signed, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -17.7 ps routed (2 endpoints, TNS -0.02 ns) | lane run 6, signed (commit f132a8f); top fourth pass before its ECO (signoff `slack`) |
-| core_clk, TT | slack >= 0 | lane: +163.1 ps; top: +117.5 ps | same |
-| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -150.5 ps at SS, -195.0 ps at FF (662 endpoints, TNS -7.86 ns), the same in shift, worst on one ring register's scan input | same |
+| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -5.4 ps routed (4 endpoints, TNS -0.014 ns) | lane run 6, signed (commit f132a8f); top fourth pass after its second ECO (signoff `slack`, commit 1d53ff1) |
+| core_clk, TT | slack >= 0 | lane: +163.1 ps; top: met | same |
+| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -40.4 ps at SS, -97.2 ps at FF (381 endpoints, TNS -4.99 ns), the same in shift, worst on a scan input of the arbiter | same |
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.97% (VDD), 1.27% (VSS) from the bumps | signoff `ir`, lane run 6, top fourth pass |
-| SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.7% (third pass) | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS passes and the router left no violation (third and fourth pass), `drc` not yet read on either | lane run 6; top fourth pass |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 26 and 14 (split lane and merge) | `signoff run --only mutants` |
+| SLVT share | at most 25% | lane 19.3% (run 6 signed), top 8.9% (fourth pass after its second ECO) | `scripts/check_vt_share.py` |
+| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS passes and the router left no violation (third pass, fourth pass and its second ECO), `drc` not yet read on either | lane run 6; top fourth pass |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 25 and 14 on commit 302f7cd's RTL (survivors in the testbench guide), checks against survivors 4, 7, 92, 96 and 98 added since and not yet judged | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.4% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
-| Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 16 row chains of 3,956 to 3,964 flops with 3 lockup latches each and 4 top chains (3,529, 3,530, 1,154, 84), all shift correctly in the routed second pass | `scripts/scan_shift/` |
+| Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
 
 ## Using the repository
