@@ -294,3 +294,27 @@ Sign-off on that layout (the same checks from commit 1d53ff1, folder
      - pass, pass (second pass), 9.7% (third pass)
      - pass, pass, not read
      - pass, pass on all 20 chains, 8.9%
+   * - Flat timing, setup slow func
+     - not run
+     - -495.8 ps
+     - -65.4 ps, at ``cm_req_wdata[9]``
+   * - Flat timing, hold slow func / slow shift / fast func / fast shift
+     - not run
+     - -118.0 / -96.8 / -119.1 / -85.8 ps
+     - -93.6 / -47.2 / -99.8 / -57.9 ps
+
+The flat setup miss is at an output. The constraints take its budget from
+the clock arrival of the register nearest the mean. At the top with the
+lanes' views that register is one of the arbiter's, and in the flat view it
+is a lane register (``u_lane4/u_writer/histogram[142]``), so the two views
+time that port against different references. Which one the NPU top level
+should see is not yet settled.
+
+The worst hold endpoint at global route and in sign-off is the scan input
+of ``u_arbiter/assembly[24]``. Its clock passes ``eco_slew_buf_34``, which
+the hook's slew split put on ``clknet_1_0_2_core_clk``, a net that drives
+leaf buffers, so 58 ps (at global route, fast corner) came ahead of a whole
+subtree. The hook now splits leaf nets only (commit 88eed92, not yet run).
+The port skew on ``core_clk`` is a register that the hook brought 112 ps
+early (``u_arbiter/lane_rsp_data[59]``), so its estimate of the new branch's
+delay is still off by that much for some groups.
