@@ -318,3 +318,9 @@ subtree. The hook now splits leaf nets only (commit 88eed92, not yet run).
 The port skew on ``core_clk`` is a register that the hook brought 112 ps
 early (``u_arbiter/lane_rsp_data[59]``), so its estimate of the new branch's
 delay is still off by that much for some groups.
+
+The ``drc`` check was started on the first ECO's layout alone, at -j 4. It
+cuts the die into 828 windows and finished eight of them every 4.6 minutes,
+so the whole run would take about eight hours. It was stopped after 20
+windows and its markers were not judged. The ``routing`` and ``ir`` checks
+of the second ECO's sign-off had not ended when this record was written.
