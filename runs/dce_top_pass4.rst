@@ -322,5 +322,7 @@ delay is still off by that much for some groups.
 The ``drc`` check was started on the first ECO's layout alone, at -j 4. It
 cuts the die into 828 windows and finished eight of them every 4.6 minutes,
 so the whole run would take about eight hours. It was stopped after 20
-windows and its markers were not judged. The ``routing`` and ``ir`` checks
-of the second ECO's sign-off had not ended when this record was written.
+windows and its markers were not judged. The second ECO's sign-off run was
+ended by the machine's memory limit (four flat-timing sessions had started
+beside it) before its ``routing`` and ``ir`` checks ended. They were started
+again in a run of their own.
