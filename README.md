@@ -91,8 +91,8 @@ by sign-off from commit 1d53ff1 without the function checks and `drc`
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.97% (VDD), 1.27% (VSS) from the bumps | signoff `ir`, lane run 6, top fourth pass |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 8.9% (fourth pass after its second ECO) | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS passes and the router left no violation (third pass, fourth pass and its second ECO), `drc` not yet read on either | lane run 6; top fourth pass |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 25 and 14 on commit 302f7cd's RTL (survivors in the testbench guide), checks against survivors 4, 7, 92, 96 and 98 added since and not yet judged | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.4% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench (header_corners and a TAIL_WAIT check added to the errors run) | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.5% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
