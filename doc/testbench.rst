@@ -1664,7 +1664,12 @@ signoff/dce_top.toml --only lock,design,bench,coverage,mutants`` on this
 bench and commit 302f7cd's RTL passes: the 17 bench items, coverage of
 98.1% of lines and 95.5% of branches, and mutants 27 of 30 over all modules
 and 17 of 20 in control logic, by the design's own bench alone. Survivors 3,
-10, 18, 91, 94 and 102 remain.
+10, 18, 91, 94 and 102 remain. Read from the RTL and the mutated netlist,
+not proved, none of them reaches a port: survivor 3 because the map pool's
+first word is cleared both on entry to a compressed meta-block and when the
+map ends, survivor 10 because the stuck bit only matches a state that the
+header decoder owns and whose next state takes priority, and 91, 94 and 102
+because the values that they change are never read.
 
 Survivor 18 inverts bit 2 of the reset value of ``wait_busy`` in the input
 distribution. The register only acts on a lane that accepts input, and the
@@ -1676,7 +1681,12 @@ the cycle in which the stream's first credit is seen at the port, found the
 beat sent in that credit's own cycle passed to the lane instead of dropped.
 Such a beat is sent without a credit. The lane's two buffers then hold it
 and the sender's two credited beats compete for the second one. The probe
-passed in the plain bench build and failed in the coverage and mutant
-builds, so its timing against the credit is not yet settled either. It is
-not in the bench, and it stands as an open finding (design review, C17).
+passed in the sign-off tool's plain bench build and failed in its coverage
+and mutant builds, whose cause is not yet found. In copies of the input
+distribution outside the repository, clearing ``starting`` one cycle later
+made the probe pass and two cycles later made it drop a credited beat. The
+plan's rule, read at the ports, asks for that beat to be dropped, and the
+interface guide asks only for a drop until the lane has taken its start
+command. The probe is not in the bench, and it stands as an open finding
+(design review, C17).
 
