@@ -324,5 +324,6 @@ cuts the die into 828 windows and finished eight of them every 4.6 minutes,
 so the whole run would take about eight hours. It was stopped after 20
 windows and its markers were not judged. The second ECO's sign-off run was
 ended by the machine's memory limit (four flat-timing sessions had started
-beside it) before its ``routing`` and ``ir`` checks ended. They were started
-again in a run of their own.
+beside it) before its ``routing`` and ``ir`` checks ended. In a run of their own
+(folder ``so_eco5b``) both pass: the routing check on all six items, and a
+static drop of 0.70% on VDD and 1.02% on VSS from the bumps.

@@ -47,7 +47,7 @@ three faults of the ECO script (no dont-use list, no parasitics for the
 nets that it made, and clock buffers placed far from some of their
 registers). After their fix, its second run routed every net again to no
 violation, and sign-off of that layout (commit 1d53ff1, the same checks)
-reads `lvs` pass, setup -5.4 ps at SS on 4 endpoints, hold -97.2 ps at FF on
+reads `lvs`, `routing` and `ir` pass, setup -5.4 ps at SS on 4 endpoints, hold -97.2 ps at FF on
 381 endpoints, 437 slew pins at SS, port register skew 111.8 ps on
 `core_clk` with `ring_clk` met, and clock slew 83.9 ps at TT on 21 pins.
 
@@ -88,7 +88,7 @@ by sign-off from commit 1d53ff1 without the function checks and `drc`
 | core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -5.4 ps routed (4 endpoints, TNS -0.014 ns) | lane run 6, signed (commit f132a8f); top fourth pass after its second ECO (signoff `slack`, commit 1d53ff1) |
 | core_clk, TT | slack >= 0 | lane: +163.1 ps; top: met | same |
 | Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -40.4 ps at SS, -97.2 ps at FF (381 endpoints, TNS -4.99 ns), the same in shift, worst on a scan input of the arbiter | same |
-| Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.97% (VDD), 1.27% (VSS) from the bumps | signoff `ir`, lane run 6, top fourth pass |
+| Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.70% (VDD), 1.02% (VSS) from the bumps | signoff `ir`, lane run 6, top fourth pass after its second ECO |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 8.9% (fourth pass after its second ECO) | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS passes and the router left no violation (third pass, fourth pass and its second ECO), `drc` not yet read on either | lane run 6; top fourth pass |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench (header_corners and a TAIL_WAIT check added to the errors run) | `signoff run --only mutants` |
