@@ -497,7 +497,7 @@ in the plan (RTL changes after the freeze).
        it stalled at about 3,700 violations after seven passes and was
        stopped. Fixed in the fourth pass: the ECO drops every signal wire,
        routes all 77,842 top nets globally (no overflow) and in detail to
-       no violation in 95 minutes, and LVS passes on the result
+       no violation in 95 minutes, and LVS and the routing check pass on the result
        (runs/dce_top_pass4.rst).
    * - C16
      - Flat timing has not been run on a signed-off pair of netlists.
