@@ -154,7 +154,6 @@ module dce_top_tb;
   bit checks_on;
   int tail_delay_long;
   bit drop_open_write;
-  bit beat_after_dispatch;
 
   function automatic int random_range(int low, int high);
     return (high <= low) ? low : low + int'($urandom_range(high - low));
@@ -668,6 +667,7 @@ module dce_top_tb;
   logic early_beat;
   int drop_stream[$];
   int early_stream[$];
+  int early_end;
   int feed_next;
 
   always @(posedge core_clk) begin : input_driver
@@ -703,6 +703,8 @@ module dce_top_tb;
           // Hold back the next beat of a stream fed slowly
           if (beat_gap[offer_stream] > 0)
             resend_after[offer_stream] = core_cycle + longint'(beat_gap[offer_stream]);
+        end else if (offer_early) begin
+          early_end = offer_end;
         end
         offer_stream = -1;
         offer_drop = 0;

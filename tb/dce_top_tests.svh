@@ -2131,11 +2131,6 @@
     credit_limit = 8;
   endtask
 
-  // Stage C of a dispatch claims the lane, its credit count is set at the next edge and in_credit_* at the
-  // one after, which the bench samples one edge later. No other lane may owe credits then, or the round
-  // robin can put the stream's credit off.
-  localparam int CREDIT_AFTER_DISPATCH = 3;
-
   task automatic watch(int stream);
     watch_stream = stream;
     early_edge = -1;
@@ -2144,18 +2139,20 @@
     request_edge = -1;
   endtask
 
-  // Edge of the watched stream's dispatch, counted from the edge after which stage C holds it
-  function automatic longint dispatch_edge();
+  // Edge of the watched stream's first credit. No other lane may owe credits then, or the round robin can put
+  // that credit off and move it against the dispatch.
+  function automatic longint credit_edge();
     if (first_credit_edge - other_credit_edge <= 8)
       fail($sformatf("credit of another stream %0d cycles before the first credit of stream %0d", first_credit_edge -
                      other_credit_edge, watch_stream));
-    return first_credit_edge - CREDIT_AFTER_DISPATCH;
+    return first_credit_edge;
   endfunction
 
   // Resume a stream saved at byte 0 and offer its first bytes without a credit, offset cycles after the
-  // request reaches the register port. Returns the cycle in which the holding register held them, counted
-  // from the dispatch.
-  task automatic resume_with_early_beat(input int stream, input int offset, output int position);
+  // request reaches the register port. Gives the edge of the beat counted from the stream's first credit, the
+  // first credit counted from the request, and whether the block took the beat.
+  task automatic resume_with_early_beat(input int stream, input int offset, output int position,
+                                        output int latency, output bit taken);
     logic [31:0] drops;
     longint start;
     reg_write_word(REG_DROP_COUNT, 0);
@@ -2173,72 +2170,122 @@
       end
     join
 
-    // Wait for the beat and the first credit, then for the drop to be counted
+    // Charge the beat as soon as it is taken, before its lane could return a credit for it
     start = core_cycle;
-    while ((early_edge < 0 || first_credit_edge < 0) && core_cycle - start < 2000)
+    while (early_edge < 0 && core_cycle - start < 2000)
+      @(posedge core_clk);
+    credits[stream]--;
+    while (first_credit_edge < 0 && core_cycle - start < 2000)
       @(posedge core_clk);
     watch_stream = -1;
+    position = 0;
+    latency = 0;
+    taken = 0;
     if (early_edge < 0 || first_credit_edge < 0) begin
       fail($sformatf("stream %0d: no beat taken or no credit within 2000 cycles of its resume", stream));
-      position = 0;
       return;
     end
-    position = int'(early_edge - dispatch_edge());
+    position = int'(early_edge - credit_edge());
+    latency = int'(first_credit_edge - request_edge);
+
+    // Count the beat as the stream's first bytes if it was not dropped, or give the credit back
     wait_cycles(4);
     reg_read_word(REG_DROP_COUNT, drops);
-    if (drops != 1)
-      fail($sformatf("DROP_COUNT %0d after a beat of stream %0d without a credit, %0d cycles from its dispatch",
+    if (drops > 1)
+      fail($sformatf("DROP_COUNT %0d after one beat of stream %0d without a credit, %0d cycles from its first credit",
                      drops, stream, position));
+    taken = (drops == 0);
+    if (taken) begin
+      send_position[stream] = early_end;
+      accepted_end[stream] = early_end;
+    end else begin
+      credits[stream]++;
+    end
   endtask
 
-  // M2 at the dispatch. A stream saved before any input is resumed again and again with its first bytes
-  // offered without a credit, one cycle later each time, from the register port's request across the
-  // crossing into core_clk up to the cycle of the dispatch. A beat taken after that cycle would be sent
-  // without a credit to a resident stream, which the specification does not allow.
+  // M2 and C17 at the dispatch. A stream saved before any input is resumed again and again with its first
+  // bytes offered without a credit, one cycle later each time, from the cycle in which the request is raised
+  // on the register port to the cycle after its first credit. Every beat up to the cycle of the first credit
+  // must be dropped and counted, because the NPU cannot have seen the credit yet. The beat in the cycle after
+  // it could have been sent with that credit, so it must be passed to the lane. The stream is decoded after
+  // every step.
   task automatic test_resume_beats();
+    string name;
+    string outcome;
     int stream;
     int position;
-    int hits;
-    int last;
+    int position_last;
+    int latency;
+    int latency_first;
+    int dropped;
+    logic [31:0] drops;
     logic [31:0] info;
     bit saved;
+    bit taken;
     stream = 12;
-    position = -1;
-    hits = 0;
-    last = beat_after_dispatch ? 1 : 0;
-    progress("resume beats swept up to the dispatch");
-    open_stream(stream, "single_symbol_codes", 0);
+    name = "empty_last";
+    position = -1000;
+    dropped = 0;
+    progress("resume beats swept across the dispatch to the cycle after the first credit");
+    open_stream(stream, name, 0);
     wait_lane(stream);
-    resend_after[stream] = 1 << 40;
-    for (int offset = 0; offset < 40 && position < last; offset++) begin
+    for (int offset = 0; offset < 40 && position < 1; offset++) begin
+      resend_after[stream] = 1 << 40;
       save_only(stream, saved, info);
       if (!saved || info != 0) begin
         fail($sformatf("save of stream %0d without input gave no SAVED at byte 0 (information %0d)", stream, info));
         break;
       end
-      resume_with_early_beat(stream, offset, position);
-      progress($sformatf("beat of stream %0d offered %0d cycles after the request reached the port, in the holding register %0d cycles after the dispatch",
-                         stream, offset, position));
-      if (position == 0)
-        hits++;
-      wait_lane(stream);
+      position_last = position;
+      resume_with_early_beat(stream, offset, position, latency, taken);
+      outcome = "dropped";
+      if (taken)
+        outcome = "passed to the lane";
+      progress($sformatf("beat of stream %0d offered %0d cycles after the request reached the port, taken %0d cycles from the first credit, %s",
+                         stream, offset, position, outcome));
 
-      // Read the DROPPED event, which the queue holds before the next SAVED
-      for (int c = 0; c < 3000 && dropped_stream.size() == 0; c++)
-        @(posedge core_clk);
-      if (dropped_stream.size() != 1 || dropped_stream[0] != stream || dropped_info[0] != 1)
+      // Check that the steps cover every cycle against a first credit that stays put
+      if (offset == 0)
+        latency_first = latency;
+      else if (latency != latency_first)
+        fail($sformatf("first credit of stream %0d came %0d cycles after the request, %0d in the first step",
+                       stream, latency, latency_first));
+      if (offset > 0 && position != position_last + 1)
+        fail($sformatf("beat of stream %0d taken %0d cycles from the first credit, %0d in the step before",
+                       stream, position, position_last));
+
+      // Check the outcome against the cycle in which the NPU can first use the credit
+      if (taken && position <= 0)
+        fail($sformatf("beat of stream %0d without a credit passed to the lane, taken %0d cycles from its first credit",
+                       stream, position));
+      if (!taken && position >= 1)
+        fail($sformatf("beat of stream %0d dropped %0d cycles after its first credit", stream, position));
+      if (!taken)
+        dropped++;
+
+      // Decode the stream and check that no credited beat was dropped
+      resend_after[stream] = 0;
+      feed_limit[stream] = 1 << 30;
+      finish_stream(stream);
+      reg_read_word(REG_DROP_COUNT, drops);
+      if (drops != (taken ? 0 : 1))
+        fail($sformatf("DROP_COUNT %0d after stream %0d decoded, with its beat without a credit %s", drops, stream,
+                       outcome));
+      if (taken && dropped_stream.size() != 0)
+        fail($sformatf("%0d DROPPED events after stream %0d took its beat without a credit", dropped_stream.size(),
+                       stream));
+      if (!taken && (dropped_stream.size() != 1 || dropped_stream[0] != stream || dropped_info[0] != 1))
         fail($sformatf("%0d DROPPED events after a drop of stream %0d", dropped_stream.size(), stream));
-    end
-    if (hits == 0)
-      fail($sformatf("no beat in the holding register in the cycle of the dispatch, the last %0d cycles after it",
-                     position));
-    else
-      progress($sformatf("%0d beat in the holding register in the cycle of the dispatch, dropped", hits));
 
-    // Decode the stream, which no dropped beat may have reached
-    resend_after[stream] = 0;
-    feed_limit[stream] = 1 << 30;
-    finish_stream(stream);
+      // Open the stream again, held at byte 0, for the next step
+      if (position < 1) begin
+        open_stream(stream, name, 0);
+        wait_lane(stream);
+      end
+    end
+    if (position != 1)
+      fail($sformatf("the resume sweep of stream %0d ended %0d cycles from the first credit", stream, position));
+    progress($sformatf("%0d beats dropped, first credit %0d cycles after the request", dropped, latency_first));
   endtask
 
   // Steps of the save sweep, and when its input release and its save start, which put the dispatch five
@@ -2304,14 +2351,14 @@
       for (int c = 0; c < 2000 && pending_rejects[queued] > 0 && !has_final_event(queued); c++)
         @(posedge core_clk);
       accepted = has_final_event(queued);
-      spacing = dispatch_edge() - request_edge;
+      spacing = credit_edge() - request_edge;
       outcome = accepted ? "accepted" : "refused";
-      progress($sformatf("step %0d: input released %0d cycles after a cfg_clk edge, dispatch %0d cycles after the save's request, save %s",
+      progress($sformatf("step %0d: input released %0d cycles after a cfg_clk edge, first credit %0d cycles after the save's request, save %s",
                          step, SAVE_RELEASE_FIRST + step + 1, spacing, outcome));
 
       // Check that each step moves a dispatch that the save does not hold back by one cycle
       if (accepted && step > 0 && spacing != spacing_last + 1)
-        fail($sformatf("dispatch of step %0d came %0d cycles after the save's request, %0d in the step before", step,
+        fail($sformatf("first credit of step %0d came %0d cycles after the save's request, %0d in the step before", step,
                        spacing, spacing_last));
       spacing_last = spacing;
       watch_stream = -1;
@@ -2456,7 +2503,6 @@
     void'($urandom(seed));
     cycle_limit = 200000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
-    beat_after_dispatch = $test$plusargs("beat_after_dispatch");
     tok_ready_percent = 100;
     tok_hold = 0;
     tok_burst = 0;
