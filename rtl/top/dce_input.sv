@@ -48,6 +48,7 @@ module dce_input (
   logic [7:0]     starting;
   logic [7:0]     wait_busy;
   logic [7:0]     credit_out;
+  logic [7:0]     credit_seen;
   logic [7:0]     send_lane;
   logic           send;
   logic           drop;
@@ -87,17 +88,19 @@ module dce_input (
   end
 
   // Hold a new stream's first credits until its lane has taken the start command (seen as lane_busy), and
-  // drop its beats until the cycle after the first credit leaves the port. Only a beat sent without a credit
-  // can arrive before that, and the lane would not yet take it.
+  // drop its beats in the holding register up to the cycle after the first credit leaves the port. A beat
+  // there was sent before the NPU could see that credit, so it carries none.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      wait_busy  <= '0;
-      starting   <= '0;
-      credit_out <= '0;
+      wait_busy   <= '0;
+      starting    <= '0;
+      credit_out  <= '0;
+      credit_seen <= '0;
     end else begin
-      wait_busy  <= lane_start | (wait_busy & ~lane_busy);
-      starting   <= lane_start | (starting & ~credit_out);
-      credit_out <= served & has_pending;
+      wait_busy   <= lane_start | (wait_busy & ~lane_busy);
+      starting    <= lane_start | (starting & ~credit_seen);
+      credit_out  <= served & has_pending;
+      credit_seen <= credit_out;
     end
   end
 
