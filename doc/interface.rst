@@ -148,9 +148,11 @@ void once the stream leaves the lane.
 
 A beat is accepted, dropped and counted in ``DROP_COUNT`` when its stream is
 not resident, is ``CLOSING``, is ``SAVING`` and its lane has been seen at the
-safe point, or its lane has raised its final event, and also when its lane
-has no free buffer or has not yet taken the stream's start command, which only
-a beat sent without a credit can meet. The
+safe point, or its lane has raised its final event. It is also dropped and
+counted when it is sent before the NPU can have seen the stream's first
+credit, that is up to and including the cycle in which that credit is on
+``in_credit_valid``, and when its lane has no free buffer. Only a beat sent
+without a credit can meet these two cases. The
 first drop after ``DROP_COUNT`` is cleared raises a
 ``DROPPED`` event. A beat that reaches a lane after the lane has passed its
 safe point, but before the top has seen it there, is discarded by the lane

@@ -173,6 +173,16 @@ RTL changes after the freeze
   ``+test=dispatch +beat_after_dispatch``). The interfaces document gives
   the new rule.
 
+* The input distribution drops a new stream's beats one cycle longer
+  (register ``credit_seen``, commit dc7e83e). The first credit is on
+  ``in_credit_valid`` in the cycle after ``credit_out`` is set, so the beat
+  that the NPU sends in that cycle reached the holding register after
+  ``starting`` had cleared and was passed to the lane without a credit. The
+  lane's two buffers then held it, and the two credited beats that followed
+  competed for the second one. The dispatch run's resume sweep (top
+  testbench, Runs) failed on that beat and passes with the change
+  (design review C17).
+
 Clocking and resets
 -------------------
 
