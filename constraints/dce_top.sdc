@@ -74,9 +74,19 @@ set_load 10 [all_outputs]
 # Budgets count from the mean clock arrival at the top's own registers
 source /opt/signoff/sdc.tcl
 
+# Name the register that port budgets count from
+# Flat timing sets dce_port_reference to the register that the top's own timing chose, because the lanes'
+# registers would move the mean and with it every budget.
+proc port_reference {clock} {
+  if {[info exists ::dce_port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::dce_port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # Delay a group of ports against one clock, both directions
 proc budget_ports {clock budget ports} {
-  set outside [at_mean_arrival $clock]
+  set outside [port_reference $clock]
   set inputs {}
   set outputs {}
   foreach port [get_ports $ports] {
@@ -134,7 +144,7 @@ if {$mode eq "shift"} {
     if {$test_free} {
       # With test_mode free the pin also reaches its reset delay register's data pin through the synchronizer's
       # bypass, which shift times for hold from the registers' mean clock arrival: the flow repairs that path.
-      set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $reset]
+      set_input_delay {*}[port_reference $clock] -min 0 [get_ports $reset]
     } else {
       set_false_path -hold -from [get_ports $reset]
     }

@@ -250,6 +250,13 @@ RVT, LVT and SLVT cells and the three SRAM views), links ``dce_top`` with the
 lane's netlist under ``u_lane0`` to ``u_lane7``, reads the top's SPEF and
 then the lane's once for each instance with ``-path``. It reads
 ``constraints/dce_top.sdc`` in the mode given, with the clocks propagated.
+The port budgets count from the register that the top's own sign-off timing
+chose at that corner and mode (the ``nearest`` rows of
+``build/signoff/dce_top/timing/MODE/CORNER/sta.tsv``, or ``FLAT_REFERENCE``).
+Left to itself, the flat view would take the mean over the lanes' registers
+too, which are clocked from other branches of the tree, and so give every port
+a budget that the top does not have. A missing table, a clock without a row
+or a pin that is not in the flat design fails the run.
 The top's constraints do not name the SRAMs, so the script gives them the
 same 10% derate as the lane's constraints do.
 

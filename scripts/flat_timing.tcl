@@ -96,6 +96,26 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 }
 
+# Take the port budgets' reference registers from the top's own timing at this corner and mode
+set process_corner [dict get {slow SS fast FF} $corner]
+set reference_table [need_file [setting FLAT_REFERENCE $root/build/signoff/dce_top/timing/$mode/$process_corner/sta.tsv]]
+set table [open $reference_table]
+while {[gets $table line] >= 0} {
+  if {[regexp {^nearest\t([^,]+),(\S+)$} $line -> clock pin]} {
+    set ::dce_port_reference($clock) $pin
+  }
+}
+close $table
+foreach clock {core_clk ring_clk cfg_clk} {
+  if {![info exists ::dce_port_reference($clock)]} {
+    finish FAIL "$reference_table names no reference register for $clock"
+  }
+  if {[get_pins -quiet $::dce_port_reference($clock)] eq ""} {
+    finish FAIL "reference register pin $::dce_port_reference($clock) of $clock is not in the flat design"
+  }
+  puts "flat_timing: $clock budgets count from $::dce_port_reference($clock)"
+}
+
 # Constrain the top in the chosen mode
 # Propagate the clocks through the built trees. FLAT_IDEAL_CLOCKS=1 keeps them ideal, for databases placed before clock tree synthesis.
 set ::SIGNOFF_MODE $mode
