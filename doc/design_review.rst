@@ -509,9 +509,12 @@ in the plan (RTL changes after the freeze).
        -83.2 ps at SS in func, shift hold -99.3 ps (runs/dce_top_pass3.rst).
        Fourth pass after its second ECO: setup -65.4 ps and hold -93.6 ps at
        SS in func, hold -47.2 ps in shift, the setup miss at an output
-       whose budget the constraints take from the mean register arrival,
-       which the flat view takes over the lanes' registers too
-       (runs/dce_top_pass4.rst). Open until both levels meet timing.
+       whose budget the constraints took from the mean register arrival,
+       which the flat view took over the lanes' registers too. With the
+       top's own reference register (commit 50269e2) the same netlists read
+       setup -29.2 ps (lane 1's reset from ``u_hub1``) and hold -74.1 ps at
+       SS, hold -97.2 ps at FF, in func (runs/dce_top_pass4.rst). Open until
+       both levels meet timing.
    * - C17
      - A beat sent without a credit that reaches the holding register one
        cycle after its stream's dispatch goes to a lane that does not yet

@@ -307,8 +307,36 @@ The flat setup miss is at an output. The constraints take its budget from
 the clock arrival of the register nearest the mean. At the top with the
 lanes' views that register is one of the arbiter's, and in the flat view it
 is a lane register (``u_lane4/u_writer/histogram[142]``), so the two views
-time that port against different references. Which one the NPU top level
-should see is not yet settled.
+time that port against different references. The top's reference is the
+one that the NPU top level sees, since it times the block from its views, so
+flat timing now takes the register that the top's own sign-off timing chose
+(commit 50269e2, Project checks, Flat timing). Run again on the same
+netlists and SPEF, flat timing reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, func
+     - Mean over all registers
+     - Top's reference register
+   * - Setup, slow
+     - -65.4 ps, at ``cm_req_wdata[9]``
+     - -29.2 ps (TNS -1.09 ns), ``u_hub1/lane_rst_n`` to
+       ``u_lane1/u_record/region_size[3]``
+   * - Hold, slow
+     - -93.6 ps
+     - -74.1 ps (TNS -9.48 ns)
+   * - Hold, fast
+     - -99.8 ps
+     - -97.2 ps (TNS -20.29 ns), setup +177.9 ps
+
+The remaining flat setup miss is the lane reset that ``u_hub1`` drives into
+lane 1. Its inverter (``u_hub1/_2435_``, INVx1) takes 204 ps to drive the
+lane's input buffer, and the lane's own wire to ``u_record`` takes another
+590 ps. The top's sign-off with the lane's timing model does not list this
+path among its misses (its only setup misses are at ``cm_rsp_data``), and the
+difference between the two views on it is not yet analysed. The shift-mode
+flat runs were not repeated.
 
 The worst hold endpoint at global route and in sign-off is the scan input
 of ``u_arbiter/assembly[24]``. Its clock passes ``eco_slew_buf_34``, which
