@@ -670,6 +670,16 @@ incremental mode and writes ``5_4_eco_grt.odb``. It then times that global
 route, and when ``ECO_STOP_SETUP`` is set and setup there is below it (-50 ps
 at the top), it stops before the detailed route.
 
+With ``ECO_GLOBAL_ROUTE_FULL = 1`` and ``ECO_GRT_REPAIR = 1``, which
+``top-eco`` sets, the script repairs once more on the new global route's
+parasitics before that check: ``repair_design``, then setup and hold repair
+bounded by ``ECO_GRT_ITERATIONS``, with global route in incremental mode and
+only the new and resized cells legalized, and writes ``5_4_eco_grt.odb``
+again. The fourth pass's second ECO, which had no such step, met setup and
+hold on its own estimate, read hold -59.5 ps and 128 slew misses on the full
+global route and 437 slew misses in sign-off. The top's slew margin is 20%
+for the same reason.
+
 ``flow/common/eco_route.tcl`` loads that database in a session of its own,
 routes in detail (at the top bounded to six passes by
 ``ECO_ROUTE_END_ITERATION``), refills and writes ``5_route.odb``, from which

@@ -189,6 +189,50 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 # Time the new global route, and stop ahead of the detailed route when setup has fallen below ECO_STOP_SETUP (ps)
 estimate_parasitics -global_routing
 eco_report "after global route"
+
+# Repair again on the new global route, bounded, and route the changed nets
+# The fourth pass's second ECO met setup and hold on its repairs' own estimate, then read hold -59.5 ps and 128
+# slew misses on the full global route, and 437 slew misses in sign-off. Global route enters its incremental
+# mode ahead of the repairs, as in the flow's own repair after global route, and only new and resized cells
+# are legalized.
+if {$full_route && [info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  if {$::env(ECO_SETUP)} {
+    repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(ECO_GRT_ITERATIONS) -skip_pin_swap \
+      {*}$setup_args
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
+    -max_iterations $::env(ECO_GRT_ITERATIONS)} message]} {
+    puts "eco: hold repair on the global route stopped: $message"
+  }
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  puts "eco: $changed new or resized cells on the global route"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  estimate_parasitics -global_routing
+  eco_report "after the repairs on the global route"
+}
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {[info exists ::env(ECO_STOP_SETUP)] && $worst_setup < $::env(ECO_STOP_SETUP)} {
   error [format "eco: setup %.1f ps on the global route, below %s ps, so the detailed route is not started" \
