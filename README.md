@@ -59,12 +59,13 @@ What stands between this and sign-off:
 - Top hold, port skew, clock slew and slew after the second ECO, as above.
   The worst hold endpoint sits behind a clock buffer that the ECO's hook put
   on a trunk net, which the hook no longer does (not yet run). Flat timing
-  on that layout reads setup -65.4 ps and hold -93.6 ps at SS in func.
-- The input distribution passes to the lane a new stream's beat sent in
-  the cycle of its first credit, found by a probe of the dispatch run
-  (design review, C17). The probe is not in the bench.
-- `drc` at the top, which takes about eight hours at -j 4 and has not been
-  read since the second pass.
+  on that layout, with the top's own port reference, reads setup -29.2 ps
+  and hold -74.1 ps at SS in func.
+- The fourth pass's layout holds the input distribution of a666bec, which
+  passes to the lane a new stream's beat sent in the cycle of its first
+  credit (design review, C17). The RTL drops it since commit dc7e83e, and
+  the dispatch run's resume sweep tests that cycle. The fifth pass is built
+  on that RTL.
 
 ## Targets and results
 
@@ -90,7 +91,7 @@ by sign-off from commit 1d53ff1 without the function checks and `drc`
 | Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -40.4 ps at SS, -97.2 ps at FF (381 endpoints, TNS -4.99 ns), the same in shift, worst on a scan input of the arbiter | same |
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.70% (VDD), 1.02% (VSS) from the bumps | signoff `ir`, lane run 6, top fourth pass after its second ECO |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 8.9% (fourth pass after its second ECO) | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS passes and the router left no violation (third pass, fourth pass and its second ECO), `drc` not yet read on either | lane run 6; top fourth pass |
+| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS and `drc` pass and the router left no violation on the fourth pass after its second ECO (`drc` in 56 minutes at -j 10) | lane run 6; top fourth pass |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench (header_corners and a TAIL_WAIT check added to the errors run) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.5% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
