@@ -471,6 +471,27 @@ The timing views for the top are written with ``ABSTRACT_VIEW`` set, which
 drops the drivers, because ``write_timing_model`` would add the driver's delay
 to every arc.
 
+``write_timing_model`` gives each input scalar setup and hold constraints at
+the one input slew that its session sets. A slower slew at a lane pin
+lengthens the lane's own input path, so its setup constraint grows and its
+hold constraint shrinks. On lane run 6 at the slow corner, from no slew to
+300 ps, the setup constraints grew by 31 to 75 ps (58 on average) and the
+hold constraints shrank by as much. The top's lane pins see 80 to 510 ps on
+the fourth pass, so the views written at no slew read the lanes' inputs up to
+about 100 ps optimistic for setup, which flat timing showed on the lane
+reset (setup -29.2 ps flat, +72.5 ps through the view). Each view is
+therefore written twice in its corner's session, at ``VIEW_INPUT_SLEW``
+(320 ps, the cells' own ``max_transition``) and at no slew, and
+``flow/common/merge_view.py`` takes the setup constraints from the first and
+the hold constraints from the second and gives every input that slew as its
+``max_transition``. The merged view is pessimistic for both checks at any
+slew up to the limit, which the top's slew repair and sign-off's
+``electrical`` check enforce at every lane pin. The top's own views for the
+NPU are written the same way. On the fourth pass after its second ECO, the
+merged slow view moved the top's setup TNS from -5.4 to -8.7 ps (two lane
+reset pins at -2.6 and -0.7 ps) and added 181 lane pins over their slew
+limit to the 437 slew misses.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -59,7 +59,10 @@ is given, or when the lane abstract was not written from the routed lane.
      - ``lib/LEVEL_CORNER.lib``
      - ``write_timing_model``, one OpenROAD session a corner, in ``func``
        mode with the built clock tree and the extracted parasitics and
-       without port drivers. The lane's views are the lane flow's abstract.
+       without port drivers. Setup constraints are written at an input
+       slew of 320 ps and hold constraints at none, and every input has a
+       ``max_transition`` of 320 ps, so the view holds for any slew up to
+       that limit. The lane's views are the lane flow's abstract.
        The top's are written by ``flow/dce_top/abstract.tcl`` from the
        database and parasitics that sign-off timed, with the lanes read
        through their own views of the same corner.

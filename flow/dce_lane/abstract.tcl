@@ -35,8 +35,17 @@ if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
 }
 
 # Write the timing view, counting from the clock pin
+# Its scalar constraints hold at one input slew, so it is written at the cells' slew limit and at no slew, and
+# merged into one view whose setup comes from the first and hold from the second (flow/common/merge_view.py).
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name dce_lane_$corner -cell_name dce_lane $output/dce_lane_$corner.lib
+set slew $::env(VIEW_INPUT_SLEW)
+set_input_transition $slew [all_inputs -no_clocks]
+write_timing_model -library_name dce_lane_$corner -cell_name dce_lane $output/dce_lane_${corner}_slew.lib
+set_input_transition 0 [all_inputs -no_clocks]
+write_timing_model -library_name dce_lane_$corner -cell_name dce_lane $output/dce_lane_${corner}_sharp.lib
+puts [exec python3 $::env(COMMON_FLOW)/merge_view.py $output/dce_lane_${corner}_sharp.lib \
+  $output/dce_lane_${corner}_slew.lib $slew $output/dce_lane_$corner.lib]
+file delete $output/dce_lane_${corner}_sharp.lib $output/dce_lane_${corner}_slew.lib
 puts "abstract: wrote $output/dce_lane_$corner.lib"
 
 # Write the LEF once

@@ -73,6 +73,9 @@ export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 # Length of the supply pin pieces in the abstract, four pitches of the top's M6 straps
 export LANE_SUPPLY_PIECE = 21.6
+# Input slew at which the timing view's setup constraints are written, the cells' own max_transition
+export VIEW_INPUT_SLEW = 320
+export COMMON_FLOW
 
 # Layers up to M5, power included
 export MIN_ROUTING_LAYER = M2

@@ -36,9 +36,18 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
 # Write the timing view, counting from the clock pins
+# Its scalar constraints hold at one input slew, so it is written at the cells' slew limit and at no slew, and
+# merged into one view whose setup comes from the first and hold from the second (flow/common/merge_view.py).
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name dce_top_$corner -cell_name dce_top $output/lib/dce_top_$corner.lib
-puts "abstract: wrote $output/lib/dce_top_$corner.lib"
+set slew $::env(VIEW_INPUT_SLEW)
+set view $output/lib/dce_top_$corner
+set_input_transition $slew [all_inputs -no_clocks]
+write_timing_model -library_name dce_top_$corner -cell_name dce_top ${view}_slew.lib
+set_input_transition 0 [all_inputs -no_clocks]
+write_timing_model -library_name dce_top_$corner -cell_name dce_top ${view}_sharp.lib
+puts [exec python3 $::env(COMMON_FLOW)/merge_view.py ${view}_sharp.lib ${view}_slew.lib $slew $view.lib]
+file delete ${view}_sharp.lib ${view}_slew.lib
+puts "abstract: wrote $view.lib"
 
 # Write the LEF once
 if {$corner eq "SS"} {

@@ -19,6 +19,10 @@ export DCE_MODE = func
 export DCE_TEST_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
+# Input slew at which the top's own timing view writes its setup constraints, the cells' max_transition
+export VIEW_INPUT_SLEW = 320
+export COMMON_FLOW = $(TOP_ROOT)/flow/common
+
 # Lane abstract
 LANE_ABSTRACT ?= $(TOP_ROOT)/build/flow/dce_lane/abstract
 export LANE_LEF = $(LANE_ABSTRACT)/dce_lane.lef
