@@ -476,8 +476,9 @@ the one input slew that its session sets. A slower slew at a lane pin
 lengthens the lane's own input path, so its setup constraint grows and its
 hold constraint shrinks. On lane run 6 at the slow corner, from no slew to
 300 ps, the setup constraints grew by 31 to 75 ps (58 on average) and the
-hold constraints shrank by as much. The top's lane pins see 80 to 510 ps on
-the fourth pass, so the views written at no slew read the lanes' inputs up to
+hold constraints shrank by as much. On the fourth pass after its second ECO,
+4,068 of the 4,992 lane input pins see 80 to 240 ps and 823 more than that
+(up to 514 ps), so the views written at no slew read the lanes' inputs up to
 about 100 ps optimistic for setup, which flat timing showed on the lane
 reset (setup -29.2 ps flat, +72.5 ps through the view). Each view is
 therefore written twice in its corner's session, at ``VIEW_INPUT_SLEW``
