@@ -15,16 +15,18 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)
 
-# Repair hold on placement parasitics, then on the routed layers, bounded
-# Hold paths are short, so the placement estimate finds nearly all of them at no routing cost, and the
-# bounded pass after it mends what the routed layers add. The clock wires are estimated on M6, where they
-# are routed, as the tree was built. The platform's default clock wire, the M1 figure, put 406 hold misses
-# of about 100 ps on scan inputs that the tree's own estimate did not have. At most GRT_HOLD_BUFFER_PERCENT
-# of the cells may be added as buffers. The resizer stops with RSZ-0060 at that cap and keeps the buffers
-# it has added, so the flow goes on and the endpoints left are reported below.
+# Repair hold on placement parasitics
+# Hold paths are short, so the placement estimate finds nearly all of them at no routing cost. The clock wires
+# are estimated on M6, where they are routed, as the tree was built. The platform's default clock wire, the M1
+# figure, put 406 hold misses of about 100 ps on scan inputs that the tree's own estimate did not have. At most
+# GRT_HOLD_BUFFER_PERCENT of the cells may be added as buffers. The resizer stops with RSZ-0060 at that cap and
+# keeps the buffers it has added, so the flow goes on and the endpoints left are reported below.
 # Global route enters its incremental mode before this repair, so that it sees the new buffers' nets.
 # Entered after it, as for the passes on its own parasitics, the legalizer's call into the router crashed
 # (signal 11 in addDirtyNet).
+# A second hold pass on the routed layers followed until the fifth pass, where it ran 127 minutes over
+# 4,303 endpoints for 21 buffers and left TNS at -4.75 ns (-4.87 ns 70 minutes earlier). The routed
+# database's ECO repairs hold on extracted parasitics instead.
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 global_route -start_incremental
@@ -33,14 +35,6 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_HOLD_BUFFE
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
-estimate_parasitics -global_routing
-if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT) \
-  -max_iterations $::env(GRT_REPAIR_ITERATIONS)} message]} {
-  puts "grt_post: hold repair stopped: $message"
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Report the result on the routed layers
 estimate_parasitics -global_routing
