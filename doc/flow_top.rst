@@ -535,8 +535,10 @@ repair, which only the buffer cap below stops (about 3 s an iteration and
 2.2 buffers each in the third pass). Slew, capacitance and setup are
 repaired on the global route's parasitics. Hold is repaired first on
 placement parasitics, with the clock wires estimated on M6 as the tree was
-built, which finds nearly every hold miss at no routing cost, and then by a
-bounded pass on the routed layers. Global route enters its incremental mode
+built, which finds nearly every hold miss at no routing cost. A second pass
+on the routed layers followed until the fifth pass, where it ran 127 minutes
+over 4,303 endpoints for 21 buffers, so the hold left after global route is
+mended by the routed ECO on extracted parasitics. Global route enters its incremental mode
 before the pass on placement parasitics, so that it routes the new buffers'
 nets. Hold repair may add at most ``GRT_HOLD_BUFFER_PERCENT`` (1.7 %, about
 1,000) of the cells as buffers. The resizer then stops with RSZ-0060, and
