@@ -1,0 +1,78 @@
+Top fifth pass
+==============
+
+The top was built again from synthesis on the routed views of lane run 6,
+with the RTL and flow of commit dc7e83e, four threads up to the tree and ten
+for routing. Against the fourth pass it holds one RTL change: the input
+distribution drops a new stream's beats one cycle longer, up to the cycle
+after its first credit leaves the port (``credit_seen``, design review
+C17). The flow is the fourth pass's.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result in the flow's own view
+   * - Synthesis to placement
+     - 11 min
+     - as in the fourth pass
+   * - Clock tree and repairs
+     - 8.5 min
+     - setup +0.2 ps, hold -101.0 ps after 11,077 hold buffers (fourth
+       pass: +5.9 and -175.6 ps after 11,974)
+   * - Global route and repairs
+     - 152 min
+     - no overflow after 11 extra iterations. The setup pass on the routed
+       layers stopped at -100.4 ps after its 30 iterations, the hold pass on
+       placement parasitics at its cap of 1,215 buffers, and the hold pass on
+       the routed layers ran 127 minutes over 4,303 endpoints for 21
+       buffers (TNS -4.87 to -4.75 ns). Result: setup -116.5 ps (TNS
+       -0.83 ns, ten endpoints in the arbiter and the scheduler), hold
+       -98.4 ps
+   * - Detailed route
+     - 83 min
+     - 43,626, 12,050, 9,757, 533, 66, 52, 46, 46, then 1 for 26 passes,
+       then 0 violations (peak 31.8 GB)
+   * - Final report
+     - 13 min
+     - setup -238.8 ps at SS (TNS -3.63 ns), hold -71.8 ps (TNS -5.14 ns),
+       1,805 slew and 1 capacitance misses over both corners, static drop
+       1.13% on VDD and 1.27% on VSS from the bumps
+
+The hold pass on the routed layers is gone from the flow (commit ac344dc).
+In the fourth pass it took 65 minutes and in this one 127, for almost no
+gain, and the routed ECO repairs hold on extracted parasitics.
+
+Before the ECO
+--------------
+
+The flow's final report is its own timing on the routed layout, not
+sign-off. Its worst setup path runs from the scheduler's
+``region_stream[4]`` through the region file's lookup into
+``u_scheduler/c_base[17]``. Six hold buffers on that path take about
+280 ps, placed by the hold repair because the launching register's clock
+arrives 85 ps after the capturing one's:
+
+.. code-block:: text
+
+                         851.1  851.1   clock network delay (propagated)
+     ...
+     1    2.6   23.8   71.2 2278.2 v hold60690/Y (BUFx2_ASAP7_75t_R)
+                         766.1 2016.1   clock network delay (propagated)
+                               -238.8   slack (VIOLATED)
+
+The worst hold endpoints are the scan inputs of the input distribution's
+holding register (``u_input/hold_stream[4]``, -67.0 ps at SS), which no
+hold pass of the flow mended from the tree on. The ring's side outputs in
+``u_ring_stage1`` miss setup by up to 11.6 ps on ``ring_clk``; their reset
+comes from ``u_ring_reset_delay`` at the west edge, across the die.
+
+The picture (``runs/dce_top_pass5_route.png``) shows the spine as in the
+fourth pass. The pass's ECO, with the repair round on its own global route
+(commit 4f0d5f3) and the lane views that hold over the input slews
+(commit b9e8d4d), was started from this layout and had not ended when this
+record was written. Sign-off was not run on the layout before the ECO.
