@@ -925,9 +925,10 @@
     wait_finishers();
   endtask
 
-  // Context-memory credits exhausted and slow
+  // Input credits at a resume, then context-memory credits exhausted and slow
   task automatic test_credits();
     enable_events();
+    test_resume_beats();
 
     // One credit, returned slowly
     reg_write_word(REG_CM_CREDITS, 1);
@@ -2166,6 +2167,10 @@
         while (!(reg_req && reg_addr == REG_COMMAND && int'(reg_wdata[13:8]) == stream))
           @(posedge core_clk);
         wait_cycles(offset);
+
+        // Queue the beat at a falling edge. The input driver reads the queue at the rising edge, where the
+        // order of this thread and the driver is up to the simulator.
+        @(negedge core_clk);
         early_stream.push_back(stream);
       end
     join
@@ -2204,8 +2209,8 @@
   endtask
 
   // M2 and C17 at the dispatch. A stream saved before any input is resumed again and again with its first
-  // bytes offered without a credit, one cycle later each time, from the cycle in which the request is raised
-  // on the register port to the cycle after its first credit. Every beat up to the cycle of the first credit
+  // bytes offered without a credit, one cycle later each time, from just after the request is seen on the
+  // register port to the cycle after its first credit. Every beat up to the cycle of the first credit
   // must be dropped and counted, because the NPU cannot have seen the credit yet. The beat in the cycle after
   // it could have been sent with that credit, so it must be passed to the lane. The stream is decoded after
   // every step.
@@ -2387,7 +2392,6 @@
 
   task automatic test_dispatch();
     enable_events();
-    test_resume_beats();
     test_save_at_dispatch();
   endtask
 
