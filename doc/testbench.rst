@@ -54,10 +54,6 @@ lists are in `Files`_.
      - The top bench's context memory loses a lane's write at open when the
        tail word has been written before, as a lane that skips that write
        would. ``+test=reopen`` then fails.
-   * - ``+beat_after_dispatch``
-     - The resume sweep of ``+test=dispatch`` goes one cycle past the
-       dispatch, and the stream is then resent from byte 0. The run fails
-       (see `Not covered`_).
 
 Test vectors
 ------------
@@ -306,7 +302,8 @@ are:
        another lane, no token between ``SAVED`` and the resume, and token
        order per stream across the move.
    * - ``+test=credits``
-     - ``CM_CREDITS`` 1 with credits and answers returned slowly, then 31
+     - The resume sweep (see `Drop window at a resume`_). Then
+       ``CM_CREDITS`` 1 with credits and answers returned slowly, then 31
        with both returned at once. Then the slow memory on lanes 4 to 7
        (lanes 0 to 3 held by streams without input): a stream opened over a
        stale tail word with a count of 1, reopened after its ``END`` once its
@@ -317,8 +314,12 @@ are:
        ``SAVED`` and its ID reopened with a stream that needs the tail word.
        Tail words are written 100 to 300 cycles after their ``DISTANCE``
        token.
-     - Requests in flight never exceed the credits, and the read-back rules
-       (see `Checks in every run`_).
+     - Every beat of the sweep taken up to the cycle of the stream's first
+       credit is dropped, counted in ``DROP_COUNT`` and reported by
+       ``DROPPED``, the beat taken in the next cycle is passed to the lane,
+       and the stream decodes after every step. Requests in flight never
+       exceed the credits, and the read-back rules (see `Checks in every
+       run`_).
    * - ``+test=registers``
      - Every top register, read and write fields, read-only registers,
        a distinct ``REGION_BASE`` and ``REGION_SIZE`` written to all 64
@@ -430,34 +431,68 @@ are:
        cycles or less to 64 cycles or more after issue (the held read left
        out).
    * - ``+test=dispatch``
-     - M2 and M11 in the cycle of a dispatch. A stream saved before any
-       input is resumed 16 times, with its first 32 bytes offered without a
-       credit 0, 1, 2 and up to 15 cycles after the resume request reaches
-       the register port, until the holding register holds them in the cycle
-       of the dispatch. The stream is then decoded. Then every lane is held
-       by a stream without input, and 12 times a lane's input is released
-       while a save of the stream queued for that lane is written at a set
-       ``cfg_clk`` edge, the release one cycle later each time.
-     - Each early beat is dropped, counted in ``DROP_COUNT`` and reported by
-       ``DROPPED``, one of them in the cycle of the dispatch, and the
-       stream's tokens match. The saves are accepted up to a step and
-       refused from the next, the dispatch moves one cycle a step while the
-       saves are accepted, and no first save is refused after ``RESIDENT``.
+     - M11 in the cycle of a dispatch. Every lane is held by a stream
+       without input, and 12 times a lane's input is released while a save
+       of the stream queued for that lane is written at a set ``cfg_clk``
+       edge, the release one cycle later each time.
+     - The saves are accepted up to a step and refused from the next, the
+       dispatch moves one cycle a step while the saves are accepted, and no
+       first save is refused after ``RESIDENT``.
 
-The dispatch run finds the cycle of a dispatch at the ports. Stage C of the
-dispatch sets the lane's credit count at the next edge and ``in_credit_*`` at
-the one after, so the stream's first credit is sampled three rising edges
-after the edge that starts stage C, as long as no other lane owes credits. The
-run gives no other lane input, and it fails when another stream's credit
-comes within eight cycles before that one. A copy of the bench under
-``build/`` that also reads the scheduler's and the input's registers gave
-the same cycle in all 16 steps of the resume sweep. The last step whose save
-is accepted puts the save in stage B while the dispatch is in stage C, so
-only the bypass gives it ``RESIDENT``. The next step meets the dispatch in
-stage A, where the register operation goes first. The ``cfg_clk`` period is
-exactly eight ``core_clk`` periods, so a register request always reaches
-``core_clk`` at the same phase. The save sweep therefore moves the input
-release against a fixed request, not the request.
+The dispatch run sees a dispatch only through the stream's first credit.
+Stage C of the dispatch sets the lane's credit count at the next edge and
+``in_credit_*`` at the one after, so the stream's first credit is sampled
+three rising edges after the edge that starts stage C, as long as no other
+lane owes credits. The run gives no other lane input, and it fails when
+another stream's credit comes within eight cycles before that one. The last
+step whose save is accepted puts the save in stage B while the dispatch is
+in stage C, so only the bypass gives it ``RESIDENT``. The next step meets
+the dispatch in stage A, where the register operation goes first. The
+``cfg_clk`` period is exactly eight ``core_clk`` periods, so a register
+request always reaches ``core_clk`` at the same phase. The save sweep
+therefore moves the input release against a fixed request, not the request.
+
+Drop window at a resume
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The resume sweep at the start of ``+test=credits`` reads the input
+distribution's drop window (the plan, RTL changes after the freeze) at the
+ports. Stream 12 (``empty_last``) is opened without input, saved at byte 0
+and resumed again and again. At each resume its first 32 bytes are offered
+once without a credit, one cycle later than at the resume before, from just
+after the resume request is seen on the register port. One ``always`` block
+counts the rising edge at which the beat is taken and the edge at which
+``in_credit_valid`` is first sampled high for the stream, so both are read
+at the same edge as the design reads them. The beat's position is the
+difference. At position 0 the beat was sent in the cycle in which the first
+credit was on ``in_credit_*``. After every step the stream is decoded to its
+end, and for the next step it is opened again and saved at byte 0. The sweep
+ends with the step at position 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position of the beat
+     - Required outcome
+   * - Up to 0
+     - Dropped. ``DROP_COUNT`` reads 1 after the step, one ``DROPPED`` event
+       names the stream, and the stream then decodes from its credited
+       beats.
+   * - 1
+     - Passed to the lane as the stream's first bytes and charged to the
+       first credit. ``DROP_COUNT`` stays 0, no ``DROPPED`` event is raised,
+       and the stream decodes.
+
+A beat up to position 0 was sent before the NPU could see the credit, so it
+carries none. The beat at position 1 could have used that credit. The run
+also fails when the first credit moves against the request from one step to
+the next, when a step does not move the beat by exactly one cycle, and when
+another stream's credit comes within eight cycles before the first credit.
+
+The test thread queues the beat at a falling edge of ``core_clk``, and the
+input driver takes it at the next rising edge. Queued at a rising edge, the
+beat's cycle would rest on the order in which the simulator runs the thread
+and the driver at that edge.
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -479,13 +514,13 @@ event is queued is checked at the moment it is read.
        without a lane, at most two credits held, and the count starts again
        from zero at each open or resume.
    * - M2
-     - ``+test=save_random``, ``+test=dispatch``
+     - ``+test=save_random``, ``+test=credits``
      - A beat of the stream sent without a credit 0 to 2 cycles after each
        resume request of the rotation reaches the register port. It must be
        dropped, or the resumed lane decodes it and its tokens differ. In
-       ``+test=dispatch`` the beat holds the stream's own first bytes and is
-       moved one cycle a resume until it is in the holding register in the
-       cycle of the dispatch.
+       ``+test=credits`` the beat holds the stream's own first bytes and is
+       moved one cycle a resume up to the cycle after the stream's first
+       credit (see `Drop window at a resume`_).
    * - M3
      - ``+test=backpressure``
      - As R4.
@@ -1598,22 +1633,19 @@ Not covered
   bench does not know which step made two dispatches meet. M13 starts its
   beats at the ``END_STREAM`` token, a few cycles after the lane raises its
   final event.
-* The cycle of a dispatch is known only in ``+test=dispatch``, from the
-  first credit of a stream while no other lane owes credits (see `Runs`_).
-  It rests on the top's credit path. If that path grew by a cycle, the beat
-  counted as the hit would come after the dispatch and fail the drop check,
-  but if it shrank by one, the hit would fall a cycle before the dispatch
-  unseen.
-* The resume sweep stops at the cycle of the dispatch, because the
-  specification allows no beat without a credit for a resident stream. With
-  ``+beat_after_dispatch`` the beat is taken one cycle after the dispatch.
-  It reaches the lane before the lane takes input, and is lost without being
-  counted: ``DROP_COUNT 0 after a beat of stream 12 without a credit, 1
-  cycles from its dispatch``. The top's count of the lane's free buffers
-  stays one low for the residency, so the second credited beat of the
-  resend is dropped, and the stream decodes the wrong bytes: ``literal 72,
-  expected 20``. What a beat without a credit for a resident stream must do
-  is not given by the interface specification.
+* The cycle of a dispatch is seen only through the stream's first credit,
+  while no other lane owes credits. The save sweep of ``+test=dispatch``
+  rests on the top's credit path from stage C to ``in_credit_*``, so if that
+  path changed by a cycle its steps would move against the dispatch unseen.
+  The resume sweep of ``+test=credits`` measures the beat from the credit
+  itself and does not rest on that path.
+* The interface specification (Compressed input) drops a beat without a
+  credit only until its lane has taken the stream's start command. The
+  resume sweep follows the plan (RTL changes after the freeze), which drops
+  up to the cycle after the first credit leaves the port, and so asks more
+  than the interface specification gives for positions from the lane's start
+  to 0. A beat without a credit for a resident stream later than position 1
+  is not tried, because the specification does not allow it.
 * The exact ``DROP_COUNT`` after a save is not predicted, because beats sent
   after the safe point are dropped.
 * Scan chains and ``test_mode`` are driven only before the first reset; scan
