@@ -978,13 +978,14 @@ below. A design that reads it otherwise fails the check named.
 Results
 -------
 
-The top bench was last run through the sign-off tool's bench and coverage
-checks (``signoff run signoff/dce_top.toml --only
-lock,design,bench,coverage -j 3``), which build it with ``--x-initial
-unique`` and ``--x-assign unique``, on the RTL and the bench in this tree.
-Every run passed, and the table gives the simulated time of each. The
-sixteen runs also passed on the mutated netlist of the mutant check with no
-mutant selected. The lane bench
+The top bench was last run through the sign-off tool's function checks
+(``signoff run signoff/dce_top.toml --only
+lock,design,bench,coverage,mutants -j 4``, run ``build/so_c17``), which
+build it with ``--x-initial unique`` and ``--x-assign unique``, on commit
+4b55327 (the bench of commit bcf9225 and the RTL of commit dc7e83e). Every
+run passed, and the table gives the simulated time of each. The sixteen runs
+also passed on the mutated netlist of the mutant check with no mutant
+selected, from the bench's own start and from all ones. The lane bench
 (``signoff/dce_lane.toml``) passed its eleven runs, 2.88 ms of simulated
 time, in 10.2 s of simulation on a machine with a load average of about 10,
 in the bench check of the last run of `Mutant check`_. The residency run,
@@ -1012,7 +1013,7 @@ which the bench check does not run, simulates 8 us in under 0.1 s.
      - 17 us
      - pass
    * - ``+test=credits``
-     - 51 us
+     - 122 us
      - pass
    * - ``+test=registers``
      - 93 us
@@ -1042,23 +1043,23 @@ which the bench check does not run, simulates 8 us in under 0.1 s.
      - 44 us
      - pass
    * - ``+test=dispatch``
-     - 50 us
+     - 25 us
      - pass
 
 The sign-off tool's bench check runs only the twelve runs of
-``design.json``, which took 40.0 s of simulation in that run, against 40 s
-allowed, on a machine with a load average of 9 to 10. The tool noted that
-over 40 s makes its gate-level and mutant checks slow. The four runs of the
-extra bench are run by the coverage and mutant checks, and took 15.3 s under
-coverage, 4.7 s of it ``+test=dispatch``. In ``+test=races`` the
+``design.json``, which took 37.9 s of simulation in that run, against 40 s
+allowed, 7.7 s of it ``+test=credits``. By hand on a machine with a load
+average of about 2, they took 37.6 s. The four runs of the extra bench are
+run by the coverage and mutant checks, and took 11.1 s under coverage, 2.1 s
+of it ``+test=dispatch``. In ``+test=races`` the
 ``END_STREAM`` tokens of the two freed lanes reached ``tok_`` 4 cycles apart
 in every step, the second lane's first in the five steps where its input was
 released first, and 99 of the 100 beats of each flood were dropped. In
 ``+test=slow_credits`` 128 reads were answered 0 to 99 cycles after issue,
 44 of them after 64 cycles or more, besides the read held for the close. In
-``+test=dispatch`` the sixteenth resume put the beat in the holding register
-in the cycle of the dispatch, and the saves were accepted in steps 0 to 4
-and refused from step 5. Before the slow-credit run held a read, it reported
+``+test=dispatch`` the saves were accepted in steps 0 to 4 and refused from
+step 5. The resume sweep of ``+test=credits`` is given in `Resume sweep on
+both input distributions`_. Before the slow-credit run held a read, it reported
 127 reads answered 1 to 99 cycles after issue, 50 of them after 64 cycles or
 more, and 3 to 112 cycles on the netlist of the mutant check.
 
@@ -1067,7 +1068,8 @@ register write had been acknowledged. The credits of the resume come before
 that, and the beats had already been sent, so no lane ever waited at its
 resume point. The hold now starts from the first credit.
 
-The twelve top-level runs simulate 504 us in all. The short cases on
+The twelve top-level runs simulate 591 us in all, 73 us of it the resume
+sweep of ``+test=credits``. The short cases on
 lanes 5 to 7 added 17 us to ``+test=errors``, most of it the slow feed of
 ``aligned_headers`` (94 bytes, one every 60 cycles). The sign-off tool
 reported 35.4 s of simulation for the twelve runs, against 40 s allowed, on
@@ -1692,8 +1694,8 @@ the ``TAIL_WAIT`` check of ``near_copy_contexts`` are aimed at survivors 4,
 7, 92, 96 and 98 on the lanes that the tool names. They were seen to catch
 those mutants on commit bdaa126's RTL when they stood in a run of their
 own. With these checks in ``+test=errors``, ``signoff run
-signoff/dce_top.toml --only lock,design,bench,coverage,mutants`` on this
-bench and commit 302f7cd's RTL passes: the 17 bench items, coverage of
+signoff/dce_top.toml --only lock,design,bench,coverage,mutants`` on the
+bench of commit 07b4fa9 and commit 302f7cd's RTL passes: the 17 bench items, coverage of
 98.1% of lines and 95.5% of branches, and mutants 27 of 30 over all modules
 and 17 of 20 in control logic, by the design's own bench alone. Survivors 3,
 10, 18, 91, 94 and 102 remain. Read from the RTL and the mutated netlist,
@@ -1708,17 +1710,81 @@ distribution. The register only acts on a lane that accepts input, and the
 scheduler sets a lane's accept only together with its start command, which
 also sets ``wait_busy``. No sequence at the ports can show it.
 
-A probe of the dispatch run's resume sweep, extended to every beat up to
-the cycle in which the stream's first credit is seen at the port, found the
-beat sent in that credit's own cycle passed to the lane instead of dropped.
-Such a beat is sent without a credit. The lane's two buffers then hold it
-and the sender's two credited beats compete for the second one. The probe
-passed in the sign-off tool's plain bench build and failed in its coverage
-and mutant builds, whose cause is not yet found. In copies of the input
-distribution outside the repository, clearing ``starting`` one cycle later
-made the probe pass and two cycles later made it drop a credited beat. The
-plan's rule, read at the ports, asks for that beat to be dropped, and the
-interface guide asks only for a drop until the lane has taken its start
-command. The probe is not in the bench, and it stands as an open finding
-(design review, C17).
+The same run on commit 4b55327 (the bench of commit bcf9225 and the RTL of
+commit dc7e83e, run ``build/so_c17``) gave the same figures by the design's
+own bench: 27 of 30 over all modules and 17 of 20 in control logic, with
+survivors 3, 10, 18, 91, 94 and 102, and coverage of 98.06% of lines (4,101
+of 4,182) and 95.54% of branches (2,097 of 2,195). The only mutant drawn in
+the input distribution is still survivor 18, now at line 94 after commit
+dc7e83e added ``credit_seen``.
 
+Resume sweep on both input distributions
+----------------------------------------
+
+The resume sweep (see `Drop window at a resume`_) was run on two versions of
+``rtl/top/dce_input.sv``: that of commit a666bec, which is unchanged in
+commit cf65e52, and that of commit dc7e83e. Each was run in three builds of
+the top bench with the sign-off tool's options: the plain build of its bench
+check, the build with ``--coverage-line`` of its coverage check, and the
+design as Yosys reads it for its mutant check, with no mutant. Commit
+a666bec's version also ran in each build from all ones
+(``+verilator+rand+reset+1``) and from a random start, and commit dc7e83e's
+from all ones in the plain and Yosys builds and from a random start in the
+plain build. The first credit came 23 cycles after the resume request in
+every step of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position of the beat
+     - Commit a666bec
+     - Commit dc7e83e
+   * - -21 to -1
+     - dropped and counted
+     - dropped and counted
+   * - 0
+     - passed to the lane
+     - dropped and counted
+   * - 1
+     - passed to the lane
+     - passed to the lane
+   * - Result
+     - fails in all three builds
+     - passes in all three builds
+
+On commit a666bec every build reports this error, the Yosys build 20 ns
+later::
+
+   ERROR [67888000] credits: beat of stream 12 without a credit passed to the lane, taken 0 cycles from its first credit
+
+The Yosys build reads the stream's events up to two ``cfg_clk`` cycles
+later than the other builds (its first ``SAVED`` event 10 ns later), which
+moves no position of the sweep.
+
+The figures for commit dc7e83e come from run ``build/so_c17``, where the
+bench check, the coverage check and both runs of the mutant check each took
+the beat at position 0 as a drop and passed the one at position 1. The
+figures for commit a666bec come from builds by hand under ``build/`` with the
+same options.
+
+The sweep of commit cf65e52, then in ``+test=dispatch``, seemed to pass in
+the sign-off tool's plain bench build and to fail in its coverage and mutant
+builds. The difference did not come from the builds. ``+test=dispatch``
+is a run of the extra bench in ``signoff/dce_top.toml``, and the bench check
+runs only the twelve runs of ``design.json``, so it never ran the sweep. Run
+by hand on commit a666bec's input distribution with the bench of commit
+cf65e52, the plain, coverage and Yosys builds gave the same steps and all
+failed at position 0 (offered 22 cycles after the request, ``taken 0 cycles
+from its first credit``). The bench reads the beat and ``in_credit_valid``
+in one ``always`` block at the rising edge, before the design's nonblocking
+updates, so the measured cycle does not rest on the build. The sweep now
+runs in ``+test=credits``, which all three checks run.
+
+One race of the bench was found and removed on the way. The test thread
+queued the beat at a rising edge, where the input driver also reads the
+queue. Verilator ran the thread first in every build, so the beat's cycle
+did not differ, but another order would have moved every beat one cycle
+later against its offset. The beat is now queued at a falling edge, which
+moves every step of the sweep one cycle later than in commit cf65e52 (from
+position -22 to -21 at the first step, 22 steps up to position 0 instead of
+23).
