@@ -523,16 +523,20 @@ in the plan (RTL changes after the freeze).
      - major
      - The top holds back, or drops and counts, a beat for a lane that does
        not yet take input, without charging that lane's free-buffer count.
-     - Top ``+test=dispatch +beat_after_dispatch``
-     - fixed in the RTL (commits bdaa126 and a666bec, RTL changes after the
-       freeze): a new stream's first credits wait until its lane has taken
-       the start command, and its beats are dropped and counted up to the
-       cycle after the first credit leaves the port. The interfaces
-       document gives the rule. With that RTL the sixteen top bench runs
-       pass, and ``+test=dispatch +beat_after_dispatch`` passes where it
-       failed before. The fourth pass is built on it. Open again: a probe
-       of the resume sweep up to the cycle in which the first credit is
-       seen at the port found the beat sent in that cycle, without a
-       credit, passed to the lane (testbench guide, Survivors of the input
-       distribution's change). The probe passed in one simulator build and
-       failed in two, so the cycle is not yet settled.
+     - Top ``+test=credits``, the resume sweep (Testbenches, Drop window at
+       a resume), in the bench, coverage and mutant checks
+     - fixed in the RTL (commits bdaa126, a666bec and dc7e83e, RTL changes
+       after the freeze): a new stream's first credits wait until its lane
+       has taken the start command, and its beats are dropped and counted up
+       to the cycle after the first credit leaves the port. The sweep offers
+       a beat without a credit in every cycle from the resume request to the
+       cycle after the first credit. On a666bec it fails at the beat sent in
+       the credit's own cycle, which is passed to the lane, and on dc7e83e it
+       passes, in the plain, coverage and mutant builds alike (Testbenches,
+       Resume sweep on both input distributions). ``signoff run
+       signoff/dce_top.toml --only lock,design,bench,coverage,mutants``
+       (run ``build/so_c17``, commit 4b55327) passes its 17 bench items,
+       98.06% of lines and 95.54% of branches, and 27 of 30 and 17 of 20
+       mutants. The fourth pass was built on a666bec and does not hold the
+       last change, and the interface specification does not yet give the
+       drop window.
