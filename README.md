@@ -60,9 +60,11 @@ What stands between this and sign-off:
   The worst hold endpoint sits behind a clock buffer that the ECO's hook put
   on a trunk net, which the hook no longer does (not yet run). Flat timing
   on that layout reads setup -65.4 ps and hold -93.6 ps at SS in func.
-- The input distribution passes to the lane a new stream's beat sent in
-  the cycle of its first credit, found by a probe of the dispatch run
-  (design review, C17). The probe is not in the bench.
+- The top layouts were built on commit a666bec's input distribution, which
+  passes to the lane a new stream's beat sent in the cycle of its first
+  credit. Commit dc7e83e drops it, and the resume sweep of the top bench's
+  `+test=credits` checks it (design review, C17). The next top pass must
+  take up that change.
 - `drc` at the top, which takes about eight hours at -j 4 and has not been
   read since the second pass.
 
