@@ -54,10 +54,6 @@ lists are in `Files`_.
      - The top bench's context memory loses a lane's write at open when the
        tail word has been written before, as a lane that skips that write
        would. ``+test=reopen`` then fails.
-   * - ``+beat_after_dispatch``
-     - The resume sweep of ``+test=dispatch`` goes one cycle past the
-       dispatch, and the stream is then resent from byte 0. The run fails
-       (see `Not covered`_).
 
 Test vectors
 ------------
@@ -306,7 +302,8 @@ are:
        another lane, no token between ``SAVED`` and the resume, and token
        order per stream across the move.
    * - ``+test=credits``
-     - ``CM_CREDITS`` 1 with credits and answers returned slowly, then 31
+     - The resume sweep (see `Drop window at a resume`_). Then
+       ``CM_CREDITS`` 1 with credits and answers returned slowly, then 31
        with both returned at once. Then the slow memory on lanes 4 to 7
        (lanes 0 to 3 held by streams without input): a stream opened over a
        stale tail word with a count of 1, reopened after its ``END`` once its
@@ -317,8 +314,12 @@ are:
        ``SAVED`` and its ID reopened with a stream that needs the tail word.
        Tail words are written 100 to 300 cycles after their ``DISTANCE``
        token.
-     - Requests in flight never exceed the credits, and the read-back rules
-       (see `Checks in every run`_).
+     - Every beat of the sweep taken up to the cycle of the stream's first
+       credit is dropped, counted in ``DROP_COUNT`` and reported by
+       ``DROPPED``, the beat taken in the next cycle is passed to the lane,
+       and the stream decodes after every step. Requests in flight never
+       exceed the credits, and the read-back rules (see `Checks in every
+       run`_).
    * - ``+test=registers``
      - Every top register, read and write fields, read-only registers,
        a distinct ``REGION_BASE`` and ``REGION_SIZE`` written to all 64
@@ -430,34 +431,68 @@ are:
        cycles or less to 64 cycles or more after issue (the held read left
        out).
    * - ``+test=dispatch``
-     - M2 and M11 in the cycle of a dispatch. A stream saved before any
-       input is resumed 16 times, with its first 32 bytes offered without a
-       credit 0, 1, 2 and up to 15 cycles after the resume request reaches
-       the register port, until the holding register holds them in the cycle
-       of the dispatch. The stream is then decoded. Then every lane is held
-       by a stream without input, and 12 times a lane's input is released
-       while a save of the stream queued for that lane is written at a set
-       ``cfg_clk`` edge, the release one cycle later each time.
-     - Each early beat is dropped, counted in ``DROP_COUNT`` and reported by
-       ``DROPPED``, one of them in the cycle of the dispatch, and the
-       stream's tokens match. The saves are accepted up to a step and
-       refused from the next, the dispatch moves one cycle a step while the
-       saves are accepted, and no first save is refused after ``RESIDENT``.
+     - M11 in the cycle of a dispatch. Every lane is held by a stream
+       without input, and 12 times a lane's input is released while a save
+       of the stream queued for that lane is written at a set ``cfg_clk``
+       edge, the release one cycle later each time.
+     - The saves are accepted up to a step and refused from the next, the
+       dispatch moves one cycle a step while the saves are accepted, and no
+       first save is refused after ``RESIDENT``.
 
-The dispatch run finds the cycle of a dispatch at the ports. Stage C of the
-dispatch sets the lane's credit count at the next edge and ``in_credit_*`` at
-the one after, so the stream's first credit is sampled three rising edges
-after the edge that starts stage C, as long as no other lane owes credits. The
-run gives no other lane input, and it fails when another stream's credit
-comes within eight cycles before that one. A copy of the bench under
-``build/`` that also reads the scheduler's and the input's registers gave
-the same cycle in all 16 steps of the resume sweep. The last step whose save
-is accepted puts the save in stage B while the dispatch is in stage C, so
-only the bypass gives it ``RESIDENT``. The next step meets the dispatch in
-stage A, where the register operation goes first. The ``cfg_clk`` period is
-exactly eight ``core_clk`` periods, so a register request always reaches
-``core_clk`` at the same phase. The save sweep therefore moves the input
-release against a fixed request, not the request.
+The dispatch run sees a dispatch only through the stream's first credit.
+Stage C of the dispatch sets the lane's credit count at the next edge and
+``in_credit_*`` at the one after, so the stream's first credit is sampled
+three rising edges after the edge that starts stage C, as long as no other
+lane owes credits. The run gives no other lane input, and it fails when
+another stream's credit comes within eight cycles before that one. The last
+step whose save is accepted puts the save in stage B while the dispatch is
+in stage C, so only the bypass gives it ``RESIDENT``. The next step meets
+the dispatch in stage A, where the register operation goes first. The
+``cfg_clk`` period is exactly eight ``core_clk`` periods, so a register
+request always reaches ``core_clk`` at the same phase. The save sweep
+therefore moves the input release against a fixed request, not the request.
+
+Drop window at a resume
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The resume sweep at the start of ``+test=credits`` reads the input
+distribution's drop window (the plan, RTL changes after the freeze) at the
+ports. Stream 12 (``empty_last``) is opened without input, saved at byte 0
+and resumed again and again. At each resume its first 32 bytes are offered
+once without a credit, one cycle later than at the resume before, from just
+after the resume request is seen on the register port. One ``always`` block
+counts the rising edge at which the beat is taken and the edge at which
+``in_credit_valid`` is first sampled high for the stream, so both are read
+at the same edge as the design reads them. The beat's position is the
+difference. At position 0 the beat was sent in the cycle in which the first
+credit was on ``in_credit_*``. After every step the stream is decoded to its
+end, and for the next step it is opened again and saved at byte 0. The sweep
+ends with the step at position 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position of the beat
+     - Required outcome
+   * - Up to 0
+     - Dropped. ``DROP_COUNT`` reads 1 after the step, one ``DROPPED`` event
+       names the stream, and the stream then decodes from its credited
+       beats.
+   * - 1
+     - Passed to the lane as the stream's first bytes and charged to the
+       first credit. ``DROP_COUNT`` stays 0, no ``DROPPED`` event is raised,
+       and the stream decodes.
+
+A beat up to position 0 was sent before the NPU could see the credit, so it
+carries none. The beat at position 1 could have used that credit. The run
+also fails when the first credit moves against the request from one step to
+the next, when a step does not move the beat by exactly one cycle, and when
+another stream's credit comes within eight cycles before the first credit.
+
+The test thread queues the beat at a falling edge of ``core_clk``, and the
+input driver takes it at the next rising edge. Queued at a rising edge, the
+beat's cycle would rest on the order in which the simulator runs the thread
+and the driver at that edge.
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -479,13 +514,13 @@ event is queued is checked at the moment it is read.
        without a lane, at most two credits held, and the count starts again
        from zero at each open or resume.
    * - M2
-     - ``+test=save_random``, ``+test=dispatch``
+     - ``+test=save_random``, ``+test=credits``
      - A beat of the stream sent without a credit 0 to 2 cycles after each
        resume request of the rotation reaches the register port. It must be
        dropped, or the resumed lane decodes it and its tokens differ. In
-       ``+test=dispatch`` the beat holds the stream's own first bytes and is
-       moved one cycle a resume until it is in the holding register in the
-       cycle of the dispatch.
+       ``+test=credits`` the beat holds the stream's own first bytes and is
+       moved one cycle a resume up to the cycle after the stream's first
+       credit (see `Drop window at a resume`_).
    * - M3
      - ``+test=backpressure``
      - As R4.
@@ -943,13 +978,14 @@ below. A design that reads it otherwise fails the check named.
 Results
 -------
 
-The top bench was last run through the sign-off tool's bench and coverage
-checks (``signoff run signoff/dce_top.toml --only
-lock,design,bench,coverage -j 3``), which build it with ``--x-initial
-unique`` and ``--x-assign unique``, on the RTL and the bench in this tree.
-Every run passed, and the table gives the simulated time of each. The
-sixteen runs also passed on the mutated netlist of the mutant check with no
-mutant selected. The lane bench
+The top bench was last run through the sign-off tool's function checks
+(``signoff run signoff/dce_top.toml --only
+lock,design,bench,coverage,mutants -j 4``, run ``build/so_c17``), which
+build it with ``--x-initial unique`` and ``--x-assign unique``, on commit
+4b55327 (the bench of commit bcf9225 and the RTL of commit dc7e83e). Every
+run passed, and the table gives the simulated time of each. The sixteen runs
+also passed on the mutated netlist of the mutant check with no mutant
+selected, from the bench's own start and from all ones. The lane bench
 (``signoff/dce_lane.toml``) passed its eleven runs, 2.88 ms of simulated
 time, in 10.2 s of simulation on a machine with a load average of about 10,
 in the bench check of the last run of `Mutant check`_. The residency run,
@@ -977,7 +1013,7 @@ which the bench check does not run, simulates 8 us in under 0.1 s.
      - 17 us
      - pass
    * - ``+test=credits``
-     - 51 us
+     - 122 us
      - pass
    * - ``+test=registers``
      - 93 us
@@ -1007,23 +1043,23 @@ which the bench check does not run, simulates 8 us in under 0.1 s.
      - 44 us
      - pass
    * - ``+test=dispatch``
-     - 50 us
+     - 25 us
      - pass
 
 The sign-off tool's bench check runs only the twelve runs of
-``design.json``, which took 40.0 s of simulation in that run, against 40 s
-allowed, on a machine with a load average of 9 to 10. The tool noted that
-over 40 s makes its gate-level and mutant checks slow. The four runs of the
-extra bench are run by the coverage and mutant checks, and took 15.3 s under
-coverage, 4.7 s of it ``+test=dispatch``. In ``+test=races`` the
+``design.json``, which took 37.9 s of simulation in that run, against 40 s
+allowed, 7.7 s of it ``+test=credits``. By hand on a machine with a load
+average of about 2, they took 37.6 s. The four runs of the extra bench are
+run by the coverage and mutant checks, and took 11.1 s under coverage, 2.1 s
+of it ``+test=dispatch``. In ``+test=races`` the
 ``END_STREAM`` tokens of the two freed lanes reached ``tok_`` 4 cycles apart
 in every step, the second lane's first in the five steps where its input was
 released first, and 99 of the 100 beats of each flood were dropped. In
 ``+test=slow_credits`` 128 reads were answered 0 to 99 cycles after issue,
 44 of them after 64 cycles or more, besides the read held for the close. In
-``+test=dispatch`` the sixteenth resume put the beat in the holding register
-in the cycle of the dispatch, and the saves were accepted in steps 0 to 4
-and refused from step 5. Before the slow-credit run held a read, it reported
+``+test=dispatch`` the saves were accepted in steps 0 to 4 and refused from
+step 5. The resume sweep of ``+test=credits`` is given in `Resume sweep on
+both input distributions`_. Before the slow-credit run held a read, it reported
 127 reads answered 1 to 99 cycles after issue, 50 of them after 64 cycles or
 more, and 3 to 112 cycles on the netlist of the mutant check.
 
@@ -1032,7 +1068,8 @@ register write had been acknowledged. The credits of the resume come before
 that, and the beats had already been sent, so no lane ever waited at its
 resume point. The hold now starts from the first credit.
 
-The twelve top-level runs simulate 504 us in all. The short cases on
+The twelve top-level runs simulate 591 us in all, 73 us of it the resume
+sweep of ``+test=credits``. The short cases on
 lanes 5 to 7 added 17 us to ``+test=errors``, most of it the slow feed of
 ``aligned_headers`` (94 bytes, one every 60 cycles). The sign-off tool
 reported 35.4 s of simulation for the twelve runs, against 40 s allowed, on
@@ -1598,22 +1635,19 @@ Not covered
   bench does not know which step made two dispatches meet. M13 starts its
   beats at the ``END_STREAM`` token, a few cycles after the lane raises its
   final event.
-* The cycle of a dispatch is known only in ``+test=dispatch``, from the
-  first credit of a stream while no other lane owes credits (see `Runs`_).
-  It rests on the top's credit path. If that path grew by a cycle, the beat
-  counted as the hit would come after the dispatch and fail the drop check,
-  but if it shrank by one, the hit would fall a cycle before the dispatch
-  unseen.
-* The resume sweep stops at the cycle of the dispatch, because the
-  specification allows no beat without a credit for a resident stream. With
-  ``+beat_after_dispatch`` the beat is taken one cycle after the dispatch.
-  It reaches the lane before the lane takes input, and is lost without being
-  counted: ``DROP_COUNT 0 after a beat of stream 12 without a credit, 1
-  cycles from its dispatch``. The top's count of the lane's free buffers
-  stays one low for the residency, so the second credited beat of the
-  resend is dropped, and the stream decodes the wrong bytes: ``literal 72,
-  expected 20``. What a beat without a credit for a resident stream must do
-  is not given by the interface specification.
+* The cycle of a dispatch is seen only through the stream's first credit,
+  while no other lane owes credits. The save sweep of ``+test=dispatch``
+  rests on the top's credit path from stage C to ``in_credit_*``, so if that
+  path changed by a cycle its steps would move against the dispatch unseen.
+  The resume sweep of ``+test=credits`` measures the beat from the credit
+  itself and does not rest on that path.
+* The interface specification (Compressed input) drops a beat without a
+  credit only until its lane has taken the stream's start command. The
+  resume sweep follows the plan (RTL changes after the freeze), which drops
+  up to the cycle after the first credit leaves the port, and so asks more
+  than the interface specification gives for positions from the lane's start
+  to 0. A beat without a credit for a resident stream later than position 1
+  is not tried, because the specification does not allow it.
 * The exact ``DROP_COUNT`` after a save is not predicted, because beats sent
   after the safe point are dropped.
 * Scan chains and ``test_mode`` are driven only before the first reset; scan
@@ -1660,8 +1694,8 @@ the ``TAIL_WAIT`` check of ``near_copy_contexts`` are aimed at survivors 4,
 7, 92, 96 and 98 on the lanes that the tool names. They were seen to catch
 those mutants on commit bdaa126's RTL when they stood in a run of their
 own. With these checks in ``+test=errors``, ``signoff run
-signoff/dce_top.toml --only lock,design,bench,coverage,mutants`` on this
-bench and commit 302f7cd's RTL passes: the 17 bench items, coverage of
+signoff/dce_top.toml --only lock,design,bench,coverage,mutants`` on the
+bench of commit 07b4fa9 and commit 302f7cd's RTL passes: the 17 bench items, coverage of
 98.1% of lines and 95.5% of branches, and mutants 27 of 30 over all modules
 and 17 of 20 in control logic, by the design's own bench alone. Survivors 3,
 10, 18, 91, 94 and 102 remain. Read from the RTL and the mutated netlist,
@@ -1676,17 +1710,81 @@ distribution. The register only acts on a lane that accepts input, and the
 scheduler sets a lane's accept only together with its start command, which
 also sets ``wait_busy``. No sequence at the ports can show it.
 
-A probe of the dispatch run's resume sweep, extended to every beat up to
-the cycle in which the stream's first credit is seen at the port, found the
-beat sent in that credit's own cycle passed to the lane instead of dropped.
-Such a beat is sent without a credit. The lane's two buffers then hold it
-and the sender's two credited beats compete for the second one. The probe
-passed in the sign-off tool's plain bench build and failed in its coverage
-and mutant builds, whose cause is not yet found. In copies of the input
-distribution outside the repository, clearing ``starting`` one cycle later
-made the probe pass and two cycles later made it drop a credited beat. The
-plan's rule, read at the ports, asks for that beat to be dropped, and the
-interface guide asks only for a drop until the lane has taken its start
-command. The probe is not in the bench, and it stands as an open finding
-(design review, C17).
+The same run on commit 4b55327 (the bench of commit bcf9225 and the RTL of
+commit dc7e83e, run ``build/so_c17``) gave the same figures by the design's
+own bench: 27 of 30 over all modules and 17 of 20 in control logic, with
+survivors 3, 10, 18, 91, 94 and 102, and coverage of 98.06% of lines (4,101
+of 4,182) and 95.54% of branches (2,097 of 2,195). The only mutant drawn in
+the input distribution is still survivor 18, now at line 94 after commit
+dc7e83e added ``credit_seen``.
 
+Resume sweep on both input distributions
+----------------------------------------
+
+The resume sweep (see `Drop window at a resume`_) was run on two versions of
+``rtl/top/dce_input.sv``: that of commit a666bec, which is unchanged in
+commit cf65e52, and that of commit dc7e83e. Each was run in three builds of
+the top bench with the sign-off tool's options: the plain build of its bench
+check, the build with ``--coverage-line`` of its coverage check, and the
+design as Yosys reads it for its mutant check, with no mutant. Commit
+a666bec's version also ran in each build from all ones
+(``+verilator+rand+reset+1``) and from a random start, and commit dc7e83e's
+from all ones in the plain and Yosys builds and from a random start in the
+plain build. The first credit came 23 cycles after the resume request in
+every step of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position of the beat
+     - Commit a666bec
+     - Commit dc7e83e
+   * - -21 to -1
+     - dropped and counted
+     - dropped and counted
+   * - 0
+     - passed to the lane
+     - dropped and counted
+   * - 1
+     - passed to the lane
+     - passed to the lane
+   * - Result
+     - fails in all three builds
+     - passes in all three builds
+
+On commit a666bec every build reports this error, the Yosys build 20 ns
+later::
+
+   ERROR [67888000] credits: beat of stream 12 without a credit passed to the lane, taken 0 cycles from its first credit
+
+The Yosys build reads the stream's events up to two ``cfg_clk`` cycles
+later than the other builds (its first ``SAVED`` event 10 ns later), which
+moves no position of the sweep.
+
+The figures for commit dc7e83e come from run ``build/so_c17``, where the
+bench check, the coverage check and both runs of the mutant check each took
+the beat at position 0 as a drop and passed the one at position 1. The
+figures for commit a666bec come from builds by hand under ``build/`` with the
+same options.
+
+The sweep of commit cf65e52, then in ``+test=dispatch``, seemed to pass in
+the sign-off tool's plain bench build and to fail in its coverage and mutant
+builds. The difference did not come from the builds. ``+test=dispatch``
+is a run of the extra bench in ``signoff/dce_top.toml``, and the bench check
+runs only the twelve runs of ``design.json``, so it never ran the sweep. Run
+by hand on commit a666bec's input distribution with the bench of commit
+cf65e52, the plain, coverage and Yosys builds gave the same steps and all
+failed at position 0 (offered 22 cycles after the request, ``taken 0 cycles
+from its first credit``). The bench reads the beat and ``in_credit_valid``
+in one ``always`` block at the rising edge, before the design's nonblocking
+updates, so the measured cycle does not rest on the build. The sweep now
+runs in ``+test=credits``, which all three checks run.
+
+One race of the bench was found and removed on the way. The test thread
+queued the beat at a rising edge, where the input driver also reads the
+queue. Verilator ran the thread first in every build, so the beat's cycle
+did not differ, but another order would have moved every beat one cycle
+later against its offset. The beat is now queued at a falling edge, which
+moves every step of the sweep one cycle later than in commit cf65e52 (from
+position -22 to -21 at the first step, 22 steps up to position 0 instead of
+23).
