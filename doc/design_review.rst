@@ -540,6 +540,24 @@ in the plan (RTL changes after the freeze).
        signoff/dce_top.toml --only lock,design,bench,coverage,mutants``
        (run ``build/so_c17``, commit 4b55327) passes its 17 bench items,
        98.06% of lines and 95.54% of branches, and 27 of 30 and 17 of 20
-       mutants. The fourth pass was built on a666bec and does not hold the
-       last change, and the interface specification does not yet give the
-       drop window.
+       mutants. The interface guide gives the drop window (commit
+       fbc98ac). The fourth pass was built on a666bec and does not hold the
+       last change. The fifth pass holds it and is not yet through its ECO
+       and sign-off (runs/dce_top_pass5.rst).
+   * - C18
+     - The lane's timing views give each input scalar setup and hold
+       constraints written at no input slew. The top's lane pins see 80 to
+       514 ps, and a slower slew lengthens the lane's input path, so the top
+       read the lane reset into lane 1 at +72.5 ps of setup through the view
+       where flat timing read -29.2 ps.
+     - major
+     - Views that hold at any slew the top may deliver: setup constraints
+       written at the cells' slew limit of 320 ps, hold constraints at no
+       slew, and that limit as each input's ``max_transition``.
+     - Flat timing against the top's own timing on the same netlists
+     - fixed in the flow (commit b9e8d4d, flow guide, Constraints):
+       ``flow/common/merge_view.py`` merges the two views. On the fourth
+       pass after its second ECO the merged slow view moved the top's setup
+       TNS from -5.4 to -8.7 ps and added 181 lane pins over their slew
+       limit. The fifth pass was built on the old views. Its ECO reads the
+       merged ones, so sign-off of that ECO is the first on them.

@@ -169,9 +169,8 @@ RTL changes after the freeze
   the change, a beat sent without a credit that reached the holding register
   one cycle after the dispatch went to a lane that did not yet take input, was
   discarded uncounted and left the lane's free-buffer count one low, so a
-  later credited beat was dropped (design review C17, top bench
-  ``+test=dispatch +beat_after_dispatch``). The interfaces document gives
-  the new rule.
+  later credited beat was dropped (design review C17, the top bench's
+  dispatch run at the time). The interface guide gives the rule.
 
 * The input distribution drops a new stream's beats one cycle longer
   (register ``credit_seen``, commit dc7e83e). The first credit is on
@@ -179,7 +178,7 @@ RTL changes after the freeze
   that the NPU sends in that cycle reached the holding register after
   ``starting`` had cleared and was passed to the lane without a credit. The
   lane's two buffers then held it, and the two credited beats that followed
-  competed for the second one. The dispatch run's resume sweep (top
+  competed for the second one. The credits run's resume sweep (top
   testbench, Runs) failed on that beat and passes with the change
   (design review C17).
 

@@ -1641,13 +1641,9 @@ Not covered
   path changed by a cycle its steps would move against the dispatch unseen.
   The resume sweep of ``+test=credits`` measures the beat from the credit
   itself and does not rest on that path.
-* The interface specification (Compressed input) drops a beat without a
-  credit only until its lane has taken the stream's start command. The
-  resume sweep follows the plan (RTL changes after the freeze), which drops
-  up to the cycle after the first credit leaves the port, and so asks more
-  than the interface specification gives for positions from the lane's start
-  to 0. A beat without a credit for a resident stream later than position 1
-  is not tried, because the specification does not allow it.
+* A beat without a credit for a resident stream later than position 1 is
+  not tried, because the interface specification (Compressed input) does
+  not allow it.
 * The exact ``DROP_COUNT`` after a save is not predicted, because beats sent
   after the safe point are dropped.
 * Scan chains and ``test_mode`` are driven only before the first reset; scan

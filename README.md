@@ -50,6 +50,15 @@ violation, and sign-off of that layout (commit 1d53ff1, the same checks)
 reads `lvs`, `routing` and `ir` pass, setup -5.4 ps at SS on 4 endpoints, hold -97.2 ps at FF on
 381 endpoints, 437 slew pins at SS, port register skew 111.8 ps on
 `core_clk` with `ring_clk` met, and clock slew 83.9 ps at TT on 21 pins.
+`drc` passes on that layout in 56 minutes at -j 10.
+
+The fifth pass (`runs/dce_top_pass5.rst`) is built on the RTL of commit
+dc7e83e, which drops a new stream's beat sent in the cycle of its first
+credit (C17). It routed to no violation, and the flow's own final report
+reads setup -238.8 ps at SS and hold -71.8 ps. Its ECO, with a repair round
+on the ECO's own global route and lane timing views that hold over the input
+slews the top may deliver (setup written at 320 ps, hold at none), had not
+ended when this was written.
 
 What stands between this and sign-off:
 
@@ -64,8 +73,12 @@ What stands between this and sign-off:
 - The fourth pass's layout holds the input distribution of a666bec, which
   passes to the lane a new stream's beat sent in the cycle of its first
   credit (design review, C17). The RTL drops it since commit dc7e83e, and
-  the dispatch run's resume sweep tests that cycle. The fifth pass is built
-  on that RTL.
+  the credits run's resume sweep tests that cycle. Only the fifth pass is
+  built on that RTL, and it is not yet through its ECO and sign-off.
+- The lane views that the fourth and fifth passes were built on give scalar
+  setup constraints at no input slew, up to about 100 ps optimistic at the
+  top's slow lane pins (design review, C18). The views are now written to
+  hold over the slew limit, and the fifth pass's ECO reads them.
 
 ## Targets and results
 
