@@ -1646,10 +1646,8 @@ Not covered
   not allow it.
 * One hand run of the top bench from a random start
   (``+verilator+rand+reset+2 +verilator+seed+7``) stopped at 4 ns with
-  "ring_out_side ... while the ring is in reset". The bench's ring check
-  reads the ring outputs before the ring's reset has taken effect from such
-  a start. The cause was not looked into further, and gatesim's random
-  starts may meet it.
+  "ring_out_side ... while the ring is in reset". Its cause was not looked
+  into, and gatesim's random starts may meet it.
 * The design as Yosys reads it for the mutant check reports register-port
   events up to two ``cfg_clk`` cycles later than the plain and coverage
   builds. The cause was not found. It moves no position of the resume sweep.
