@@ -72,7 +72,42 @@ hold pass of the flow mended from the tree on. The ring's side outputs in
 comes from ``u_ring_reset_delay`` at the west edge, across the die.
 
 The picture (``runs/dce_top_pass5_route.png``) shows the spine as in the
-fourth pass. The pass's ECO, with the repair round on its own global route
-(commit 4f0d5f3) and the lane views that hold over the input slews
-(commit b9e8d4d), was started from this layout and had not ended when this
-record was written. Sign-off was not run on the layout before the ECO.
+fourth pass. Sign-off was not run on the layout before the ECO.
+
+ECO
+---
+
+The ECO runs with the flow of commit 091051d: the repair round on its own
+global route (``ECO_GRT_REPAIR``), a slew margin of 20%, the hook's slew
+split on leaf nets only, and the lane views that hold over the input slews
+(design review C18), which replace the views that the pass was built on. In
+the ECO's own timing (slow corner for setup, fast for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup (TNS)
+     - Hold (TNS)
+     - Slew misses
+   * - Routed layout, extracted
+     - -238.8 ps (-3.72 ns)
+     - -71.8 ps (-5.14 ns)
+     - 2,113
+   * - After the hook (78 skew buffers, 19 clock nets split)
+     - -238.8 ps (-3.74 ns)
+     - -108.0 ps (-6.20 ns)
+     - 2,113
+   * - After the repairs (2,446 slew buffers, 145 hold buffers)
+     - -3.3 ps (-0.003 ns)
+     - +10.0 ps
+     - 34
+   * - After the full global route
+     - -89.2 ps (-0.77 ns)
+     - -66.8 ps (-14.20 ns)
+     - 139
+
+The repairs took ten minutes and the full global route twelve. The repair
+round on the new global route, the detailed route and the final report were
+still running when this record was written, so their figures and sign-off
+of the result are not in it.
