@@ -107,7 +107,8 @@ the ECO's own timing (slow corner for setup, fast for hold):
      - -66.8 ps (-14.20 ns)
      - 139
 
-The repairs took ten minutes and the full global route twelve. The repair
+The session reached its full global route in about nine minutes, and that
+route took ten (GRT-0303: 9 min 44 s). The repair
 round on the new global route, the detailed route and the final report were
 still running when this record was written, so their figures and sign-off
 of the result are not in it.
