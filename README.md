@@ -87,8 +87,10 @@ signed lane is run 6 (RTL and flow of commit 8d5e64f, both ECO rounds,
 sign-off from commit f132a8f, `runs/dce_lane_pass6.rst`). The top's fourth
 pass was built with the RTL and flow of commit a666bec on run 6's views, and
 its second ECO with the flow of commits d57f3e1 and 1d53ff1. It was judged
-by sign-off from commit 1d53ff1 without the function checks and `drc`
-(`runs/dce_top_pass4.rst`).
+by sign-off from commit 1d53ff1 without the function checks, and by `drc`
+in a run of its own (`runs/dce_top_pass4.rst`). The fifth pass
+(`runs/dce_top_pass5.rst`) is not yet judged by sign-off, and the figures
+below are not from it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -105,7 +107,7 @@ by sign-off from commit 1d53ff1 without the function checks and `drc`
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.70% (VDD), 1.02% (VSS) from the bumps | signoff `ir`, lane run 6, top fourth pass after its second ECO |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 8.9% (fourth pass after its second ECO) | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS and `drc` pass and the router left no violation on the fourth pass after its second ECO (`drc` in 56 minutes at -j 10) | lane run 6; top fourth pass |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench (header_corners and a TAIL_WAIT check added to the errors run) | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench, on the RTL of dc7e83e with the resume sweep in the credits run | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.5% | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
