@@ -192,24 +192,12 @@ eco_report "after global route"
 
 # Repair again on the new global route, bounded, and route the changed nets
 # The fourth pass's second ECO met setup and hold on its repairs' own estimate, then read hold -59.5 ps and 128
-# slew misses on the full global route, and 437 slew misses in sign-off. Global route enters its incremental
-# mode ahead of the repairs, as in the flow's own repair after global route, and only new and resized cells
-# are legalized.
-if {$full_route && [info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  if {$::env(ECO_SETUP)} {
-    repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(ECO_GRT_ITERATIONS) -skip_pin_swap \
-      {*}$setup_args
-  }
-  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
-    -max_iterations $::env(ECO_GRT_ITERATIONS)} message]} {
-    puts "eco: hold repair on the global route stopped: $message"
-  }
+# slew misses on the full global route, and 437 slew misses in sign-off. The repairs run outside the router's
+# incremental mode, as in the flow's own repair after global route, and the changed nets are routed after
+# each step. Inside it, the fifth pass's hold repair had not finished its first ten endpoints of 1,124 after
+# 18 minutes. Only new and resized cells are legalized.
+proc eco_route_changes {masters} {
+  set block [ord::get_db_block]
   set locked {}
   set changed 0
   foreach inst [$block getInsts] {
@@ -223,14 +211,32 @@ if {$full_route && [info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)
       lappend locked $inst
     }
   }
+  global_route -start_incremental
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
-  puts "eco: $changed new or resized cells on the global route"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
   estimate_parasitics -global_routing
+  return $changed
+}
+if {$full_route && [info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  puts "eco: [eco_route_changes $masters] new or resized cells after slew repair on the global route"
+  if {$::env(ECO_SETUP)} {
+    repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(ECO_GRT_ITERATIONS) -skip_pin_swap \
+      {*}$setup_args
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} \
+    message]} {
+    puts "eco: hold repair on the global route stopped: $message"
+  }
+  puts "eco: [eco_route_changes $masters] new or resized cells after timing repair on the global route"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
   eco_report "after the repairs on the global route"
 }
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
