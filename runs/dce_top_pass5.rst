@@ -77,7 +77,7 @@ fourth pass. Sign-off was not run on the layout before the ECO.
 ECO
 ---
 
-The ECO runs with the flow of commit 091051d: the repair round on its own
+The ECO's first start ran with the flow of commit 091051d: the repair round on its own
 global route (``ECO_GRT_REPAIR``), a slew margin of 20%, the hook's slew
 split on leaf nets only, and the lane views that hold over the input slews
 (design review C18), which replace the views that the pass was built on. In
@@ -108,7 +108,13 @@ the ECO's own timing (slow corner for setup, fast for hold):
      - 139
 
 The session reached its full global route in about nine minutes, and that
-route took ten (GRT-0303: 9 min 44 s). The repair
-round on the new global route, the detailed route and the final report were
-still running when this record was written, so their figures and sign-off
-of the result are not in it.
+route took ten (GRT-0303: 9 min 44 s). The repair round on that route then
+mended 578 slew misses with 774 buffers, left setup at -44.2 ps on
+``u_lane5/scan_in[7]`` after its 30 iterations, and started hold repair on
+1,124 endpoints inside the router's incremental mode, where it had not
+finished its first ten endpoints after 18 minutes. It was stopped. The
+round now runs each repair outside that mode and routes the changed nets
+after it (commit b56d31c), and the ECO was started again from the routed
+layout with that script. That run, the detailed route and the final report
+were still running when this record was written, so their figures and
+sign-off of the result are not in it.
