@@ -43,6 +43,14 @@ Stages
        1,805 slew and 1 capacitance misses over both corners, static drop
        1.13% on VDD and 1.27% on VSS from the bumps
 
+Most hold buffers of the tree stage end on scan inputs: of the fourth
+pass's 11,661, 10,252 drive a scan input. A chain stitched after the tree so
+that neighbours share a clock leaf was considered and not built. In that
+pass's tree database, 3,463 of the 5,224 flop-to-flop scan hops whose flops
+already share a leaf carry a buffer too, against 6,729 of the 7,201 hops
+between leaves, so the 20 ps hold margin needs a buffer on most hops
+whatever the leaf, and such a stitch would save about a fifth of them.
+
 The hold pass on the routed layers is gone from the flow (commit ac344dc).
 In the fourth pass it took 65 minutes and in this one 127, for almost no
 gain, and the routed ECO repairs hold on extracted parasitics.
