@@ -698,8 +698,10 @@ parasitics before that check: ``repair_design``, then setup repair bounded
 by ``ECO_GRT_ITERATIONS`` and hold repair, each step outside the router's
 incremental mode and followed by an incremental route of the changed nets
 with only the new and resized cells legalized, and writes
-``5_4_eco_grt.odb`` again. Inside the incremental mode, the fifth pass's hold
-repair had not finished its first ten of 1,124 endpoints after 18 minutes. The fourth pass's second ECO, which had no such step, met setup and
+``5_4_eco_grt.odb`` again. In the fifth pass its hold step had not finished
+its first ten of 1,124 endpoints after 15 to 18 minutes, inside the
+incremental mode or outside it, and the cause is not found, so the round is
+not yet seen to work at the top. The fourth pass's second ECO, which had no such step, met setup and
 hold on its own estimate, read hold -59.5 ps and 128 slew misses on the full
 global route and 437 slew misses in sign-off. The top's slew margin is 20%
 for the same reason.

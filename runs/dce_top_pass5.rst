@@ -121,8 +121,12 @@ mended 578 slew misses with 774 buffers, left setup at -44.2 ps on
 ``u_lane5/scan_in[7]`` after its 30 iterations, and started hold repair on
 1,124 endpoints inside the router's incremental mode, where it had not
 finished its first ten endpoints after 18 minutes. It was stopped. The
-round now runs each repair outside that mode and routes the changed nets
-after it (commit b56d31c), and the ECO was started again from the routed
-layout with that script. That run, the detailed route and the final report
-were still running when this record was written, so their figures and
-sign-off of the result are not in it.
+round was changed to run each repair outside that mode and to route the
+changed nets after it (commit b56d31c), and the ECO was started again from
+the routed layout. It reached the same figures up to the hold repair (setup
+-56.7 ps on ``u_ring_stage1/side_out[21]`` after the setup pass), and the
+hold repair on 1,124 endpoints again had not finished its first ten after
+15 minutes, so the incremental mode is not the cause. That run was stopped
+too. The cause is not found, so the repair round's hold step is not yet
+seen to work at the top, and the fifth pass has no routed ECO and no
+sign-off.

@@ -194,8 +194,8 @@ eco_report "after global route"
 # The fourth pass's second ECO met setup and hold on its repairs' own estimate, then read hold -59.5 ps and 128
 # slew misses on the full global route, and 437 slew misses in sign-off. The repairs run outside the router's
 # incremental mode, as in the flow's own repair after global route, and the changed nets are routed after
-# each step. Inside it, the fifth pass's hold repair had not finished its first ten endpoints of 1,124 after
-# 18 minutes. Only new and resized cells are legalized.
+# each step. Only new and resized cells are legalized. In the fifth pass the hold step had not finished its
+# first ten endpoints of 1,124 after 15 to 18 minutes, inside that mode or outside it (cause not found).
 proc eco_route_changes {masters} {
   set block [ord::get_db_block]
   set locked {}
