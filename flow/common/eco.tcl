@@ -76,6 +76,11 @@ if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
 # pass). The estimate comes after the hook's edits, since the resizer refuses to start on nets that were
 # changed after an estimate (EST-0104).
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock nets that the hook or the repairs make are estimated on the layer where the tree is routed, as in the
+# flow's own hold repair after global route; the platform's default clock wire is the M1 figure.
+if {[info exists ::env(ECO_CLOCK_WIRE_LAYER)] && $::env(ECO_CLOCK_WIRE_LAYER) ne ""} {
+  set_wire_rc -clock -layer $::env(ECO_CLOCK_WIRE_LAYER)
+}
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -231,9 +236,15 @@ if {$full_route && [info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)
     repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(ECO_GRT_ITERATIONS) -skip_pin_swap \
       {*}$setup_args
   }
-  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} \
-    message]} {
-    puts "eco: hold repair on the global route stopped: $message"
+  # ECO_GRT_HOLD=0 leaves hold to the repairs on the extracted parasitics above: on global-route parasitics the
+  # resizer's hold repair did not finish its first ten endpoints in 15 to 18 minutes (fifth pass, twice).
+  if {![info exists ::env(ECO_GRT_HOLD)] || $::env(ECO_GRT_HOLD)} {
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+      puts "eco: hold repair on the global route stopped: $message"
+    }
+  } else {
+    puts "eco: no hold repair on the global route (ECO_GRT_HOLD=0)"
   }
   puts "eco: [eco_route_changes $masters] new or resized cells after timing repair on the global route"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
