@@ -108,16 +108,13 @@ TOP_ECO_ARGS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=
   ECO_CLOCK_WIRE_LAYER=M6 \
   ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_OUTLIER=60 ECO_SKEW_RADIUS=50 \
   ECO_SKEW_SPREAD=20 ECO_SKEW_WIRE=0.3 ECO_SKEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_SKEW_DRIVERS='BUFx12f_ASAP7_75t_*' \
-  ECO_CLOCK_SLEW=62 ECO_STOP_SETUP=-80 ECO_POST_ROUTE=1 ECO_POST_ROUTE_SLEW_MARGIN=10 ECO_POST_ROUTE_SETUP_PASSES=5 \
-  ECO_POST_ROUTE_HOLD_MARGIN=5 ECO_POST_ROUTE_HOLD_BUFFER_PERCENT=2
+  ECO_CLOCK_SLEW=62 ECO_STOP_SETUP=-80
 top-eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
 	$(MAKE) -f $(TOP_ROOT)/flow/dce_top/top.mk top-eco-route
 
 # The ECO's detailed route, fill, final report and GDS, from the repairs' 5_4_eco_grt.odb
-# With ECO_POST_ROUTE the route session repairs slew, setup and hold on its own extracted parasitics (slew
-# margin 10%, five setup passes, hold margin 5 ps, at most 2% new buffers) and routes the changed nets again.
 top-eco-route:
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
