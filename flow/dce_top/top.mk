@@ -20,7 +20,7 @@ TOP_ORFS_ROUTE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-picture top-route-picture top-rename-nets top-eco top-eco-route top-spine-report
+  top-views top-picture top-route-picture top-rename-nets top-eco top-eco2 top-eco-route top-spine-report
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -113,6 +113,22 @@ top-eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
 	$(MAKE) -f $(TOP_ROOT)/flow/dce_top/top.mk top-eco-route
+
+# Second ECO round on the first round's routed result, as the lane's second round: repairs on the new route's
+# own extraction (slew to a 10% margin, setup by sizing only, hold to 5 ps with at most 2% new buffers), the
+# changed nets routed globally around the others in the router's incremental mode, and the top routed again
+# from the guides. The setup repair does not buffer, because its buffering builds nets from global routes,
+# which stopped on a route that missed its pins (RSZ-0074) inside that mode.
+TOP_ECO2_ARGS = ECO_SPEF=$(TOP_RESULTS)/eco_input.spef ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 \
+  ECO_SETUP_PASSES=10 ECO_SETUP_MARGIN=0 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal -skip_gate_cloning" \
+  ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=2 ECO_ROUTE_ALL=1 ECO_GLOBAL_ROUTE_FULL=0 ECO_CLOCK_WIRE_LAYER=M6
+top-eco2:
+	test -f $(TOP_RESULTS)/6_final_eco1.odb || cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_eco1.odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/eco_input.spef
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 $(TOP_ECO2_ARGS)
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2_route $(TOP_ECO2_ARGS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ORFS) do-finish do-gds
 
 # The ECO's detailed route, fill, final report and GDS, from the repairs' 5_4_eco_grt.odb
 top-eco-route:
