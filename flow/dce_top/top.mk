@@ -115,13 +115,13 @@ top-eco:
 	$(MAKE) -f $(TOP_ROOT)/flow/dce_top/top.mk top-eco-route
 
 # Second ECO round on the first round's routed result, as the lane's second round: repairs on the new route's
-# own extraction (slew to a 10% margin, setup by sizing only, hold to 5 ps with at most 2% new buffers), the
-# changed nets routed globally around the others in the router's incremental mode, and the top routed again
-# from the guides. The setup repair does not buffer, because its buffering builds nets from global routes,
-# which stopped on a route that missed its pins (RSZ-0074) inside that mode.
+# own extraction (slew to a 10% margin, setup in ten passes, hold to 5 ps with at most 2% new buffers), then
+# a full global route and the top routed again from its guides, with no repair on the global route. On an
+# almost unchanged netlist the full global route gives nearly the same guides as the first round's, so the
+# extraction that the repairs read stays close to the new route's.
 TOP_ECO2_ARGS = ECO_SPEF=$(TOP_RESULTS)/eco_input.spef ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 \
-  ECO_SETUP_PASSES=10 ECO_SETUP_MARGIN=0 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal -skip_gate_cloning" \
-  ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=2 ECO_ROUTE_ALL=1 ECO_GLOBAL_ROUTE_FULL=0 ECO_CLOCK_WIRE_LAYER=M6
+  ECO_SETUP_PASSES=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=2 ECO_ROUTE_ALL=1 \
+  ECO_GLOBAL_ROUTE_FULL=1 ECO_GRT_REPAIR=0 ECO_CLOCK_WIRE_LAYER=M6
 top-eco2:
 	test -f $(TOP_RESULTS)/6_final_eco1.odb || cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_eco1.odb
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/eco_input.spef
