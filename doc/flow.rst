@@ -675,8 +675,8 @@ Routed-layout ECO
 
 ``flow/common/eco.tcl`` repairs a routed database against its own extracted
 parasitics, read into each corner. The lane reads the final report's SPEF.
-The top extracts its parasitics in the same session, because its final
-report writes none. The script applies the flow's dont-use list, as every
+The top's first round extracts its parasitics in the same session, and its
+second round reads the final report's SPEF as the lane does. The script applies the flow's dont-use list, as every
 stage of the flow does, and estimates every net from its placement before it
 reads the extracted parasitics over the nets that exist, so that the resizer
 estimates each net that it makes or changes. Without the two, the fourth
@@ -689,7 +689,7 @@ only the new and resized cells, with the rest locked. It then removes the
 wires of every net whose pins changed, and at the lane also those of the
 nets named in the router's marker report, routes them again globally in
 incremental mode and writes ``5_4_eco_grt.odb``. It then times that global
-route, and when ``ECO_STOP_SETUP`` is set and setup there is below it (-50 ps
+route, and when ``ECO_STOP_SETUP`` is set and setup there is below it (-80 ps
 at the top), it stops before the detailed route.
 
 With ``ECO_GLOBAL_ROUTE_FULL = 1`` and ``ECO_GRT_REPAIR = 1``, which
@@ -698,13 +698,26 @@ parasitics before that check: ``repair_design``, then setup repair bounded
 by ``ECO_GRT_ITERATIONS`` and hold repair, each step outside the router's
 incremental mode and followed by an incremental route of the changed nets
 with only the new and resized cells legalized, and writes
-``5_4_eco_grt.odb`` again. In the fifth pass its hold step had not finished
+``5_4_eco_grt.odb`` again. In the fifth pass the hold step had not finished
 its first ten of 1,124 endpoints after 15 to 18 minutes, inside the
-incremental mode or outside it, and the cause is not found, so the round is
-not yet seen to work at the top. The fourth pass's second ECO, which had no such step, met setup and
-hold on its own estimate, read hold -59.5 ps and 128 slew misses on the full
-global route and 437 slew misses in sign-off. The top's slew margin is 20%
-for the same reason.
+incremental mode or outside it, and the cause is not found. ``top-eco``
+therefore sets ``ECO_GRT_HOLD = 0``, which leaves the round to slew and
+setup, and hold is repaired again by a second round on the routed result
+(below). The fourth pass's second ECO, which had no such round, met setup
+and hold on its own estimate, read hold -59.5 ps and 128 slew misses on the
+full global route and 437 slew misses in sign-off. The top's slew margin is
+20% for the same reason. New clock nets are estimated on M6
+(``ECO_CLOCK_WIRE_LAYER``), where the tree is routed.
+
+``top-eco2`` is that second round. It reads the first round's final SPEF,
+repairs slew to a 10% margin, setup in ten passes and hold to 5 ps with at
+most 2% new buffers, routes every net globally again with no repair on the
+global route and routes the top again from the guides. A repair in the
+detailed route's own session, with a second call of the router for the
+changed nets, was tried on a small design of the platform and dropped: the
+second call routed every net again from its guides, and the resizer crashed
+in the router's callbacks during setup sizing (inside its incremental mode
+it stopped with RSZ-0074 instead).
 
 ``flow/common/eco_route.tcl`` loads that database in a session of its own,
 routes in detail (at the top bounded to six passes by
