@@ -702,22 +702,12 @@ with only the new and resized cells legalized, and writes
 its first ten of 1,124 endpoints after 15 to 18 minutes, inside the
 incremental mode or outside it, and the cause is not found. ``top-eco``
 therefore sets ``ECO_GRT_HOLD = 0``, which leaves the round to slew and
-setup, and hold is repaired again by a second round on the routed result
-(below). The fourth pass's second ECO, which had no such round, met setup
-and hold on its own estimate, read hold -59.5 ps and 128 slew misses on the
-full global route and 437 slew misses in sign-off. The top's slew margin is
-20% for the same reason. New clock nets are estimated on M6
-(``ECO_CLOCK_WIRE_LAYER``), where the tree is routed.
-
-``top-eco2`` is that second round. It reads the first round's final SPEF,
-repairs slew to a 10% margin, setup in ten passes and hold to 5 ps with at
-most 2% new buffers, routes every net globally again with no repair on the
-global route and routes the top again from the guides. A repair in the
-detailed route's own session, with a second call of the router for the
-changed nets, was tried on a small design of the platform and dropped: the
-second call routed every net again from its guides, and the resizer crashed
-in the router's callbacks during setup sizing (inside its incremental mode
-it stopped with RSZ-0074 instead).
+setup, and hold is repaired after the detailed route (below). The fourth
+pass's second ECO, which had no such round, met setup and hold on its own
+estimate, read hold -59.5 ps and 128 slew misses on the full global route
+and 437 slew misses in sign-off. The top's slew margin is 20% for the same
+reason. New clock nets are estimated on M6 (``ECO_CLOCK_WIRE_LAYER``), where
+the tree is routed.
 
 ``flow/common/eco_route.tcl`` loads that database in a session of its own,
 routes in detail (at the top bounded to six passes by
@@ -729,7 +719,18 @@ through its first pass (top ECO record, ``runs/dce_top_eco.rst``). With
 ``ECO_ROUTE_ALL = 1``, which ``lane-eco`` sets, the script removes every
 signal wire first and routes the whole block again from the kept guides.
 On the lane's third run that took 50 minutes on eight threads at 27.3 GB
-and left the same 8 markers as before. The two sessions are kept apart because
+and left the same 8 markers as before.
+
+With ``ECO_POST_ROUTE = 1``, which ``top-eco`` sets, the route session then
+writes the first route as ``5_5_eco_route_first.odb``, extracts it, repairs
+slew to a 10% margin, setup in five passes and hold to 5 ps with at most 2%
+new buffers on those parasitics, inside the global router's incremental
+mode, legalizes the new and resized cells and calls the router again. The
+second call routes the whole block again from the guides, which the global
+route keeps for every net that it did not change, so the route costs about
+twice as long. The setup repair's buffering stopped a small design of the
+platform with RSZ-0074 in this form, so a stop there keeps the repairs made
+so far and the script goes on. The two sessions are kept apart because
 the repairs' timing data (7.6 GB at the top) would otherwise stay loaded
 under the router, which the memory limit stopped at 25.7 GB when both ran in
 one session.

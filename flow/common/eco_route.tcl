@@ -50,6 +50,78 @@ if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
   -drc_report_iter_step 5 {*}$route_args
 
+# Repair on the routed layout's own extracted parasitics, then route the changed nets in the same session
+# The fourth pass's second ECO met hold on its repairs' estimate and read -97.2 ps at FF in sign-off once every
+# net had been routed again, and in the fifth pass the repair round's hold step on global-route parasitics did
+# not finish. Here the repairs see the new route itself, and the router's second call routes the whole block
+# again from the guides, which the global route's incremental mode keeps for every net it did not change.
+# The database of the first route is written first, so a failure here leaves it in place.
+if {[info exists ::env(ECO_POST_ROUTE)] && $::env(ECO_POST_ROUTE)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route_first.odb
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_route_first.spef
+  write_spef $spef
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::env(ECO_CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  proc eco_route_report {title} {
+    puts "eco_route: $title"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    puts "eco_route:   [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+    report_checks -path_delay max -format full_clock_expanded -fields {cap slew} -digits 1
+    report_checks -path_delay min -format full_clock_expanded -fields {cap slew} -digits 1
+  }
+  eco_route_report "after the first route"
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_POST_ROUTE_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  # The setup repair's buffering builds a changed net from its global route, which stopped a small design of
+  # the platform with RSZ-0074 in this session form, so a stop there leaves the repairs made so far
+  if {[catch {repair_timing -setup -max_passes $::env(ECO_POST_ROUTE_SETUP_PASSES) -skip_pin_swap} message]} {
+    puts "eco_route: setup repair stopped: $message"
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_POST_ROUTE_HOLD_MARGIN) \
+    -max_buffer_percent $::env(ECO_POST_ROUTE_HOLD_BUFFER_PERCENT)} message]} {
+    puts "eco_route: hold repair stopped: $message"
+  }
+  eco_route_report "after the repairs on the first route"
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  puts "eco_route: $changed new or resized cells, routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
+    -drc_report_iter_step 5 {*}$route_args
+}
+
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

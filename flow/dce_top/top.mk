@@ -20,7 +20,7 @@ TOP_ORFS_ROUTE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-picture top-route-picture top-rename-nets top-eco top-eco2 top-eco-route top-spine-report
+  top-views top-picture top-route-picture top-rename-nets top-eco top-eco-route top-spine-report
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -108,29 +108,16 @@ TOP_ECO_ARGS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=
   ECO_CLOCK_WIRE_LAYER=M6 \
   ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_OUTLIER=60 ECO_SKEW_RADIUS=50 \
   ECO_SKEW_SPREAD=20 ECO_SKEW_WIRE=0.3 ECO_SKEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_SKEW_DRIVERS='BUFx12f_ASAP7_75t_*' \
-  ECO_CLOCK_SLEW=62 ECO_STOP_SETUP=-80
+  ECO_CLOCK_SLEW=62 ECO_STOP_SETUP=-80 ECO_POST_ROUTE=1 ECO_POST_ROUTE_SLEW_MARGIN=10 ECO_POST_ROUTE_SETUP_PASSES=5 \
+  ECO_POST_ROUTE_HOLD_MARGIN=5 ECO_POST_ROUTE_HOLD_BUFFER_PERCENT=2
 top-eco:
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
 	$(MAKE) -f $(TOP_ROOT)/flow/dce_top/top.mk top-eco-route
 
-# Second ECO round on the first round's routed result, as the lane's second round: repairs on the new route's
-# own extraction (slew to a 10% margin, setup in ten passes, hold to 5 ps with at most 2% new buffers), then
-# a full global route and the top routed again from its guides, with no repair on the global route. On an
-# almost unchanged netlist the full global route gives nearly the same guides as the first round's, so the
-# extraction that the repairs read stays close to the new route's.
-TOP_ECO2_ARGS = ECO_SPEF=$(TOP_RESULTS)/eco_input.spef ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 \
-  ECO_SETUP_PASSES=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=2 ECO_ROUTE_ALL=1 \
-  ECO_GLOBAL_ROUTE_FULL=1 ECO_GRT_REPAIR=0 ECO_CLOCK_WIRE_LAYER=M6
-top-eco2:
-	test -f $(TOP_RESULTS)/6_final_eco1.odb || cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_eco1.odb
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/eco_input.spef
-	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 $(TOP_ECO2_ARGS)
-	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2_route $(TOP_ECO2_ARGS)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
-	$(TOP_ORFS) do-finish do-gds
-
 # The ECO's detailed route, fill, final report and GDS, from the repairs' 5_4_eco_grt.odb
+# With ECO_POST_ROUTE the route session repairs slew, setup and hold on its own extracted parasitics (slew
+# margin 10%, five setup passes, hold margin 5 ps, at most 2% new buffers) and routes the block again.
 top-eco-route:
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
