@@ -2541,14 +2541,14 @@
     scan_in = '0;
     scan_en = 0;
     test_mode = 0;
-    if (test == "reset_min") begin
-      core_rst_n = 1;
-      ring_rst_n = 1;
-      cfg_rst_n = 1;
-    end else begin
-      core_rst_n = 0;
-      ring_rst_n = 0;
-      cfg_rst_n = 0;
+
+    // Drive the reset pins high at time zero and lower them 0.1 ns later. A pin that starts low has
+    // no falling edge, so from a random start a synchronizer is cleared only at its first clock edge.
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    cfg_rst_n = 1;
+    if (test != "reset_min") begin
+      #0.1;
       reset_all();
     end
     checks_on = (test != "reset_min");
