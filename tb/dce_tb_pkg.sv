@@ -621,4 +621,33 @@ package dce_tb_pkg;
     endfunction
   endclass
 
+  // Random numbers of one model. Each model draws from its own stream, because several models run at
+  // the same clock edge and Verilator orders them differently from one build of the design to another.
+  class random_stream;
+    longint unsigned state;
+
+    function new(int seed, int number);
+      state = {32'(seed), 32'(number)};
+    endfunction
+
+    // Draw the next word (SplitMix64)
+    function int unsigned word();
+      longint unsigned mixed;
+      state += 64'h9E37_79B9_7F4A_7C15;
+      mixed = state;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      return mixed[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      return (high <= low) ? low : low + int'(word() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
+
 endpackage

@@ -21,8 +21,13 @@ module dce_tb_ring (
   bit pin_last;
   logic [511:0] data_sent [DEPTH];
   logic [63:0] side_sent [DEPTH];
+  random_stream ring_random;
 
   initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    ring_random = new(seed, 6);
     ring_cycle = 0;
     fall_cycle = -1000;
     rise_cycle = -1000;
@@ -64,8 +69,8 @@ module dce_tb_ring (
 
     // Drive new random words
     for (int w = 0; w < 16; w++)
-      data[32 * w +: 32] = $urandom;
-    side = {$urandom, $urandom};
+      data[32 * w +: 32] = ring_random.word();
+    side = {ring_random.word(), ring_random.word()};
     for (int i = DEPTH - 1; i > 0; i--) begin
       data_sent[i] = data_sent[i - 1];
       side_sent[i] = side_sent[i - 1];

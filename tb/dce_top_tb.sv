@@ -155,13 +155,13 @@ module dce_top_tb;
   int tail_delay_long;
   bit drop_open_write;
 
-  function automatic int random_range(int low, int high);
-    return (high <= low) ? low : low + int'($urandom_range(high - low));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return int'($urandom_range(99)) < percent;
-  endfunction
+  // Random streams by model, and one for each stream's test thread
+  random_stream register_random;
+  random_stream input_random;
+  random_stream memory_random;
+  random_stream token_random;
+  random_stream test_random;
+  random_stream stream_random[STREAMS];
 
   // Cycle counts and reset windows of each domain
   longint core_cycle;
@@ -241,16 +241,17 @@ module dce_top_tb;
   bit reg_result_ok;
   int reg_phase;
   int reg_wait;
-  bit reg_busy;
+  int reg_next_turn;
+  int reg_turn;
   longint reg_accesses;
 
   always @(posedge cfg_clk) begin : register_driver
     if (random_inputs) begin
-      if ($urandom_range(7) == 0) begin
-        reg_req <= 1'($urandom);
-        reg_write <= 1'($urandom);
-        reg_addr <= 16'($urandom);
-        reg_wdata <= $urandom;
+      if (register_random.range(0, 7) == 0) begin
+        reg_req <= 1'(register_random.word());
+        reg_write <= 1'(register_random.word());
+        reg_addr <= 16'(register_random.word());
+        reg_wdata <= register_random.word();
       end
     end else if (!cfg_rst_n) begin
       reg_req <= 0;
@@ -289,9 +290,9 @@ module dce_top_tb;
           reg_request = 0;
           reg_phase = 0;
           reg_accesses++;
-          reg_write <= 1'($urandom);
-          reg_addr <= 16'($urandom);
-          reg_wdata <= $urandom;
+          reg_write <= 1'(register_random.word());
+          reg_addr <= 16'(register_random.word());
+          reg_wdata <= register_random.word();
         end else begin
           if (!reg_request_write && reg_rdata !== reg_result)
             fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_result, reg_rdata));
@@ -308,19 +309,26 @@ module dce_top_tb;
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] value, output bit ok);
-    while (reg_busy)
-      @(posedge cfg_clk);
-    reg_busy = 1;
+    int turn;
+
+    // Serve callers in call order, and pass the request to the driver only while cfg_clk is low.
+    // At a rising edge the caller can run before or after the driver, in an order that is not defined.
+    turn = reg_next_turn++;
+    wait (reg_turn == turn);
+    if (cfg_clk)
+      @(negedge cfg_clk);
     reg_request_write = write;
     reg_request_address = address;
     reg_request_data = data;
     reg_result_ok = 0;
     reg_request = 1;
+
+    // Wait for the driver to finish
     while (reg_request)
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
     value = reg_result;
     ok = reg_result_ok;
-    reg_busy = 0;
+    reg_turn++;
   endtask
 
   task automatic reg_write_word(logic [15:0] address, logic [31:0] data);
@@ -579,9 +587,10 @@ module dce_top_tb;
       fail($sformatf("empty event queue reads EVENT %h, EVENT_INFO %h", value, info));
   endtask
 
+  // Sample reg_irq on the falling edge, away from the rising edge at which it and cfg_cycle change
   initial begin : event_reader
     forever begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       if (events_enabled && reg_irq && !cfg_unsettled()) begin
         bit found;
         event_reading = 1;
@@ -590,7 +599,7 @@ module dce_top_tb;
 
         // Let reg_irq settle after the read
         repeat (4)
-          @(posedge cfg_clk);
+          @(negedge cfg_clk);
       end
     end
   end
@@ -672,11 +681,11 @@ module dce_top_tb;
 
   always @(posedge core_clk) begin : input_driver
     if (random_inputs) begin
-      in_valid <= 1'($urandom);
-      in_stream <= 6'($urandom);
-      in_bytes <= 6'($urandom);
-      in_last <= 1'($urandom);
-      in_data <= {8{$urandom}};
+      in_valid <= 1'(input_random.word());
+      in_stream <= 6'(input_random.word());
+      in_bytes <= 6'(input_random.word());
+      in_last <= 1'(input_random.word());
+      in_data <= {8{input_random.word()}};
       early_beat <= 0;
     end else if (!core_rst_n) begin
 
@@ -686,10 +695,10 @@ module dce_top_tb;
       early_beat <= 0;
       core_high_cycles = 0;
       in_valid <= 1;
-      in_stream <= 6'($urandom);
-      in_bytes <= 6'(random_range(1, 32));
-      in_last <= 1'($urandom);
-      in_data <= {8{$urandom}};
+      in_stream <= 6'(input_random.word());
+      in_bytes <= 6'(input_random.range(1, 32));
+      in_last <= 1'(input_random.word());
+      in_data <= {8{input_random.word()}};
     end else begin
 
       // Account for a beat taken
@@ -728,7 +737,7 @@ module dce_top_tb;
         offer_stream = -1;
 
       // Pick a deliberate drop or a credited stream
-      if (offer_stream < 0 && !chance(input_gap_percent)) begin
+      if (offer_stream < 0 && !input_random.chance(input_gap_percent)) begin
         if (drop_stream.size() > 0) begin
           offer_stream = drop_stream.pop_front();
           offer_drop = 1;
@@ -748,9 +757,9 @@ module dce_top_tb;
             s = (feed_next + i) % STREAMS;
             if (wants_beat(s)) begin
               int count;
-              count = random_beat_sizes ? random_range(1, 32) : 32;
+              count = random_beat_sizes ? input_random.range(1, 32) : 32;
               if (beat_limit[s] < 32)
-                count = random_range(1, beat_limit[s]);
+                count = input_random.range(1, beat_limit[s]);
               if (send_position[s] + count > stream_case[s].byte_count)
                 count = stream_case[s].byte_count - send_position[s];
               if (send_position[s] + count > feed_limit[s])
@@ -766,7 +775,7 @@ module dce_top_tb;
         if (offer_stream >= 0) begin
           logic [255:0] data;
           for (int w = 0; w < 8; w++)
-            data[32 * w +: 32] = $urandom;
+            data[32 * w +: 32] = input_random.word();
           if (!offer_drop || offer_early)
             for (int b = send_position[offer_stream]; b < offer_end; b++)
               data[8 * (b - send_position[offer_stream]) +: 8] = stream_case[offer_stream].data[b];
@@ -934,7 +943,7 @@ module dce_top_tb;
       if (owner >= 0 && address == last_record_address[owner] && record_written[owner] && record_pending[owner] == 0)
         record_read_back[owner] = 1;
       due = memory_slow ? core_cycle + longint'(answer) :
-                          core_cycle + longint'(random_range(latency_min, latency_max));
+                          core_cycle + longint'(memory_random.range(latency_min, latency_max));
       if (response_due.size() > 0 && due <= response_due[response_due.size() - 1])
         due = response_due[response_due.size() - 1] + 1;
       response_tag.push_back(tag);
@@ -947,10 +956,10 @@ module dce_top_tb;
 
   always @(posedge core_clk) begin : memory_model
     if (random_inputs) begin
-      cm_credit <= 1'($urandom);
-      cm_rsp_valid <= 1'($urandom);
-      cm_rsp_tag <= 6'($urandom);
-      cm_rsp_data <= {8{$urandom}};
+      cm_credit <= 1'(memory_random.word());
+      cm_rsp_valid <= 1'(memory_random.word());
+      cm_rsp_tag <= 6'(memory_random.word());
+      cm_rsp_data <= {8{memory_random.word()}};
     end else if (!core_rst_n || !checks_on) begin
 
       // Lose everything in flight, and offer junk once the core is in reset
@@ -958,10 +967,10 @@ module dce_top_tb;
       if (!core_rst_n)
         forget_read_tags();
       credit_limit = 8;
-      cm_credit <= core_cycle >= core_fall + 5 && chance(50);
-      cm_rsp_valid <= core_cycle >= core_fall + 5 && chance(50);
-      cm_rsp_tag <= 6'($urandom);
-      cm_rsp_data <= {8{$urandom}};
+      cm_credit <= core_cycle >= core_fall + 5 && memory_random.chance(50);
+      cm_rsp_valid <= core_cycle >= core_fall + 5 && memory_random.chance(50);
+      cm_rsp_tag <= 6'(memory_random.word());
+      cm_rsp_data <= {8{memory_random.word()}};
     end else begin
 
       // Take a request
@@ -1015,14 +1024,14 @@ module dce_top_tb;
         if (memory_slow) begin
           longint due;
           int answer;
-          answer = random_range(answer_min, answer_max);
-          due = core_cycle + longint'(random_range(execute_min, execute_max));
+          answer = memory_random.range(answer_min, answer_max);
+          due = core_cycle + longint'(memory_random.range(execute_min, execute_max));
 
           // Split a read's whole delay at random between its execution and its answer
           if (!cm_req_write && read_delay_max > 0) begin
             int delay;
-            delay = random_range(0, read_delay_max);
-            answer = random_range(0, delay);
+            delay = memory_random.range(0, read_delay_max);
+            answer = memory_random.range(0, delay);
             due = core_cycle + longint'(delay - answer);
           end
 
@@ -1047,7 +1056,7 @@ module dce_top_tb;
         end
         begin
           longint due;
-          due = core_cycle + longint'(random_range(credit_delay_min, credit_delay_max));
+          due = core_cycle + longint'(memory_random.range(credit_delay_min, credit_delay_max));
           if (credit_due.size() > 0 && due <= credit_due[credit_due.size() - 1])
             due = credit_due[credit_due.size() - 1] + 1;
           credit_due.push_back(due);
@@ -1093,8 +1102,8 @@ module dce_top_tb;
         void'(response_due.pop_front());
       end else begin
         cm_rsp_valid <= 0;
-        cm_rsp_tag <= 6'($urandom);
-        cm_rsp_data <= {8{$urandom}};
+        cm_rsp_tag <= 6'(memory_random.word());
+        cm_rsp_data <= {8{memory_random.word()}};
       end
 
       // Return credits, one a cycle
@@ -1122,7 +1131,7 @@ module dce_top_tb;
 
   always @(posedge core_clk) begin : token_consumer
     if (random_inputs) begin
-      tok_ready <= 1'($urandom);
+      tok_ready <= 1'(token_random.word());
       offered_waiting = 0;
     end else if (!core_rst_n || !checks_on) begin
       tok_ready <= 1;
@@ -1170,11 +1179,11 @@ module dce_top_tb;
               if (k > 0) begin
                 int delay;
                 delay = is_far_copy(distance) ? tail_delay_far : tail_delay_near;
-                if (is_far_copy(distance) && tail_delay_long > 0 && chance(10))
+                if (is_far_copy(distance) && tail_delay_long > 0 && token_random.chance(10))
                   delay = tail_delay_long;
                 tail_stream.push_back(s);
                 tail_index.push_back(k);
-                tail_due.push_back(core_cycle + longint'(random_range(delay / 2 + 1, delay)));
+                tail_due.push_back(core_cycle + longint'(token_random.range(delay / 2 + 1, delay)));
               end
             end
           end
@@ -1187,11 +1196,11 @@ module dce_top_tb;
       else if (tok_low_left > 0) begin
         tok_low_left--;
         tok_ready <= 0;
-      end else if (tok_burst > 0 && chance(2)) begin
-        tok_low_left = random_range(1, tok_burst);
+      end else if (tok_burst > 0 && token_random.chance(2)) begin
+        tok_low_left = token_random.range(1, tok_burst);
         tok_ready <= 0;
       end else
-        tok_ready <= chance(tok_ready_percent);
+        tok_ready <= token_random.chance(tok_ready_percent);
     end
   end
 

@@ -64,7 +64,7 @@
 
     // Leave a tail word with the count of the lane's first wait in the region, which the lane must overwrite
     if (stale_count > 0)
-      memory.write(region_base[stream] + 4, {64'(stale_count), {6{$urandom}}});
+      memory.write(region_base[stream] + 4, {64'(stale_count), {6{stream_random[stream].word()}}});
 
     // Note a matchable tail word that the lane's write at open must replace
     old_tail_known[stream] = 0;
@@ -175,7 +175,7 @@
       @(posedge core_clk);
     send_position[stream] = int'(info);
     accepted_end[stream] = int'(info);
-    if (chance(50))
+    if (stream_random[stream].chance(50))
       hold_resend(stream);
     command(OP_RESUME, stream);
   endtask
@@ -189,7 +189,7 @@
       begin
         while (credits[stream] == 0 && state[stream] != ST_IDLE)
           @(posedge core_clk);
-        resend_after[stream] = core_cycle + longint'(random_range(50, 400));
+        resend_after[stream] = core_cycle + longint'(stream_random[stream].range(50, 400));
       end
     join_none
   endtask
@@ -1249,7 +1249,7 @@
     expect_register(lane_register_address(3, BUILD_WIDTH), width, "BUILD_WIDTH after a write");
     for (int r = LITERAL_COUNT; r <= INPUT_WAIT; r++)
       if (r != BUILD_WIDTH && r != INPUT_POSITION) begin
-        reg_write_word(lane_register_address(r % LANES, r), $urandom);
+        reg_write_word(lane_register_address(r % LANES, r), test_random.word());
         expect_register(lane_register_address(r % LANES, r), 0, $sformatf("lane %0d register %0d after a clear",
                         r % LANES, r));
       end
@@ -1481,9 +1481,9 @@
     random_inputs = 1;
     for (int c = 0; c < 300; c++) begin
       @(negedge core_clk);
-      scan_in = 20'($urandom);
-      scan_en = (c < 250) ? 1'($urandom) : 1'b0;
-      test_mode = (c < 250) ? 1'($urandom) : 1'b0;
+      scan_in = 20'(test_random.word());
+      scan_en = (c < 250) ? 1'(test_random.word()) : 1'b0;
+      test_mode = (c < 250) ? 1'(test_random.word()) : 1'b0;
     end
     random_inputs = 0;
     @(negedge cfg_clk);
@@ -1577,13 +1577,13 @@
   // Saves and resumes at random points of several streams
   task automatic random_saver(int stream, int close_after);
     int saves;
-    saves = random_range(1, 2);
+    saves = stream_random[stream].range(1, 2);
     for (int n = 0; n < saves; n++) begin
       bit saved;
-      wait_tokens(stream, checkers[stream].tokens_seen + random_range(1, 250));
+      wait_tokens(stream, checkers[stream].tokens_seen + stream_random[stream].range(1, 250));
       if (checkers[stream].finished || has_final_event(stream))
         break;
-      save_resume(stream, random_range(0, 300), saved);
+      save_resume(stream, stream_random[stream].range(0, 300), saved);
       if (!saved)
         return;
     end
@@ -1654,7 +1654,8 @@
         finishers++;
         fork
           begin
-            wait_tokens(streams[index], checkers[streams[index]].tokens_seen + random_range(1, 200));
+            wait_tokens(streams[index],
+                        checkers[streams[index]].tokens_seen + stream_random[streams[index]].range(1, 200));
             save_only(streams[index], saved[index], position[index]);
             finishers--;
           end
@@ -1673,7 +1674,7 @@
         send_position[streams[i]] = int'(position[i]);
         accepted_end[streams[i]] = int'(position[i]);
         first_lane[streams[i]] = -1;
-        if (chance(50))
+        if (stream_random[streams[i]].chance(50))
           hold_resend(streams[i]);
         fork
           command(OP_RESUME, streams[i]);
@@ -1682,7 +1683,7 @@
           begin
             while (!(reg_req && reg_addr == REG_COMMAND && int'(reg_wdata[13:8]) == streams[i]))
               @(posedge core_clk);
-            wait_cycles(random_range(0, 2));
+            wait_cycles(stream_random[streams[i]].range(0, 2));
             drop_stream.push_back(streams[i]);
           end
         join
@@ -2414,7 +2415,8 @@
     reg_request = 0;
     reg_phase = 0;
     reg_wait = 0;
-    reg_busy = 0;
+    reg_next_turn = 0;
+    reg_turn = 0;
     reg_accesses = 0;
     events_enabled = 0;
     events_brief = 0;
@@ -2504,7 +2506,13 @@
     verbose = $test$plusargs("verbose");
     drop_open_write = $test$plusargs("drop_open_write");
     test_name = test;
-    void'($urandom(seed));
+    register_random = new(seed, 1);
+    input_random = new(seed, 2);
+    memory_random = new(seed, 3);
+    token_random = new(seed, 4);
+    test_random = new(seed, 5);
+    for (int s = 0; s < STREAMS; s++)
+      stream_random[s] = new(seed, 16 + s);
     cycle_limit = 200000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     tok_ready_percent = 100;
