@@ -42,7 +42,10 @@ lists are in `Files`_.
    * - ``+test=NAME``
      - The run. An unknown name fails.
    * - ``+seed=N``
-     - Seed of every random choice, 1 by default.
+     - Seed of every random choice, 1 by default. In the top bench each
+       model and each stream's test thread draws from a random stream of its
+       own, started from this seed, so a draw does not depend on the order
+       in which the simulator runs the processes of one clock edge.
    * - ``+period_ns=P``
      - Period of ``core_clk``, 1.25 by default. The sign-off tool appends it.
        ``ring_clk`` runs at 1.0 ns and ``cfg_clk`` at 10 ns, started 0.37 ns
@@ -86,15 +89,17 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
    * - Register driver (``cfg_clk``)
      - A four-phase handshake that raises ``reg_req`` with address and data,
        waits for ``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` low.
-       A lock serialises the event reader and the runs.
+       Requests of the event reader and the runs are served in the order of
+       the calls, and each is passed to the driver while ``cfg_clk`` is low.
      - ``reg_rdata`` stable while ``reg_ack`` is high after a read.
        ``reg_ack`` rises only after a request and falls only after the
        request has fallen. No handshake takes more than 400 ``cfg_clk``
        cycles.
    * - Event reader
      - With ``IRQ_ENABLE`` set, reads ``EVENT_INFO`` and then ``EVENT``
-       while ``reg_irq`` is high, and waits four ``cfg_clk`` cycles after
-       each pair so that ``reg_irq`` has settled.
+       while ``reg_irq`` is high at a falling edge of ``cfg_clk``, and waits
+       four ``cfg_clk`` cycles after each pair so that ``reg_irq`` has
+       settled.
      - Follows every stream through the states of the specification and
        checks each event against it (see `Scheduler checks`_).
    * - Input driver
@@ -149,7 +154,9 @@ Checks in every run
 A domain's ports are idle from the third rising edge of its clock after its
 reset pin falls, and the domain leaves reset four or five edges after the pin
 rises. Counting the first edge that sees the pin low as edge 0, the bench
-requires from edge 3 to the third edge after the pin rises:
+requires from edge 3 to the third edge after the pin rises. Every run except
+``+test=reset_min`` drives the three pins high at time zero and lowers them
+0.1 ns later, so that the first reset also begins with a falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -1644,13 +1651,52 @@ Not covered
 * A beat without a credit for a resident stream later than position 1 is
   not tried, because the interface specification (Compressed input) does
   not allow it.
-* One hand run of the top bench from a random start
+* Up to commit 862cbad, a run of the top bench from a random start
   (``+verilator+rand+reset+2 +verilator+seed+7``) stopped at 4 ns with
-  "ring_out_side ... while the ring is in reset". Its cause was not looked
-  into, and gatesim's random starts may meet it.
-* The design as Yosys reads it for the mutant check reports register-port
-  events up to two ``cfg_clk`` cycles later than the plain and coverage
-  builds. The cause was not found. It moves no position of the resume sweep.
+  "ring_out_side ... while the ring is in reset". The bench set the reset
+  pins low at time zero. A pin whose start value was already low has no
+  falling edge, so the asynchronous clear of the reset synchronizer did not
+  act, and a synchronizer that started at one was cleared only by the first
+  ``ring_clk`` edge. The sideband was then cleared one edge late, after
+  edge 3 instead of edge 2. The interface specification (Clocks and resets)
+  counts the idle window from the pin's fall, and on silicon the clear acts
+  on the low level, so the bench was at fault and not the design. The ring
+  path alone (synchronizer, delay flops, both ring stages and the bench's
+  ring checker) failed from 4 of 60 random starts with the old stimulus,
+  each with the synchronizer's second stage at one at edge 0, and from none
+  with the new one. Since commit 862cbad the bench raises every pin at time
+  zero and lowers it 0.1 ns later. Seed 7 from a random start now passes
+  ``+test=workload``. A copy of the RTL whose ring stages clear the sideband
+  one edge late fails ``+test=resets`` (two errors, one for each ring reset
+  in traffic) and the random start of seed 7, and passes
+  ``+test=workload`` from the bench's own start, whose first reset finds
+  the sideband at zero. These were hand builds under ``build/`` with the
+  sign-off tool's options. The same level-versus-edge difference remains in
+  the simulation model for any pin that is low from time zero, which the
+  bench no longer drives.
+* Up to commit d38fbcd, the design as Yosys reads it for the mutant check
+  reported register-port events at other times than the plain and coverage
+  builds. Every model of the bench drew from one ``$urandom`` stream, and
+  the input driver, the context memory, the window-copy engine and the test
+  threads draw at the same ``core_clk`` edge. Verilator orders those
+  processes differently for the Yosys netlist, so each model received other
+  numbers from the first cycles on (the random responses on ``cm_rsp_*``
+  during the first reset already differed at 2 ns). Memory latencies and
+  credit times then moved, and ``reg_irq`` with them. In ``+test=credits``
+  the second event read began one ``cfg_clk`` cycle later in the Yosys
+  build, because the read-back of the save was answered 4 cycles later, and
+  154 of the run's 159 events were read at other times, from 200 ns earlier
+  to 1,320 ns later. The register port itself behaved the same in both
+  builds. Since commit d38fbcd each model and each stream's test thread has
+  a random stream of its own. Register requests are also passed to the
+  driver while ``cfg_clk`` is low, and the event reader samples ``reg_irq``
+  at the falling edge, because at a rising edge the order of a caller and
+  the driver is not defined either. With these changes the verbose log of
+  ``+test=credits``, 3,493 lines with every register access and memory
+  request, is the same in the plain and the Yosys build (hand builds under
+  ``build/``). The other runs were not compared between builds. Test
+  threads that call the register port at the same instant still take their
+  turns in the order in which the simulator runs them.
 * The exact ``DROP_COUNT`` after a save is not predicted, because beats sent
   after the safe point are dropped.
 * Scan chains and ``test_mode`` are driven only before the first reset; scan
@@ -1760,9 +1806,10 @@ later::
 
    ERROR [67888000] credits: beat of stream 12 without a credit passed to the lane, taken 0 cycles from its first credit
 
-The Yosys build reads the stream's events up to two ``cfg_clk`` cycles
+The Yosys build read the stream's events up to two ``cfg_clk`` cycles
 later than the other builds (its first ``SAVED`` event 10 ns later), which
-moves no position of the sweep.
+moved no position of the sweep. This came from the bench's shared random
+stream, which commit d38fbcd replaced (see `Not covered`_).
 
 The figures for commit dc7e83e come from run ``build/so_c17``, where the
 bench check, the coverage check and both runs of the mutant check each took
