@@ -241,8 +241,7 @@ module dce_top_tb;
   bit reg_result_ok;
   int reg_phase;
   int reg_wait;
-  int reg_next_turn;
-  int reg_turn;
+  bit reg_busy;
   longint reg_accesses;
 
   always @(posedge cfg_clk) begin : register_driver
@@ -309,12 +308,12 @@ module dce_top_tb;
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] value, output bit ok);
-    int turn;
+    while (reg_busy)
+      @(posedge cfg_clk);
+    reg_busy = 1;
 
-    // Serve callers in call order, and pass the request to the driver only while cfg_clk is low.
-    // At a rising edge the caller can run before or after the driver, in an order that is not defined.
-    turn = reg_next_turn++;
-    wait (reg_turn == turn);
+    // Pass the request to the driver only while cfg_clk is low. At a rising edge the caller can run
+    // before or after the driver, in an order that is not defined.
     if (cfg_clk)
       @(negedge cfg_clk);
     reg_request_write = write;
@@ -328,7 +327,7 @@ module dce_top_tb;
       @(negedge cfg_clk);
     value = reg_result;
     ok = reg_result_ok;
-    reg_turn++;
+    reg_busy = 0;
   endtask
 
   task automatic reg_write_word(logic [15:0] address, logic [31:0] data);

@@ -2415,8 +2415,7 @@
     reg_request = 0;
     reg_phase = 0;
     reg_wait = 0;
-    reg_next_turn = 0;
-    reg_turn = 0;
+    reg_busy = 0;
     reg_accesses = 0;
     events_enabled = 0;
     events_brief = 0;
