@@ -89,8 +89,8 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
    * - Register driver (``cfg_clk``)
      - A four-phase handshake that raises ``reg_req`` with address and data,
        waits for ``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` low.
-       Requests of the event reader and the runs are served in the order of
-       the calls, and each is passed to the driver while ``cfg_clk`` is low.
+       A busy flag serialises the event reader and the runs, and each
+       request is passed to the driver while ``cfg_clk`` is low.
      - ``reg_rdata`` stable while ``reg_ack`` is high after a read.
        ``reg_ack`` rises only after a request and falls only after the
        request has fallen. No handshake takes more than 400 ``cfg_clk``
@@ -998,6 +998,14 @@ time, in 10.2 s of simulation on a machine with a load average of about 10,
 in the bench check of the last run of `Mutant check`_. The residency run,
 which the bench check does not run, simulates 8 us in under 0.1 s.
 
+The bench of commit 990a24b, with its own random stream for each model and
+the reset pins lowered after time zero, passed the bench check of
+``signoff run signoff/dce_top.toml --only lock,design,bench -j 2`` (run
+``build/so_weak``): 17 of 17 items, 4.000 cycles a literal, 2.818 cycles a
+command symbol (2.811 in run ``build/so_c17`` with the shared random stream)
+and 326 cycles for the rebuild. The four runs of the extra bench passed in
+hand builds of the same commit. Coverage and mutants were not run on it.
+
 .. list-table::
    :header-rows: 1
 
@@ -1670,8 +1678,8 @@ Not covered
   one edge late fails ``+test=resets`` (two errors, one for each ring reset
   in traffic) and the random start of seed 7, and passes
   ``+test=workload`` from the bench's own start, whose first reset finds
-  the sideband at zero. These were hand builds under ``build/`` with the
-  sign-off tool's options. The same level-versus-edge difference remains in
+  the sideband at zero. These were hand builds of commit 990a24b under
+  ``build/`` with the sign-off tool's options. The same level-versus-edge difference remains in
   the simulation model for any pin that is low from time zero, which the
   bench no longer drives.
 * Up to commit d38fbcd, the design as Yosys reads it for the mutant check
@@ -1691,12 +1699,16 @@ Not covered
   a random stream of its own. Register requests are also passed to the
   driver while ``cfg_clk`` is low, and the event reader samples ``reg_irq``
   at the falling edge, because at a rising edge the order of a caller and
-  the driver is not defined either. With these changes the verbose log of
-  ``+test=credits``, 3,493 lines with every register access and memory
+  the driver is not defined either. That commit also served callers in the
+  order of their calls, with the turn number in a task local, which
+  Verilator shared between concurrent callers, so ``+test=scheduler`` and
+  both ``+test=save_random`` runs stalled at the register port. Commit
+  990a24b went back to the busy flag. On that commit the verbose log of
+  ``+test=credits``, 3,539 lines with every register access and memory
   request, is the same in the plain and the Yosys build (hand builds under
   ``build/``). The other runs were not compared between builds. Test
-  threads that call the register port at the same instant still take their
-  turns in the order in which the simulator runs them.
+  threads that wait for the register port at the same edge still take it
+  in the order in which the simulator runs them.
 * The exact ``DROP_COUNT`` after a save is not predicted, because beats sent
   after the safe point are dropped.
 * Scan chains and ``test_mode`` are driven only before the first reset; scan
