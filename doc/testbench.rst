@@ -1659,7 +1659,7 @@ Not covered
 * A beat without a credit for a resident stream later than position 1 is
   not tried, because the interface specification (Compressed input) does
   not allow it.
-* Up to commit 862cbad, a run of the top bench from a random start
+* Before commit 862cbad, a run of the top bench from a random start
   (``+verilator+rand+reset+2 +verilator+seed+7``) stopped at 4 ns with
   "ring_out_side ... while the ring is in reset". The bench set the reset
   pins low at time zero. A pin whose start value was already low has no
@@ -1682,7 +1682,7 @@ Not covered
   ``build/`` with the sign-off tool's options. The same level-versus-edge difference remains in
   the simulation model for any pin that is low from time zero, which the
   bench no longer drives.
-* Up to commit d38fbcd, the design as Yosys reads it for the mutant check
+* Before commit d38fbcd, the design as Yosys reads it for the mutant check
   reported register-port events at other times than the plain and coverage
   builds. Every model of the bench drew from one ``$urandom`` stream, and
   the input driver, the context memory, the window-copy engine and the test
