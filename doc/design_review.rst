@@ -441,7 +441,12 @@ in the plan (RTL changes after the freeze).
        endpoints at FF, TNS -4.99 ns), worst the scan input of
        ``u_arbiter/assembly[24]`` behind a clock buffer that the hook put on
        a trunk net (now leaf nets only, not yet run). Flat hold -93.6 ps
-       at SS in func (runs/dce_top_pass4.rst). Open.
+       at SS in func (runs/dce_top_pass4.rst). Fifth pass after its ECO,
+       which repairs hold on the detailed route's own extraction and routes
+       the block again (commit 83cbcee, kept in fb66ae9): hold met at SS and
+       TT, -2.3 ps at FF on 3 endpoints (TNS -0.004 ns), in func and shift
+       (sign-off from commit 7aa3b45, runs/dce_top_pass5.rst). Open by
+       those 2.3 ps.
    * - C12
      - Static drop 5.16% on VDD and 4.68% on VSS against 2% (top, second
        pass).
@@ -468,7 +473,11 @@ in the plan (RTL changes after the freeze).
        nets and splits slow clock nets (``flow/dce_top/eco_skew.tcl``).
        After its second run: ``ring_clk`` port skew met, ``core_clk``
        111.8 ps (7 registers, ``u_arbiter/lane_rsp_data[59]`` early), clock
-       slew 83.9 ps at TT on 21 pins. Open.
+       slew 83.9 ps at TT on 21 pins. Fifth pass after its ECO (sign-off
+       from commit 7aa3b45): ``core_clk`` 72.5 ps (7 registers),
+       ``ring_clk`` 102.4 ps on the ring reset delay's first register
+       alone, clock slew 99.9 ps at TT on 21 pins (runs/dce_top_pass5.rst).
+       Open.
    * - C14
      - Removal -53.9 ps on the ring reset synchronizer in shift, 20 scan
        inputs without a port buffer, 2 pins over capacitance (top, second
@@ -498,7 +507,10 @@ in the plan (RTL changes after the freeze).
        stopped. Fixed in the fourth pass: the ECO drops every signal wire,
        routes all 77,842 top nets globally (no overflow) and in detail to
        no violation in 95 minutes, and LVS and the routing check pass on the result
-       (runs/dce_top_pass4.rst).
+       (runs/dce_top_pass4.rst). The fifth pass's ECO routes the block twice
+       in one session, before and after the repairs on the first route's
+       extraction, each to no violation (67 and 108 minutes), and ``lvs``
+       passes on the result (runs/dce_top_pass5.rst).
    * - C16
      - Flat timing has not been run on a signed-off pair of netlists.
      - major

@@ -127,6 +127,119 @@ the routed layout. It reached the same figures up to the hold repair (setup
 -56.7 ps on ``u_ring_stage1/side_out[21]`` after the setup pass), and the
 hold repair on 1,124 endpoints again had not finished its first ten after
 15 minutes, so the incremental mode is not the cause. That run was stopped
-too. The cause is not found, so the repair round's hold step is not yet
-seen to work at the top, and the fifth pass has no routed ECO and no
-sign-off.
+too. The cause is not found.
+
+Third start
+-----------
+
+The third start left hold out of the repair round on the global route
+(``ECO_GRT_HOLD = 0``, commit 08c0ea2) and repaired again after the
+detailed route, on the route's own extraction, in the route's session
+(``ECO_POST_ROUTE``, commit 83cbcee, kept in fb66ae9). Up to the global
+route the figures are those of the first two starts. The round on the global
+route then mended 578 slew misses with 774 buffers and sized 105 cells for
+setup. The ECO session took 26 minutes, the route session 3 h 3 min on
+twelve threads, with a peak of 29.1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (ECO's own timing)
+     - Setup (TNS)
+     - Hold (TNS)
+     - Slew misses
+   * - After the round on the global route
+     - -66.1 ps (-0.18 ns)
+     - -66.8 ps (-14.24 ns), global-route estimate
+     - 13
+   * - First detailed route, extracted
+     - -66.4 ps (-0.35 ns)
+     - -57.4 ps (-7.91 ns)
+     - 97
+   * - After the repairs on that extraction
+     - -27.2 ps (-0.07 ns)
+     - +5.0 ps
+     - 16
+
+The first detailed route took 67 minutes to no violation. The repairs on
+its extraction added 232 slew buffers and 720 hold buffers and sized 16
+cells, 1,887 new or resized cells in all, legalized by up to 104.9 um. The
+router's second call then routed the whole block again from the guides, as
+its first had: the in-session call does not keep the first route. It fell
+to 1,535 violations after five passes and stayed near 1,250 for four more,
+1,331 of them in one window 20 um wide and 40 um high (x 380 to 400 um,
+y 240 to 280 um) beside the arbiter and the second hub, where most of the
+new hold buffers went. It then cleared the window and ended with no
+violation after 32 passes, 108 minutes after the second call began.
+
+The flow's final report on the result reads hold -2.3 ps at FF (three
+endpoints, TNS -3.8 ps), against -71.8 ps before the ECO, and setup
+-107.3 ps at SS (TNS -0.47 ns) on ``u_scheduler/c_size[8]``, against the
+-27.2 ps that the repairs left. The second route moved that path: it leaves
+``u_scheduler/region_stream[4]`` through a BUFx2 that drives 18 loads at
+201 ps of slew into the region file's lookup, and still carries five hold
+buffers (about 200 ps) from the hold passes of the tree, the global route
+and the ECO. The five setup passes
+after the first route sized ten cells and did not reach that buffer.
+
+.. code-block:: text
+
+                         874.7  874.7   clock network delay (propagated)
+     18   30.9  201.0   95.1 1039.4 ^ u_scheduler/place38721/Y (BUFx2_ASAP7_75t_L)
+     ...
+      1    1.8   19.0   31.9 2144.7 ^ hold71118/Y (BUFx2_ASAP7_75t_R)
+                         755.3 2005.3   clock network delay (propagated)
+                               -107.3   slack (VIOLATED)
+
+The clock root of the register trees is a delay buffer of
+``CLOCK_DELAY_BUFFER`` (BUFx2) placed at the trees' root, far from the
+``core_clk`` pin: its output reads 245 ps of slew at SS on 36.6 fF, and the
+leaf buffers ahead of the scheduler carry 24 fF of leaf wire at 110 ps.
+Both are causes for the next pass, with the region file's lookup in one
+cycle. The picture of the result is ``runs/dce_top_pass5_eco_route.png``.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/dce_top.toml`` was run from commit 7aa3b45 on the
+result, with every check but the function checks and ``drc`` (five
+threads), and ``drc`` in a run of its own. The function checks of the same
+commit ran apart (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - Fourth pass after its second ECO
+     - Fifth pass after its ECO
+   * - Setup, func SS
+     - -5.4 ps (4 endpoints)
+     - -107.3 ps (14 endpoints, TNS -0.47 ns), met at TT and FF and in
+       shift
+   * - Hold, SS / TT / FF
+     - -40.4 / -78.7 / -97.2 ps (381 endpoints at FF)
+     - met / met / -2.3 ps (3 endpoints, TNS -0.004 ns), the same in shift
+   * - Slew over 0.32 ns, SS / TT / FF
+     - 437 / 126 / 103 pins
+     - 30 / 19 / 19 pins, worst 0.525 ns at ``wire43952/A``
+   * - Port register skew, SS
+     - 111.8 ps ``core_clk``, ``ring_clk`` met
+     - 72.5 ps ``core_clk`` (7 registers, ``u_input/hold_stream[1]``
+       late), 102.4 ps ``ring_clk`` (``u_ring_reset_delay/delay_n[0]``
+       alone)
+   * - Clock slew, TT
+     - 83.9 ps on 21 pins
+     - 99.9 ps on 21 pins (``u_arbiter/assembly[137]``)
+   * - Static IR drop, VDD / VSS
+     - 0.70% / 1.02%
+     - 0.55% / 0.91%
+   * - SLVT share (``scripts/check_vt_share.py``)
+     - 8.9%
+     - 9.0%
+
+Lock, size, structure, equiv, design, placement, crossings, grid, macros,
+parasitics, corners, lvs, power, constrained, exceptions, sdc and ir pass.
+Eight of the 30 slew pins are the inputs of the leaf buffers of
+``u_hub1``'s gated ``in_clock``, in the window where the second route
+stalled. The hold misses are two data inputs and one scan input between the
+hubs and the arbiter.

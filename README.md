@@ -9,9 +9,9 @@ pass-through packet ring. It is built in ASAP7 at 800 MHz with
 OpenROAD-flow-scripts as a hardened lane (`dce_lane`, 15 SRAM macros) placed
 eight times under a top (`dce_top`).
 
-![Routed top, lanes in grey, the spine's cells coloured by module](runs/dce_top_route.png)
+![Routed top, lanes in grey, the spine's cells coloured by module](runs/dce_top_pass5_eco_route.png)
 
-The routed top of the fourth pass before its ECO (`runs/dce_top_pass4.rst`),
+The routed top of the fifth pass after its ECO (`runs/dce_top_pass5.rst`),
 919.8 x 445.9 um, with the eight signed lanes of run 6 (`runs/dce_lane_route.png`,
 219.5 x 175.0 um) in grey.
 
@@ -54,31 +54,29 @@ reads `lvs`, `routing` and `ir` pass, setup -5.4 ps at SS on 4 endpoints, hold -
 
 The fifth pass (`runs/dce_top_pass5.rst`) is built on the RTL of commit
 dc7e83e, which drops a new stream's beat sent in the cycle of its first
-credit (C17). It routed to no violation, and the flow's own final report
-reads setup -238.8 ps at SS and hold -71.8 ps. Its ECO, with a repair round
-on the ECO's own global route and lane timing views that hold over the input
-slews the top may deliver (setup written at 320 ps, hold at none), had not
-ended when this was written.
+credit (C17). Its ECO leaves hold out of the repair round on the ECO's own
+global route, routes the top in detail, repairs slew, setup and hold on that
+route's extraction and routes the top again in the same session, each route
+to no violation. Sign-off of the result (commit 7aa3b45, every check but the
+function checks, `routing`, `levels`, `goals` and `drc`, which had not ended
+when this was written) reads hold met at SS and TT and -2.3 ps at FF on 3
+endpoints, setup -107.3 ps at SS on 14 endpoints (the scheduler's
+region-file lookup), 30 slew pins at SS, port register skew 72.5 ps on
+`core_clk` and 102.4 ps on one `ring_clk` register, clock slew 99.9 ps at
+TT on 21 pins, and `lvs` and `ir` pass (0.55% on VDD, 0.91% on VSS).
 
 What stands between this and sign-off:
 
 - Nothing at the lane. Its margins are thin (setup +7.3 ps at SS, hold
   +6.3 ps at FF), and the bit reader and the stream record still stand at
   the east edge, away from the command tables and the prefix decoder.
-- Top hold, port skew, clock slew and slew after the second ECO, as above.
-  The worst hold endpoint sits behind a clock buffer that the ECO's hook put
-  on a trunk net, which the hook no longer does (not yet run). Flat timing
-  on that layout, with the top's own port reference, reads setup -29.2 ps
-  and hold -74.1 ps at SS in func.
-- The fourth pass's layout holds the input distribution of a666bec, which
-  passes to the lane a new stream's beat sent in the cycle of its first
-  credit (design review, C17). The RTL drops it since commit dc7e83e, and
-  the credits run's resume sweep tests that cycle. Only the fifth pass is
-  built on that RTL, and it is not yet through its ECO and sign-off.
-- The lane views that the fourth and fifth passes were built on give scalar
-  setup constraints at no input slew, up to about 100 ps optimistic at the
-  top's slow lane pins (design review, C18). The views are now written to
-  hold over the slew limit, and the fifth pass's ECO reads them.
+- Top setup on the scheduler's region-file lookup, hold by 2.3 ps at FF,
+  30 slew pins, port register skew and clock slew on the fifth pass after
+  its ECO, as above. The causes named in the pass record are the register
+  trees' root delay buffer (a BUFx2 at 245 ps of slew), long leaf nets ahead
+  of the scheduler, hold buffers on that setup path, and the ECO's hold
+  buffers crowding one window beside the arbiter and the second hub.
+- Flat timing, scan shift and `drc` are not yet run on the fifth pass.
 
 ## Targets and results
 
@@ -88,24 +86,24 @@ sign-off from commit f132a8f, `runs/dce_lane_pass6.rst`). The top's fourth
 pass was built with the RTL and flow of commit a666bec on run 6's views, and
 its second ECO with the flow of commits d57f3e1 and 1d53ff1. It was judged
 by sign-off from commit 1d53ff1 without the function checks, and by `drc`
-in a run of its own (`runs/dce_top_pass4.rst`). The fifth pass
-(`runs/dce_top_pass5.rst`) is not yet judged by sign-off, and the figures
-below are not from it.
+in a run of its own (`runs/dce_top_pass4.rst`). Top figures marked "fifth
+pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
+`runs/dce_top_pass5.rst`); the others are still the fourth pass's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Literal rate | 4 cycles a literal | 4.000 | top and lane benches, workload streams |
-| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.805 with every cycle counted | same |
+| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.818 with every cycle counted (top bench of commit 990a24b, run `so_weak`) | same |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 36,940 synthesized with scan ports (signoff `size`, third pass; 35,578 in the second, before the merge split) | top RTL; top level, Size |
 | Lane utilization | 52%, routed | 52.37% | run 6 signed, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -5.4 ps routed (4 endpoints, TNS -0.014 ns) | lane run 6, signed (commit f132a8f); top fourth pass after its second ECO (signoff `slack`, commit 1d53ff1) |
+| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -107.3 ps routed (14 endpoints, TNS -0.47 ns), fifth pass | lane run 6, signed (commit f132a8f); top fifth pass after its ECO (signoff `slack`, commit 7aa3b45) |
 | core_clk, TT | slack >= 0 | lane: +163.1 ps; top: met | same |
-| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: -40.4 ps at SS, -97.2 ps at FF (381 endpoints, TNS -4.99 ns), the same in shift, worst on a scan input of the arbiter | same |
-| Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.70% (VDD), 1.02% (VSS) from the bumps | signoff `ir`, lane run 6, top fourth pass after its second ECO |
-| SLVT share | at most 25% | lane 19.3% (run 6 signed), top 8.9% (fourth pass after its second ECO) | `scripts/check_vt_share.py` |
+| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: met at SS and TT, -2.3 ps at FF (3 endpoints, TNS -0.004 ns), the same in shift, fifth pass | same |
+| Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.55% (VDD), 0.91% (VSS) from the bumps, fifth pass | signoff `ir`, lane run 6, top fifth pass after its ECO |
+| SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.0% (fifth pass after its ECO) | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS and `drc` pass and the router left no violation on the fourth pass after its second ECO (`drc` in 56 minutes at -j 10) | lane run 6; top fourth pass |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench, on the RTL of dc7e83e with the resume sweep in the credits run | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.5% | `signoff run --only coverage` |
