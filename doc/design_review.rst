@@ -525,8 +525,12 @@ in the plan (RTL changes after the freeze).
        which the flat view took over the lanes' registers too. With the
        top's own reference register (commit 50269e2) the same netlists read
        setup -29.2 ps (lane 1's reset from ``u_hub1``) and hold -74.1 ps at
-       SS, hold -97.2 ps at FF, in func (runs/dce_top_pass4.rst). Open until
-       both levels meet timing.
+       SS, hold -97.2 ps at FF, in func (runs/dce_top_pass4.rst). Fifth pass
+       after its ECO: setup -107.3 ps at SS as in sign-off, hold -119.4 ps at
+       SS and -94.7 ps at FF in func on lane-to-hub paths that sign-off
+       reads as met (C19), hold -67.5 and -71.6 ps in shift
+       (runs/dce_top_pass5.rst, Flat timing). Open until both levels meet
+       timing.
    * - C17
      - A beat sent without a credit that reaches the holding register one
        cycle after its stream's dispatch goes to a lane that does not yet
@@ -572,4 +576,23 @@ in the plan (RTL changes after the freeze).
        pass after its second ECO the merged slow view moved the top's setup
        TNS from -5.4 to -8.7 ps and added 181 lane pins over their slew
        limit. The fifth pass was built on the old views. Its ECO reads the
-       merged ones, so sign-off of that ECO is the first on them.
+       merged ones. Sign-off of that ECO (commit 7aa3b45) has no lane pin
+       among its 30 slew misses, and four of its 14 setup misses are lane
+       scan inputs read through the merged view (``u_lane5/scan_in[7]``
+       -30.6 ps).
+   * - C19
+     - The lane's timing views give each output one clock-to-output arc,
+       the lane's longest path to it. Hold at the top is then read against
+       a launch that is too late: on the fifth pass after its ECO, flat
+       timing reads hold -119.4 ps at SS on 693 hub registers fed from lane
+       outputs (``u_lane6`` ``ltok_data[23]``: 350 ps inside the lane, 656
+       to 704 ps in the view), where sign-off through the views reads them
+       met (+184 ps on that endpoint).
+     - critical
+     - Hold at the lane interface judged against the lane's shortest paths:
+       views for hold with each output arc shortened to the pin's shortest
+       path, used by the top's hold repairs, or output pins driven straight
+       from registers so that the two paths agree.
+     - Flat timing against sign-off on the same netlists
+     - open, found on the fifth pass after its ECO (runs/dce_top_pass5.rst,
+       Flat timing). Not yet addressed.

@@ -243,3 +243,42 @@ Eight of the 30 slew pins are the inputs of the leaf buffers of
 ``u_hub1``'s gated ``in_clock``, in the window where the second route
 stalled. The hold misses are two data inputs and one scan input between the
 hubs and the arbiter.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` was run on sign-off's netlist and SPEF of the
+result with lane run 6's final netlist and SPEF (run so_eco2), taking the
+port reference from sign-off's timing table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup (TNS)
+     - Hold (TNS)
+   * - slow, func
+     - -107.3 ps (-0.41 ns)
+     - -119.4 ps (-34.08 ns)
+   * - fast, func
+     - +201.5 ps
+     - -94.7 ps (-21.03 ns)
+   * - slow, shift
+     - +705.1 ps
+     - -67.5 ps (-0.90 ns)
+   * - fast, shift
+     - +921.1 ps
+     - -71.6 ps (-1.72 ns)
+
+Setup agrees with sign-off. Hold does not: at SS in func the flat view has
+693 endpoints under zero, every one a hub register fed from a lane output
+(u_hub0 187, u_hub2 183, u_hub1 171, u_hub3 152), where sign-off reads hold
+met. The worst runs from ``u_lane6/u_tokens/entries[23]`` through two gates
+to ``ltok_data[23]`` and into ``u_hub2/g_token[1].token_data[23]``, whose
+gated clock arrives 246 ps after the lane register's. Inside the lane that
+path takes 350 ps from the clock pin. The lane's slow view gives that
+output one arc of 656 to 704 ps at small loads, the lane's longest path to
+it, and sign-off reads the same endpoint at +184 ps. A block view written
+by ``write_timing_model`` has one delay table per arc, so its clock-to-output
+arcs are the longest paths, right for setup and too slow for hold by up to
+the spread between a pin's longest and shortest paths (design review, C19).
