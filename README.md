@@ -108,8 +108,8 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.55% (VDD), 0.91% (VSS) from the bumps, fifth pass | signoff `ir`, lane run 6, top fifth pass after its ECO |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.0% (fifth pass after its ECO) | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS and `drc` pass and the router left no violation on the fourth pass after its second ECO (`drc` in 56 minutes at -j 10) | lane run 6; top fourth pass |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench, on the RTL of dc7e83e with the resume sweep in the credits run | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.5% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench, on the RTL of dc7e83e and the bench of 990a24b (run `so_func`, commit 7aa3b45, survivors 3, 10, 18, 91, 94 and 102 as before) | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.5% (run `so_func`, commit 7aa3b45) | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
