@@ -243,7 +243,9 @@ routing pass. ``levels`` fails as in every partial run, because the lane's
 own run lies outside this one's folder, and ``goals`` cannot run without
 the bench. The function checks of commit 7aa3b45 (run ``so_func``, three
 threads) pass: 17 of 17 bench items, 98.1% of lines and 95.5% of branches,
-27 of 30 and 17 of 20 mutants, the same six survivors as before.
+27 of 30 and 17 of 20 mutants, the same six survivors as before. ``drc``
+passes in 98 minutes at -j 5 (828 windows; the markers lie in the rules
+that stock blocks break too).
 Eight of the 30 slew pins are the inputs of the leaf buffers of
 ``u_hub1``'s gated ``in_clock``, in the window where the second route
 stalled. The hold misses are two data inputs and one scan input between the

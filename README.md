@@ -58,12 +58,12 @@ credit (C17). Its ECO leaves hold out of the repair round on the ECO's own
 global route, routes the top in detail, repairs slew, setup and hold on that
 route's extraction and routes the top again in the same session, each route
 to no violation. Sign-off of the result (commit 7aa3b45, every check but the
-function checks, `routing`, `levels`, `goals` and `drc`, which had not ended
-when this was written) reads hold met at SS and TT and -2.3 ps at FF on 3
+function checks, with `drc` in a run of its own) reads hold met at SS and TT and -2.3 ps at FF on 3
 endpoints, setup -107.3 ps at SS on 14 endpoints (the scheduler's
 region-file lookup), 30 slew pins at SS, port register skew 72.5 ps on
 `core_clk` and 102.4 ps on one `ring_clk` register, clock slew 99.9 ps at
-TT on 21 pins, and `lvs` and `ir` pass (0.55% on VDD, 0.91% on VSS).
+TT on 21 pins, and `lvs`, `routing`, `drc` and `ir` pass (0.55% on VDD,
+0.91% on VSS). The function checks of the same commit pass.
 
 What stands between this and sign-off:
 
@@ -107,7 +107,7 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: met at SS and TT, -2.3 ps at FF (3 endpoints, TNS -0.004 ns), the same in shift, fifth pass | same |
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.55% (VDD), 0.91% (VSS) from the bumps, fifth pass | signoff `ir`, lane run 6, top fifth pass after its ECO |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.0% (fifth pass after its ECO) | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS and `drc` pass and the router left no violation on the fourth pass after its second ECO (`drc` in 56 minutes at -j 10) | lane run 6; top fourth pass |
+| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS, `routing` and `drc` pass and the router left no violation on the fifth pass after its ECO (`drc` in 98 minutes at -j 5, commit 7aa3b45) | lane run 6; top fifth pass |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench, on the RTL of dc7e83e and the bench of 990a24b (run `so_func`, commit 7aa3b45, survivors 3, 10, 18, 91, 94 and 102 as before) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.5% (run `so_func`, commit 7aa3b45) | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
