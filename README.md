@@ -58,8 +58,8 @@ credit (C17). Its ECO leaves hold out of the repair round on the ECO's own
 global route, routes the top in detail, repairs slew, setup and hold on that
 route's extraction and routes the top again in the same session, each route
 to no violation. Sign-off of the result (commit 7aa3b45, every check but the
-function checks, with `drc` in a run of its own) reads hold met at SS and TT and -2.3 ps at FF on 3
-endpoints, setup -107.3 ps at SS on 14 endpoints (the scheduler's
+function checks, with `drc` in a run of its own) reads hold met at SS and
+TT and -2.3 ps at FF on 3 endpoints, setup -107.3 ps at SS on 14 endpoints (the scheduler's
 region-file lookup), 30 slew pins at SS, port register skew 72.5 ps on
 `core_clk` and 102.4 ps on one `ring_clk` register, clock slew 99.9 ps at
 TT on 21 pins, and `lvs`, `routing`, `drc` and `ir` pass (0.55% on VDD,
