@@ -826,6 +826,7 @@ number), every other step four:
    make -f flow/dce_top/top.mk top-grt
    make -f flow/dce_top/top.mk top-route
    make -f flow/dce_top/top.mk top-finish
+   make -f flow/dce_top/top.mk top-signed
    make -f flow/dce_top/top.mk top-views
 
 Output goes to ``build/flow/dce_top/`` unless ``TOP_WORK`` names another
@@ -872,6 +873,10 @@ with the lane as an empty cell (``GDS_ALLOW_EMPTY``).
        ``top_final.rpt`` (setup, hold, skew and latency by corner), the drop
        figures in the log, and the sign-off sources in
        ``top_power_sources.toml``
+   * - ``top-signed``
+     - the layout after the routed-layout ECO (``top-eco``, see the flow
+       guide, Routed-layout ECO), written again as ``6_final.*``; the routed
+       database before it is kept as ``5_route_pre_eco.odb``
    * - ``top-views``
      - the hand-off views in ``views/``: ``dce_top.v``, ``dce_top_slow.spef``
        and ``dce_top_fast.spef`` (one extraction, since the platform has one

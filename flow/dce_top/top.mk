@@ -20,7 +20,7 @@ TOP_ORFS_ROUTE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-picture top-route-picture top-rename-nets top-eco top-eco-route top-spine-report
+  top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-spine-report
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -62,9 +62,13 @@ top-route: top-grt
 top-finish: top-route
 	$(TOP_ORFS) finish
 
+# The signed top: routed and finished, then its routed-layout ECO, which reads 6_final and writes it again
+top-signed: top-finish
+	$(MAKE) -f $(TOP_ROOT)/flow/dce_top/top.mk top-eco
+
 # Hand-off views: netlist, parasitics of each corner, constraints, abstract and layout
 # The platform has one set of extraction rules, so both corners' parasitics come from the same extraction.
-top-views: top-finish
+top-views: top-signed
 	mkdir -p $(TOP_VIEWS)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/dce_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/dce_top_slow.spef
