@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
+
+# Hold views of hardened blocks, where the level has them
+if {[info exists ::env(HOLD_VIEWS_TCL)]} {
+  source $::env(HOLD_VIEWS_TCL)
+}
 set block [ord::get_db_block]
 
 # Keep out the cells that every stage of the flow leaves out

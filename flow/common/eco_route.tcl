@@ -4,6 +4,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 6_final.sdc
 
+# Hold views of hardened blocks, where the level has them
+if {[info exists ::env(HOLD_VIEWS_TCL)]} {
+  source $::env(HOLD_VIEWS_TCL)
+}
+
 # Drop every signal wire and route the whole block again on the kept guides
 # With the old wires in place the router read every net's guides and counted millions of violations against
 # them in its first pass at the top, so the full route from guides is the working form.

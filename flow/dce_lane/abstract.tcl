@@ -48,6 +48,32 @@ puts [exec python3 $::env(COMMON_FLOW)/merge_view.py $output/dce_lane_${corner}_
 file delete $output/dce_lane_${corner}_sharp.lib $output/dce_lane_${corner}_slew.lib
 puts "abstract: wrote $output/dce_lane_$corner.lib"
 
+# Write the hold view, whose clock-to-output arcs follow each output's shortest path
+# The timing view gives an output one arc, its longest path, so the top's hold repair read ltok_data[23] at
+# 656 ps where its shortest path took 350 (fifth top pass, flat timing). The top reads this view for its
+# min analysis only (flow/dce_top/hold_views.tcl).
+set arrivals $output/dce_lane_${corner}_arrivals.txt
+set handle [open $arrivals w]
+set count 0
+foreach port [all_outputs] {
+  foreach edge {rise fall} {
+    set late [find_timing_paths -path_delay max -${edge}_to $port -from [all_clocks]]
+    set early [find_timing_paths -path_delay min -${edge}_to $port -from [all_clocks]]
+    if {[llength $late] != [llength $early]} {
+      error "abstract: [get_full_name $port] $edge has a longest path and no shortest, or the reverse"
+    }
+    if {[llength $late]} {
+      puts $handle [format "%s %s %.3f %.3f" [get_full_name $port] $edge \
+        [[lindex $early 0] data_arrival_time] [[lindex $late 0] data_arrival_time]]
+      incr count
+    }
+  }
+}
+close $handle
+puts "abstract: $count output arrivals in $arrivals"
+puts [exec python3 $::env(COMMON_FLOW)/hold_view.py $output/dce_lane_$corner.lib $arrivals \
+  $output/dce_lane_${corner}_hold.lib]
+
 # Write the LEF once
 if {$corner eq "slow"} {
 

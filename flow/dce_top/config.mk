@@ -28,6 +28,9 @@ LANE_ABSTRACT ?= $(TOP_ROOT)/build/flow/dce_lane/abstract
 export LANE_LEF = $(LANE_ABSTRACT)/dce_lane.lef
 export LANE_LIB_SLOW = $(LANE_ABSTRACT)/dce_lane_slow.lib
 export LANE_LIB_FAST = $(LANE_ABSTRACT)/dce_lane_fast.lib
+export LANE_HOLD_LIB_SLOW = $(LANE_ABSTRACT)/dce_lane_slow_hold.lib
+export LANE_HOLD_LIB_FAST = $(LANE_ABSTRACT)/dce_lane_fast_hold.lib
+export HOLD_VIEWS_TCL = $(TOP_FLOW)/hold_views.tcl
 export ADDITIONAL_LEFS = $(LANE_LEF)
 export ADDITIONAL_LIBS = $(LANE_LIB_SLOW)
 
@@ -107,7 +110,8 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/repair_place.tcl
 # The lanes are taken off the tree before it is built and get a trunk of their own after it. Their insertion
 # delay is read from the abstract's slow view unless LANE_CLOCK_INSERTION (ps) gives it.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+# The delay chain's last buffer drives the register trees' roots, which BUFx2 did at 245 ps of slew.
+export CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
 export LANE_CLOCK_DRIVER = BUFx24_ASAP7_75t_L
 export LANE_CLOCK_INSERTION ?=
 export LANE_CLOCK_MAX_DELAY = 600

@@ -8,6 +8,9 @@ set ::delay_buffer $::env(CLOCK_DELAY_BUFFER)
 set ::lane_driver $::env(LANE_CLOCK_DRIVER)
 set ::delay_counts {}
 
+# Lane hold views for the repairs below
+source $::env(HOLD_VIEWS_TCL)
+
 # Drop the tree builder's double-spacing rule from the clock root nets
 # Confined to M6 and M7, a root net with the rule found too few free tracks in a single layer beside the
 # region file and the event queue, and global route charged it 200 a gcell: 175 of the 348 gcells over
@@ -99,9 +102,17 @@ proc mean_arrival {pins} {
 }
 
 # Put a chain of delay buffers ahead of the given loads, on the net that now drives them
+# The chain stands at the loads' centre. At the first load, the register trees' root buffer drove 36.6 fF of
+# wire to the other roots at 245 ps of slew (fifth pass).
 proc add_delay {loads count name} {
   set net [[lindex $loads 0] getNet]
-  lassign [[lindex $loads 0] getAvgXY] found x y
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x / double([llength $loads])}]
+    set y [expr {$y + $load_y / double([llength $loads])}]
+  }
   set first [expr {[dict exists $::delay_counts $name] ? [dict get $::delay_counts $name] : 0}]
   dict set ::delay_counts $name [expr {$first + $count}]
   set input $net

@@ -1,5 +1,8 @@
 # Edge strips cleared before global route
 
+# Lane hold views for the repairs after global route
+source $::env(HOLD_VIEWS_TCL)
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die_middle [expr {[[$block getDieArea] yMax] / 2}]
