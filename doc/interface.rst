@@ -416,7 +416,8 @@ resume and falls in the cycle after the lane's final event is accepted.
 
 * ``open``: the lane writes the stream's tail word with a count of all ones,
   which matches no count of the new stream, and reads the word back. It sends
-  no token before that read has returned, then decodes from the first byte.
+  no token before that read has returned, except the ``EVENT`` token of a
+  close, and then decodes from the first byte.
 * ``resume``: the lane reads the four record words, then decodes from the
   input byte position that the record gives. All trees are non-resident and
   are rebuilt on first use.

@@ -606,8 +606,9 @@ the lane uses a read as a fence wherever another agent acts on what it wrote.
 
 * At open the lane writes the tail word with a count of all ones, then reads
   the tail word back and starts the stream header only when the response has
-  arrived. No token can leave before it, so the window-copy engine cannot
-  write a count that the open write then overwrites.
+  arrived. No token can leave before it, except the ``EVENT`` token of a
+  close, so the window-copy engine cannot write a count that the open write
+  then overwrites.
 * Before ``SAVED``, ``FIRMWARE`` and ``REGION`` the lane reads back word 3 of
   the record, after the last record write has left the port, and raises the
   event only when the response has arrived. The record is then in the

@@ -136,6 +136,9 @@ What the stream protocol model leaves out:
   queue. The merge itself keeps order, so it adds no interleaving of its own.
 * ``REGION`` and ``ERROR`` are not modelled. They end a stream like
   ``FIRMWARE`` and ``END``.
+* A close sends no ``EVENT`` token. That token carries no distance, so the
+  window-copy engine writes no tail word for it, and it may leave before the
+  read-back at open.
 * Lost events, ``DROPPED``, ``REJECTED`` and ``RESIDENT`` are not modelled.
   The NPU in the model only issues commands that the current state accepts,
   and it learns residency from its credits.
@@ -235,7 +238,7 @@ fault number shown, and the model then gives the counterexample described.
      - Fault 4: the region's old tail word has the count of the lane's first
        wait, and the lane takes its bytes.
    * - At open the lane reads the tail word back and sends no token before
-       the response.
+       the response, except the ``EVENT`` token of a close.
      - Fault 11: the open write is still queued when the window-copy engine
        writes the first count, then overwrites it, and the lane waits
        forever.

@@ -182,7 +182,9 @@ that the ring was checked.
 
 The context-memory model follows the requests of every stream, for the
 read-back rules of the interface specification. A token of a stream must come
-after the lane's read of the tail word at open has been answered. When a
+after the lane's read of the tail word at open has been answered. The bench
+applies this to the ``EVENT`` token of a close as well, although the
+interface specification lets that token leave earlier. When a
 stream is opened over a tail word whose count is not all ones, no read of the
 tail word before the engine's first write may return that word, because the
 lane's write at open must have replaced it. A final
