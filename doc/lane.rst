@@ -567,7 +567,7 @@ A safe point is a state in which the lane has consumed a whole number of
 symbols and holds nothing that the record cannot express: before the stream
 header, at a meta-block boundary before the boundary record is written, and
 in the data phase before an insert-and-copy symbol, a literal or a distance
-(each before any block switch that it needs), and between bytes of an
+(before or after the block switch that it needs), and between bytes of an
 uncompressed or metadata meta-block. ``lctl_safe`` is high in those states.
 A header is never a safe point.
 
