@@ -122,8 +122,9 @@ Compressed input, north edge, ``core_clk``
      - Number of valid bytes, 1 to 32, counted from byte 0.
    * - ``in_last``
      - in
-     - Last beat of the stream. Informative: the lane ends on the stream's
-       own last meta-block.
+     - Last beat of the stream. The lane sends ``END_STREAM`` only after it
+       has taken this beat. A stream whose input ends (``in_last``) before
+       its last meta-block ends with ``ERROR``.
    * - ``in_credit_valid``
      - out
      - Input credits are returned for a stream.
@@ -133,6 +134,9 @@ Compressed input, north edge, ``core_clk``
    * - ``in_credit_count[1:0]``
      - out
      - Number of credits returned, 1 or 2.
+
+Send no byte after the stream's last meta-block. The outcome of such a byte
+is free.
 
 A stream holds two input credits while it is resident. The NPU must send a
 beat of a stream only while it holds a credit for it, and spends one credit on

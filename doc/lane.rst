@@ -729,8 +729,10 @@ alphabet, a context-map run past the map, an insert length larger than the
 bytes left in the meta-block (before its ``INSERT_COPY`` token), a ring
 distance below 1, a dictionary reference with a copy length outside 4 to 24
 or a transform above 120, a copy or dictionary word longer than the bytes left
-(before its ``DISTANCE`` token), input bytes after the last meta-block, and an
-advance past the end of the input.
+(before its ``DISTANCE`` token), and an advance past the end of the input.
+Input bytes after the last meta-block also end the stream with ``ERROR`` when
+they reach the lane before its ``END_STREAM`` token, an outcome that the
+interface specification leaves free.
 
 Decisions
 ---------

@@ -140,11 +140,12 @@ the fault, which is informative only. The model finds these faults:
   past the end of the meta-block. These faults are found before the
   ``DISTANCE`` token is sent.
 
-The lane stops at the end of the last meta-block. The padding bits of the
-last byte and any bytes after it are not read and cause no error, although
-the reference decoder rejects them. No case contains them. A stream that ends
-before its last meta-block gives no event, because a lane waits for more
-input.
+Non-zero padding bits after the last meta-block are a fault, and a stream
+whose input ends (``in_last``) before its last meta-block ends with
+``ERROR``. The model finds neither fault. It stops at the last meta-block
+without reading the padding, and it ends a short stream with no token. No
+case contains them. The outcome of bytes after the last meta-block is free
+(interface specification, Compressed input), and the model ignores them.
 
 The ``REGION`` event depends on the region size in the context memory and
 is not modelled.
@@ -342,8 +343,8 @@ No bench has run these vectors yet. The following were not checked:
 
 * The fault positions of invalid streams other than ``invalid_code_lengths``,
   which has no case each.
-* Streams with trailing bytes or nonzero final padding, which the reference
-  decoder rejects and the lane ignores.
+* Streams with nonzero final padding or a short input, whose faults the
+  model does not find.
 * The model shares its reading of RFC 7932 with the writer. A shared mistake
   would still be caught for every valid case by ``brotli.decompress()``,
   but not for the invalid case, whose fault the model and the reference
