@@ -462,7 +462,10 @@ endian, and packed arrays put entry 0 in the lowest bits.
    * - Bits
      - Field
    * - 31:0
-     - Valid bit of each history byte
+     - Valid bit of each history byte. Bytes before the stream start are
+       valid zeros. A record written by firmware must set their bits too,
+       because otherwise a stream that has output fewer than two bytes and
+       no ``DISTANCE`` token waits for ever on the tail word.
    * - 127:32
      - Distance ring, four 24-bit distances, the last in 55:32
    * - 159:128
@@ -480,8 +483,8 @@ endian, and packed arrays put entry 0 in the lowest bits.
    * - 235
      - ISLAST of the current meta-block
    * - 237:236
-     - Bytes output since the last ``DISTANCE`` token, 0, 1, or 2 for two or
-       more
+     - Bytes output since the last ``DISTANCE`` token (0, 1, or 2 for two
+       or more). It is 2 before the stream's first ``DISTANCE`` token.
    * - 255:238
      - Zero
 
@@ -520,6 +523,8 @@ endian, and packed arrays put entry 0 in the lowest bits.
    * - 255:245
      - Zero
 
+Bits 75:25 of word 2 are not used in phases 2, 5 and 6.
+
 .. list-table:: Word 3
    :header-rows: 1
 
@@ -555,10 +560,12 @@ endian, and packed arrays put entry 0 in the lowest bits.
      - the distance of the current command
    * - 5
      - Uncompressed meta-block
-     - the next byte to copy
+     - the next byte to copy, also with no byte left. The resume then goes on
+       to the block end.
    * - 6
      - Metadata
-     - the next byte to skip
+     - the next byte to skip, also with no byte left. The resume then goes on
+       to the block end.
 
 Safe points, save and resume
 ----------------------------
