@@ -615,8 +615,9 @@ writes.
      - ``EVENT``
      - RO
      - Head of the event queue. Bit 31: valid. Bits 27:24: code. Bits 21:16:
-       stream. Bits 10:8: lane. A read removes the event. Reads as zero when
-       the queue is empty.
+       stream. Bits 10:8: lane, zero for ``REJECTED``, ``DROPPED`` and a
+       ``CLOSED`` of a stream without a lane. A read removes the event.
+       Reads as zero when the queue is empty.
    * - 0x0010
      - ``EVENT_INFO``
      - RO
@@ -654,7 +655,8 @@ writes.
    * - 0x1000 + 0x100k + 4r
      - lane k register r
      - 
-     - ``lreg_addr`` = r, for r from 0 to 63.
+     - ``lreg_addr`` = r, for r from 0 to 63. Registers 9 to 63 read as zero
+       and ignore writes.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -669,7 +671,8 @@ Lane registers
    * - 0
      - ``LANE_STATUS``
      - RO
-     - Bit 0: busy. Bits 13:8: stream. Bits 19:16: decoder phase.
+     - Bit 0: busy. Bits 13:8: the stream of the last open or resume,
+       undefined before the first. Bits 19:16: decoder phase.
    * - 1
      - ``LITERAL_COUNT``
      - RW
@@ -822,7 +825,7 @@ Scheduler events
        the dropped beat.
    * - 10
      - ``REJECTED``
-     - The refused ``COMMAND`` word.
+     - The refused ``COMMAND`` word, all 32 bits as written.
 
 The event queue holds 16 events. When it is full, new events are lost and
 ``STATUS`` bit 16 is set.
