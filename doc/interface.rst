@@ -122,8 +122,9 @@ Compressed input, north edge, ``core_clk``
      - Number of valid bytes, 1 to 32, counted from byte 0.
    * - ``in_last``
      - in
-     - Last beat of the stream. Informative: the lane ends on the stream's
-       own last meta-block.
+     - Last beat of the stream. The lane sends ``END_STREAM`` only after it
+       has taken this beat. A stream whose input ends (``in_last``) before
+       its last meta-block ends with ``ERROR``.
    * - ``in_credit_valid``
      - out
      - Input credits are returned for a stream.
@@ -133,6 +134,9 @@ Compressed input, north edge, ``core_clk``
    * - ``in_credit_count[1:0]``
      - out
      - Number of credits returned, 1 or 2.
+
+Send no byte after the stream's last meta-block. The outcome of such a byte
+is free.
 
 A stream holds two input credits while it is resident. The NPU must send a
 beat of a stream only while it holds a credit for it, and spends one credit on
@@ -416,7 +420,8 @@ resume and falls in the cycle after the lane's final event is accepted.
 
 * ``open``: the lane writes the stream's tail word with a count of all ones,
   which matches no count of the new stream, and reads the word back. It sends
-  no token before that read has returned, then decodes from the first byte.
+  no token before that read has returned, except the ``EVENT`` token of a
+  close, and then decodes from the first byte.
 * ``resume``: the lane reads the four record words, then decodes from the
   input byte position that the record gives. All trees are non-resident and
   are rebuilt on first use.
@@ -610,8 +615,9 @@ writes.
      - ``EVENT``
      - RO
      - Head of the event queue. Bit 31: valid. Bits 27:24: code. Bits 21:16:
-       stream. Bits 10:8: lane. A read removes the event. Reads as zero when
-       the queue is empty.
+       stream. Bits 10:8: lane, zero for ``REJECTED``, ``DROPPED`` and a
+       ``CLOSED`` of a stream without a lane. A read removes the event.
+       Reads as zero when the queue is empty.
    * - 0x0010
      - ``EVENT_INFO``
      - RO
@@ -649,7 +655,8 @@ writes.
    * - 0x1000 + 0x100k + 4r
      - lane k register r
      - 
-     - ``lreg_addr`` = r, for r from 0 to 63.
+     - ``lreg_addr`` = r, for r from 0 to 63. Registers 9 to 63 read as zero
+       and ignore writes.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -664,7 +671,8 @@ Lane registers
    * - 0
      - ``LANE_STATUS``
      - RO
-     - Bit 0: busy. Bits 13:8: stream. Bits 19:16: decoder phase.
+     - Bit 0: busy. Bits 13:8: the stream of the last open or resume,
+       undefined before the first. Bits 19:16: decoder phase.
    * - 1
      - ``LITERAL_COUNT``
      - RW
@@ -817,7 +825,7 @@ Scheduler events
        the dropped beat.
    * - 10
      - ``REJECTED``
-     - The refused ``COMMAND`` word.
+     - The refused ``COMMAND`` word, all 32 bits as written.
 
 The event queue holds 16 events. When it is full, new events are lost and
 ``STATUS`` bit 16 is set.

@@ -462,7 +462,10 @@ endian, and packed arrays put entry 0 in the lowest bits.
    * - Bits
      - Field
    * - 31:0
-     - Valid bit of each history byte
+     - Valid bit of each history byte. Bytes before the stream start are
+       valid zeros. A record written by firmware must set their bits too,
+       because otherwise a stream that has output fewer than two bytes and
+       no ``DISTANCE`` token waits for ever on the tail word.
    * - 127:32
      - Distance ring, four 24-bit distances, the last in 55:32
    * - 159:128
@@ -480,8 +483,8 @@ endian, and packed arrays put entry 0 in the lowest bits.
    * - 235
      - ISLAST of the current meta-block
    * - 237:236
-     - Bytes output since the last ``DISTANCE`` token, 0, 1, or 2 for two or
-       more
+     - Bytes output since the last ``DISTANCE`` token (0, 1, or 2 for two
+       or more). It is 2 before the stream's first ``DISTANCE`` token.
    * - 255:238
      - Zero
 
@@ -520,6 +523,8 @@ endian, and packed arrays put entry 0 in the lowest bits.
    * - 255:245
      - Zero
 
+Bits 75:25 of word 2 are not used in phases 2, 5 and 6.
+
 .. list-table:: Word 3
    :header-rows: 1
 
@@ -555,10 +560,12 @@ endian, and packed arrays put entry 0 in the lowest bits.
      - the distance of the current command
    * - 5
      - Uncompressed meta-block
-     - the next byte to copy
+     - the next byte to copy, also with no byte left. The resume then goes on
+       to the block end.
    * - 6
      - Metadata
-     - the next byte to skip
+     - the next byte to skip, also with no byte left. The resume then goes on
+       to the block end.
 
 Safe points, save and resume
 ----------------------------
@@ -567,7 +574,7 @@ A safe point is a state in which the lane has consumed a whole number of
 symbols and holds nothing that the record cannot express: before the stream
 header, at a meta-block boundary before the boundary record is written, and
 in the data phase before an insert-and-copy symbol, a literal or a distance
-(each before any block switch that it needs), and between bytes of an
+(before or after the block switch that it needs), and between bytes of an
 uncompressed or metadata meta-block. ``lctl_safe`` is high in those states.
 A header is never a safe point.
 
@@ -606,8 +613,9 @@ the lane uses a read as a fence wherever another agent acts on what it wrote.
 
 * At open the lane writes the tail word with a count of all ones, then reads
   the tail word back and starts the stream header only when the response has
-  arrived. No token can leave before it, so the window-copy engine cannot
-  write a count that the open write then overwrites.
+  arrived. No token can leave before it, except the ``EVENT`` token of a
+  close, so the window-copy engine cannot write a count that the open write
+  then overwrites.
 * Before ``SAVED``, ``FIRMWARE`` and ``REGION`` the lane reads back word 3 of
   the record, after the last record write has left the port, and raises the
   event only when the response has arrived. The record is then in the
@@ -728,8 +736,10 @@ alphabet, a context-map run past the map, an insert length larger than the
 bytes left in the meta-block (before its ``INSERT_COPY`` token), a ring
 distance below 1, a dictionary reference with a copy length outside 4 to 24
 or a transform above 120, a copy or dictionary word longer than the bytes left
-(before its ``DISTANCE`` token), input bytes after the last meta-block, and an
-advance past the end of the input.
+(before its ``DISTANCE`` token), and an advance past the end of the input.
+Input bytes after the last meta-block also end the stream with ``ERROR`` when
+they reach the lane before its ``END_STREAM`` token, an outcome that the
+interface specification leaves free.
 
 Decisions
 ---------
