@@ -24,11 +24,18 @@ ci:
 
 ci-flow: lane-gp check-early check-withdrawn
 
-# Function checks at both levels
+# Function checks at both levels, side by side, beside the flow's four threads
+FUNCTION_JOBS ?= 5
 check-function:
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/dce_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane_function -j 4 || status=1; \
-	signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function -j 4 || status=1; \
+	signoff run signoff/dce_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane_function \
+	  -j $(FUNCTION_JOBS) > $(SIGNOFF_OUT)/ci_lane_function.log 2>&1 & lane_job=$$!; \
+	signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function \
+	  -j $(FUNCTION_JOBS) || status=1; \
+	wait $$lane_job || status=1; \
+	echo "check-function: lane"; \
+	cat $(SIGNOFF_OUT)/ci_lane_function.log; \
 	exit $$status
 
 # The top reads the lane as a macro, through its abstract: the placed lane's for the CI's early checks,

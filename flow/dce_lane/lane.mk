@@ -18,7 +18,8 @@ LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 LANE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_ROOT)/flow/dce_lane/config.mk \
   WORK_HOME=$(LANE_WORK) DONT_USE_CELLS='$(LANE_DONT_USE)'
 LANE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=4
-LANE_ROUTE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=8
+LANE_ROUTE_CORES ?= 8
+LANE_ROUTE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ROUTE_CORES)
 
 .PHONY: lane-clock-groups lane-eco lane-eco-skew lane-signed platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
   lane-route-picture
@@ -61,7 +62,7 @@ lane-route: lane-grt
 # Setup repair only sizes cells and swaps their threshold voltage: on run 6 every move that changes a net stopped
 # with RSZ-0074, as the resizer could not rebuild one net's tree from the kept global routes.
 LANE_REPORTS = $(LANE_WORK)/reports/asap7/dce_lane/base
-LANE_ECO_CORES ?= 8
+LANE_ECO_CORES ?= $(LANE_ROUTE_CORES)
 LANE_ECO_PRE_TCL ?=
 LANE_ECO_SLEW_MARGIN ?= 0
 LANE_ECO_SETUP_MARGIN ?= 0
