@@ -52,19 +52,30 @@ puts "abstract: wrote $output/dce_lane_$corner.lib"
 # The timing view gives an output one arc, its longest path, so the top's hold repair read ltok_data[23] at
 # 656 ps where its shortest path took 350 (fifth top pass, flat timing). The top reads this view for its
 # min analysis only (flow/dce_top/hold_views.tcl).
+# Read a clocked output's arrival, in the view's time unit
+# Each search frees the path ends of the one before, so the arrival is read at once.
+proc output_arrival {port edge delay time_unit} {
+  set ends [find_timing_paths -path_delay $delay -${edge}_to $port -from [all_clocks]]
+  if {![llength $ends]} {
+    return {}
+  }
+  return [expr {[[[lindex $ends 0] path] arrival] / $time_unit}]
+}
+
 set arrivals $output/dce_lane_${corner}_arrivals.txt
 set handle [open $arrivals w]
 set count 0
+set time_unit [sta::unit_scale time]
+
 foreach port [all_outputs] {
   foreach edge {rise fall} {
-    set late [find_timing_paths -path_delay max -${edge}_to $port -from [all_clocks]]
-    set early [find_timing_paths -path_delay min -${edge}_to $port -from [all_clocks]]
+    set late [output_arrival $port $edge max $time_unit]
+    set early [output_arrival $port $edge min $time_unit]
     if {[llength $late] != [llength $early]} {
       error "abstract: [get_full_name $port] $edge has a longest path and no shortest, or the reverse"
     }
     if {[llength $late]} {
-      puts $handle [format "%s %s %.3f %.3f" [get_full_name $port] $edge \
-        [[lindex $early 0] data_arrival_time] [[lindex $late 0] data_arrival_time]]
+      puts $handle [format "%s %s %.3f %.3f" [get_full_name $port] $edge $early $late]
       incr count
     }
   }
