@@ -54,6 +54,7 @@ def main():
     parser.add_argument("view", help="timing view from write_timing_model, longest paths")
     parser.add_argument("arrivals", help="lines of: output pin, rise or fall, shortest and longest arrival")
     parser.add_argument("output")
+    parser.add_argument("delays", help="lines of: clock pin, output pin, rise or fall, delay at the smallest load")
     args = parser.parse_args()
 
     try:
@@ -68,6 +69,7 @@ def main():
     edits = []
     arcs = 0
     used = set()
+    delays = []
     for match in PIN.finditer(text):
         name, body = match.group(1), match.group(2)
         if "direction : output;" not in body:
@@ -78,6 +80,9 @@ def main():
             if not kind or kind.group(1) not in ("rising_edge", "falling_edge"):
                 continue
             new_arc = arc
+            clock = re.search(r'related_pin : "([^"]+)"', arc)
+            if not clock:
+                fail(f"pin {name} has a clock-to-output arc without a related pin")
             for edge, table in TABLE.items():
                 found = table.search(new_arc)
                 if not found:
@@ -86,7 +91,9 @@ def main():
                     fail(f"pin {name} has a {edge} clock-to-output arc and no arrival")
                 used.add((name, edge))
                 shift = shifts[(name, edge)]
-                new_arc = new_arc[:found.start(2)] + shift_values(found.group(2), shift) + new_arc[found.end(2):]
+                moved = shift_values(found.group(2), shift)
+                new_arc = new_arc[:found.start(2)] + moved + new_arc[found.end(2):]
+                delays.append(f"{clock.group(1)} {name} {edge} {moved.split(',')[0].strip()}")
             if new_arc != arc:
                 new_body = new_body.replace(arc.rstrip("\n"), new_arc.rstrip("\n"), 1)
                 arcs += 1
@@ -98,11 +105,16 @@ def main():
     if unused:
         fail(f"{len(unused)} arrivals name no clock-to-output arc, first {unused[0]}")
 
-    # Write the hold view
+    # Write the hold view under a library name of its own, since a second library of the same name is not read
     for start, end, body in sorted(edits, reverse=True):
         text = text[:start] + body + text[end:]
+    text, renamed = re.subn(r"^library \((\w+)\) \{", r"library (\1_hold) {", text, count=1)
+    if not renamed:
+        fail(f"no library line in {args.view}")
     with open(args.output, "w") as handle:
         handle.write(text)
+    with open(args.delays, "w") as handle:
+        handle.write("\n".join(delays) + "\n")
     largest = min(shifts.values())
     print(f"hold_view: {arcs} clock-to-output arcs moved, by up to {largest:.1f}, wrote {args.output}")
 

@@ -50,8 +50,8 @@ puts "abstract: wrote $output/dce_lane_$corner.lib"
 
 # Write the hold view, whose clock-to-output arcs follow each output's shortest path
 # The timing view gives an output one arc, its longest path, so the top's hold repair read ltok_data[23] at
-# 656 ps where its shortest path took 350 (fifth top pass, flat timing). The top reads this view for its
-# min analysis only (flow/dce_top/hold_views.tcl).
+# 656 ps where its shortest path took 350 (fifth top pass, flat timing). The top annotates its min analysis
+# with this view's delays at the smallest load (flow/dce_top/hold_views.tcl).
 # Read a clocked output's arrival, in the view's time unit
 # Each search frees the path ends of the one before, so the arrival is read at once.
 proc output_arrival {port edge delay time_unit} {
@@ -83,7 +83,7 @@ foreach port [all_outputs] {
 close $handle
 puts "abstract: $count output arrivals in $arrivals"
 puts [exec python3 $::env(COMMON_FLOW)/hold_view.py $output/dce_lane_$corner.lib $arrivals \
-  $output/dce_lane_${corner}_hold.lib]
+  $output/dce_lane_${corner}_hold.lib $output/dce_lane_${corner}_hold.txt]
 
 # Write the LEF once
 if {$corner eq "slow"} {
