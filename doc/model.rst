@@ -315,6 +315,40 @@ mode and three to eight literal trees. The long literal runs give
 contexts. It gives ``rebuild_cycles``, and its second meta-block needs more
 trees than the lane holds.
 
+Rate streams
+~~~~~~~~~~~~
+
+The rate streams test the command rate of the design plan (Main sizes and
+margins, Command rate) on commands that stress it. Each opens with an
+uncompressed meta-block of 200 to 299 bytes of text, so that every distance
+has bytes behind it, and then holds one compressed meta-block of 300 commands
+without literals at window bits 22, with ``NPOSTFIX`` and ``NDIRECT`` 0. In
+streams 1 and 3 of each class that meta-block ends the stream. In streams 2
+and 4 an uncompressed meta-block of 200 bytes and an empty last meta-block
+follow it, so that the last commands meet the end of the meta-block but not
+the end of the input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Commands
+   * - ``rate_short_codes_1`` to ``_4``
+     - Copies of 2 to 5 bytes, each with an explicit distance from one of
+       four distance codes. The four codes are drawn for each stream from
+       ring codes 0 to 3 and codes 16 to 21 (distances 1 to 28), at least
+       one of them from the latter. Both prefix codes have four symbols of
+       two bits.
+   * - ``rate_random_shapes_1`` to ``_4``
+     - Copies of 2 to 21 bytes. A quarter of the distances are ring codes, a
+       quarter lie between 1 and 32 and half between 33 and 3,000. No
+       distance is implicit. The command and distance codes are built from
+       random weights over the used symbols and a few unused ones, which
+       gives about 50 code words of 2 or 3 to 14 or 15 bits in each.
+   * - ``rate_long_near_copies_1`` to ``_4``
+     - Copies of 22 to 69 bytes, a third each with the implicit distance, a
+       ring code and an explicit distance, every distance at most 32.
+
 Results
 -------
 
@@ -324,19 +358,19 @@ Results
    * - Run
      - Result
    * - ``generate.py``
-     - 56 cases, 225 files, 5.0 MB. Identical output with three different
+     - 75 cases, 301 files, 4.9 MB. Identical output with four different
        ``PYTHONHASHSEED`` values.
    * - ``check_model.py``
-     - 56 passed, 0 failed. The 1,966 dictionary words of the cases were
+     - 75 passed, 0 failed. The 1,974 dictionary words of the cases were
        taken from the reference decoder's output, and every other byte was
        decoded by the model.
    * - ``check_model.py`` without ``brotli`` installed
      - ``FAIL: the brotli package is not installed``, exit code 1.
    * - ``check_model.py --corrupt``
-     - 2 passed, 54 failed, as intended. The two that pass have the flipped
-       bit where the lane does not read (inside the firmware meta-block of
-       ``firmware_65_types`` and inside metadata of
-       ``uncompressed_metadata``).
+     - 3 passed, 72 failed, as intended. The three that pass have the
+       flipped bit where the lane does not read (inside the firmware
+       meta-block of ``firmware_65_types`` and inside the metadata of
+       ``uncompressed_metadata`` and ``metadata_then_uncompressed``).
 
 No bench has run these vectors yet. The following were not checked:
 

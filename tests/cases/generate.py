@@ -135,6 +135,12 @@ def all_cases():
         workload_cases = None
     if workload_cases is not None:
         cases += workload_cases.cases()
+    try:
+        import rate_cases
+    except ImportError:
+        rate_cases = None
+    if rate_cases is not None:
+        cases += rate_cases.cases()
     return cases
 
 
