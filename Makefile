@@ -7,7 +7,8 @@ include flow/dce_lane/lane.mk
 include flow/dce_top/top.mk
 include flow/handoff.mk
 
-.PHONY: ci ci-flow check-function check-early check-withdrawn check-lane-split model vectors check-model design-json signoff \
+.PHONY: ci ci-flow check-function check-early check-withdrawn check-lane-split check-rate model vectors check-model \
+  design-json signoff \
   signoff-layouts signoff-checks handoff
 
 # Continuous integration: sources, benches, lane through global placement, early sign-off
@@ -85,6 +86,25 @@ vectors:
 
 check-model:
 	python3 model/check_model.py
+
+# Lane bench, built on its own for runs that sign-off does not make
+LANE_BENCH = build/lane_bench/sim
+LANE_BENCH_SOURCES = $(shell cat rtl/lane/files.f) models/fakeram7_128x64.sv models/fakeram7_256x32.sv \
+  models/fakeram7_64x256.sv tb/dce_tb_pkg.sv tb/dce_tb_ring.sv tb/dce_lane_tb.sv
+
+# The clock gate instantiates a kit cell, whose model comes from the platform
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(LANE_BENCH): $(LANE_BENCH_SOURCES)
+	mkdir -p build
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 3 -Itb \
+	  --top-module dce_lane_tb -Mdir build/lane_bench -o sim $(CELL_MODELS) $(LANE_BENCH_SOURCES) \
+	  > build/lane_bench.log 2>&1 || (tail -n 20 build/lane_bench.log; exit 1)
+
+# Command rate of the rate streams, outside CI: a stream above 3.0 cycles a command symbol fails
+check-rate: $(LANE_BENCH)
+	$(LANE_BENCH) +test=rate +period_ns=1.25 | tee build/check_rate.log
+	grep -qx "BENCH PASS" build/check_rate.log
 
 design-json:
 	python3 scripts/make_design_json.py

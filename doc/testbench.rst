@@ -750,6 +750,10 @@ In reset, no lane output may be high from the second cycle on.
        `Residency run`_). It is listed as an extra bench of the same top in
        ``signoff/dce_lane.toml``, so the coverage and mutant checks run it
        and the bench check does not.
+   * - ``+test=rate``
+     - The twelve rate streams of the test cases, each held to 3.0 cycles a
+       command symbol (see `Rate run`_). It is in no run list of the
+       sign-off tool, and ``make check-rate`` runs it.
 
 Residency run
 ~~~~~~~~~~~~~
@@ -915,6 +919,28 @@ check that some 256-symbol literal table was built has not been seen to fail.
 The bench's runs took 17.8 s of simulation in the sign-off tool's bench check,
 against 40 s allowed, and the vectors run took 4.7 s of that for 661 us. The
 polled counters and the stall log added about 1.7 s to the runs.
+
+Rate run
+~~~~~~~~
+
+The rate run holds the lane to the command rate of the design plan (Main
+sizes and margins, Command rate) on the rate streams (Reference model and
+test cases, Rate streams). Their commands carry no literals, so each stream
+gives one command run of 599 counted symbols. The run measures as the vectors
+run does (`Lane throughput figures`_), with ``ltok_ready`` held high, a full
+beat sent whenever a buffer is free, every grant at once and read answers
+after 1 to 3 cycles. Table rebuilds fall out, and distance map reads, history
+steps and window refills are counted. The run prints each stream's rate, the
+lowest, highest and mean rate of each class and the command runs by cause.
+It then fails with one error that names every stream above 3.0 cycles a
+command symbol, so that a single run gives all the figures.
+
+The present lane misses the rate on every rate stream, so the run is kept out
+of the sign-off tool's run lists. You can run it with ``make check-rate``,
+which builds the lane bench under ``build/lane_bench`` (about five minutes
+at ``-j 3``) with the model of the clock-gate cell from the platform's cell
+Verilog, writes the run to ``build/check_rate.log`` and fails unless the run
+ends with ``BENCH PASS``. The run simulates 70 us in under a second.
 
 Readings of the specification
 -----------------------------

@@ -1484,6 +1484,62 @@ module dce_lane_tb;
     $display("FIGURE build_width %0d", width);
   endtask
 
+  // Command streams that stress the rate, four seeds of each class
+  string rate_classes[$] = '{"rate_short_codes", "rate_random_shapes", "rate_long_near_copies"};
+  int rate_seeds = 4;
+
+  // Run every rate stream and hold each to the command rate
+  task automatic test_rate();
+    string misses;
+    int miss_count;
+    int stream_count;
+    misses = "";
+    miss_count = 0;
+    stream_count = 0;
+    latency_min = 1;
+    latency_max = 3;
+    measuring = 1;
+    foreach (rate_classes[c]) begin
+      real lowest;
+      real highest;
+      real total;
+      int measured;
+      lowest = 1.0e9;
+      highest = 0.0;
+      total = 0.0;
+      measured = 0;
+      for (int s = 1; s <= rate_seeds; s++) begin
+        string name;
+        longint count;
+        real rate;
+        name = $sformatf("%s_%0d", rate_classes[c], s);
+        run_stream(stream_count % 64, name, 20'h10000, 16'hFFFF);
+        stream_count++;
+        measure_commands(name, count, rate);
+        if (count == 0) begin
+          fail($sformatf("%s has no steady command run to measure", name));
+          continue;
+        end
+        if (rate > 3.0) begin
+          misses = {misses, $sformatf(" %s (%.3f)", name, rate)};
+          miss_count++;
+        end
+        lowest = (rate < lowest) ? rate : lowest;
+        highest = (rate > highest) ? rate : highest;
+        total += rate;
+        measured++;
+      end
+      if (measured > 0)
+        progress($sformatf("%s: %.3f to %.3f cycles a command symbol, mean %.3f over %0d streams", rate_classes[c],
+                           lowest, highest, total / real'(measured), measured));
+    end
+    print_rate_table();
+
+    // Report every miss at once, so that one run gives all the figures
+    if (miss_count > 0)
+      fail($sformatf("%0d of %0d streams above 3.0 cycles a command symbol:%s", miss_count, stream_count, misses));
+  endtask
+
   // Tail word late, far copies, and input starvation
   task automatic test_history();
     logic [31:0] value;
@@ -1685,6 +1741,8 @@ module dce_lane_tb;
         test_bytes();
       "residency":
         test_residency();
+      "rate":
+        test_rate();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
