@@ -942,6 +942,151 @@ at ``-j 3``) with the model of the clock-gate cell from the platform's cell
 Verilog, writes the run to ``build/check_rate.log`` and fails unless the run
 ends with ``BENCH PASS``. The run simulates 70 us in under a second.
 
+On the RTL of commit 31f2063 the run printed:
+
+.. code-block:: text
+
+     stream                               symbols counted   input    tail rebuild  output     all
+     rate_short_codes_1                   599       3.159   0.000   0.000   0.050   0.000   3.209
+     rate_short_codes_2                   599       3.042   0.000   0.000   0.048   0.000   3.090
+     rate_short_codes_3                   599       3.179   0.000   0.000   0.050   0.000   3.229
+     rate_short_codes_4                   599       3.042   0.000   0.000   0.050   0.000   3.092
+     rate_random_shapes_1                 599       3.102   0.000   0.000   0.199   0.000   3.301
+     rate_random_shapes_2                 599       3.058   0.000   0.000   0.205   0.000   3.264
+     rate_random_shapes_3                 599       3.087   0.000   0.000   0.207   0.000   3.294
+     rate_random_shapes_4                 599       3.080   0.000   0.000   0.199   0.000   3.279
+     rate_long_near_copies_1              599       9.960   0.000   0.000   0.093   0.000  10.053
+     rate_long_near_copies_2              599      10.347   0.000   0.000   0.097   0.000  10.444
+     rate_long_near_copies_3              599      10.189   0.000   0.000   0.093   0.000  10.282
+     rate_long_near_copies_4              599      10.364   0.000   0.000   0.090   0.000  10.454
+   ERROR [69529000] rate: 12 of 12 streams above 3.0 cycles a command symbol: ...
+   BENCH FAIL (1 errors)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Lowest
+     - Highest
+     - Mean
+   * - ``rate_short_codes``
+     - 3.042
+     - 3.179
+     - 3.105
+   * - ``rate_random_shapes``
+     - 3.058
+     - 3.102
+     - 3.082
+   * - ``rate_long_near_copies``
+     - 9.960
+     - 10.364
+     - 10.215
+
+A command with an explicit distance and no insert takes six cycles for its
+two symbols in a steady run (Lane micro-architecture, Commands), which is the
+rate with no cycle to spare. Any extra cycle in such a run puts the stream
+above 3.0, unless commands with an implicit distance, which take three cycles
+for two symbols, make up for it. The first two classes have no implicit
+distance.
+
+The causes were counted in a copy of the bench under ``build/`` that reads
+the decoder state, the start conditions of the command sequencer, the window
+fill, the input buffer's end flag and the history engine's busy flag. Each
+command was timed from S3 of its insert-and-copy symbol to S3 of the next,
+and its cycles over six were put under the first cause of the table that it
+met. The table gives the counted cycles over 3.0, in cycles a symbol over the
+four streams of each class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Short codes
+     - Random shapes
+     - Long near copies
+   * - First distance
+     - 0.013
+     - 0.013
+     - 0.013
+   * - History
+     - 0
+     - 0.028
+     - 7.346
+   * - End of input
+     - 0.074
+     - 0.015
+     - 0.006
+   * - Window refill
+     - 0
+     - 0.015
+     - 0
+   * - End of meta-block
+     - 0.013
+     - 0.006
+     - 0
+   * - Implicit distances
+     - 0
+     - 0
+     - -0.172
+   * - Ends of the run
+     - 0.005
+     - 0.005
+     - 0.021
+   * - Total
+     - 0.105
+     - 0.082
+     - 7.215
+
+* First distance. The first distance of the meta-block reads its row of the
+  distance context map from the region and reloads its tree. The rebuild
+  falls out of the rate, but the map read and the three counted cycles of the
+  reload add 8 cycles to every stream.
+* History. The commit of a distance waits for the history engine, which
+  moves a near copy of up to 32 bytes four bytes a cycle and spends 13
+  cycles of phase division and 8 to 16 cycles of copy on a longer one
+  (Lane micro-architecture, History and tail word). The next insert-and-copy
+  symbol then finds its distance uncommitted in S3 and goes through
+  ``S_IC_LENGTHS``, ``S_DISTANCE`` and ``S_DIST_1`` to ``S_DIST_3``. Six
+  cycles hide a near copy of up to 20 bytes, so in the random shapes the
+  near copies of 21 bytes cost 9 cycles, in 5 or 6 commands a stream. In the
+  long near copies two commands in three wait. Over the four streams, 531 of
+  the 797 commands with an explicit distance took 9 to 34 cycles (most of
+  them 22 to 26) and 262 of the 399 with an implicit distance took 13 to 55
+  cycles (most of them 27 to 50).
+* End of input. The start of the next command in S3 of a distance needs 87
+  bits in the window, and the start of a distance in S3 of its
+  insert-and-copy symbol needs 63, even once the input has ended. In the last
+  87 bits of a stream each command therefore takes 11 cycles, and 13 once
+  fewer than 63 bits are left. This is 13 and 15 commands of
+  ``rate_short_codes_1`` and ``_3`` (83 and 95 cycles), and every one of them
+  came after the last beat had been emptied into the window. It applies to
+  the odd streams only, whose command run ends the stream.
+* Window refill. With code words of up to 15 bits and up to 11 extra bits a
+  command reads up to about 45 bits. The window takes at most four bytes a
+  cycle, so in S3 of the next distance it sometimes holds fewer than 87 bits
+  while input remains. Seven commands of the random shapes took 11 cycles
+  for this, and no command of the short codes.
+* End of meta-block. The next command starts in S3 of a distance only with
+  at least the copy length and 14 bytes left in the meta-block. The last
+  three commands of a meta-block of short copies take 11 cycles. In the odd
+  streams the end of input covers the same commands.
+
+The ends of the run are what the timed spans leave out there, from S3 of the
+first insert-and-copy symbol to its token and from S3 of the last one to the
+last ``DISTANCE`` token.
+
+A copy of the run under ``build/`` with beats of 1 to 32 bytes read the same
+figures for the short codes and 3.063 to 3.110 for the random shapes, with up
+to 4 commands a stream slowed by the window refill. With an uncompressed
+meta-block after the command run in every stream, the short codes read 3.042
+to 3.050, from the first distance and the end of the meta-block alone.
+
+The run was seen to pass in a copy of the bench under ``build/`` with its
+limit raised to 11.0, and ``make check-rate`` was seen to fail on the present
+RTL. It does not cover block switches in a command run, more than one
+distance tree, ``NPOSTFIX`` or ``NDIRECT`` above 0, nor the top bench, where
+the merge can add a cycle at either end of a run.
+
 Readings of the specification
 -----------------------------
 

@@ -96,7 +96,7 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Literal rate | 4 cycles a literal | 4.000 | top and lane benches, workload streams |
-| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.818 with every cycle counted (top bench of commit 990a24b, run `so_weak`) | same |
+| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.818 with every cycle counted (top bench of commit 990a24b, run `so_weak`); missed on all 12 rate streams of commands without literals, 3.042 to 3.179 with short codes, 3.058 to 3.102 with random code shapes, 9.960 to 10.364 with copies of 22 to 69 bytes at distances up to 32 | same; `make check-rate` |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
@@ -135,6 +135,7 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | `make lane-clock-groups`, `make top-spine-report` | Clock arrival by tree group on the lane's global route; the top's routing demand against free tracks across the spine |
 | `make model` | The two Murphi models of the stream protocol and the stream table |
 | `make vectors`, `make check-model` | Regenerate the test streams and check the reference model |
+| `make check-rate` | The lane bench's rate run on the rate streams, outside CI; it fails while any stream is above 3.0 cycles a command symbol |
 
 ## Documents
 
