@@ -308,7 +308,16 @@ in the plan (RTL changes after the freeze).
        3.044, 3.001, 3.019 to 2.947, 2.980, 2.996). The plan's Command rate
        says which stalls are left out. ``quality11_window22_text_markup``
        reads 3.016 and stays a listed miss: each of its commands takes six
-       cycles by the window-fill checks.
+       cycles by the window-fill checks. Open on streams of commands without
+       literals (lane ``+test=rate``, ``make check-rate``, 12 of 12 streams
+       over 3.0): 3.042 to 3.179 with short codes and 3.058 to 3.102 with
+       random code shapes, where a command with an explicit distance takes
+       exactly six cycles for its two symbols and the first distance's map
+       read, the end of the meta-block, the end of the input and window
+       refills after long code words each add cycles; 9.960 to 10.364 with
+       copies of 22 to 69 bytes at distances up to 32, where each commit
+       waits for the history engine (7.35 cycles a symbol). Listed as a
+       miss, no fix yet.
    * - C3
      - No bench run reopens a stream ID (S4), drives every model
        counterexample (M1 to M14), or delays context-memory responses by up
