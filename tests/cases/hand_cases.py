@@ -631,6 +631,107 @@ def zero_distance():
     return finish(stream, "zero_distance", "a ring code that gives distance 0 after two commands (ERROR)", "error")
 
 
+def broken_header(stream, literal_types, distance_types, postfix_bits=0):
+    # Write a last meta-block header up to its tree counts, every category with one block
+    bits = stream.writer
+    stream.begin(True)
+    stream.write_length(100)
+    for count in (literal_types, 1, distance_types):
+        writer.write_count_256(bits, count)
+        if count > 1:
+            Simple([1]).write(bits, count + 2)
+            Simple([0]).write(bits, 26)
+            bits.write(0, 2)
+    bits.write(postfix_bits, 2)
+    bits.write(0, 4)
+    for _ in range(literal_types):
+        bits.write(LSB6, 2)
+    return bits
+
+
+def write_map_symbols(bits, tree_count, run_max, symbols):
+    # Write a context map with zero runs from (symbol, extra) pairs, whatever their total
+    bits.write(1, 1)
+    bits.write(run_max - 1, 4)
+    used = sorted({symbol for symbol, _ in symbols})
+    spec = Simple(used)
+    spec.write(bits, tree_count + run_max)
+    table = writer.code_table(spec, spec.lengths(tree_count + run_max))
+    for symbol, extra in symbols:
+        writer.write_symbol(bits, table, symbol)
+        if 1 <= symbol <= run_max:
+            bits.write(extra, symbol)
+
+
+def map_run_past_literal_map():
+    # Four literal types and one distance type give M = 41. After 202 entries of the 256, the last run
+    # asks for 511 zeros.
+    stream = Stream(16)
+    bits = broken_header(stream, 4, 1)
+    writer.write_count_256(bits, 2)
+    write_map_symbols(bits, 2, 8, [(9, 0), (7, 72), (9, 0), (8, 255)])
+    for _ in range(64):
+        bits.write(0, 8)
+    return finish(stream, "map_run_past_literal_map",
+                  "a literal context-map run of 511 zeros with 54 entries left (ERROR)", "error")
+
+
+def map_run_past_distance_map():
+    # One distance type has a map of four entries, and the first run asks for 5,000 zeros. The meta-block
+    # needs 56 region words.
+    stream = Stream(16)
+    bits = broken_header(stream, 1, 1)
+    writer.write_count_256(bits, 1)
+    writer.write_count_256(bits, 2)
+    write_map_symbols(bits, 2, 12, [(13, 0), (12, 904)])
+    for _ in range(64):
+        bits.write(0, 8)
+    return finish(stream, "map_run_past_distance_map",
+                  "a distance context-map run of 5,000 zeros with 3 entries left (ERROR)", "error")
+
+
+def length_run_past_tree():
+    # NPOSTFIX 3 gives a 400-symbol distance tree of eight region words, the last the meta-block needs
+    # (60 words). Its code lengths are 1 for symbol 0, then zero repeats of 3, 15 and 120, and a fourth
+    # zero repeat of 960 runs past the alphabet at symbol 139.
+    stream = Stream(16)
+    bits = broken_header(stream, 1, 1, postfix_bits=3)
+    writer.write_count_256(bits, 1)
+    writer.write_count_256(bits, 1)
+    Simple([ord("a")]).write(bits, 256)
+    Simple([0]).write(bits, 704)
+    bits.write(0, 2)
+    fixed = writer.canonical_codes(model.CODE_LENGTH_CODE_LENGTHS)
+    for symbol in model.CODE_LENGTH_ORDER[:7]:
+        bits.write_code(*fixed[1 if symbol in (1, 17) else 0])
+    table = writer.canonical_codes([0, 1] + [0] * 15 + [1])
+    bits.write_code(*table[1])
+    for extra in (0, 7, 7, 7):
+        bits.write_code(*table[17])
+        bits.write(extra, 3)
+    for _ in range(64):
+        bits.write(0, 8)
+    return finish(stream, "length_run_past_tree",
+                  "a zero repeat of 960 code lengths from symbol 139 of a 400-symbol distance tree (ERROR)", "error")
+
+
+def firmware_first_block():
+    # With window bits 18 the first meta-block's NBLTYPESL starts at bit 24, so its six extra bits cross
+    # into byte 4 after the width bits
+    generator = random.Random(37)
+    stream = Stream(18)
+    text = inputs.english(200, 37)
+    commands = [Command(text[:12], 5, ("distance", 7), ring=False), tail_command(text[12:20])]
+    block = MetaBlock(commands, literal_types=65, literal_blocks=[(0, 20)],
+                      literal_map=[generator.randrange(2) for _ in range(64 * 65)], literal_trees=2)
+    stream.compressed(block, last=True)
+    if stream.meta_block_starts != [4]:
+        raise ValueError("firmware_first_block: the meta-block must start at bit 4")
+    return finish(stream, "firmware_first_block",
+                  "65 literal block types in the first meta-block, whose NBLTYPESL crosses from byte 3 to byte 4",
+                  "firmware")
+
+
 def header_corners():
     generator = random.Random(31)
     text = inputs.english(400, 30)
@@ -707,4 +808,8 @@ def cases():
         far_copies_refilled(),
         zero_distance(),
         header_corners(),
+        map_run_past_literal_map(),
+        map_run_past_distance_map(),
+        length_run_past_tree(),
+        firmware_first_block(),
     ]
