@@ -750,6 +750,24 @@ In reset, no lane output may be high from the second cycle on.
        `Residency run`_). It is listed as an extra bench of the same top in
        ``signoff/dce_lane.toml``, so the coverage and mutant checks run it
        and the bench check does not.
+   * - ``+test=faults``
+     - Invalid and cut streams, each under the region check of the context
+       memory model. ``map_run_past_literal_map`` ends its literal context
+       map with a run of 511 zeros where 54 entries are left, in a region of
+       exactly M (41) words. ``map_run_past_distance_map`` asks for 5,000
+       zeros in a distance map of four entries, and ``length_run_past_tree``
+       repeats zero lengths from symbol 139 to 1,098 of a 400-symbol distance
+       tree, each in a region of exactly the meta-block's need (56 and 60
+       words). All three must end with ``ERROR`` and no request outside the
+       region. The other streams are cut, with ``lin_last`` on the beat of
+       the last byte sent. ``quality1_window16_generic_noise`` is cut after
+       100 bytes, 97 of them in its uncompressed meta-block, and
+       ``dictionary_utf8`` after 2 bytes (inside MLEN, region of 16 words),
+       5 bytes (inside NTREESL, 33 words) and 27 bytes (before NTREESD, 38
+       words). ``firmware_first_block`` runs whole, which must give
+       ``FIRMWARE``, and cut after 4 bytes, inside its NBLTYPESL of 65. A cut
+       stream must give exactly the tokens and literals of the bytes before
+       the cut and then ``ERROR``.
 
 Residency run
 ~~~~~~~~~~~~~

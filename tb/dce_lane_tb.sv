@@ -113,6 +113,7 @@ module dce_lane_tb;
   int beat_size;
   int beat_gap;
   int input_limit;
+  int input_cut;
   int grant_delay_max;
   int latency_min;
   int latency_max;
@@ -180,6 +181,11 @@ module dce_lane_tb;
     return address >= region_base && address < region_base + 20'(region_size);
   endfunction
 
+  // End of the input, the whole case or the bytes before a cut
+  function automatic int input_end();
+    return (input_cut > 0 && input_cut < vectors.byte_count) ? input_cut : vectors.byte_count;
+  endfunction
+
   // Input driver, which sends a beat only into a buffer known to be free
   int offer_end;
   bit poll_input;
@@ -222,15 +228,15 @@ module dce_lane_tb;
       poll_input <= beats_held < 2;
 
       // Send the next beat while a buffer is free
-      if (stream_open && busy_model && !input_stopped && beats_held < 2 && send_position < vectors.byte_count &&
+      if (stream_open && busy_model && !input_stopped && beats_held < 2 && send_position < input_end() &&
           send_position < input_limit && cycle >= last_beat + longint'(beat_gap) && !chance(input_gap_percent)) begin
         int count;
         logic [255:0] data;
         count = random_beat_sizes ? random_range(1, 32) : 32;
         if (beat_size > 0)
           count = beat_size;
-        if (send_position + count > vectors.byte_count)
-          count = vectors.byte_count - send_position;
+        if (send_position + count > input_end())
+          count = input_end() - send_position;
         if (send_position + count > input_limit)
           count = input_limit - send_position;
         for (int b = 0; b < 8; b++)
@@ -242,7 +248,7 @@ module dce_lane_tb;
         lin_valid <= 1;
         lin_data <= data;
         lin_bytes <= 6'(count);
-        lin_last <= (offer_end == vectors.byte_count);
+        lin_last <= (offer_end == input_end());
       end else begin
         lin_valid <= 0;
         lin_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -958,7 +964,7 @@ module dce_lane_tb;
                          vectors.final_info));
       end
       EV_ERROR: begin
-        if (!vectors.ends_with_event(EV_ERROR))
+        if (!vectors.ends_with_event(EV_ERROR) && scoreboard.error_at < 0)
           fail($sformatf("%s: unexpected ERROR at byte %0d (%s)", vectors.name, info, scoreboard.where()));
         else if (info > 32'(vectors.byte_count))
           fail($sformatf("%s: ERROR at byte %0d beyond the stream", vectors.name, info));
@@ -1518,6 +1524,49 @@ module dce_lane_tb;
     end
   endtask
 
+  // Run a case whose input ends after cut bytes, which must give exactly items tokens and literals and then
+  // ERROR, since the next field or byte lies past the end
+  task automatic run_cut(int stream, string name, logic [15:0] size, int cut, int items);
+    int code;
+    logic [31:0] info;
+    input_cut = cut;
+    open_stream(stream, name, 20'h10000 + 20'(stream) * 20'h1000, size);
+    scoreboard.error_at = items;
+    wait_event(code, info);
+    if (code != EV_ERROR)
+      fail($sformatf("%s cut after %0d bytes, region of %0d words: %s at byte %0d, expected ERROR", name, cut,
+                     size, event_name(code), info));
+    else if (info > 32'(cut))
+      fail($sformatf("%s cut after %0d bytes: ERROR at byte %0d", name, cut, info));
+    input_cut = 0;
+    flush_tail_writes();
+    progress($sformatf("%s cut after %0d bytes, region of %0d words: %0d tokens, event %s", name, cut, size,
+                       scoreboard.tokens_seen, event_name(code)));
+  endtask
+
+  // Invalid and cut streams, whose faults must stop every write outside the region and every decision
+  // taken from bits past the end of the input
+  task automatic test_faults();
+
+    // Runs past a context map or an alphabet, in regions of exactly M words or the meta-block's need
+    run_stream(60, "map_run_past_literal_map", 20'h10000, 16'd41);
+    run_stream(61, "map_run_past_distance_map", 20'h11000, 16'd56);
+    run_stream(62, "length_run_past_tree", 20'h12000, 16'd60);
+
+    // An uncompressed meta-block from byte 3, cut after 97 of its bytes
+    run_cut(63, "quality1_window16_generic_noise", 16'hFFFF, 100, 97);
+
+    // dictionary_utf8 holds MLEN in bits 11 to 26, NTREESL (5) in bits 38 to 43 and NTREESD (1) in bit 216,
+    // and M is 35. Each cut leaves a region check that would pass with the missing bits read as zeros.
+    run_cut(0, "dictionary_utf8", 16'd16, 2, 0);
+    run_cut(1, "dictionary_utf8", 16'd33, 5, 0);
+    run_cut(2, "dictionary_utf8", 16'd38, 27, 0);
+
+    // NBLTYPESL (65) takes bits 24 to 33, so a cut after byte 3 leaves its last two extra bits out
+    run_stream(3, "firmware_first_block", 20'h13000, 16'hFFFF);
+    run_cut(4, "firmware_first_block", 16'hFFFF, 4, 0);
+  endtask
+
   // Distance trees held in all eight slots, and history bytes whose valid bits spare the tail word
   task automatic test_residency();
     run_stream(50, "eight_distance_trees", 20'h10000, 16'hFFFF);
@@ -1584,6 +1633,7 @@ module dce_lane_tb;
     forget_stalls(1);
     command_request = 0;
     input_limit = 1 << 30;
+    input_cut = 0;
     input_stopped = 0;
     save_pending = 0;
     save_taken = 0;
@@ -1685,6 +1735,8 @@ module dce_lane_tb;
         test_bytes();
       "residency":
         test_residency();
+      "faults":
+        test_faults();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

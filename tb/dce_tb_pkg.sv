@@ -400,6 +400,7 @@ package dce_tb_pkg;
     bit closing;
     bit stop_allowed;
     int region_stops;
+    int error_at;
     longint item_cycle[];
     logic [63:0] last_token;
     int tokens_seen;
@@ -413,6 +414,7 @@ package dce_tb_pkg;
       closing = 0;
       stop_allowed = 0;
       region_stops = 0;
+      error_at = -1;
       tokens_seen = 0;
       last_token = '0;
       item_cycle = new[case_data.item_count()];
@@ -452,6 +454,10 @@ package dce_tb_pkg;
           return 0;
         end
         for (int b = 0; b < count; b++) begin
+          if (error_at >= 0 && position >= error_at) begin
+            fail($sformatf("%s: literal %02h after the last byte of the cut input", where(), token[8 * b +: 8]));
+            return 0;
+          end
           if (position >= vectors.item_count() || !vectors.item_literal[position]) begin
             fail($sformatf("%s: literal %02h where %s was expected", where(), token[8 * b +: 8],
                            position >= vectors.item_count() ? "nothing" :
@@ -466,6 +472,15 @@ package dce_tb_pkg;
           item_cycle[position] = cycle;
           position++;
         end
+        last_token = token;
+        return 0;
+      end
+
+      // Take the ERROR of a stream whose input was cut, after exactly the items before the cut
+      if (kind == KIND_EVENT && error_at >= 0 && int'(token[3:0]) == EV_ERROR) begin
+        if (position != error_at)
+          fail($sformatf("%s: ERROR token %h, expected after item %0d", where(), token, error_at));
+        finished = 1;
         last_token = token;
         return 0;
       end
