@@ -559,6 +559,11 @@ context memory. Word offsets:
        least 8 words at open, 32 at each compressed meta-block header, and
        more as the header's tree counts require.
 
+A lane reads and writes only words of its own region, also while it decodes an
+invalid stream. A run of code lengths past the alphabet of its code, or of
+context-map entries past the end of the map, ends the stream with ``ERROR``,
+and no word after that code's or map's own words is written.
+
 Tail word
 ~~~~~~~~~
 

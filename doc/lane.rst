@@ -388,7 +388,9 @@ Other units
 
 * Row writer: idle, set (one length of a simple code), run (zero runs skip,
   other runs write one entry a cycle), flush (the row to ``u_length`` and to
-  the region), finish (the rows left and the histogram word).
+  the region), finish (the rows left and the histogram word). A run ends at
+  the last row of its tree or map, because a run past the alphabet or the map
+  is found as a fault only in the cycle in which the writer takes it.
 * Tree cache: idle, reload (read the rows of the saved tree into
   ``u_length``, then its histogram word, which stays in the response register
   until the build starts), choose (pick the target and give it up), place

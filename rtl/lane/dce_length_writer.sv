@@ -73,6 +73,7 @@ module dce_length_writer (
   logic [6:0]   room;
   logic [12:0]  skip;
   logic [13:0]  rows_needed;
+  logic         last_row;
   logic         histogram_count;
   logic [3:0]   histogram_value;
   logic [9:0]   histogram_step;
@@ -83,6 +84,10 @@ module dce_length_writer (
   assign room    = per_row - position;
   assign skip    = ({6'd0, room} < run_left) ? {6'd0, room} : run_left;
   assign busy    = (state != WRITER_IDLE);
+
+  // End a run at the last row of its tree or map. A run past the alphabet or the map is found as a fault
+  // only in the cycle the run is taken, and its later rows would fall outside the region.
+  assign last_row = (row_count + 8'd1 == row_total);
 
   // Gate the row on its writes and clears
   assign row_enable = row_put || row_clear;
@@ -215,7 +220,7 @@ module dce_length_writer (
             if (skip[6:0] == room) begin
               buffer_pending <= mode_buffer;
               memory_pending <= mode_save;
-              after_flush    <= (run_left == skip) ? WRITER_IDLE : WRITER_RUN;
+              after_flush    <= ((run_left == skip) || last_row) ? WRITER_IDLE : WRITER_RUN;
               state          <= WRITER_FLUSH;
             end
             else if (run_left == skip) begin
@@ -228,7 +233,7 @@ module dce_length_writer (
             if (room == 7'd1) begin
               buffer_pending <= mode_buffer;
               memory_pending <= mode_save;
-              after_flush    <= (run_left == 13'd1) ? WRITER_IDLE : WRITER_RUN;
+              after_flush    <= ((run_left == 13'd1) || last_row) ? WRITER_IDLE : WRITER_RUN;
               state          <= WRITER_FLUSH;
             end
             else if (run_left == 13'd1) begin
