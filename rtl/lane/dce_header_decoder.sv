@@ -153,6 +153,7 @@ module dce_header_decoder
   logic [4:0]       window_bits_value;
   logic [5:0]       window_bits_advance;
   logic             window_bits_fault;
+  logic             firmware_types;
   logic [23:0]      length_field;
   logic [3:0]       length_top;
   logic [23:0]      meta_field;
@@ -424,6 +425,10 @@ module dce_header_decoder
   assign type_value  = var_value;
   assign type_load   = (state == S_TYPES) && have(fill, input_done, 7'd11);
 
+  // More than 64 literal block types go to firmware. The stop is taken from the registered count one
+  // cycle after NBLTYPESL is read, so that a field cut by the end of the input is a fault instead.
+  assign firmware_types = (category == 2'd0) && (type_count[0] >= 8'd64);
+
   // Faults of the header fields
   always_comb begin
     fault_state = 1'b0;
@@ -529,17 +534,17 @@ module dce_header_decoder
         control_advance = {3'd0, align_bits};
       end
 
+      // A stop in the cycle after a field read is held while halt is high, because the field may have
+      // been read past the end of the input and the fault must win
       S_COMPRESSED: begin
         cache_reset_all = 1'b1;
         rows_clear      = 1'b1;
-        header_stop     = (region_size < REGION_MAPS);
+        header_stop     = (region_size < REGION_MAPS) && !halt;
       end
 
       S_TYPES: begin
         if (have(fill, input_done, 7'd11)) begin
-          control_advance  = var_advance;
-          header_stop      = (category == 2'd0) && (var_value >= 8'd64);
-          header_stop_code = EVENT_FIRMWARE;
+          control_advance = var_advance;
         end
       end
 
@@ -549,7 +554,17 @@ module dce_header_decoder
         end
       end
 
-      S_TYPE_CODE,
+      S_TYPE_CODE: begin
+        if (firmware_types) begin
+          header_stop      = !halt;
+          header_stop_code = EVENT_FIRMWARE;
+        end
+        else if (code_free && !writer_busy) begin
+          code_call_request = 1'b1;
+          writer_begin      = 1'b1;
+        end
+      end
+
       S_COUNT_CODE,
       S_TREE_CODE: begin
         if (code_free && !writer_busy) begin
@@ -585,7 +600,7 @@ module dce_header_decoder
       end
 
       S_TREE_CHECK: begin
-        header_stop = ((map_distance ? region_end : region_maps_end) > region_size);
+        header_stop = ((map_distance ? region_end : region_maps_end) > region_size) && !halt;
       end
 
       S_MAP_DONE: begin
@@ -666,15 +681,14 @@ module dce_header_decoder
       end
 
       S_COMPRESSED: begin
-        state_next = (region_size < REGION_MAPS) ? S_STOP : S_TYPES;
+        if (!halt) begin
+          state_next = (region_size < REGION_MAPS) ? S_STOP : S_TYPES;
+        end
       end
 
       S_TYPES: begin
         if (have(fill, input_done, 7'd11)) begin
-          if ((category == 2'd0) && (var_value >= 8'd64)) begin
-            state_next = S_STOP;
-          end
-          else if (var_value != 8'd0) begin
+          if (var_value != 8'd0) begin
             state_next = S_TYPE_CODE;
           end
           else if (category == 2'd2) begin
@@ -684,7 +698,12 @@ module dce_header_decoder
       end
 
       S_TYPE_CODE: begin
-        if (code_done) begin
+        if (firmware_types) begin
+          if (!halt) begin
+            state_next = S_STOP;
+          end
+        end
+        else if (code_done) begin
           state_next = S_TYPE_BUILD;
         end
       end
@@ -738,7 +757,10 @@ module dce_header_decoder
       end
 
       S_TREE_CHECK: begin
-        if ((map_distance ? region_end : region_maps_end) > region_size) begin
+        if (halt) begin
+          state_next = S_TREE_CHECK;
+        end
+        else if ((map_distance ? region_end : region_maps_end) > region_size) begin
           state_next = S_STOP;
         end
         else if (map_trees == 9'd1) begin
