@@ -480,9 +480,11 @@ words, writes no record and reads nothing back). ``FIRMWARE``, ``REGION``, ``ERR
 tokens, and ``SAVED`` and ``END`` are not. A lane returns no ``lin_free``
 pulse for beats that it discards on a save or close.
 
-A stream whose last beat (``lin_last``) ends inside a header field ends with
-``ERROR``. The lane takes no ``REGION`` or ``FIRMWARE`` stop from a field that
-the input does not hold in full.
+A stream whose last beat (``lin_last``) ends inside a header field or inside
+the bytes of an uncompressed meta-block ends with ``ERROR``. The lane takes no
+``REGION`` or ``FIRMWARE`` stop from a field that the input does not hold in
+full, and the ``LITERALS`` tokens before the ``EVENT`` token hold only bytes
+that were sent.
 
 Token format
 ------------

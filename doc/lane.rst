@@ -721,11 +721,12 @@ so the token stream continues without a break after the resume.
 
 A fault is acted on one cycle after it is found, to keep the fault logic off
 the decode paths. The lane starts nothing in that cycle, so the ``EVENT``
-token follows the last token sent before the fault. For the same reason a
+token follows the last token sent before the fault. Because of that delay, a
 ``REGION`` or ``FIRMWARE`` stop is held while a fault is pending, and the
 ``FIRMWARE`` stop is taken one cycle after NBLTYPESL is read, from the
 registered count. A field read past the end of the input then ends the
-stream with ``ERROR``. The lane finds a stream
+stream with ``ERROR``. An uncompressed byte is sent only while the window
+holds a whole byte. The lane finds a stream
 invalid, and sends an ``EVENT`` token with code 5, on: a reserved WBITS value, a zero top nibble or top byte in MLEN or MSKIPLEN, a
 set reserved bit, non-zero padding bits, a simple-code symbol out of range or
 repeated, a code-length code that is neither complete nor single, a prefix

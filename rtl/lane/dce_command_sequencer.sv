@@ -698,12 +698,14 @@ module dce_command_sequencer
     tail_waiting           = (state == S_TAIL_READ) || (state == S_TAIL_WAIT) || (state == S_TAIL_PAUSE);
 
     case (state)
+      // Take a byte only while the window holds one. At the end of the input the step still advances, so
+      // that the overrun ends the stream with ERROR, but it sends nothing.
       S_UNCOMPRESSED: begin
         if (!pending_save && !stop_request && (remaining != 25'd0) && have(fill, input_done, 7'd8) && token_room && !history_busy) begin
           control_advance    = 6'd8;
-          token_literal      = 1'b1;
+          token_literal      = (fill >= 7'd8);
           token_literal_byte = window[7:0];
-          history_push       = 1'b1;
+          history_push       = (fill >= 7'd8);
           history_push_byte  = window[7:0];
           token_flush        = (remaining == 25'd1);
         end
