@@ -485,6 +485,12 @@ words, writes no record and reads nothing back). ``FIRMWARE``, ``REGION``, ``ERR
 tokens, and ``SAVED`` and ``END`` are not. A lane returns no ``lin_free``
 pulse for beats that it discards on a save or close.
 
+A stream whose last beat (``lin_last``) ends inside a header field or inside
+the bytes of an uncompressed meta-block ends with ``ERROR``. The lane takes no
+``REGION`` or ``FIRMWARE`` stop from a field that the input does not hold in
+full, and the ``LITERALS`` tokens before the ``EVENT`` token hold only bytes
+that were sent.
+
 Token format
 ------------
 
@@ -563,6 +569,11 @@ context memory. Word offsets:
        out as the plan's lane section gives them. The region must hold at
        least 8 words at open, 32 at each compressed meta-block header, and
        more as the header's tree counts require.
+
+A lane reads and writes only words of its own region, also while it decodes an
+invalid stream. A run of code lengths past the alphabet of its code, or of
+context-map entries past the end of the map, ends the stream with ``ERROR``,
+and no word after that code's or map's own words is written.
 
 Tail word
 ~~~~~~~~~

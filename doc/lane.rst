@@ -388,7 +388,9 @@ Other units
 
 * Row writer: idle, set (one length of a simple code), run (zero runs skip,
   other runs write one entry a cycle), flush (the row to ``u_length`` and to
-  the region), finish (the rows left and the histogram word).
+  the region), finish (the rows left and the histogram word). A run ends at
+  the last row of its tree or map, because a run past the alphabet or the map
+  is found as a fault only in the cycle in which the writer takes it.
 * Tree cache: idle, reload (read the rows of the saved tree into
   ``u_length``, then its histogram word, which stays in the response register
   until the build starts), choose (pick the target and give it up), place
@@ -727,7 +729,12 @@ so the token stream continues without a break after the resume.
 
 A fault is acted on one cycle after it is found, to keep the fault logic off
 the decode paths. The lane starts nothing in that cycle, so the ``EVENT``
-token follows the last token sent before the fault. The lane finds a stream
+token follows the last token sent before the fault. Because of that delay, a
+``REGION`` or ``FIRMWARE`` stop is held while a fault is pending, and the
+``FIRMWARE`` stop is taken one cycle after NBLTYPESL is read, from the
+registered count. A field read past the end of the input then ends the
+stream with ``ERROR``. An uncompressed byte is sent only while the window
+holds a whole byte. The lane finds a stream
 invalid, and sends an ``EVENT`` token with code 5, on: a reserved WBITS value, a zero top nibble or top byte in MLEN or MSKIPLEN, a
 set reserved bit, non-zero padding bits, a simple-code symbol out of range or
 repeated, a code-length code that is neither complete nor single, a prefix
