@@ -66,7 +66,8 @@
       "+test=special",
       "+test=registers",
       "+test=history",
-      "+test=bytes"
+      "+test=bytes",
+      "+test=block_ends"
     ]
   },
   "macros": [

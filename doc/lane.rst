@@ -246,8 +246,12 @@ before it.
   late in S3: at least 83 bytes left in the meta-block (a copy of at most 69
   bytes and the 14-byte rule), at least 67 bits in the window (at most 4
   extra bits now and 63 for the next symbol), and a block count of the
-  insert-and-copy category above 1. When a check fails, the next command
-  starts after the commit as usual.
+  insert-and-copy category above 1. When the previous command's distance
+  commits in the same S3, its copy is not yet taken off the bytes left, so
+  the bound is then that copy plus 83 bytes. The 13 bytes of the 14-byte
+  rule then cover a dictionary word of that distance, because the implicit
+  command produces at most 69 bytes even as a dictionary word. When a check
+  fails, the next command starts after the commit as usual.
 
 A command with an explicit distance and no insert therefore takes six cycles
 for its two symbols, and a command with an implicit distance takes three. A

@@ -299,6 +299,13 @@ Hand-built streams
        block types on two trees (a move-to-front map), a distance map of
        three trees, distance types 0, 1, 0, 1, and a simple code for
        literal tree 1 whose ``NSYM`` field starts byte 100.
+   * - ``implicit_block_ends``
+     - Eleven compressed meta-blocks, each ending with two or three copies
+       of 2 to 69 bytes that reuse the last distance and insert nothing
+       (insert-and-copy symbols 0 to 7 and 64 to 71), or with one such copy
+       after a dictionary word that transform 73 lengthens by 13 bytes. The
+       last copy reaches MLEN, and the next header follows it. A short last
+       meta-block ends the stream.
 
 Workload streams
 ~~~~~~~~~~~~~~~~

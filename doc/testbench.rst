@@ -745,6 +745,11 @@ In reset, no lane output may be high from the second cycle on.
        ``empty_last``, byte 2), and writes the boundary record of an
        uncompressed meta-block with an empty window. ``INPUT_WAIT`` must
        reach at least the stream's byte count.
+   * - ``+test=block_ends``
+     - ``implicit_block_ends``, whose meta-blocks end with copies that reuse
+       the last distance and insert nothing, right after another such copy
+       or after a dictionary word that its transform lengthens by 13 bytes.
+       Each meta-block must end with its ``END_BLOCK`` token.
    * - ``+test=residency``
      - ``eight_distance_trees`` and ``far_copies_refilled`` (see
        `Residency run`_). It is listed as an extra bench of the same top in

@@ -40,7 +40,7 @@ top_runs = ["+test=workload", "+test=trees", "+test=scheduler", "+test=history",
             "+test=errors"]
 lane_runs = ["+test=vectors", "+test=hand", "+test=stalls +seed=1", "+test=stalls +seed=2",
              "+test=save +seed=1", "+test=save +seed=2", "+test=save_hand", "+test=special",
-             "+test=registers", "+test=history", "+test=bytes"]
+             "+test=registers", "+test=history", "+test=bytes", "+test=block_ends"]
 
 bench_files = ["tb/dce_tb_pkg.sv", "tb/dce_tb_ring.sv", "tb/dce_top_tb.sv"]
 lane_bench_files = ["tb/dce_tb_pkg.sv", "tb/dce_tb_ring.sv", "tb/dce_lane_tb.sv"]

@@ -1524,6 +1524,11 @@ module dce_lane_tb;
     run_stream(51, "far_copies_refilled", 20'h20000, 16'hFFFF);
   endtask
 
+  // Meta-blocks that end with implicit copies
+  task automatic test_block_ends();
+    run_stream(60, "implicit_block_ends", 20'h10000, 16'hFFFF);
+  endtask
+
   // Watchdog and progress report
   always @(posedge core_clk) begin
     if (cycle % 100000 == 0 && cycle > 0)
@@ -1685,6 +1690,8 @@ module dce_lane_tb;
         test_bytes();
       "residency":
         test_residency();
+      "block_ends":
+        test_block_ends();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -258,6 +258,7 @@ module dce_command_sequencer
   logic                 fast_distance;
   logic                 early_distance;
   logic                 implicit_fast;
+  logic                 implicit_room;
   logic                 implicit_next;
   logic                 next_command;
   logic                 resolve_launch;
@@ -560,10 +561,15 @@ module dce_command_sequencer
                          (!commit_pending || commit_fire);
   // Start the next command in S3 of an implicit one. The copy of cells 0
   // and 1 is at most 69 bytes with at most 4 extra bits, so the checks use
-  // those bounds and need nothing from this symbol but its cell.
+  // those bounds and need nothing from this symbol but its cell. A commit
+  // that fires in this S3 has not yet taken its copy off remaining, so the
+  // bound then adds that copy. The 14-byte rule in 83 covers a dictionary
+  // word of that commit, since this command produces at most 69 bytes even
+  // as a dictionary word.
+  assign implicit_room = commit_pending ? (remaining >= copy_length + 25'd83) : (remaining >= 25'd83);
   assign implicit_next = implicit_fast && !build_busy && command_hit && token_room &&
                          ((type_count[1] == 8'd0) || (block_left[1] != 25'd1)) &&
-                         (remaining >= 25'd83) && (fill >= 7'd67);
+                         implicit_room && (fill >= 7'd67);
 
   // The next command may start while this distance resolves, when no
   // dictionary word can end the meta-block (a transform adds at most 13 bytes)

@@ -684,6 +684,36 @@ def header_corners():
                   "0, 1, 0, 1, and a simple code whose NSYM field starts byte 100")
 
 
+def implicit_block_ends():
+    generator = random.Random(32)
+    stream = Stream(16)
+    text = inputs.english(800, 32)
+    position = 0
+
+    # End each meta-block with copies that reuse the last distance and insert nothing, the last one
+    # reaching MLEN right after another
+    for copies in ((23, 60), (30, 64), (54, 30), (69, 69), (45, 38), (12, 23, 69), (60, 2), (2, 9, 64)):
+        literals = text[position:position + 24]
+        position += 24
+        commands = [Command(literals, 8, ("distance", generator.randrange(9, 24)), ring=False)]
+        commands += [Command(b"", copy, 0, implicit=True) for copy in copies]
+        stream.compressed(MetaBlock(commands))
+
+    # Transform 73 lengthens a word by 13 bytes, and the copy that ends the meta-block then follows the word
+    for length, last_copy in ((4, 69), (10, 64), (8, 54)):
+        literals = text[position:position + 24]
+        position += 24
+        commands = [Command(literals, 8, ("distance", generator.randrange(20, 48)), ring=False),
+                    Command(b"", length, ("dictionary", 73, generator.randrange(1 << model.DICTIONARY_SIZE_BITS[length]))),
+                    Command(b"", last_copy, 0, implicit=True)]
+        stream.compressed(MetaBlock(commands))
+    stream.compressed(MetaBlock([Command(text[position:position + 6], 4, ("distance", 9), ring=False),
+                                 tail_command(text[position + 6:position + 12])]), last=True)
+    return finish(stream, "implicit_block_ends",
+                  "meta-blocks that end with copies of 2 to 69 bytes reusing the last distance with no insert, "
+                  "after another such copy or a word lengthened by 13 bytes")
+
+
 def cases():
     return [
         single_symbol_codes(),
@@ -707,4 +737,5 @@ def cases():
         far_copies_refilled(),
         zero_distance(),
         header_corners(),
+        implicit_block_ends(),
     ]
