@@ -394,8 +394,10 @@ by the top, as a synchronous reset.
      - Event code and information, as in the event table.
    * - ``lctl_safe``
      - out
-     - A save commanded now would not need more input: the lane is in the
-       data phase between two symbols, or at a meta-block boundary.
+     - The lane takes a pending save in this cycle: the save arrived in an
+       earlier cycle, and the lane is at a safe point, in the data phase
+       between two symbols or at a meta-block boundary. Low while no save is
+       pending, and so also in the cycle in which the save arrives.
    * - ``lreg_valid``, ``lreg_write``, ``lreg_addr[5:0]``, ``lreg_wdata[31:0]``
      - in
      - One-cycle register access.

@@ -572,8 +572,12 @@ symbols and holds nothing that the record cannot express: before the stream
 header, at a meta-block boundary before the boundary record is written, and
 in the data phase before an insert-and-copy symbol, a literal or a distance
 (each before any block switch that it needs), and between bytes of an
-uncompressed or metadata meta-block. ``lctl_safe`` is high in those states.
-A header is never a safe point.
+uncompressed or metadata meta-block. A header is never a safe point.
+``lctl_safe`` is high in a safe state only while a save is pending, that is
+in the cycle in which the lane takes the save. A save that arrives on
+``lctl_cmd`` is noted one cycle later, when the lane may already have left
+the safe state for a header or a block switch that needs more input, so a
+safe state in the cycle of the command is not shown.
 
 A save is taken at the next safe point. Until then the lane keeps accepting
 and decoding input. A busy lane always takes a beat into a free buffer, also

@@ -641,7 +641,8 @@ the top and the window-copy engine around one lane.
      - Counts two free buffers at open or resume and one more for each
        ``lin_free``, and sends a beat as a one-cycle ``lin_valid`` only into a
        free buffer, as the top does. Stops sending once the lane takes a
-       save (the first cycle with ``lctl_safe`` high after the save), is told
+       save (the first cycle with ``lctl_safe`` high from the cycle in which
+       the save is on ``lctl_cmd``), is told
        to close, or raises its final event. Puts random data on ``lin_*``
        between beats because the bus is shared. In the bytes run it sends
        one byte a beat, 60 cycles apart.
@@ -712,8 +713,8 @@ In reset, no lane output may be high from the second cycle on.
        late events and late tail words. Prints the command runs by cause.
    * - ``+test=save +seed=1`` and ``+seed=2``
      - A sixth of the encoder streams each, saved three times at random
-       points (half of them in a cycle with ``lctl_safe`` high), with a short
-       stream decoded on the lane between each save and its resume.
+       points, with a short stream decoded on the lane between each save and
+       its resume.
    * - ``+test=save_hand``
      - Hand-built cases saved four times each, early enough to land in the
        stream header, in uncompressed and metadata meta-blocks, and among
@@ -749,7 +750,12 @@ In reset, no lane output may be high from the second cycle on.
      - ``implicit_block_ends``, whose meta-blocks end with copies that reuse
        the last distance and insert nothing, right after another such copy
        or after a dictionary word that its transform lengthens by 13 bytes.
-       Each meta-block must end with its ``END_BLOCK`` token.
+       Each meta-block must end with its ``END_BLOCK`` token. The stream is
+       then run with a memory latency of 4 cycles and beats of 4 bytes, and
+       saved in each of the first 64 cycles after the open and in each cycle
+       from 8 before to 32 after each of the first two ``END_BLOCK`` tokens.
+       Every save must give ``SAVED`` within 4,000 cycles, and is resumed
+       and closed 8 tokens later.
    * - ``+test=residency``
      - ``eight_distance_trees`` and ``far_copies_refilled`` (see
        `Residency run`_). It is listed as an extra bench of the same top in

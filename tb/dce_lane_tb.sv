@@ -667,8 +667,9 @@ module dce_lane_tb;
         progress_cycle = cycle;
       end
 
-      // Stop the input once the lane takes a save or raises its final event, as the top does
-      if (save_pending && lctl_safe && !save_taken) begin
+      // Stop the input once the lane takes a save or raises its final event, as the top does. The top
+      // believes lctl_safe from the cycle in which the lane has the save command.
+      if ((save_pending || (lctl_cmd_valid && lctl_cmd_op == 2'd2 && busy_model)) && lctl_safe && !save_taken) begin
         save_taken = 1;
         taken_delivered = delivered;
         input_stopped = 1;
@@ -1040,12 +1041,9 @@ module dce_lane_tb;
         int wait_cycles;
         wait_cycles = random_range(0, longest_wait);
 
-        // Save in a safe cycle or at a random one
+        // Save at a random cycle
         for (int w = 0; w < wait_cycles && stream_open; w++)
           @(posedge core_clk);
-        if (chance(50))
-          for (int w = 0; w < 200 && stream_open && !lctl_safe; w++)
-            @(posedge core_clk);
         if (stream_open)
           save_stream();
       end
@@ -1524,9 +1522,101 @@ module dce_lane_tb;
     run_stream(51, "far_copies_refilled", 20'h20000, 16'hFFFF);
   endtask
 
-  // Meta-blocks that end with implicit copies
+  // Implicit copies that end meta-blocks, then a save in every cycle of the stream's start and around the
+  // first two meta-block ends, each resumed and closed a few tokens later
   task automatic test_block_ends();
-    run_stream(60, "implicit_block_ends", 20'h10000, 16'hFFFF);
+    string name;
+    int code;
+    logic [31:0] info;
+    int seen;
+    longint start;
+    longint ends[$];
+    longint offsets[$];
+    stream_checker saved;
+    name = "implicit_block_ends";
+    run_stream(60, name, 20'h10000, 16'hFFFF);
+
+    // Time the meta-block ends with a fixed memory latency and short beats, which leave most of a
+    // header outside the lane when the input stops
+    latency_min = 4;
+    latency_max = 4;
+    beat_size = 4;
+    open_stream(61, name, 20'h10000, 16'hFFFF);
+    start = cycle;
+    seen = 0;
+    while (event_codes.size() == 0) begin
+      @(posedge core_clk);
+      if (scoreboard.tokens_seen != seen) begin
+        seen = scoreboard.tokens_seen;
+        if (token_kind(scoreboard.last_token) == KIND_END_BLOCK)
+          ends.push_back(cycle - start);
+      end
+      if (cycle - start > 50000) begin
+        fail($sformatf("%s: no final event in 50000 cycles", name));
+        finish_run();
+      end
+    end
+    wait_event(code, info);
+    check_final(code, info);
+    flush_tail_writes();
+    if (ends.size() < 2) begin
+      fail($sformatf("%s: %0d END_BLOCK tokens, expected at least 2", name, ends.size()));
+      finish_run();
+    end
+    for (longint offset = 0; offset < 64; offset++)
+      offsets.push_back(offset);
+
+    // Reach past each END_BLOCK token, because the lane leaves the boundary only once the history has taken
+    // the last copy, about 20 cycles later
+    for (int e = 0; e < 2; e++)
+      for (longint offset = ends[e] - 8; offset <= ends[e] + 32; offset++)
+        offsets.push_back(offset);
+    progress($sformatf("%s: END_BLOCK %0d and %0d cycles after the open, %0d saves", name, ends[0], ends[1],
+                       offsets.size()));
+
+    foreach (offsets[i]) begin
+      if (i == 0 || offsets[i] != offsets[i - 1] + 1)
+        progress($sformatf("%s: saves from %0d cycles after the open", name, offsets[i]));
+      open_stream(62, name, 20'h10000, 16'hFFFF);
+      wait_cycles(int'(offsets[i]));
+      if (!stream_open) begin
+        fail($sformatf("%s: stream ended %0d cycles after the open", name, offsets[i]));
+        break;
+      end
+      save_stream();
+      start = cycle;
+      while (event_codes.size() == 0 && cycle - start < 4000)
+        @(posedge core_clk);
+      if (event_codes.size() == 0) begin
+        fail($sformatf("%s: save %0d cycles after the open gave no event in 4000 cycles (input %s, %s)", name,
+                       offsets[i], save_taken ? "stopped" : "running", scoreboard.where()));
+        finish_run();
+      end
+      wait_event(code, info);
+      if (code != EV_SAVED) begin
+        fail($sformatf("%s: save %0d cycles after the open gave %s", name, offsets[i], event_name(code)));
+        continue;
+      end
+      if (!save_taken)
+        fail($sformatf("%s: SAVED without lctl_safe high after the save %0d cycles after the open", name,
+                       offsets[i]));
+      else if (info > 32'(taken_delivered))
+        fail($sformatf("%s: SAVED at byte %0d beyond the %0d bytes delivered when the save was taken", name, info,
+                       taken_delivered));
+
+      // Resume, and close once a few more tokens have been checked
+      seen = scoreboard.tokens_seen;
+      saved = scoreboard;
+      resume_stream(saved, 62, 20'h10000, 16'hFFFF, int'(info));
+      wait_tokens(seen + 8);
+      if (stream_open && !scoreboard.finished)
+        close_stream();
+      wait_event(code, info);
+      if (code != EV_CLOSED)
+        check_final(code, info);
+      flush_tail_writes();
+    end
+    progress($sformatf("%s: %0d saves taken and resumed", name, offsets.size()));
   endtask
 
   // Watchdog and progress report

@@ -179,7 +179,10 @@ module dce_stream_record
   assign needs_readback = ((final_code == EVENT_SAVED) || (final_code == EVENT_FIRMWARE) || (final_code == EVENT_REGION)) &&
                           (region_size >= 16'd8);
 
-  assign lctl_safe    = lctl_busy && safe_point;
+  // Show a safe point only with the save already pending, which is the cycle
+  // that takes it. A save on lctl_cmd is noted a cycle later, when the lane
+  // may have left for a header or a block switch that needs more input.
+  assign lctl_safe    = lctl_busy && pending_save && safe_point;
   assign stop_request = pending_close && !final_state;
   assign quiet        = !symbol_busy && cache_idle && !build_busy && !writer_busy && !history_busy &&
                         !commit_pending && !resolve_request &&
