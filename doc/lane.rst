@@ -246,8 +246,12 @@ before it.
   late in S3: at least 83 bytes left in the meta-block (a copy of at most 69
   bytes and the 14-byte rule), at least 67 bits in the window (at most 4
   extra bits now and 63 for the next symbol), and a block count of the
-  insert-and-copy category above 1. When a check fails, the next command
-  starts after the commit as usual.
+  insert-and-copy category above 1. When the previous command's distance
+  commits in the same S3, its copy is not yet taken off the bytes left, so
+  the bound is then that copy plus 83 bytes. The 13 bytes of the 14-byte
+  rule then cover a dictionary word of that distance, because the implicit
+  command produces at most 69 bytes even as a dictionary word. When a check
+  fails, the next command starts after the commit as usual.
 
 A command with an explicit distance and no insert therefore takes six cycles
 for its two symbols, and a command with an implicit distance takes three. A
@@ -577,8 +581,12 @@ symbols and holds nothing that the record cannot express: before the stream
 header, at a meta-block boundary before the boundary record is written, and
 in the data phase before an insert-and-copy symbol, a literal or a distance
 (before or after the block switch that it needs), and between bytes of an
-uncompressed or metadata meta-block. ``lctl_safe`` is high in those states.
-A header is never a safe point.
+uncompressed or metadata meta-block. A header is never a safe point.
+``lctl_safe`` is high in a safe state only while a save is pending, that is
+in the cycle in which the lane takes the save. A save that arrives on
+``lctl_cmd`` is noted one cycle later, when the lane may already have left
+the safe state for a header or a block switch that needs more input, so a
+safe state in the cycle of the command is not shown.
 
 A save is taken at the next safe point. Until then the lane keeps accepting
 and decoding input. A busy lane always takes a beat into a free buffer, also
