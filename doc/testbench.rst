@@ -98,8 +98,11 @@ shared code in ``tb/dce_tb_pkg.sv``. Its models and what each checks are:
    * - Event reader
      - With ``IRQ_ENABLE`` set, reads ``EVENT_INFO`` and then ``EVENT``
        while ``reg_irq`` is high at a falling edge of ``cfg_clk``, and waits
-       four ``cfg_clk`` cycles after each pair so that ``reg_irq`` has
-       settled.
+       four ``cfg_clk`` cycles after each pair, because ``reg_irq`` still
+       shows an event just read for a few cycles. In ``+test=event_pairs``
+       it polls with ``IRQ_ENABLE`` clear instead, reading the next pair at
+       once after a valid ``EVENT`` and two ``cfg_clk`` cycles after a pair
+       that finds the queue empty.
      - Follows every stream through the states of the specification and
        checks each event against it (see `Scheduler checks`_).
    * - Input driver
@@ -248,7 +251,7 @@ Runs
 A run simulates about 10,000 ``core_clk`` cycles a second, so the long
 hand-built cases are closed after a set number of tokens, and the tokens up to
 the close are checked. The sign-off tool takes at most twelve runs from
-``design.json``, so the last four runs below are listed as an extra bench of
+``design.json``, so the last five runs below are listed as an extra bench of
 the same top in ``signoff/dce_top.toml``. The coverage and mutant checks run
 them with the twelve, and the bench check runs the twelve only. The runs
 are:
@@ -445,6 +448,17 @@ are:
      - The saves are accepted up to a step and refused from the next, the
        dispatch moves one cycle a step while the saves are accepted, and no
        first save is refused after ``RESIDENT``.
+   * - ``+test=event_pairs``
+     - Forty streams of 117 to 412 bytes (``empty_last``,
+       ``header_corners``, ``single_symbol_codes`` and
+       ``uniform_then_far_copy`` in turn) opened as fast as the 16 region
+       blocks allow, with the event reader polling in pairs.
+       Then a save of an idle stream refused between the ``EVENT_INFO`` read
+       of an empty queue and the ``EVENT`` read after it.
+     - Every event carries its own information (the lane for ``RESIDENT``,
+       the byte count for ``END``). The ``EVENT`` read after the
+       ``EVENT_INFO`` read of an empty queue reads zero, and the next pair
+       returns the ``REJECTED`` event with the refused command.
 
 The dispatch run sees a dispatch only through the stream's first credit.
 Stage C of the dispatch sets the lane's credit count at the next edge and

@@ -31,7 +31,7 @@ lib = { slow = "build/flow/dce_lane/abstract/dce_lane_slow.lib", typical = "buil
 top = "dce_top_tb"
 files = ["tb/dce_tb_pkg.sv", "tb/dce_tb_ring.sv", "tb/dce_top_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=reopen", "+test=races", "+test=slow_credits", "+test=dispatch"]
+plusargs = ["+test=reopen", "+test=races", "+test=slow_credits", "+test=dispatch", "+test=event_pairs"]
 
 # Drivers and loads of every port, as the plan gives them
 [[timing.port]]

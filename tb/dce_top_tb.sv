@@ -393,8 +393,10 @@ module dce_top_tb;
   int dropped_stream[$];
   bit events_enabled;
   bit events_brief;
+  bit events_polled;
   bit event_reading;
   longint events_read;
+  longint empty_polls;
 
   function automatic void record_command(int op, int stream);
     case (op)
@@ -596,15 +598,35 @@ module dce_top_tb;
         read_event(found);
         event_reading = 0;
 
-        // Let reg_irq settle after the read
+        // Leave the port to the runs while reg_irq falls, since a pair read then finds the queue empty
         repeat (4)
           @(negedge cfg_clk);
       end
     end
   end
 
+  // Poll without the interrupt: the next pair at once after an event, two cfg_clk cycles after an empty pair
+  initial begin : event_poller
+    forever begin
+      if (events_polled && !cfg_unsettled()) begin
+        bit found;
+        event_reading = 1;
+        read_event(found);
+        event_reading = 0;
+        if (!found) begin
+          empty_polls++;
+          repeat (2)
+            @(negedge cfg_clk);
+        end
+      end else begin
+        @(negedge cfg_clk);
+      end
+    end
+  end
+
   task automatic pause_events();
     events_enabled = 0;
+    events_polled = 0;
     while (event_reading)
       @(posedge cfg_clk);
   endtask

@@ -2396,6 +2396,42 @@
     test_save_at_dispatch();
   endtask
 
+  // Forty short streams opened together, their events polled in pairs with IRQ_ENABLE clear, then a refusal
+  // queued between the two reads of a pair
+  task automatic test_event_pairs();
+    string cases[$] = '{"empty_last", "header_corners", "single_symbol_codes", "uniform_then_far_copy"};
+    int streams[$];
+    string names[$];
+    logic [31:0] value;
+    bit found;
+    for (int s = 0; s < 40; s++) begin
+      streams.push_back(s);
+      names.push_back(cases[s % cases.size()]);
+    end
+    events_polled = 1;
+    run_set(streams, names);
+    pause_events();
+    progress($sformatf("%0d events read in pairs, %0d pairs found the queue empty", events_read, empty_polls));
+
+    // Queue an event after the EVENT_INFO read of an empty queue
+    reg_read_word(REG_EVENT_INFO, value);
+    if (value != 0)
+      fail($sformatf("EVENT_INFO reads %h with the event queue empty", value));
+    command_rejected(OP_SAVE, 40);
+    wait_cycles(50);
+    reg_read_word(REG_EVENT, value);
+    if (value != 0) begin
+      fail($sformatf("EVENT reads %h after an EVENT_INFO read that found the queue empty", value));
+
+      // Count the refusal as read, so that the run ends
+      expected_rejects[40]--;
+    end else begin
+      read_event(found);
+      if (!found)
+        fail("the event queued between the two reads was lost");
+    end
+  endtask
+
   // Main sequence
   initial begin
     core_cycle = 0;
@@ -2419,8 +2455,10 @@
     reg_accesses = 0;
     events_enabled = 0;
     events_brief = 0;
+    events_polled = 0;
     event_reading = 0;
     events_read = 0;
+    empty_polls = 0;
     offer_stream = -1;
     in_ready_low = 0;
     core_high_cycles = 0;
@@ -2576,6 +2614,7 @@
       "races":       test_races();
       "slow_credits": test_slow_credits();
       "dispatch":    test_dispatch();
+      "event_pairs": test_event_pairs();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     final_checks();
