@@ -611,14 +611,12 @@ writes.
      - RO
      - Head of the event queue. Bit 31: valid. Bits 27:24: code. Bits 21:16:
        stream. Bits 10:8: lane. A read removes the event. Reads as zero when
-       the queue is empty.
+       the queue is empty, and when the ``EVENT_INFO`` read that it follows
+       found the queue empty (see `Reading events`_).
    * - 0x0010
      - ``EVENT_INFO``
      - RO
-     - Information of the head event, zero when the queue is empty. Read it
-       before ``EVENT``, and only while an event waits (``reg_irq`` high, or
-       a valid ``EVENT`` just read). An event queued between the two reads
-       of an empty queue would otherwise be paired with zero.
+     - Information of the head event, zero when the queue is empty.
    * - 0x0014
      - ``IRQ_ENABLE``
      - RW
@@ -650,6 +648,25 @@ writes.
      - lane k register r
      - 
      - ``lreg_addr`` = r, for r from 0 to 63.
+
+Reading events
+~~~~~~~~~~~~~~
+
+Read ``EVENT_INFO`` and then ``EVENT``. If ``EVENT`` is valid, the
+information belongs to that event, and you can read the next pair at once.
+If it is not valid, no event waited at the ``EVENT_INFO`` read, and an event
+queued since then is returned by a later pair. This needs neither
+``reg_irq`` nor a delay between the reads.
+
+A read of ``EVENT`` belongs to the last read of ``EVENT_INFO`` made since
+the previous read of ``EVENT``. If that ``EVENT_INFO`` read found the queue
+empty, the ``EVENT`` read returns zero and removes nothing. Otherwise it
+returns and removes the head, which is the event whose information was read,
+because only a read of ``EVENT`` removes an event. A read of ``EVENT`` with
+no read of ``EVENT_INFO`` since the previous read of ``EVENT`` returns and
+removes the head, so you can read ``EVENT`` alone when you do not need the
+information. Other register accesses between the two reads do not change
+the pairing. A core reset clears it, and a ``cfg_rst_n`` reset does not.
 
 Lane registers
 ~~~~~~~~~~~~~~

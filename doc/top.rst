@@ -300,6 +300,13 @@ with no scheduler event. A read of ``EVENT`` removes the head. ``reg_irq`` is
 registered in ``core_clk`` from the head valid and ``IRQ_ENABLE``, synchronized
 into ``cfg_clk`` and registered again.
 
+The core side of the register port pairs the reads of ``EVENT_INFO`` and
+``EVENT`` with one flag. A read of ``EVENT_INFO`` sets it when the queue is
+empty and clears it otherwise, and every read of ``EVENT`` clears it. While
+it is set, a read of ``EVENT`` returns zero and does not remove the head. The
+flag is a register, so it adds one AND input to the ``EVENT`` read data and
+to the pop, both of which start at the queue count.
+
 A lane's final event is never lost. Stage A selects it only while the
 queue's count, plus one for each of stage B, stage C and the scheduler's
 event register that holds an operation, is at most 13. The three entries

@@ -82,6 +82,7 @@ module dce_register_core
   logic          finish;
   logic          load_read;
   logic [31:0]   top_value;
+  logic          info_read_empty;
 
   dce_sync u_request_sync (
     .clock    (core_clk),
@@ -102,7 +103,7 @@ module dce_register_core
     case (address[4:2])
       3'd0:    top_value = ID_VALUE;
       3'd1:    top_value = {27'd0, credit_limit};
-      3'd3:    top_value = event_valid ? {1'b1, 3'd0, event_code, 2'd0, event_stream, 5'd0, event_lane, 8'd0} : 32'd0;
+      3'd3:    top_value = (event_valid && !info_read_empty) ? {1'b1, 3'd0, event_code, 2'd0, event_stream, 5'd0, event_lane, 8'd0} : 32'd0;
       3'd4:    top_value = event_valid ? event_info : 32'd0;
       3'd5:    top_value = {31'd0, irq_enable};
       3'd6:    top_value = drop_count;
@@ -120,7 +121,7 @@ module dce_register_core
     region_write_size = 1'b0;
     if (state == ACCESS_DECODE) begin
       if (top_space && !write) begin
-        event_pop      = (address[4:2] == 3'd3) && event_valid;
+        event_pop      = (address[4:2] == 3'd3) && event_valid && !info_read_empty;
         overflow_clear = (address[4:2] == 3'd7);
       end
       if (top_space && write) begin
@@ -129,6 +130,21 @@ module dce_register_core
       if (region_space && write) begin
         region_write_base = !address[2];
         region_write_size = address[2];
+      end
+    end
+  end
+
+  // Pair each EVENT read with the EVENT_INFO read before it. After an EVENT_INFO read of an empty queue, the
+  // next EVENT read returns zero and removes nothing, so that an event queued between them is not paired with
+  // that zero.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      info_read_empty <= 1'b0;
+    end else if ((state == ACCESS_DECODE) && top_space && !write) begin
+      if (address[4:2] == 3'd4) begin
+        info_read_empty <= !event_valid;
+      end else if (address[4:2] == 3'd3) begin
+        info_read_empty <= 1'b0;
       end
     end
   end
