@@ -391,7 +391,8 @@ from the ``max_clock_tree_path`` of the lane's clock pin in the slow view of
 the lane abstract (the mean of rise and fall), unless ``LANE_CLOCK_INSERTION``
 (ps) gives it. It compares the mean slow-corner arrival at the lane pins
 plus that delay with the mean arrival at the hubs' registers, and adds a
-chain of ``BUFx2`` delay buffers at the root of whichever side is early:
+chain of ``BUFx12f`` delay buffers (``CLOCK_ROOT_DELAY_BUFFER``), placed at
+the centre of the side's roots, at the root of whichever side is early:
 the register trees when the lanes are late, else the trunk. The step of one
 buffer is measured and the chain is counted from it, in up to six rounds,
 until the two sides are within half a step. All of the top's ``core_clk``
@@ -423,7 +424,11 @@ top's clock tree.
      - one driver per lane clock pin
    * - ``CLOCK_DELAY_BUFFER``
      - ``BUFx2_ASAP7_75t_L``
-     - about 24 ps a stage at the slow corner
+     - about 24 ps a stage at the slow corner, ahead of clock gates
+   * - ``CLOCK_ROOT_DELAY_BUFFER``
+     - ``BUFx12f_ASAP7_75t_L``
+     - about 18 ps a stage; its last stage drives the roots of a whole
+       side, which a ``BUFx2`` did at 245 ps of slew in the fifth pass
    * - ``SKIP_CTS_REPAIR_TIMING``
      - 1
      - the SDC is read again after the trunk, so that port budgets count
@@ -838,7 +843,25 @@ do-5_route do-5_route.sdc`` for detailed route and fill (``do-route`` runs
 global route again first), and ``do-finish``.
 
 The lane abstract is read from ``build/flow/dce_lane/abstract/``
-(``dce_lane.lef``, ``dce_lane_slow.lib``, ``dce_lane_fast.lib``). You can
+(``dce_lane.lef``, ``dce_lane_slow.lib``, ``dce_lane_fast.lib``, and the
+hold delays ``dce_lane_slow_hold.txt`` and ``dce_lane_fast_hold.txt``).
+
+A timing view from ``write_timing_model`` gives each lane output one
+clock-to-output arc, the lane's longest path to it, which the top then
+also reads as the shortest. On the fifth pass that hid hold misses of up
+to 119 ps at 693 hub registers, which only flat timing showed. The lane's
+abstract step therefore also writes, for each corner, the shortest and
+longest clocked arrival at every output (``*_arrivals.txt``), a hold view
+whose clock-to-output tables are moved by their difference
+(``*_hold.lib``, ``flow/common/hold_view.py``) and that view's delay at its
+smallest load (``*_hold.txt``). ``flow/dce_top/hold_views.tcl`` puts those
+delays on every lane's arcs in the min analysis of each corner
+(``set_assigned_delay -min``) ahead of every hold repair (clock tree,
+global route, ECO) and in the final report. Setup still reads the timing
+view. A hold view read with ``read_liberty -min`` after linking changed no
+arc, so the delays are annotated instead. On the placed top of this
+checkout, ``u_lane0/ltok_data[23]`` went from 436.9 to 123.0 ps in the
+slow corner's min analysis. You can
 point ``LANE_ABSTRACT`` at another folder with the same three files, and
 ``LANE_GDS`` at the lane's layout. The abstract must come from a lane with
 its clock tree (see Clocking). Until ``LANE_GDS`` exists, the GDS is written

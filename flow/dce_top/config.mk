@@ -110,8 +110,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/repair_place.tcl
 # The lanes are taken off the tree before it is built and get a trunk of their own after it. Their insertion
 # delay is read from the abstract's slow view unless LANE_CLOCK_INSERTION (ps) gives it.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-# The delay chain's last buffer drives the register trees' roots, which BUFx2 did at 245 ps of slew.
-export CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
+# Delay chains: BUFx2 ahead of clock gates, BUFx12f at the root of the register trees or the lane trunk, whose
+# last buffer drives the roots (a BUFx2 there, at the first root, drove 36.6 fF at 245 ps of slew in the fifth pass)
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_ROOT_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
 export LANE_CLOCK_DRIVER = BUFx24_ASAP7_75t_L
 export LANE_CLOCK_INSERTION ?=
 export LANE_CLOCK_MAX_DELAY = 600

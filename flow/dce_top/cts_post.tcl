@@ -5,6 +5,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 global lane_clocks
 set ::trunk_buffer [lindex $::env(CTS_BUF_LIST) 0]
 set ::delay_buffer $::env(CLOCK_DELAY_BUFFER)
+set ::root_delay_buffer $::env(CLOCK_ROOT_DELAY_BUFFER)
 set ::lane_driver $::env(LANE_CLOCK_DRIVER)
 set ::delay_counts {}
 
@@ -102,9 +103,11 @@ proc mean_arrival {pins} {
 }
 
 # Put a chain of delay buffers ahead of the given loads, on the net that now drives them
-# The chain stands at the loads' centre. At the first load, the register trees' root buffer drove 36.6 fF of
-# wire to the other roots at 245 ps of slew (fifth pass).
-proc add_delay {loads count name} {
+# The chain stands at the loads' centre.
+proc add_delay {loads count name {master {}}} {
+  if {$master eq {}} {
+    set master $::delay_buffer
+  }
   set net [[lindex $loads 0] getNet]
   set x 0.0
   set y 0.0
@@ -117,7 +120,7 @@ proc add_delay {loads count name} {
   dict set ::delay_counts $name [expr {$first + $count}]
   set input $net
   for {set index $first} {$index < $first + $count} {incr index} {
-    set input [add_buffer $::delay_buffer ${name}_$index $x $y $input]
+    set input [add_buffer $master ${name}_$index $x $y $input]
   }
   foreach load $loads {
     $load disconnect
@@ -312,7 +315,7 @@ set step 30.0
 set total 0
 for {set round 0} {$round < 6 && $sign * $difference > $step / 2.0} {incr round} {
   set count [expr {max(1, int(round($sign * $difference / $step)))}]
-  add_delay $loads $count $name
+  add_delay $loads $count $name $::root_delay_buffer
   incr total $count
   set last $difference
   set difference [clock_difference]
