@@ -859,9 +859,9 @@ delays on every lane's arcs in the min analysis of each corner
 (``set_assigned_delay -min``) ahead of every hold repair (clock tree,
 global route, ECO) and in the final report. Setup still reads the timing
 view. A hold view read with ``read_liberty -min`` after linking changed no
-arc, so the delays are annotated instead. On the placed top of this
-checkout, ``u_lane0/ltok_data[23]`` went from 436.9 to 123.0 ps in the
-slow corner's min analysis. You can
+arc, so the delays are annotated instead. In the trial of
+``runs/dce_top_hold_views.rst``, ``u_lane0/ltok_data[23]`` went from 436.9
+to 123.0 ps in the slow corner's min analysis. You can
 point ``LANE_ABSTRACT`` at another folder with the same three files, and
 ``LANE_GDS`` at the lane's layout. The abstract must come from a lane with
 its clock tree (see Clocking). Until ``LANE_GDS`` exists, the GDS is written
