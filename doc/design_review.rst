@@ -604,4 +604,7 @@ in the plan (RTL changes after the freeze).
        from registers so that the two paths agree.
      - Flat timing against sign-off on the same netlists
      - open, found on the fifth pass after its ECO (runs/dce_top_pass5.rst,
-       Flat timing). Not yet addressed.
+       Flat timing). The flow now gives the top's hold repairs each lane
+       output's shortest path (lane hold delays annotated in the min
+       analysis, runs/dce_top_hold_views.rst); no top has been routed with
+       it yet.
