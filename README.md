@@ -18,10 +18,33 @@ The routed top of the fifth pass after its ECO (`runs/dce_top_pass5.rst`),
 ## Status
 
 The design is not signed off. Both levels have been taken to GDS and judged
-by `signoff run`. Work now follows the closure findings C1 to C17 of the
+by `signoff run`. Work now follows the closure findings C1 to C19 of the
 design review (Closure findings), which lists each finding's status.
 
-The lane is signed off: `signoff run signoff/dce_lane.toml --record` ends
+The RTL of this checkout holds repairs that neither layout below has:
+
+- A context-map run or a code-length repeat past the end of its map or
+  tree writes nothing outside the stream's region and ends with `ERROR`.
+- A save that reaches the lane in the last cycle of a safe state is taken
+  (`lctl_safe` is high only with the save pending), where the stream hung.
+- An implicit-distance command no longer starts the next command from the
+  next meta-block's header while a commit is in flight.
+- A stream cut inside a compressed header ends with `ERROR`, not `REGION`
+  or `FIRMWARE`, and one cut inside an uncompressed meta-block gives no
+  extra byte.
+- At the top, a read of `EVENT` answers for the `EVENT_INFO` read before
+  it, so a polling NPU pairs every event with its own information.
+
+Both levels must be laid out again on this RTL and signed. The figures
+below are those of the earlier layouts. Still open in the RTL: a valid
+stream sent without `in_last` stalls with its last tokens missing (the lane
+starts a symbol only with the worst case of bits in its window or the input
+ended), and the lane misses the command rate on streams of commands without
+literals (see Targets and results). `make signoff` now takes the top through
+its routed-layout ECO (`make top-signed`), as it does the lane.
+
+The lane of run 6 is signed off on the RTL before these repairs:
+`signoff run signoff/dce_lane.toml --record` ends
 with SIGNOFF PASS (28 checks) on run 6 after its two routed-layout ECO rounds
 (commit f132a8f, `runs/dce_lane_pass6.rst`, picture `runs/dce_lane_route.png`).
 Run 6 has a batch
@@ -79,7 +102,10 @@ What stands between this and sign-off:
 - Flat timing of the fifth pass after its ECO reads hold -119.4 ps at SS
   on 693 hub registers fed from lane outputs, which sign-off reads as met:
   the lane views give each output its longest path only (design review,
-  C19). Scan shift is not yet run on the fifth pass.
+  C19). The flow now annotates each lane output's shortest path in the
+  top's min analysis (`runs/dce_top_hold_views.rst`); no top has been
+  routed with it yet. Scan shift is not yet run on the fifth pass.
+- The layouts of both levels on this checkout's RTL.
 
 ## Targets and results
 
