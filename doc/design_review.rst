@@ -608,3 +608,13 @@ in the plan (RTL changes after the freeze).
        output's shortest path (lane hold delays annotated in the min
        analysis, runs/dce_top_hold_views.rst); no top has been routed with
        it yet.
+   * - C20
+     - ``dce_map_decoder`` keeps the low 13 bits of a context-map run
+       (``map_run``), while RLEMAX up to 16 gives runs of up to 131,071
+       entries. A run of 8,192 or more is shortened, so a run past the map
+       can pass the map-end check and the stream decodes wrongly instead of
+       ending with ``ERROR``. Found by reading the RTL, not simulated.
+     - major
+     - The run's full width in the map-end check.
+     - A lane run with RLEMAX 13 to 16 and a run past the map
+     - open
