@@ -134,8 +134,8 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.55% (VDD), 0.91% (VSS) from the bumps, fifth pass | signoff `ir`, lane run 6, top fifth pass after its ECO |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.0% (fifth pass after its ECO) | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS, `routing` and `drc` pass and the router left no violation on the fifth pass after its ECO (`drc` in 98 minutes at -j 5, commit 7aa3b45) | lane run 6; top fifth pass |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (split lane); top 27 and 17 by the design's own bench, on the RTL of dc7e83e and the bench of 990a24b (run `so_func`, commit 7aa3b45, survivors 3, 10, 18, 91, 94 and 102 as before) | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.1% and 96.7% (split lane), top 98.1% and 95.5% (run `so_func`, commit 7aa3b45) | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (27 and 17 by the design's own runs, survivors 16, 31 and 106); top 27 and 17 (survivors 3, 10, 18, 91, 95 and 103); `make check-function` of commit d6276fd | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | lane 99.1% and 96.8%, top 98.0% and 95.4% (`make check-function` of commit d6276fd) | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
@@ -149,7 +149,7 @@ project's sign-off and is required. `make model` also needs `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (up to about two hours from a clean checkout, most of it in the top's bench, coverage and mutant checks): the function checks of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks, `signoff --early` on both levels, and the withdrawn-shape check |
+| `make ci` | The test command (about an hour and a half from a clean checkout, most of it in the top's bench, coverage and mutant checks, which run beside the lane's): the function checks of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks, `signoff --early` on both levels, and the withdrawn-shape check |
 | `make signoff` | Both levels from a clean checkout to GDS, each with its routed-layout ECO (`make lane-signed`, `make top-signed`), and their hand-off views, then `signoff` on each level and the project's own checks (flat timing at both corners and modes, lane utilization, SLVT share, withdrawn shape, reset simulation, scan shift). The lane alone took 2.4 hours on eight threads |
 | `make handoff` | The hand-off views of both levels (GDS, netlists, SDC by mode, SPEF, LEF and Liberty by corner) from the layouts and sign-off runs of `make signoff`, with a manifest, read back by `scripts/check_handoff.py` |
 | `make lane-place`, `make lane-abstract` | The lane through detailed placement, and its LEF and Liberty abstract |
