@@ -134,8 +134,8 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.55% (VDD), 0.91% (VSS) from the bumps, fifth pass | signoff `ir`, lane run 6, top fifth pass after its ECO |
 | SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.0% (fifth pass after its ECO) | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS, `routing` and `drc` pass and the router left no violation on the fifth pass after its ECO (`drc` in 98 minutes at -j 5, commit 7aa3b45) | lane run 6; top fifth pass |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (27 and 17 by the design's own runs, survivors 16, 31 and 106); top 27 and 17 (survivors 3, 10, 18, 91, 95 and 103); `make check-function` of commit d6276fd | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.1% and 96.8%, top 98.0% and 95.4% (`make check-function` of commit d6276fd) | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (27 and 17 by the design's own runs, survivors 16, 31 and 106); top 27 and 17 (survivors 3, 10, 18, 91, 95 and 103); `make check-function` of commit ed88d93 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | lane 99.1% and 96.8%, top 98.0% and 95.4% (`make check-function` of commit ed88d93) | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
 | Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
