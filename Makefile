@@ -96,6 +96,7 @@ check-model:
 
 # Lane bench, built on its own for runs that sign-off does not make
 LANE_BENCH = build/lane_bench/sim
+BENCH_JOBS ?= 3
 LANE_BENCH_SOURCES = $(shell cat rtl/lane/files.f) models/fakeram7_128x64.sv models/fakeram7_256x32.sv \
   models/fakeram7_64x256.sv tb/dce_tb_pkg.sv tb/dce_tb_ring.sv tb/dce_lane_tb.sv
 
@@ -104,7 +105,7 @@ CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 
 $(LANE_BENCH): $(LANE_BENCH_SOURCES)
 	mkdir -p build
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 3 -Itb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(BENCH_JOBS) -Itb \
 	  --top-module dce_lane_tb -Mdir build/lane_bench -o sim $(CELL_MODELS) $(LANE_BENCH_SOURCES) \
 	  > build/lane_bench.log 2>&1 || (tail -n 20 build/lane_bench.log; exit 1)
 

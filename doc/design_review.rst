@@ -613,8 +613,11 @@ in the plan (RTL changes after the freeze).
        (``map_run``), while RLEMAX up to 16 gives runs of up to 131,071
        entries. A run of 8,192 or more is shortened, so a run past the map
        can pass the map-end check and the stream decodes wrongly instead of
-       ending with ``ERROR``. Found by reading the RTL, not simulated.
+       ending with ``ERROR``. Found by reading the RTL.
      - major
      - The run's full width in the map-end check.
      - A lane run with RLEMAX 13 to 16 and a run past the map
-     - open
+     - closed in the RTL: a run with any of bits 16 to 13 set is past every
+       map (lane run +test=faults, test case ``map_run_wide``, 8,193 zeros
+       in a map of four entries, whose low 13 bits leave a valid stream of
+       100 literals). No layout has this RTL yet.

@@ -122,9 +122,10 @@ Compressed input, north edge, ``core_clk``
      - Number of valid bytes, 1 to 32, counted from byte 0.
    * - ``in_last``
      - in
-     - Last beat of the stream. The lane sends ``END_STREAM`` only after it
-       has taken this beat. A stream whose input ends (``in_last``) before
-       its last meta-block ends with ``ERROR``.
+     - Last beat of the stream. The lane ends a stream on its last
+       meta-block and padding, with or without this flag. A stream whose
+       input ends (``in_last``) before its last meta-block ends with
+       ``ERROR``.
    * - ``in_credit_valid``
      - out
      - Input credits are returned for a stream.
@@ -541,7 +542,9 @@ An ``INSERT_COPY`` token is followed by ``LITERALS`` tokens holding exactly the
 insert length in bytes, and then by a ``DISTANCE`` token, or by
 ``END_BLOCK`` when the meta-block ends before the copy. An uncompressed
 meta-block gives ``LITERALS`` tokens and ``END_BLOCK``. The stream's last
-meta-block is followed by ``END_STREAM``. A stream that stops for any other
+meta-block is followed by ``END_STREAM`` as soon as the lane has read the
+padding bits of its last byte, whether or not that byte came with
+``in_last``. A stream that stops for any other
 reason ends with an ``EVENT`` token. Metadata meta-blocks give no token.
 
 A ``LITERALS`` token holds consecutive literals of one insert run or of one
@@ -737,8 +740,8 @@ Lane registers
    * - 8
      - ``INPUT_WAIT``
      - RW
-     - Cycles in which the current step needs more bits than the lane holds
-       and the input has not ended. Any write clears it.
+     - Cycles in which the lane holds fewer bits than the current step can
+       need and the input has not ended. Any write clears it.
 
 A register access by the scheduler and a counter update in the same cycle are
 both applied: a write that clears a counter wins over the increment.

@@ -199,6 +199,21 @@ for a distance or block count, 63 for an insert-and-copy symbol), or that the
 input has ended. A window with fewer bits at the end of the input reads as
 zeros, and an advance past the last bit is an error.
 
+The last symbols of a stream usually need fewer bits than these counts, and
+``lin_last`` may never come. A literal, insert-and-copy, distance or
+block-switch symbol that finds a shorter window while the input buffer is
+empty therefore runs first as a trial. The trial passes S0 to S3 without
+advancing the window or raising a fault. One cycle after its S3 the lane adds
+the code length from S1 to the symbol's extra-bit count and compares the sum
+with the bits that the window held when the trial started. If they are all
+there, the symbol starts again for real, provided that the decoder is still in
+the state that started the trial. A literal whose tree is not resident starts
+at once and takes the miss path in L1. A trial and its real start take about
+twice the cycles of the symbol alone, and trials run only while the input
+buffer is empty. A context-map symbol and the header fields that read ahead
+(block-type and tree counts, context modes) wait for their full count,
+because at least 36 bits of the meta-block's prefix codes always follow them.
+
 Literal loop
 ~~~~~~~~~~~~
 
@@ -292,7 +307,13 @@ Header fields are read one field a cycle from the window. The code-length
 code lengths are read one a cycle, the code-length code is built in 18
 cycles, and code lengths are then decoded one symbol a cycle. A repeat code
 (16 or 17) takes a second cycle for its run length and the code space it
-uses, because that arithmetic does not fit behind the decode. A run of zeros
+uses, because that arithmetic does not fit behind the decode. A code-length
+code length normally waits for 4 bits in the window and a code length for 8
+(five for the code and three for a repeat). With fewer bits either goes on
+once a check one cycle later has found its own length within the bits held,
+and no bit has been taken since. This matters when the data after the
+stream's last prefix code take no bits, so that a code length ends the stream
+(test case ``code_lengths_at_end``). A run of zeros
 skips to the end of the row in one cycle, a run of a non-zero length writes
 one length a cycle. Simple prefix codes write their two to four lengths row by
 row. Each finished row is written to ``u_length`` and, for a saved tree, to
@@ -384,8 +405,8 @@ those of ``LANE_STATUS`` and do not follow the units.
 ``LITERAL_COUNT`` counts literals of the literal loop, that is the literals
 of insert runs. Bytes of uncompressed meta-blocks are not counted.
 ``INPUT_WAIT`` counts the cycles in which the lane is busy and not in a final
-state, and its current step needs more bits than the window holds while the
-input has not ended.
+state, and the window holds fewer bits than its current step can need while
+the input has not ended. Cycles of a trial decode count.
 
 Other units
 ~~~~~~~~~~~
@@ -712,7 +733,9 @@ Tokens and events
 
 Literals are packed up to six to a ``LITERALS`` token. A partly filled token
 is sent at the end of each insert run and uncompressed meta-block, before a
-tail-word read, and when the lane stops. ``END`` follows the ``END_STREAM``
+tail-word read, and when the lane stops. ``END_STREAM`` is sent as soon as
+the padding bits of the last byte of the last meta-block have been read,
+without waiting for ``lin_last``. ``END`` follows the ``END_STREAM``
 token. ``FIRMWARE``, ``REGION``, ``ERROR`` and ``CLOSED`` are each preceded by
 an ``EVENT`` token with the same code and information. ``SAVED`` has no token,
 so the token stream continues without a break after the resume.
@@ -786,6 +809,10 @@ room.
   undone.
 * A close is taken at once in any state but the final ones, and work already
   in flight (a build, a reload, a record write) finishes before ``CLOSED``.
+* A symbol at the end of a stream is found to fit with a trial decode, not
+  with a compare of its code length between the S1 row read and the window
+  advance, where the lane has no slack. The trial adds registers on the code
+  length and the extra-bit counts only.
 * The block-switch tables are rebuilt as soon as a stream is resumed into a
   compressed meta-block, because every block switch needs them. All other
   tables wait for first use.

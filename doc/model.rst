@@ -307,6 +307,11 @@ Hand-built streams
        after a dictionary word that transform 73 lengthens by 13 bytes. The
        last copy reaches MLEN, and the next header follows it. A short last
        meta-block ends the stream.
+   * - ``code_lengths_at_end``
+     - A last meta-block whose unused distance code has 64 lengths of 6
+       under a one-length code-length code. Those lengths, the five literals
+       and the command take no bits, so the stream ends on the last
+       code-length code length, with no padding.
 
 Workload streams
 ~~~~~~~~~~~~~~~~

@@ -661,7 +661,8 @@ the top and the window-copy engine around one lane.
        the save is on ``lctl_cmd``), is told
        to close, or raises its final event. Puts random data on ``lin_*``
        between beats because the bus is shared. In the bytes run it sends
-       one byte a beat, 60 cycles apart.
+       one byte a beat, 60 cycles apart. It raises ``lin_last`` with the
+       stream's last byte, except in the no_last run.
      - ``lin_ready`` high when a beat is sent into a buffer free for more than
        two cycles, ``lin_free`` never beyond the beats sent and never while
        idle.
@@ -774,6 +775,17 @@ In reset, no lane output may be high from the second cycle on.
        and closed 8 tokens later. The sign-off tool takes at most 12 runs
        from the design's own list, so this run is an extra bench of the same
        top in ``signoff/dce_lane.toml``, like ``+test=residency``.
+   * - ``+test=no_last``
+     - Ten streams sent in beats of 1 to 32 bytes without ``lin_last``, each
+       of which must end with ``END`` at its byte count and every token. The
+       steps that need fewer bits than their longest form at the end are a
+       code length (``code_lengths_at_end``), insert-and-copy, literal,
+       distance and block-count symbols, and the stream end after an empty
+       last or an uncompressed meta-block. Then ``dictionary_utf8``
+       with its last byte held back, saved while the lane waits for it and
+       resumed, so that its last literals find their trees not resident.
+       It is an extra bench of the same top in ``signoff/dce_lane.toml``,
+       like ``+test=residency``.
    * - ``+test=residency``
      - ``eight_distance_trees`` and ``far_copies_refilled`` (see
        `Residency run`_). It is listed as an extra bench of the same top in
@@ -791,8 +803,10 @@ In reset, no lane output may be high from the second cycle on.
        zeros in a distance map of four entries, and ``length_run_past_tree``
        repeats zero lengths from symbol 139 to 1,098 of a 400-symbol distance
        tree, each in a region of exactly the meta-block's need (56 and 60
-       words). All three must end with ``ERROR`` and no request outside the
-       region. The other streams are cut, with ``lin_last`` on the beat of
+       words). ``map_run_wide`` asks for 8,193 zeros (RLEMAX 13) in a
+       distance map of four entries; read with the run's low 13 bits alone,
+       the rest of it is a valid meta-block of 100 literals. All four must
+       end with ``ERROR`` and no request outside the region. The other streams are cut, with ``lin_last`` on the beat of
        the last byte sent. ``quality1_window16_generic_noise`` is cut after
        100 bytes, 97 of them in its uncompressed meta-block, and
        ``dictionary_utf8`` after 2 bytes (inside MLEN, region of 16 words),

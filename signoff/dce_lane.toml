@@ -12,7 +12,7 @@ gds = "build/flow/dce_lane/results/asap7/dce_lane/base/6_final.gds"
 top = "dce_lane_tb"
 files = ["tb/dce_tb_pkg.sv", "tb/dce_tb_ring.sv", "tb/dce_lane_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=residency", "+test=block_ends"]
+plusargs = ["+test=residency", "+test=block_ends", "+test=no_last"]
 
 # Behavioural models: the platform ships stubs for two shapes, and its 256x32 model ORs writes
 [[macro]]

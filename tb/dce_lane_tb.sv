@@ -112,6 +112,7 @@ module dce_lane_tb;
   bit random_beat_sizes;
   int beat_size;
   int beat_gap;
+  bit send_last;
   int input_limit;
   int input_cut;
   int grant_delay_max;
@@ -248,7 +249,7 @@ module dce_lane_tb;
         lin_valid <= 1;
         lin_data <= data;
         lin_bytes <= 6'(count);
-        lin_last <= (offer_end == input_end());
+        lin_last <= send_last && (offer_end == input_end());
       end else begin
         lin_valid <= 0;
         lin_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -1607,6 +1608,9 @@ module dce_lane_tb;
     run_stream(61, "map_run_past_distance_map", 20'h11000, 16'd56);
     run_stream(62, "length_run_past_tree", 20'h12000, 16'd60);
 
+    // A run of 8,193 zeros, whose low 13 bits alone would leave a valid stream of 100 literals
+    run_stream(5, "map_run_wide", 20'h14000, 16'hFFFF);
+
     // An uncompressed meta-block from byte 3, cut after 97 of its bytes
     run_cut(63, "quality1_window16_generic_noise", 16'hFFFF, 100, 97);
 
@@ -1619,6 +1623,43 @@ module dce_lane_tb;
     // NBLTYPESL (65) takes bits 24 to 33, so a cut after byte 3 leaves its last two extra bits out
     run_stream(3, "firmware_first_block", 20'h13000, 16'hFFFF);
     run_cut(4, "firmware_first_block", 16'hFFFF, 4, 0);
+  endtask
+
+  // Streams whose last beat comes without lin_last, which must end on their last meta-block alone. The
+  // step that finds fewer bits than its longest form at the end is a code length, a command, a literal, a
+  // distance or a block count, or the stream end after an empty last or an uncompressed meta-block.
+  string no_last_cases[$] = '{"code_lengths_at_end", "empty_stream", "empty_last", "single_symbol_codes",
+                              "aligned_headers", "metadata_then_uncompressed", "dictionary_utf8",
+                              "quality4_window24_text_runs", "quality1_window16_generic_noise", "literal_trees_40"};
+
+  task automatic test_no_last();
+    int code;
+    logic [31:0] info;
+    stream_checker saved;
+    send_last = 0;
+    random_beat_sizes = 1;
+    foreach (no_last_cases[i])
+      run_stream(48 + i, no_last_cases[i], 20'h10000 + 20'(i) * 20'h1000, 16'hFFFF);
+
+    // Hold the last byte back and save while the lane waits for it, so that the last literals after the
+    // resume find their trees not resident
+    open_stream(59, "dictionary_utf8", 20'h20000, 16'hFFFF);
+    input_limit = vectors.byte_count - 1;
+    while (delivered < input_limit)
+      @(posedge core_clk);
+    wait_cycles(2000);
+    save_stream();
+    wait_event(code, info);
+    input_limit = 1 << 30;
+    if (code != EV_SAVED) begin
+      fail($sformatf("save with the last byte held back gave %s", event_name(code)));
+    end else begin
+      progress($sformatf("saved at byte %0d of %0d", info, vectors.byte_count));
+      saved = scoreboard;
+      resume_stream(saved, 59, 20'h20000, 16'hFFFF, int'(info));
+      wait_event(code, info);
+      check_final(code, info);
+    end
   endtask
 
   // Distance trees held in all eight slots, and history bytes whose valid bits spare the tail word
@@ -1825,6 +1866,7 @@ module dce_lane_tb;
     random_beat_sizes = 0;
     beat_size = 0;
     beat_gap = 0;
+    send_last = 1;
     grant_delay_max = 0;
     latency_min = 2;
     latency_max = 6;
@@ -1892,6 +1934,8 @@ module dce_lane_tb;
         test_faults();
       "block_ends":
         test_block_ends();
+      "no_last":
+        test_no_last();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -61,6 +61,9 @@ module dce_command_sequencer
   input  logic [255:0]       response_data,
 
   input  logic               symbol_busy,
+  input  logic               probe_done,
+  input  logic [3:0]         probe_length,
+  input  logic               input_empty,
   input  logic               symbol_no_match,
   input  logic [9:0]         symbol,
   input  logic [7:0]         literal,
@@ -131,6 +134,7 @@ module dce_command_sequencer
   output logic [8:0]         symbol_switch_base,
   output logic               symbol_switch_upper,
   output logic               symbol_abort,
+  output logic               symbol_probe,
   output logic               cache_request_data,
   output logic [2:0]         cache_kind,
   output logic [7:0]         cache_tree,
@@ -265,6 +269,27 @@ module dce_command_sequencer
   logic                 commit_ready;
   logic                 commit_fire;
   logic [5:0]           command_extra_advance;
+
+  // Trial decodes in a short window
+  logic                 probe_active;
+  logic                 probe_evaluate;
+  logic                 probe_fit;
+  logic                 probe_short;
+  logic                 probe_same;
+  logic [6:0]           probe_fill;
+  decoder_state_t       probe_state;
+  switch_state_t        probe_switch;
+  logic                 probe_literal;
+  logic                 probe_command;
+  logic                 probe_distance;
+  logic                 probe_count;
+  logic [3:0]           probe_code;
+  logic [5:0]           probe_command_extra;
+  logic [4:0]           probe_distance_extra;
+  logic [5:0]           probe_extra;
+  logic [6:0]           probe_need;
+  logic                 probe_open;
+  logic                 short_fit;
 
   function automatic logic [4:0] insert_offset(input logic [3:0] group_index);
     case (group_index)
@@ -590,6 +615,81 @@ module dce_command_sequencer
 
   assign fault_decode = overrun || symbol_no_match || (commit_ready && distance_fault);
 
+  // A symbol that finds fewer bits than its longest form while the input
+  // buffer is empty first runs as a trial, which takes no bits. Its code
+  // length and extra bits, added one cycle after S3, tell whether the window
+  // holds the whole symbol, and the real start follows while the decoder
+  // stays in the state that started the trial. At the end of a stream the
+  // last symbols never find their longest form. A trial that finds the
+  // window short is not repeated until the window gains bits, to save the
+  // macro reads while the input waits.
+  assign probe_same = (state == probe_state) && (switch_state == probe_switch);
+  assign probe_open = !probe_active && input_empty && !(probe_short && probe_same && (fill == probe_fill));
+  assign short_fit  = probe_fit && probe_same;
+
+  always_comb begin
+    if (probe_command) begin
+      probe_extra = probe_command_extra;
+    end
+    else if (probe_distance) begin
+      probe_extra = {1'b0, probe_distance_extra};
+    end
+    else if (probe_count) begin
+      probe_extra = {1'b0, count_bits(switch_symbol[4:0])};
+    end
+    else begin
+      probe_extra = 6'd0;
+    end
+  end
+
+  assign probe_need = {3'd0, probe_code} + {1'b0, probe_extra};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      probe_active   <= 1'b0;
+      probe_evaluate <= 1'b0;
+      probe_fit      <= 1'b0;
+      probe_short    <= 1'b0;
+    end
+    else begin
+      probe_evaluate <= probe_done;
+
+      // A literal on a tree that is not resident starts at once, to take
+      // the miss path in L1
+      if (probe_evaluate && probe_active) begin
+        probe_active <= 1'b0;
+        probe_fit    <= (probe_literal && literal_miss_q) || (probe_need <= probe_fill);
+        probe_short  <= !(probe_literal && literal_miss_q) && (probe_need > probe_fill);
+      end
+      else if (!probe_same) begin
+        probe_fit <= 1'b0;
+      end
+      if (symbol_start) begin
+        probe_active <= symbol_probe;
+        probe_fit    <= 1'b0;
+        probe_short  <= 1'b0;
+      end
+    end
+  end
+
+  // Compare with the fill at the start, whose bits alone the trial saw whole
+  always_ff @(posedge core_clk) begin
+    if (symbol_start && symbol_probe) begin
+      probe_fill     <= fill;
+      probe_state    <= state;
+      probe_switch   <= switch_state;
+      probe_literal  <= (state == S_LITERAL);
+      probe_command  <= (state == S_COMMAND);
+      probe_distance <= (state == S_DISTANCE);
+      probe_count    <= (switch_state == SWITCH_COUNT);
+    end
+    if (probe_done) begin
+      probe_code           <= probe_length;
+      probe_command_extra  <= command_extra_advance;
+      probe_distance_extra <= distance_extra_bits;
+    end
+  end
+
   // Look up the slot of each map entry in three steps: the tree number, the
   // slot, then the entry write
   always_ff @(posedge core_clk) begin
@@ -661,6 +761,7 @@ module dce_command_sequencer
     symbol_switch_base     = 9'd0;
     symbol_switch_upper    = 1'b0;
     symbol_abort           = 1'b0;
+    symbol_probe           = 1'b0;
 
     cache_request_data     = 1'b0;
     cache_kind             = 3'd0;
@@ -741,8 +842,9 @@ module dce_command_sequencer
             cache_offset       = command_tree_offset;
             cache_rows         = 4'd11;
           end
-          else if (!symbol_busy && !build_busy && have(fill, input_done, 7'd63) && token_room) begin
+          else if (!symbol_busy && !build_busy && (have(fill, input_done, 7'd63) || short_fit || probe_open) && token_room) begin
             symbol_start     = 1'b1;
+            symbol_probe     = !have(fill, input_done, 7'd63) && !short_fit;
             symbol_kind      = TABLE_POOL;
             symbol_row       = ROW_COMMAND + {5'd0, command_row};
             symbol_pool_base = pool_base[{3'd0, command_row}];
@@ -791,8 +893,9 @@ module dce_command_sequencer
           else if (literal_needs_tail) begin
             token_flush = 1'b1;
           end
-          else if (!symbol_busy && !build_busy && have(fill, input_done, 7'd15) && token_room) begin
+          else if (!symbol_busy && !build_busy && (have(fill, input_done, 7'd15) || short_fit || probe_open) && token_room) begin
             symbol_start = 1'b1;
+            symbol_probe = !have(fill, input_done, 7'd15) && !short_fit;
             symbol_kind  = TABLE_LITERAL;
             symbol_row   = {1'b0, context_slot};
           end
@@ -889,8 +992,9 @@ module dce_command_sequencer
             cache_offset       = distance_tree_offset;
             cache_rows         = distance_rows;
           end
-          else if (!symbol_busy && !build_busy && have(fill, input_done, 7'd39) && token_room) begin
+          else if (!symbol_busy && !build_busy && (have(fill, input_done, 7'd39) || short_fit || probe_open) && token_room) begin
             symbol_start     = 1'b1;
+            symbol_probe     = !have(fill, input_done, 7'd39) && !short_fit;
             symbol_kind      = TABLE_POOL;
             symbol_row       = ROW_DISTANCE + {3'd0, distance_slot};
             symbol_pool_base = pool_base[4'd2 + {1'b0, distance_slot}];
@@ -926,8 +1030,10 @@ module dce_command_sequencer
         control_advance = {3'd0, align_bits};
       end
 
+      // The stream ends on its last meta-block and padding, with or without
+      // the last beat flag
       S_STREAM_TAIL: begin
-        if ((fill == 7'd0) && input_done && token_room) begin
+        if ((fill == 7'd0) && token_room) begin
           token_push_request = 1'b1;
           token_kind         = TOKEN_END_STREAM;
         end
@@ -950,8 +1056,9 @@ module dce_command_sequencer
     // Block switch reader
     case (switch_state)
       SWITCH_TYPE: begin
-        if (!symbol_busy && !build_busy && have(fill, input_done, 7'd15)) begin
+        if (!symbol_busy && !build_busy && (have(fill, input_done, 7'd15) || short_fit || probe_open)) begin
           symbol_start        = 1'b1;
+          symbol_probe        = !have(fill, input_done, 7'd15) && !short_fit;
           symbol_kind         = TABLE_SWITCH;
           symbol_row          = ROW_TYPE_CODE + {3'd0, switch_category, 1'b0};
           symbol_switch_base  = switch_table_base(switch_category, 1'b0);
@@ -959,8 +1066,9 @@ module dce_command_sequencer
         end
       end
       SWITCH_COUNT: begin
-        if (!symbol_busy && !build_busy && have(fill, input_done, 7'd39)) begin
+        if (!symbol_busy && !build_busy && (have(fill, input_done, 7'd39) || short_fit || probe_open)) begin
           symbol_start        = 1'b1;
+          symbol_probe        = !have(fill, input_done, 7'd39) && !short_fit;
           symbol_kind         = TABLE_SWITCH;
           symbol_row          = ROW_TYPE_CODE + {3'd0, switch_category, 1'b1};
           symbol_switch_base  = switch_table_base(switch_category, 1'b1);
@@ -982,6 +1090,7 @@ module dce_command_sequencer
     // A fault is acted on one cycle late, so nothing is started in that cycle
     if (halt) begin
       symbol_start  = 1'b0;
+      symbol_probe  = 1'b0;
       token_literal = 1'b0;
       history_push  = 1'b0;
       history_copy  = 1'b0;
@@ -1053,7 +1162,7 @@ module dce_command_sequencer
           return_load = 1'b1;
           state_next  = S_CACHE_WAIT;
         end
-        else if (symbol_start) begin
+        else if (symbol_start && !symbol_probe) begin
           state_next = S_IC_1;
         end
       end
@@ -1098,7 +1207,7 @@ module dce_command_sequencer
         else if (!history_busy && literal_row_ready && literal_needs_tail) begin
           state_next = S_TAIL_READ;
         end
-        else if (symbol_start) begin
+        else if (symbol_start && !symbol_probe) begin
           state_next = S_LIT_1;
         end
       end
@@ -1209,7 +1318,7 @@ module dce_command_sequencer
           return_load = 1'b1;
           state_next  = S_CACHE_WAIT;
         end
-        else if (symbol_start) begin
+        else if (symbol_start && !symbol_probe) begin
           state_next = S_DIST_1;
         end
       end
@@ -1395,7 +1504,7 @@ module dce_command_sequencer
             load_half    <= 1'b0;
             load_uniform <= 1'b1;
           end
-          if (state_next == S_LIT_1) begin
+          if ((state_next == S_LIT_1) || symbol_probe) begin
             literal_slot_q    <= context_slot;
             literal_miss_q    <= context_miss || !literal_valid[context_slot];
             literal_context_q <= context_id;
@@ -1526,7 +1635,7 @@ module dce_command_sequencer
           end
         end
         SWITCH_TYPE: begin
-          if (symbol_start) begin
+          if (symbol_start && !symbol_probe) begin
             switch_state <= SWITCH_TYPE_1;
           end
         end
@@ -1545,7 +1654,7 @@ module dce_command_sequencer
           switch_state                   <= SWITCH_COUNT;
         end
         SWITCH_COUNT: begin
-          if (symbol_start) begin
+          if (symbol_start && !symbol_probe) begin
             switch_state <= SWITCH_COUNT_1;
           end
         end

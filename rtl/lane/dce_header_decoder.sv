@@ -191,6 +191,9 @@ module dce_header_decoder
   logic [2:0]       simple_length;
   logic [3:0]       length_code_index;
   logic [2:0]       length_code_bits;
+  logic             code_fit;
+  logic             length_lengths_ready;
+  logic             lengths_ready;
   logic [2:0]       length_code_value;
   logic [6:0]       length_space_next;
   logic [4:0]       length_used_next;
@@ -325,6 +328,23 @@ module dce_header_decoder
     endcase
   end
 
+  // A code-length step may also go on a window shorter than its longest
+  // form, once a check one cycle late has found its own bits there. The check
+  // is valid only while no bit has been taken since.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      code_fit <= 1'b0;
+    end
+    else begin
+      code_fit <= !code_advance_valid &&
+                  (((code_state == CODE_LENGTH_LENGTHS) && (fill >= {4'd0, length_code_bits})) ||
+                   ((code_state == CODE_LENGTHS) && code_ready && (fill >= {1'b0, code_advance})));
+    end
+  end
+
+  assign length_lengths_ready = have(fill, input_done, 7'd4) || code_fit;
+  assign lengths_ready        = have(fill, input_done, 7'd8) || code_fit;
+
   assign length_space_next  = length_space - ((length_code_value == 3'd0) ? 7'd0 : (7'd32 >> length_code_value));
   assign length_used_next   = length_used + {4'd0, (length_code_value != 3'd0)};
   assign length_lengths_end = (length_order == 5'd17) ||
@@ -445,7 +465,7 @@ module dce_header_decoder
     case (code_state)
       CODE_SIMPLE_SYMBOL:  fault_code = (have(fill, input_done, {3'd0, alphabet_bits}) &&
                                              ((simple_value >= code_alphabet) || simple_repeated));
-      CODE_LENGTH_LENGTHS: fault_code = (have(fill, input_done, 7'd4) && length_lengths_end &&
+      CODE_LENGTH_LENGTHS: fault_code = (length_lengths_ready && length_lengths_end &&
                                              !((length_used_next == 5'd1) || ((length_code_value == 3'd0) ? (length_space == 7'd0) : (length_space_next == 7'd0))));
       CODE_LENGTHS: begin
         if ((length_symbol >= {1'b0, code_alphabet}) || length_budget[16] || (length_budget == 17'd0)) begin
@@ -876,7 +896,7 @@ module dce_header_decoder
         end
       end
       CODE_LENGTH_LENGTHS: begin
-        if (have(fill, input_done, 7'd4)) begin
+        if (length_lengths_ready) begin
           code_advance_valid   = 1'b1;
           code_control_advance = {3'd0, length_code_bits};
           code_set             = 1'b1;
@@ -887,7 +907,7 @@ module dce_header_decoder
       end
       CODE_LENGTHS: begin
         if ((length_symbol < {1'b0, code_alphabet}) && !length_budget[16] && (length_budget != 17'd0) &&
-            code_ready && !writer_busy && have(fill, input_done, 7'd8)) begin
+            code_ready && !writer_busy && lengths_ready) begin
           code_advance_valid   = 1'b1;
           code_control_advance = code_advance;
           length_step          = 1'b1;
@@ -1197,7 +1217,7 @@ module dce_header_decoder
           end
         end
         CODE_LENGTH_LENGTHS: begin
-          if (have(fill, input_done, 7'd4)) begin
+          if (length_lengths_ready) begin
             length_space <= length_space_next;
             length_used  <= length_used_next;
             length_order <= length_order + 5'd1;

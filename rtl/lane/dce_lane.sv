@@ -248,6 +248,7 @@ module dce_lane
   logic [31:0]  input_head;
   logic [2:0]   input_take;
   logic         input_ended;
+  logic         input_empty;
   logic         input_enable;
   logic         input_flush;
 
@@ -269,6 +270,9 @@ module dce_lane
   logic [8:0]   symbol_switch_base;
   logic         symbol_switch_upper;
   logic         symbol_abort;
+  logic         symbol_probe;
+  logic         probe_done;
+  logic [3:0]   probe_length;
   logic         symbol_decode_active;
   logic [3:0]   symbol_advance;
   logic         symbol_no_match;
@@ -481,6 +485,8 @@ module dce_lane
     .ended      (input_ended)
   );
 
+  assign input_empty = (input_avail == 3'd0);
+
   dce_bit_reader u_reader (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
@@ -514,6 +520,7 @@ module dce_lane
     .switch_base       (symbol_switch_base),
     .switch_upper      (symbol_switch_upper),
     .abort             (symbol_abort),
+    .probe             (symbol_probe),
     .window            (window),
     .limit_data        (limit_read_data),
     .offset_data       (offset_read_data),
@@ -533,6 +540,8 @@ module dce_lane
     .symbol            (symbol),
     .literal           (literal),
     .switch_symbol     (switch_symbol),
+    .probe_done        (probe_done),
+    .probe_length      (probe_length),
     .busy              (symbol_busy)
   );
 
@@ -1415,6 +1424,9 @@ module dce_lane
     .response_valid         (response_valid),
     .response_data          (response_data),
     .symbol_busy            (symbol_busy),
+    .probe_done             (probe_done),
+    .probe_length           (probe_length),
+    .input_empty            (input_empty),
     .symbol_no_match        (symbol_no_match),
     .symbol                 (symbol),
     .literal                (literal),
@@ -1483,6 +1495,7 @@ module dce_lane
     .symbol_switch_base     (symbol_switch_base),
     .symbol_switch_upper    (symbol_switch_upper),
     .symbol_abort           (symbol_abort),
+    .symbol_probe           (symbol_probe),
     .cache_request_data     (sequencer_cache_request),
     .cache_kind             (sequencer_cache_kind),
     .cache_tree             (sequencer_cache_tree),

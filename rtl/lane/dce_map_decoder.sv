@@ -126,8 +126,9 @@ module dce_map_decoder
   assign map_code_load     = (state == S_MAP_START) && have(fill, input_done, 7'd5);
   assign map_code_alphabet = {1'b0, map_trees} + (window[0] ? {5'd0, window[4:1]} + 10'd1 : 10'd0);
 
+  // A run of RLEMAX 14 to 16 can reach 131,071 entries, more than map_run holds, and is past every map
   assign fault_state = (state == S_MAP_APPLY) && (map_symbol != 10'd0) && (map_symbol <= {5'd0, map_run_limit}) &&
-                       ({1'b0, map_index} + {1'b0, map_run} > {1'b0, map_size});
+                       (({1'b0, map_index} + {1'b0, map_run} > {1'b0, map_size}) || (run_value[16:13] != 4'd0));
 
   // Strobes of the map states
   always_comb begin

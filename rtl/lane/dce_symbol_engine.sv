@@ -13,6 +13,7 @@ module dce_symbol_engine
   input  logic [8:0]   switch_base,
   input  logic         switch_upper,
   input  logic         abort,
+  input  logic         probe,
 
   input  logic [95:0]  window,
   input  logic [255:0] limit_data,
@@ -36,6 +37,8 @@ module dce_symbol_engine
   output logic [9:0]   symbol,
   output logic [7:0]   literal,
   output logic [9:0]   switch_symbol,
+  output logic         probe_done,
+  output logic [3:0]   probe_length,
   output logic         busy
 );
 
@@ -45,6 +48,7 @@ module dce_symbol_engine
   logic [7:0]   pool_base_1;
   logic [8:0]   switch_base_1;
   logic         switch_upper_1;
+  logic         probe_1;
 
   logic         valid_2;
   logic [1:0]   kind_2;
@@ -56,6 +60,8 @@ module dce_symbol_engine
   logic [9:0]   single_symbol_2;
   logic [14:0]  code_2;
   logic [15:0]  offset_2;
+  logic [3:0]   length_2;
+  logic         probe_2;
 
   logic         valid_3;
   logic         single_3;
@@ -64,6 +70,8 @@ module dce_symbol_engine
   logic [63:0]  literal_pick_3;
   logic [11:0]  pool_pick_3;
   logic         switch_upper_3;
+  logic [3:0]   length_3;
+  logic         probe_3;
 
   logic [14:0]  head;
   logic         single;
@@ -101,9 +109,11 @@ module dce_symbol_engine
     .no_match      (miss)
   );
 
+  // A trial decode takes no bits and raises no fault. It runs on to S3 only
+  // to find the symbol's extra bits.
   assign decode_active = valid_1 && !abort;
-  assign advance       = (decode_active && !single) ? length : 4'd0;
-  assign no_match      = decode_active && miss;
+  assign advance       = (decode_active && !single && !probe_1) ? length : 4'd0;
+  assign no_match      = decode_active && !probe_1 && miss;
 
   // S2: table index and table address
   assign index           = code_2[9:0] + offset_2[9:0];
@@ -147,6 +157,8 @@ module dce_symbol_engine
   end
 
   assign symbol_valid = valid_3;
+  assign probe_done   = valid_3 && probe_3;
+  assign probe_length = single_3 ? 4'd0 : length_3;
 
   // A block-switch symbol is registered after its 25-way select
   assign switch_data = switch_upper_3 ? offset_data : limit_data;
@@ -179,6 +191,7 @@ module dce_symbol_engine
       pool_base_1    <= pool_base;
       switch_base_1  <= switch_base;
       switch_upper_1 <= switch_upper;
+      probe_1        <= probe;
     end
     if (valid_1) begin
       kind_2          <= kind_1;
@@ -190,6 +203,8 @@ module dce_symbol_engine
       single_symbol_2 <= single_symbol;
       code_2          <= code;
       offset_2        <= offset;
+      length_2        <= length;
+      probe_2         <= probe_1;
     end
     if (valid_2) begin
       literal_pick_3  <= (!single_2 && (kind_2 == TABLE_LITERAL)) ? (64'd1 << index[5:0]) : 64'd0;
@@ -198,6 +213,8 @@ module dce_symbol_engine
       single_symbol_3 <= single_symbol_2;
       switch_upper_3  <= switch_upper_2;
       field_3         <= switch_field;
+      length_3        <= length_2;
+      probe_3         <= probe_2;
     end
   end
 

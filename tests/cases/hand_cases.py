@@ -715,6 +715,34 @@ def length_run_past_tree():
                   "a zero repeat of 960 code lengths from symbol 139 of a 400-symbol distance tree (ERROR)", "error")
 
 
+def map_run_wide(truncated=False):
+    # One distance type with two trees has a map of four entries. Its first run, symbol 13 of RLEMAX 13,
+    # asks for 8,193 zeros, whose low 13 bits are 1. Read with those bits alone, the map would be 0, 1,
+    # 0, 0 and the rest a valid meta-block of 100 literals "a". With truncated set, the run is written as
+    # tree 0 instead, which gives that valid stream.
+    stream = Stream(16)
+    bits = broken_header(stream, 1, 1)
+    writer.write_count_256(bits, 1)
+    writer.write_count_256(bits, 2)
+    first = (0, 0) if truncated else (13, 1)
+    write_map_symbols(bits, 2, 13, [first, (14, 0), (0, 0), (0, 0)])
+    bits.write(0, 1)
+    Simple([ord("a")]).write(bits, 256)
+    Simple([312]).write(bits, 704)
+    Simple([0]).write(bits, 64)
+    Simple([0]).write(bits, 64)
+
+    # Insert-and-copy symbol 312 is insert code 15 (98 and 5 extra bits) and copy code 0; the meta-block
+    # ends after its 100 literals, before the copy
+    bits.write(2, 5)
+    stream.output += b"a" * 100
+    if truncated:
+        return stream
+    return finish(stream, "map_run_wide",
+                  "a distance context-map run of 8,193 zeros, RLEMAX 13, in a map of four entries (ERROR)",
+                  "error")
+
+
 def firmware_first_block():
     # With window bits 18 the first meta-block's NBLTYPESL starts at bit 24, so its six extra bits cross
     # into byte 4 after the width bits
@@ -813,6 +841,22 @@ def implicit_block_ends():
     return finish(stream, "implicit_block_ends",
                   "meta-blocks that end with copies of 2 to 69 bytes reusing the last distance with no insert, "
                   "after another such copy or a word lengthened by 13 bytes")
+def code_lengths_at_end():
+    stream = Stream(16)
+
+    # The 66 literals take five extra bits, which bring the end of the stream onto a byte boundary
+    stream.compressed(MetaBlock([Command(b"b" * 66, 4, None)]))
+
+    # The last meta-block's distance code is never used. Its 64 lengths of 6 take no bits under a
+    # one-length code-length code, and the five literals and the command take none either, so the
+    # stream ends on the last code-length code length, in the top two bits of byte 20.
+    block = MetaBlock([Command(b"a" * 5, 4, None)], literal_codes={0: Simple([ord("a")])},
+                      distance_codes={0: Complex([6] * 64, run_length=False)})
+    stream.compressed(block, last=True)
+    if stream.writer.position() != 8 * 21:
+        raise ValueError("code_lengths_at_end: the stream must end on a byte boundary")
+    return finish(stream, "code_lengths_at_end",
+                  "a last meta-block that ends on its distance code's code-length code, with no padding")
 
 
 def cases():
@@ -843,4 +887,6 @@ def cases():
         length_run_past_tree(),
         firmware_first_block(),
         implicit_block_ends(),
+        code_lengths_at_end(),
+        map_run_wide(),
     ]
