@@ -34,13 +34,17 @@ The RTL of this checkout holds repairs that neither layout below has:
   extra byte.
 - At the top, a read of `EVENT` answers for the `EVENT_INFO` read before
   it, so a polling NPU pairs every event with its own information.
+- A valid stream ends on its last meta-block and padding with or without
+  `in_last` (Interface specification, Compressed input): a symbol near the
+  end of the input is decoded as a trial and taken only when its code and
+  extra bits are in the window.
+- A context-map run of 8,192 or more (RLEMAX 13 to 16) is a fault (design
+  review, C20), where the map decoder kept 13 bits of it.
 
 Both levels must be laid out again on this RTL and signed. The figures
-below are those of the earlier layouts. Still open in the RTL: a valid
-stream sent without `in_last` stalls with its last tokens missing (the lane
-starts a symbol only with the worst case of bits in its window or the input
-ended), and the lane misses the command rate on streams of commands without
-literals (see Targets and results). `make signoff` now takes the top through
+below are those of the earlier layouts. Still open in the RTL: the lane
+misses the command rate on streams of commands without literals (see
+Targets and results). `make signoff` now takes the top through
 its routed-layout ECO (`make top-signed`), as it does the lane.
 
 The lane of run 6 is signed off on the RTL before these repairs:
