@@ -760,7 +760,11 @@ so the token stream continues without a break after the resume.
 
 A fault is acted on one cycle after it is found, to keep the fault logic off
 the decode paths. The lane starts nothing in that cycle, so the ``EVENT``
-token follows the last token sent before the fault. Because of that delay, a
+token follows the last token sent before the fault. A command whose distance
+was decoded before the fault still sends its ``DISTANCE`` token: when the
+fault is found while that distance waits for its commit (for the history
+engine or token room), the commit is made in the failing state and the
+``EVENT`` token follows it. Because of that delay, a
 ``REGION`` or ``FIRMWARE`` stop is held while a fault is pending, and the
 ``FIRMWARE`` stop is taken one cycle after NBLTYPESL is read, from the
 registered count. A field read past the end of the input then ends the

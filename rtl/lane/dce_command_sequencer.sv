@@ -268,6 +268,8 @@ module dce_command_sequencer
   logic                 resolve_launch;
   logic                 commit_ready;
   logic                 commit_fire;
+  logic                 commit_sealed;
+  logic                 commit_keep;
   logic [5:0]           command_extra_advance;
 
   // Trial decodes in a short window
@@ -609,9 +611,17 @@ module dce_command_sequencer
                            ((state == S_DISTANCE) && implicit_distance && !pending_save) ||
                            ((state == S_IC_3) && implicit_fast && !fast_distance));
 
-  // Commit of a resolved distance
+  // Commit of a resolved distance. A fault found while a commit waits (for
+  // the history engine or token room) belongs to a later symbol once the
+  // commit is sealed: pending for two cycles with no fault acted on, so that
+  // an advance past the end by the distance's own extra bits (seen one cycle
+  // after its S3) and faults found up to its launch drop it. A sealed commit
+  // is then made in S_FAIL, once the fault no longer halts the token push,
+  // and S_FAIL waits for it before the EVENT token. A close still drops it.
   assign commit_ready = commit_pending && (result_seen || distance_result_valid);
-  assign commit_fire  = commit_ready && !distance_fault && !history_busy && token_room && !final_state && !fault_q;
+  assign commit_fire  = commit_ready && !distance_fault && !history_busy && token_room && !halt &&
+                        (commit_sealed ? (!final_state || (state == S_FAIL)) : (!final_state && !fault_q));
+  assign commit_keep  = commit_sealed && (state == S_FAIL) && !(commit_ready && distance_fault);
 
   assign fault_decode = overrun || symbol_no_match || (commit_ready && distance_fault);
 
@@ -1398,6 +1408,7 @@ module dce_command_sequencer
       read_pending    <= 1'b0;
       resolve_request <= 1'b0;
       commit_pending  <= 1'b0;
+      commit_sealed   <= 1'b0;
       result_seen     <= 1'b0;
     end
     else begin
@@ -1619,6 +1630,8 @@ module dce_command_sequencer
       end
       resolve_request <= resolve_launch;
       commit_pending  <= resolve_launch || (commit_pending && !commit_fire);
+      commit_sealed   <= commit_pending && !commit_fire &&
+                         (commit_sealed || (!resolve_request && !fault_q && !final_state));
       if (commit_fire) begin
         result_seen     <= 1'b0;
         remaining       <= remaining - distance_produced;
@@ -1677,9 +1690,11 @@ module dce_command_sequencer
         end
       endcase
 
-      // Drop the distance commit and the switch on a fault or a close
-      if (final_state) begin
+      // Drop the distance commit and the switch on a fault or a close, but
+      // make a sealed commit first on a fault
+      if (final_state && !commit_keep) begin
         commit_pending <= 1'b0;
+        commit_sealed  <= 1'b0;
         result_seen    <= 1'b0;
       end
       if (stop_readers) begin
