@@ -56,10 +56,21 @@ move that leaf. The lane's shortest clock-to-output at ``scan_out[2]``
 its last scan flop takes an early clock. The ±5% derate applies to two
 branches of 460 and 780 ps that share only the clock port.
 
+A second run of the tree step on the same placement added
+``CTS_BUF_DISTANCE`` of 60 um (buffers every 60 um along the builder's
+branches). It read setup -3.6 ps and hold -200.4 ps on the same endpoint
+(13,588 hold buffers, RSZ-0064 again), with the lanes 5.9 ps from the hubs
+on the mean after seven delay buffers, against eight. The next endpoints
+that the hold repair left are in the ring stage (``u_ring_stage0``
+``data_out[506]`` into ``data_out[507]``, -176.2 ps), whose ``ring_clk``
+registers span 208 to 607 ps of latency after the tree. Whether the hold
+repair stops on these endpoints because the same paths lack setup slack in
+the flow's timing (scan enable left free) was not read.
+
 Not done
 --------
 
-The change is not taken into the flow, since it did not move the leaf.
+Neither change is taken into the flow, since neither moved the leaf.
 Next for the top's tree: buffer the long branches inside the builder
 (``CTS_BUF_DISTANCE``) or cluster the hub registers so that no leaf hangs
 290 um from its parent, and read the lane's scan-output registers' clock
