@@ -63,9 +63,10 @@ branches). It read setup -3.6 ps and hold -200.4 ps on the same endpoint
 on the mean after seven delay buffers, against eight. The next endpoints
 that the hold repair left are in the ring stage (``u_ring_stage0``
 ``data_out[506]`` into ``data_out[507]``, -176.2 ps), whose ``ring_clk``
-registers span 208 to 607 ps of latency after the tree. Whether the hold
-repair stops on these endpoints because the same paths lack setup slack in
-the flow's timing (scan enable left free) was not read.
+registers span 208 to 607 ps of latency after the tree. Setup does not hold
+the repair back there: with the scan enable left free, as in the flow, the
+same two scan paths have 1,191.4 ps and 1,019.3 ps of setup slack. Why the
+repair put one buffer on the first endpoint and then stopped was not found.
 
 Not done
 --------
