@@ -333,13 +333,20 @@ Rate streams
 
 The rate streams test the command rate of the design plan (Main sizes and
 margins, Command rate) on commands that stress it. Each opens with an
-uncompressed meta-block of 200 to 299 bytes of text, so that every distance
-has bytes behind it, and then holds one compressed meta-block of 300 commands
-without literals at window bits 22, with ``NPOSTFIX`` and ``NDIRECT`` 0. In
-streams 1 and 3 of each class that meta-block ends the stream. In streams 2
-and 4 an uncompressed meta-block of 200 bytes and an empty last meta-block
-follow it, so that the last commands meet the end of the meta-block but not
-the end of the input.
+uncompressed meta-block of text, so that every distance has bytes behind it,
+and then holds one compressed meta-block of commands without literals at
+window bits 22, with ``NPOSTFIX`` and ``NDIRECT`` 0, one block type in each
+category and one distance tree. Streams 1 to 4 of each class are long: 200
+to 299 bytes of text and 300 commands. In streams 1 and 3 the command
+meta-block ends the stream. In streams 2 and 4 an uncompressed meta-block of
+200 bytes and an empty last meta-block follow it, so that the last commands
+meet the end of the meta-block but not the end of the input.
+
+Streams 5 to 52 of each class are short: 40 to 99 bytes of text and 30 to
+120 commands. Stream ``s`` has shape ``s mod 4`` of its class (table below),
+and its command meta-block ends the stream when ``s / 4`` is odd, otherwise
+an uncompressed meta-block of 40 bytes and an empty last meta-block follow.
+The shapes include the worst cases of the rate bound (Testbenches, Rate run).
 
 .. list-table::
    :header-rows: 1
@@ -352,15 +359,36 @@ the end of the input.
        ring codes 0 to 3 and codes 16 to 21 (distances 1 to 28), at least
        one of them from the latter. Both prefix codes have four symbols of
        two bits.
+   * - ``rate_short_codes_5`` to ``_52``
+     - Copies of 2 to 5 bytes on four command symbols and four distance
+       codes, both simple codes of two-bit words. The command symbols mix
+       explicit and implicit distances, and the distance codes include a
+       ring code and one of codes 16 to 21. Shape 0 draws every command at
+       random. Shape 1 ends with 24 explicit copies of 2 bytes on a ring
+       code, shape 2 with 42 implicit copies of 2 bytes, and shape 3 with
+       20 implicit and then 22 explicit copies of 2 bytes.
    * - ``rate_random_shapes_1`` to ``_4``
      - Copies of 2 to 21 bytes. A quarter of the distances are ring codes, a
        quarter lie between 1 and 32 and half between 33 and 3,000. No
        distance is implicit. The command and distance codes are built from
        random weights over the used symbols and a few unused ones, which
        gives about 50 code words of 2 or 3 to 14 or 15 bits in each.
+   * - ``rate_random_shapes_5`` to ``_52``
+     - Codes built as for streams 1 to 4, no implicit distance. Shape 0
+       draws ring, near and far distances in random shares. Shape 1 holds
+       near copies of 21 bytes alone. Shape 2 holds mostly far distances
+       with weights over six decades, which gives distance words of up to
+       15 bits. Shape 3 ends with 46 copies of 2 bytes on ring code 0,
+       whose command and distance words are one bit long.
    * - ``rate_long_near_copies_1`` to ``_4``
      - Copies of 22 to 69 bytes, a third each with the implicit distance, a
        ring code and an explicit distance, every distance at most 32.
+   * - ``rate_long_near_copies_5`` to ``_52``
+     - As streams 1 to 4 in shape 0. Shape 1 copies 63 bytes from 32 back,
+       the longest step of the history engine. Shape 2 holds copies of 22
+       to 32 bytes, half of them with the implicit distance. Shape 3 copies
+       ``L`` bytes above 32 from ``L - 31`` back (at most 32), which leaves
+       the history engine a remainder of ``L - 32`` after its phase step.
 
 Results
 -------
@@ -371,19 +399,23 @@ Results
    * - Run
      - Result
    * - ``generate.py``
-     - 75 cases, 301 files, 4.9 MB. Identical output with four different
+     - 226 cases, 905 files, 6.2 MB. Identical output with four different
        ``PYTHONHASHSEED`` values.
    * - ``check_model.py``
-     - 75 passed, 0 failed. The 1,974 dictionary words of the cases were
-       taken from the reference decoder's output, and every other byte was
+     - 226 passed, 0 failed. The dictionary words of the cases were taken
+       from the reference decoder's output, and every other byte was
        decoded by the model.
    * - ``check_model.py`` without ``brotli`` installed
      - ``FAIL: the brotli package is not installed``, exit code 1.
    * - ``check_model.py --corrupt``
-     - 3 passed, 72 failed, as intended. The three that pass have the
-       flipped bit where the lane does not read (inside the firmware
+     - 13 passed, 213 failed, as intended. Three of those that pass have
+       the flipped bit where the lane does not read (inside the firmware
        meta-block of ``firmware_65_types`` and inside the metadata of
-       ``uncompressed_metadata`` and ``metadata_then_uncompressed``).
+       ``uncompressed_metadata`` and ``metadata_then_uncompressed``). Six
+       more are hand cases that passed before the short rate streams were
+       added. In ``rate_short_codes_16``, ``rate_random_shapes_13``,
+       ``rate_random_shapes_43`` and ``rate_long_near_copies_14`` the
+       flipped bit gives the same tokens.
 
 No bench has run these vectors yet. The following were not checked:
 
