@@ -226,7 +226,11 @@ module dce_lane_tb;
         end
       end
       free_cycles = (beats_held < 2 && busy_model) ? free_cycles + 1 : 0;
-      poll_input <= beats_held < 2;
+
+      // Poll INPUT_WAIT while a buffer is free and more input can come, BUILD_COUNT otherwise. Once the
+      // last beat is sent with lin_last the lane cannot wait for input, and a later rebuild must still be
+      // seen, or its reload counts as pipeline cycles.
+      poll_input <= beats_held < 2 && !(send_last && vectors != null && send_position >= input_end());
 
       // Send the next beat while a buffer is free
       if (stream_open && busy_model && !input_stopped && beats_held < 2 && send_position < input_end() &&
@@ -1357,7 +1361,7 @@ module dce_lane_tb;
   string rate_table[$];
 
   // Count the cycles of the command runs by cause. The rate counts the pipeline's cycles alone.
-  task automatic measure_commands(string label, output longint count, output real rate);
+  task automatic measure_commands(string label, output longint count, output real rate, output longint counted);
     longint first[$];
     longint last[$];
     int symbols[$];
@@ -1374,7 +1378,8 @@ module dce_lane_tb;
       for (longint stamp = first[r] + 1; stamp <= last[r]; stamp++)
         cycles[stall_cause.exists(stamp) ? stall_cause[stamp] : CAUSE_PIPELINE]++;
     end
-    rate = (count > 0) ? real'(cycles[CAUSE_PIPELINE]) / real'(count) : 0.0;
+    counted = cycles[CAUSE_PIPELINE];
+    rate = (count > 0) ? real'(counted) / real'(count) : 0.0;
     if (count == 0)
       return;
     progress($sformatf("%s: %0d command symbols in %0d cycles, %.3f cycles a symbol (%0d cycles without input, %0d on the tail word, %0d on rebuilds, %0d on output)",
@@ -1401,6 +1406,7 @@ module dce_lane_tb;
   task automatic measure_stream(bit workload);
     longint cycles;
     longint count;
+    longint counted;
     real rate;
     logic [31:0] value;
     string label;
@@ -1421,7 +1427,7 @@ module dce_lane_tb;
     end
 
     // Measure the steady command rate
-    measure_commands(label, count, rate);
+    measure_commands(label, count, rate, counted);
     if (count > 0) begin
       if (workload)
         command_streams++;
@@ -1489,17 +1495,87 @@ module dce_lane_tb;
     $display("FIGURE build_width %0d", width);
   endtask
 
-  // Command streams that stress the rate, four seeds of each class
+  // Rate streams, four long and 48 short ones of each class. The short codes and the long near copies
+  // hold implicit distances, the random shapes none.
   string rate_classes[$] = '{"rate_short_codes", "rate_random_shapes", "rate_long_near_copies"};
-  int rate_seeds = 4;
+  bit rate_implicit[$] = '{1, 0, 1};
+  int rate_streams = 52;
 
-  // Run every rate stream and hold each to the command rate
+  // Counted cycles of a stream beyond its commands: five from the first INSERT_COPY token to its
+  // DISTANCE token, and eight around the reload of the first distance's tree, whose reads fall out. The
+  // tail is each class's worst case for the commands that stop near the end of the meta-block, with the
+  // end of the input (rate_tail_end) or without it (rate_tail_open), from scripts/rate_tail.py.
+  localparam int RATE_RUN_START = 5;
+  localparam int RATE_FIRST_DISTANCE = 8;
+  int rate_tail_open[$] = '{117, 30, 0};
+  int rate_tail_end[$] = '{187, 277, 24};
+
+  // Cycles from the commit of a copy to the next commit that the history engine allows
+  function automatic int history_gap(int copy, int distance, bit dictionary);
+    int left;
+    int steps;
+    if (dictionary || distance > 32) begin
+      left = (copy > 32) ? 32 : copy;
+      steps = 0;
+      while (left > 0) begin
+        left -= (left >= 16) ? 16 : (left >= 8) ? 8 : (left > 4) ? 4 : left;
+        steps++;
+      end
+      return steps + 1;
+    end
+    if (copy <= 32)
+      return (copy + 3) / 4 + 1;
+    return 13 + (32 + (copy - 32) % distance + 3) / 4 + 1;
+  endfunction
+
+  // Bound of the counted cycles of a rate stream, from its copies and distances. A command commits six
+  // cycles after the one before, or later if the history gap of the copy before it is longer. Behind a
+  // commit that the history held up (a gap of seven or more two commands back) a command takes eight.
+  // With implicit distances, a command after an implicit one that waited starts only after that commit,
+  // eleven cycles (a gap of four or more two or three commands back). Without them, as in the random
+  // shapes, one commit check in each input beat can find the window short.
+  function automatic longint rate_bound(int class_index, case_vectors data);
+    int gaps[$];
+    int copy;
+    int last;
+    bit ends_input;
+    longint bound;
+    copy = 0;
+    last = 0;
+    foreach (data.tokens[t]) begin
+      if (token_kind(data.tokens[t]) == KIND_INSERT_COPY)
+        copy = int'(data.tokens[t][49:25]);
+      if (token_kind(data.tokens[t]) == KIND_DISTANCE) begin
+        gaps.push_back(history_gap(copy, int'(data.tokens[t][25:0]), data.tokens[t][26]));
+        last = t;
+      end
+    end
+
+    // Find whether the run's meta-block ends the input
+    ends_input = (last + 2 < data.tokens.size()) && (token_kind(data.tokens[last + 1]) == KIND_END_BLOCK) &&
+                 (token_kind(data.tokens[last + 2]) == KIND_END_STREAM);
+    bound = RATE_RUN_START + RATE_FIRST_DISTANCE + (ends_input ? rate_tail_end[class_index] : rate_tail_open[class_index]);
+    for (int j = 1; j < gaps.size(); j++) begin
+      int pipeline;
+      pipeline = 6;
+      if (rate_implicit[class_index] && ((j >= 2 && gaps[j - 2] >= 4) || (j >= 3 && gaps[j - 3] >= 4)))
+        pipeline = 11;
+      else if (!rate_implicit[class_index] && j >= 2 && gaps[j - 2] >= 7)
+        pipeline = 8;
+      bound += (gaps[j - 1] > pipeline) ? gaps[j - 1] : pipeline;
+    end
+    if (!rate_implicit[class_index])
+      bound += 5 * ((data.byte_count + 31) / 32);
+    return bound;
+  endfunction
+
+  // Run every rate stream, hold each to its bound and to the command rate
   task automatic test_rate();
-    string misses;
-    int miss_count;
+    string bound_misses;
+    int limit_misses;
     int stream_count;
-    misses = "";
-    miss_count = 0;
+    bound_misses = "";
+    limit_misses = 0;
     stream_count = 0;
     latency_min = 1;
     latency_max = 3;
@@ -1508,41 +1584,65 @@ module dce_lane_tb;
       real lowest;
       real highest;
       real total;
+      real closest;
+      string closest_name;
       int measured;
+      int over;
       lowest = 1.0e9;
       highest = 0.0;
       total = 0.0;
+      closest = 0.0;
+      closest_name = "none";
       measured = 0;
-      for (int s = 1; s <= rate_seeds; s++) begin
+      over = 0;
+      for (int s = 1; s <= rate_streams; s++) begin
         string name;
         longint count;
+        longint counted;
+        longint bound;
         real rate;
         name = $sformatf("%s_%0d", rate_classes[c], s);
         run_stream(stream_count % 64, name, 20'h10000, 16'hFFFF);
         stream_count++;
-        measure_commands(name, count, rate);
+        measure_commands(name, count, rate, counted);
         if (count == 0) begin
           fail($sformatf("%s has no steady command run to measure", name));
           continue;
         end
+
+        // Hold the stream to its bound
+        bound = rate_bound(c, vectors);
+        progress($sformatf("%s: bound %0d counted cycles, %.3f cycles a symbol, %.1f%% used", name, bound,
+                           real'(bound) / real'(count), 100.0 * real'(counted) / real'(bound)));
+        if (counted > bound)
+          bound_misses = {bound_misses, $sformatf(" %s (%0d, bound %0d)", name, counted, bound)};
+        if (real'(counted) / real'(bound) > closest) begin
+          closest = real'(counted) / real'(bound);
+          closest_name = name;
+        end
         if (rate > 3.0) begin
-          misses = {misses, $sformatf(" %s (%.3f)", name, rate)};
-          miss_count++;
+          over++;
+          limit_misses++;
         end
         lowest = (rate < lowest) ? rate : lowest;
         highest = (rate > highest) ? rate : highest;
         total += rate;
         measured++;
       end
-      if (measured > 0)
-        progress($sformatf("%s: %.3f to %.3f cycles a command symbol, mean %.3f over %0d streams", rate_classes[c],
-                           lowest, highest, total / real'(measured), measured));
+      if (measured > 0) begin
+        progress($sformatf("%s: %.3f to %.3f cycles a command symbol, mean %.3f, %0d of %0d streams above 3.0",
+                           rate_classes[c], lowest, highest, total / real'(measured), over, measured));
+        progress($sformatf("%s: closest to its bound %s at %.1f%%", rate_classes[c], closest_name, 100.0 * closest));
+      end
     end
     print_rate_table();
 
-    // Report every miss at once, so that one run gives all the figures
-    if (miss_count > 0)
-      fail($sformatf("%0d of %0d streams above 3.0 cycles a command symbol:%s", miss_count, stream_count, misses));
+    // Report each kind of miss once, with all the figures of the run. The word after FAIL is the item
+    // that scripts/own_check.sh looks up in signoff/pending.
+    if (bound_misses != "")
+      fail($sformatf("FAIL bound streams above their bound:%s", bound_misses));
+    if (limit_misses > 0)
+      fail($sformatf("FAIL limit %0d of %0d streams above 3.0 cycles a command symbol", limit_misses, stream_count));
   endtask
 
   // Tail word late, far copies, and input starvation
@@ -1896,9 +1996,10 @@ module dce_lane_tb;
         foreach (encoder_cases[i])
           if (i % 4 == 2 * seed - 1) begin
             longint count;
+            longint counted;
             real rate;
             run_stream(i % 64, encoder_cases[i], 20'h10000, 16'hFFFF);
-            measure_commands(encoder_cases[i], count, rate);
+            measure_commands(encoder_cases[i], count, rate, counted);
           end
         print_rate_table();
       end
