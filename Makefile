@@ -75,6 +75,7 @@ signoff-checks:
 	python3 scripts/check_withdrawn.py build || status=1; \
 	python3 scripts/reset_sim/run.py dce_lane || status=1; \
 	python3 scripts/reset_sim/run.py dce_top || status=1; \
+	$(MAKE) check-rate || status=1; \
 	scripts/own_check.sh scan_shift python3 scripts/scan_shift/run.py dce_lane --netlist $(LANE_RESULTS)/6_final.v || status=1; \
 	scripts/own_check.sh scan_shift python3 scripts/scan_shift/run.py dce_top --netlist $(TOP_RESULTS)/6_final.v \
 	  --netlist $(LANE_RESULTS)/6_final.v || status=1; \
@@ -109,10 +110,10 @@ $(LANE_BENCH): $(LANE_BENCH_SOURCES)
 	  --top-module dce_lane_tb -Mdir build/lane_bench -o sim $(CELL_MODELS) $(LANE_BENCH_SOURCES) \
 	  > build/lane_bench.log 2>&1 || (tail -n 20 build/lane_bench.log; exit 1)
 
-# Command rate of the rate streams, outside CI: a stream above 3.0 cycles a command symbol fails
+# Command rate of the rate streams, outside CI: a stream above its class bound fails, and streams above
+# 3.0 cycles a command symbol are the item limit, which signoff/pending lists
 check-rate: $(LANE_BENCH)
-	$(LANE_BENCH) +test=rate +period_ns=1.25 | tee build/check_rate.log
-	grep -qx "BENCH PASS" build/check_rate.log
+	scripts/own_check.sh command_rate scripts/check_rate.sh $(LANE_BENCH)
 
 design-json:
 	python3 scripts/make_design_json.py

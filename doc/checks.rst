@@ -6,10 +6,11 @@ to the project: the SLVT share at each level, the lane's utilization, whether
 every control output is known after reset, whether every scan chain shifts,
 and whether the design meets timing once the lanes and the top are timed
 together. Each has a short script, and a sixth reads the hand-off views
-back. Every script prints its progress as it
-runs, ends with a ``PASS`` or ``FAIL`` line and exits non-zero on failure. A
-missing input, tool or report section, a crash or a time-out is a failure,
-never a pass.
+back. A seventh holds the lane to the command rate on streams of commands
+without literals, which the workload run does not cover. Every script
+prints its progress as it runs, ends with a ``PASS`` or ``FAIL`` line and
+exits non-zero on failure. A missing input, tool or report section, a crash
+or a time-out is a failure, never a pass.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,10 @@ never a pass.
        (GDS top cell and outline, instance count, Liberty pins against the
        LEF, clocks of each SDC, design of each SPEF, the lanes merged in
        the top's GDS)
+   * - ``scripts/check_rate.sh``
+     - The lane bench's rate run (``make check-rate``)
+     - Every rate stream lies within its class bound and at or below 3.0
+       counted cycles a command symbol (Testbenches, Rate run)
 
 SLVT share
 ----------
