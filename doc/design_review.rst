@@ -299,25 +299,40 @@ in the plan (RTL changes after the freeze).
        into units). Run 6's synthesis reports cells by unit.
    * - C2
      - Three encoder streams outside the workload take 3.02 to 3.04 cycles a
-       command symbol against 3 (lane bench).
-     - minor
+       command symbol against 3 (lane bench). Streams of commands without
+       literals take up to 4.9 with short codes, 5.3 with random code shapes
+       and 15.0 with copies of 22 to 69 bytes at distances up to 32 (lane
+       rate run).
+     - major
      - Cycles a command counted by cause in the lane bench, and the lane's
-       own pipeline cost fixed where it causes the excess.
-     - Lane bench, every stream
+       own pipeline cost fixed where it causes the excess. None for the
+       streams without literals in the RTL of the present layouts: the miss
+       is listed with a bound that the lane meets on each class.
+     - Lane bench, every stream. Lane ``+test=rate`` (``make check-rate``),
+       156 streams, each held to its class bound and to 3.0
      - fixed for the three streams (history steps of 16 and 8 bytes:
        3.044, 3.001, 3.019 to 2.947, 2.980, 2.996). The plan's Command rate
        says which stalls are left out. ``quality11_window22_text_markup``
        reads 3.016 and stays a listed miss: each of its commands takes six
-       cycles by the window-fill checks. Open on streams of commands without
-       literals (lane ``+test=rate``, ``make check-rate``, 12 of 12 streams
-       over 3.0): 3.042 to 3.179 with short codes and 3.058 to 3.102 with
-       random code shapes, where a command with an explicit distance takes
-       exactly six cycles for its two symbols and the first distance's map
-       read, the end of the meta-block, the end of the input and window
-       refills after long code words each add cycles; 9.960 to 10.364 with
-       copies of 22 to 69 bytes at distances up to 32, where each commit
-       waits for the history engine (7.35 cycles a symbol). Listed as a
-       miss, no fix yet.
+       cycles by the window-fill checks. Listed miss on streams of commands
+       without literals (``command_rate/limit``): on the RTL of commit
+       dfa0bdb, 141 of the 156 rate streams read above 3.0, short codes
+       2.373 to 4.864, random code shapes 3.058 to 5.256, long near copies
+       4.207 to 14.987, and every stream lies within its bound, at most
+       95.5%, 94.3% and 100.0% of it. The bound, in counted cycles: short
+       codes 3.0 a symbol plus 197 a stream; random code shapes 3.0 a
+       symbol plus 3 for each copy of 21 bytes at a distance of 32 or less
+       (at most 4.0), 287 a stream and 5 for every 32 bytes of input; long
+       near copies ``max(11, h)`` for each command but the last, where
+       ``h`` is the history engine's gap after the copy (at most 30, 15.0 a
+       symbol), plus 37 a stream. Causes: an explicit distance takes six
+       cycles for its two symbols with none to spare; the history engine
+       holds each commit after a near copy of 21 bytes or more; commands near
+       the end of the meta-block (83 and 14 bytes) and of the input (87, 67
+       and 63 bits) stop, five cycles for the next explicit command; a
+       refill at a beat boundary stops at most one command a beat; the
+       first distance counts 8 cycles besides its tree's reload, which is a
+       rebuild and is left out (Testbenches, Rate run).
    * - C3
      - No bench run reopens a stream ID (S4), drives every model
        counterexample (M1 to M14), or delays context-memory responses by up

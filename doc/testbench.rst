@@ -792,9 +792,9 @@ In reset, no lane output may be high from the second cycle on.
        ``signoff/dce_lane.toml``, so the coverage and mutant checks run it
        and the bench check does not.
    * - ``+test=rate``
-     - The twelve rate streams of the test cases, each held to 3.0 cycles a
-       command symbol (see `Rate run`_). It is in no run list of the
-       sign-off tool, and ``make check-rate`` runs it.
+     - The 156 rate streams of the test cases, each held to the bound of its
+       class and to 3.0 cycles a command symbol (see `Rate run`_). It is in
+       no run list of the sign-off tool, and ``make check-rate`` runs it.
    * - ``+test=faults``
      - Invalid and cut streams, each under the region check of the context
        memory model. ``map_run_past_literal_map`` ends its literal context
@@ -872,10 +872,13 @@ the stalls that the command rate excludes, and finds them from the ports:
        empties the log, so a table built during a header from the lengths
        in ``u_length`` adds no stall.
 
-A read answers with the count of two cycles before, which the bench allows
-for. A build counted while the bench reads ``INPUT_WAIT`` is placed in the
-first cycle after the last read of ``BUILD_COUNT``, which makes the rebuild
-stall shorter, never longer. The bench was compared with the lane's own
+The bench reads ``INPUT_WAIT`` in every cycle in which a beat buffer is free
+and more input can come, and ``BUILD_COUNT`` in the others. Once the last
+beat has gone with ``lin_last`` the lane cannot wait for input, so a rebuild
+after that is still seen. A read answers with the count of two cycles
+before, which the bench allows for. A build counted while the bench reads
+``INPUT_WAIT`` is placed in the first cycle after the last read of
+``BUILD_COUNT``, which makes the rebuild stall shorter, never longer. The bench was compared with the lane's own
 states in a copy under ``build/`` that reads them. It gave the same class in
 every cycle of the runs but three cycles of each rebuild (the tree cache
 state before the first read and after the count) and the first cycle of
@@ -986,24 +989,164 @@ Rate run
 
 The rate run holds the lane to the command rate of the design plan (Main
 sizes and margins, Command rate) on the rate streams (Reference model and
-test cases, Rate streams). Their commands carry no literals, so each stream
-gives one command run of 599 counted symbols. The run measures as the vectors
-run does (`Lane throughput figures`_), with ``ltok_ready`` held high, a full
-beat sent whenever a buffer is free, every grant at once and read answers
-after 1 to 3 cycles. Table rebuilds fall out, and distance map reads, history
-steps and window refills are counted. The run prints each stream's rate, the
-lowest, highest and mean rate of each class and the command runs by cause.
-It then fails with one error that names every stream above 3.0 cycles a
-command symbol, so that a single run gives all the figures.
+test cases, Rate streams), 52 of each class. Their commands carry no
+literals, so each stream gives one command run. The run measures as the
+vectors run does (`Lane throughput figures`_), with ``ltok_ready`` held
+high, a full beat sent whenever a buffer is free, every grant at once and
+read answers after 1 to 3 cycles. Table rebuilds fall out, and history steps
+and window refills are counted.
 
-The present lane misses the rate on every rate stream, so the run is kept out
-of the sign-off tool's run lists. You can run it with ``make check-rate``,
-which builds the lane bench under ``build/lane_bench`` (about five minutes
-at ``-j 3``) with the model of the clock-gate cell from the platform's cell
-Verilog, writes the run to ``build/check_rate.log`` and fails unless the run
-ends with ``BENCH PASS``. The run simulates 70 us in under a second.
+Each stream is held to the bound of its class (`Rate bound`_) and to 3.0
+counted cycles a command symbol. The run prints each stream's rate and
+bound, the lowest, highest and mean rate of each class, the stream closest to
+its bound and the command runs by cause. It ends with at most two errors:
+``FAIL bound`` names every stream above its bound, and ``FAIL limit`` counts
+the streams above 3.0.
 
-On the RTL of commit 31f2063 the run printed:
+You can run it with ``make check-rate``. It builds the lane bench under
+``build/lane_bench`` (about 15 minutes at ``-j 3``) with the model of the
+clock-gate cell from the platform's cell Verilog, and runs
+``scripts/check_rate.sh`` through ``scripts/own_check.sh``, with the run in
+``build/check_rate.log``. The item ``limit`` is the listed miss
+``command_rate/limit`` in ``signoff/pending``, so the check ends OPEN while
+that is its only failure. The item ``bound``, any other error of the bench
+and a run that does not end fail it. ``make signoff`` runs the check too.
+The run simulates 392 us in under 3 seconds.
+
+Rate bound
+^^^^^^^^^^
+
+The bound adds up the cycles that the lane can take from one ``DISTANCE``
+token to the next, and what a stream can take once. It follows from the
+command sequencer, the history engine and the distance unit (Lane
+micro-architecture, Commands, and History and tail word), and it holds for
+streams with one block type in each category, one distance tree,
+``NPOSTFIX`` and ``NDIRECT`` 0, and full beats.
+
+* Steady commands. A command with an explicit distance and no insert
+  commits six cycles after the one before, because its distance starts in
+  S3 of its insert-and-copy symbol and the next insert-and-copy symbol starts
+  in S3 of the distance. A command with an implicit distance starts the next
+  command in its own S3 and commits three cycles after the one before. Six
+  cycles a command is 3.0 a symbol with no cycle to spare, so only implicit
+  distances bring a stream below 3.0.
+* History. A distance also commits no sooner than the history engine allows
+  after the copy before it. The gap ``h`` from that copy's commit is given
+  in the table below.
+* Held-up commands. A command whose S3 finds the commit before it still
+  waiting goes through ``S_IC_LENGTHS`` and ``S_DISTANCE``. It commits eight
+  cycles after that commit with an explicit distance and five with an
+  implicit one, and the command after an implicit one then starts only after
+  its commit, which puts an explicit distance eleven cycles after it.
+* End of the meta-block and of the input. A command stops, so that the next
+  one starts only five cycles after its commit, when its copy leaves fewer
+  than 14 bytes in the meta-block or its distance word leaves fewer than 87
+  bits in the input (explicit distance), or when fewer than 83 bytes are left
+  from its copy or fewer than 67 bits after its word (implicit distance). A
+  stop costs the next command five cycles if its distance is explicit and
+  two if implicit. An explicit command whose insert-and-copy word leaves
+  fewer than 63 bits also takes the held-up path, two cycles more. The
+  checks use fixed bounds so that the late symbol stays off the start logic
+  (Lane micro-architecture, Decisions).
+* Refill. The window takes at most four bytes a cycle, all from one beat, so
+  in the last cycle of a beat it can take fewer than it has room for. When
+  that cycle falls just before S3 of a distance whose word is 11 bits or
+  longer, the window holds fewer than 87 bits there and the command stops.
+  This happens at most once in each 32-byte beat, and never with two-bit
+  words.
+* First distance. A meta-block starts with no distance map row and no
+  distance tree, so its first explicit distance goes through
+  ``S_IC_LENGTHS``, ``S_DISTANCE`` and ``S_DMAP_LOAD`` (one distance tree
+  needs no map word) and reloads its tree. The reload, from the request of
+  the tree's first word to the count in ``BUILD_COUNT``, is a rebuild and is
+  left out. Eight cycles are counted: four in the sequencer, the tree
+  cache's cycle before its first read, two after the count, and the
+  distance's own S0, which no longer overlaps S3 of its insert-and-copy
+  symbol. A copy of the bench under ``build/`` that reads the decoder state
+  found these 8 cycles at the first distance of 154 of the 156 streams. In
+  the other two an implicit distance whose commit waits comes first, and
+  the cycles could not be told apart.
+* Start of the run. The run is timed from its first ``INSERT_COPY`` token,
+  five cycles before its ``DISTANCE`` token.
+
+.. list-table:: History gap ``h`` of a copy of ``L`` bytes at distance ``d``
+   :header-rows: 1
+
+   * - Copy
+     - ``h`` (cycles)
+   * - ``d`` at most 32, ``L`` at most 32
+     - ``ceil(L / 4) + 1``, 2 to 9
+   * - ``d`` at most 32, ``L`` above 32
+     - ``14 + ceil((32 + (L - 32) mod d) / 4)``, 22 to 30: 13 cycles of
+       phase division, then 32 to 63 bytes four at a time
+   * - ``d`` above 32, or a dictionary word
+     - one more than the steps of 16, 8 and at most 4 bytes over
+       ``min(L, 32)`` bytes, 2 to 5
+
+The bound of a stream of ``N`` commands with gaps ``h(1)`` to ``h(N)`` is
+
+   ``5 + 8 + T + sum over j = 2 to N of max(p(j), h(j - 1))``
+
+plus 5 cycles for every 32 bytes of input for the random code shapes.
+``p(j)`` is 6, or 8 when ``h(j - 2)`` is 7 or more in a stream without
+implicit distances, or 11 when ``h(j - 2)`` or ``h(j - 3)`` is 4 or more in
+a stream with them. ``T`` is the worst tail of the class.
+``scripts/rate_tail.py`` finds it by a search over the last commands of
+every shape that the class allows (words, extra bits, copies and kinds of
+distance) against the stops above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``T``, meta-block ends the input
+     - ``T``, input goes on
+   * - Short codes
+     - 187
+     - 117
+   * - Random code shapes
+     - 277
+     - 30
+   * - Long near copies
+     - 24
+     - 0
+
+In the long near copies every ``h`` is 7 or more, so ``p`` is 11 from the
+third command on and covers every stop, a refill among them, and ``T`` holds
+only the explicit commands in the last 63 bits. The short codes meet no
+refill stop. For each class the bound comes to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Per symbol
+     - Per stream
+   * - Short codes: copies of 2 to 5 bytes, two-bit words, ``h`` at most 3
+     - 3.0
+     - 197 cycles (127 when the input goes on)
+   * - Random code shapes: copies of 2 to 21 bytes, words of 1 to 15 bits,
+       distances up to 3,000, none implicit
+     - 3.0, plus 3 cycles for each copy of 21 bytes at a distance of 32 or
+       less, at most 4.0
+     - 287 cycles (40 when the input goes on), plus 5 for every 32 bytes of
+       input
+   * - Long near copies: copies of 22 to 69 bytes at distances up to 32
+     - ``max(11, h)`` cycles for each command but the last, at most 30 (15.0
+       a symbol, copies of 63 bytes from 32 back)
+     - 37 cycles (13 when the input goes on)
+
+Over every stream of a class, and with the input ending after the run, the
+bound is at most 3.0 cycles a symbol plus 197 cycles a stream for the short
+codes, 4.0 a symbol plus 286 cycles and 5 for every 32 bytes of input for
+the random code shapes, and 15.0 a symbol plus 22 cycles for the long near
+copies.
+
+Results
+^^^^^^^
+
+On the RTL of commit dfa0bdb the run printed, for the four long streams of
+each class:
 
 .. code-block:: text
 
@@ -1012,141 +1155,70 @@ On the RTL of commit 31f2063 the run printed:
      rate_short_codes_2                   599       3.042   0.000   0.000   0.048   0.000   3.090
      rate_short_codes_3                   599       3.179   0.000   0.000   0.050   0.000   3.229
      rate_short_codes_4                   599       3.042   0.000   0.000   0.050   0.000   3.092
-     rate_random_shapes_1                 599       3.102   0.000   0.000   0.199   0.000   3.301
-     rate_random_shapes_2                 599       3.058   0.000   0.000   0.205   0.000   3.264
+     rate_random_shapes_1                 599       3.102   0.000   0.000   0.197   0.000   3.299
+     rate_random_shapes_2                 599       3.058   0.000   0.000   0.204   0.000   3.262
      rate_random_shapes_3                 599       3.087   0.000   0.000   0.207   0.000   3.294
-     rate_random_shapes_4                 599       3.080   0.000   0.000   0.199   0.000   3.279
-     rate_long_near_copies_1              599       9.960   0.000   0.000   0.093   0.000  10.053
-     rate_long_near_copies_2              599      10.347   0.000   0.000   0.097   0.000  10.444
+     rate_random_shapes_4                 599       3.080   0.000   0.000   0.197   0.000   3.277
+     rate_long_near_copies_1              599       9.960   0.000   0.000   0.092   0.000  10.052
+     rate_long_near_copies_2              599      10.347   0.000   0.000   0.095   0.000  10.442
      rate_long_near_copies_3              599      10.189   0.000   0.000   0.093   0.000  10.282
-     rate_long_near_copies_4              599      10.364   0.000   0.000   0.090   0.000  10.454
-   ERROR [69529000] rate: 12 of 12 streams above 3.0 cycles a command symbol: ...
+     rate_long_near_copies_4              599      10.364   0.000   0.000   0.092   0.000  10.456
+   ERROR [391937000] rate: FAIL limit 141 of 156 streams above 3.0 cycles a command symbol
    BENCH FAIL (1 errors)
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Lowest
-     - Highest
-     - Mean
-   * - ``rate_short_codes``
-     - 3.042
-     - 3.179
-     - 3.105
-   * - ``rate_random_shapes``
-     - 3.058
-     - 3.102
-     - 3.082
-   * - ``rate_long_near_copies``
-     - 9.960
-     - 10.364
-     - 10.215
+     - Streams 1 to 4
+     - Streams 5 to 52
+     - Above 3.0
+     - Bound a symbol
+     - Closest to the bound
+   * - Short codes
+     - 3.042 to 3.179
+     - 2.373 to 4.864
+     - 37 of 52
+     - 3.212 to 5.432
+     - 95.5% (stream 3)
+   * - Random code shapes
+     - 3.058 to 3.102
+     - 3.079 to 5.256
+     - 52 of 52
+     - 3.484 to 6.906
+     - 94.3% (stream 15)
+   * - Long near copies
+     - 9.960 to 10.364
+     - 4.207 to 14.987
+     - 52 of 52
+     - 5.529 to 15.338
+     - 100.0% (streams 9, 17, 25, 33, 41, 49)
 
-A command with an explicit distance and no insert takes six cycles for its
-two symbols in a steady run (Lane micro-architecture, Commands), which is the
-rate with no cycle to spare. Any extra cycle in such a run puts the stream
-above 3.0, unless commands with an implicit distance, which take three cycles
-for two symbols, make up for it. The first two classes have no implicit
-distance.
+The worst shapes come close to the bound. The short codes with 24 explicit
+commands at the end of the input read up to 4.864 (stream 5, 81 symbols,
+89.5% of its bound) and those with implicit and then explicit commands at the
+end up to 91.1%. The random code shapes that end with 46 one-bit commands
+read 89.5 to 94.3% of their bound. Copies of 63 bytes from 32 back read 14.969
+to 14.987, each command exactly its gap of 30 cycles, and the streams among
+them that do not end the input meet the bound exactly. The same run with
+seeds 2 to 6 gave the same rates and the same closest streams.
 
-The causes were counted in a copy of the bench under ``build/`` that reads
-the decoder state, the start conditions of the command sequencer, the window
-fill, the input buffer's end flag and the history engine's busy flag. Each
-command was timed from S3 of its insert-and-copy symbol to S3 of the next,
-and its cycles over six were put under the first cause of the table that it
-met. The table gives the counted cycles over 3.0, in cycles a symbol over the
-four streams of each class.
+Before the bench read ``BUILD_COUNT`` after the last beat, the 12 short
+streams whose input was all sent before their first distance counted the
+reload of their distance tree (29 to 34 cycles) as pipeline cycles.
+``rate_long_near_copies_5`` and ``_37`` then read 1,007 and 1,247 counted
+cycles against bounds of 997 and 1,237, and ``rate_short_codes_5`` read
+5.247 where it now reads 4.864. The bound check was also seen to fail in a
+copy of the bench under ``build/`` with no cycles allowed for the first
+distance: the run named the six streams of 63-byte copies that do not end
+the input, each 8 cycles over its bound, and ``scripts/own_check.sh`` failed
+on the item ``bound`` while it held ``limit`` as OPEN.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Short codes
-     - Random shapes
-     - Long near copies
-   * - First distance
-     - 0.013
-     - 0.013
-     - 0.013
-   * - History
-     - 0
-     - 0.028
-     - 7.346
-   * - End of input
-     - 0.074
-     - 0.015
-     - 0.006
-   * - Window refill
-     - 0
-     - 0.015
-     - 0
-   * - End of meta-block
-     - 0.013
-     - 0.006
-     - 0
-   * - Implicit distances
-     - 0
-     - 0
-     - -0.172
-   * - Ends of the run
-     - 0.005
-     - 0.005
-     - 0.021
-   * - Total
-     - 0.105
-     - 0.082
-     - 7.215
-
-* First distance. The first distance of the meta-block reads its row of the
-  distance context map from the region and reloads its tree. The rebuild
-  falls out of the rate, but the map read and the three counted cycles of the
-  reload add 8 cycles to every stream.
-* History. The commit of a distance waits for the history engine, which
-  moves a near copy of up to 32 bytes four bytes a cycle and spends 13
-  cycles of phase division and 8 to 16 cycles of copy on a longer one
-  (Lane micro-architecture, History and tail word). The next insert-and-copy
-  symbol then finds its distance uncommitted in S3 and goes through
-  ``S_IC_LENGTHS``, ``S_DISTANCE`` and ``S_DIST_1`` to ``S_DIST_3``. Six
-  cycles hide a near copy of up to 20 bytes, so in the random shapes the
-  near copies of 21 bytes cost 9 cycles, in 5 or 6 commands a stream. In the
-  long near copies two commands in three wait. Over the four streams, 531 of
-  the 797 commands with an explicit distance took 9 to 34 cycles (most of
-  them 22 to 26) and 262 of the 399 with an implicit distance took 13 to 55
-  cycles (most of them 27 to 50).
-* End of input. The start of the next command in S3 of a distance needs 87
-  bits in the window, and the start of a distance in S3 of its
-  insert-and-copy symbol needs 63, even once the input has ended. In the last
-  87 bits of a stream each command therefore takes 11 cycles, and 13 once
-  fewer than 63 bits are left. This is 13 and 15 commands of
-  ``rate_short_codes_1`` and ``_3`` (83 and 95 cycles), and every one of them
-  came after the last beat had been emptied into the window. It applies to
-  the odd streams only, whose command run ends the stream.
-* Window refill. With code words of up to 15 bits and up to 11 extra bits a
-  command reads up to about 45 bits. The window takes at most four bytes a
-  cycle, so in S3 of the next distance it sometimes holds fewer than 87 bits
-  while input remains. Seven commands of the random shapes took 11 cycles
-  for this, and no command of the short codes.
-* End of meta-block. The next command starts in S3 of a distance only with
-  at least the copy length and 14 bytes left in the meta-block. The last
-  three commands of a meta-block of short copies take 11 cycles. In the odd
-  streams the end of input covers the same commands.
-
-The ends of the run are what the timed spans leave out there, from S3 of the
-first insert-and-copy symbol to its token and from S3 of the last one to the
-last ``DISTANCE`` token.
-
-A copy of the run under ``build/`` with beats of 1 to 32 bytes read the same
-figures for the short codes and 3.063 to 3.110 for the random shapes, with up
-to 4 commands a stream slowed by the window refill. With an uncompressed
-meta-block after the command run in every stream, the short codes read 3.042
-to 3.050, from the first distance and the end of the meta-block alone.
-
-The run was seen to pass in a copy of the bench under ``build/`` with its
-limit raised to 11.0, and ``make check-rate`` was seen to fail on the present
-RTL. It does not cover block switches in a command run, more than one
-distance tree, ``NPOSTFIX`` or ``NDIRECT`` above 0, nor the top bench, where
-the merge can add a cycle at either end of a run.
+The run does not cover block switches in a command run, more than one
+distance tree (whose map words the first distance of each type reads from
+the region), ``NPOSTFIX`` or ``NDIRECT`` above 0, beats of fewer than 32
+bytes, ``ltok_ready`` low, nor the top bench, where the merge can add a cycle
+at either end of a run.
 
 Readings of the specification
 -----------------------------

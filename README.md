@@ -126,7 +126,7 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Literal rate | 4 cycles a literal | 4.000 | top and lane benches, workload streams |
-| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.818 with every cycle counted (top bench of commit 990a24b, run `so_weak`); missed on all 12 rate streams of commands without literals, 3.042 to 3.179 with short codes, 3.058 to 3.102 with random code shapes, 9.960 to 10.364 with copies of 22 to 69 bytes at distances up to 32 | same; `make check-rate` |
+| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.818 with every cycle counted (top bench of commit 990a24b, run `so_weak`); missed on streams of commands without literals, 141 of the 156 rate streams above 3.0: up to 4.864 with short codes, 5.256 with random code shapes and 14.987 with copies of 22 to 69 bytes at distances up to 32. Every stream lies within the lane's bound for its class: 3.0 a symbol plus 197 cycles a stream with short codes, 4.0 a symbol plus 286 cycles a stream and 5 for every 32 bytes of input with random code shapes, 15.0 a symbol plus 22 cycles a stream with the long near copies (design review C2); listed in `signoff/pending` | same; `make check-rate` |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
@@ -154,7 +154,7 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (about an hour and a half from a clean checkout, most of it in the top's bench, coverage and mutant checks, which run beside the lane's): the function checks of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks, `signoff --early` on both levels, and the withdrawn-shape check |
-| `make signoff` | Both levels from a clean checkout to GDS, each with its routed-layout ECO (`make lane-signed`, `make top-signed`), and their hand-off views, then `signoff` on each level and the project's own checks (flat timing at both corners and modes, lane utilization, SLVT share, withdrawn shape, reset simulation, scan shift). The lane alone took 2.4 hours on eight threads |
+| `make signoff` | Both levels from a clean checkout to GDS, each with its routed-layout ECO (`make lane-signed`, `make top-signed`), and their hand-off views, then `signoff` on each level and the project's own checks (flat timing at both corners and modes, lane utilization, SLVT share, withdrawn shape, reset simulation, command rate, scan shift). The lane alone took 2.4 hours on eight threads |
 | `make handoff` | The hand-off views of both levels (GDS, netlists, SDC by mode, SPEF, LEF and Liberty by corner) from the layouts and sign-off runs of `make signoff`, with a manifest, read back by `scripts/check_handoff.py` |
 | `make lane-place`, `make lane-abstract` | The lane through detailed placement, and its LEF and Liberty abstract |
 | `make lane-place-timing` | The placed lane's timing after the flow's placement-stage repair, a side step that does not feed the chain |
@@ -165,7 +165,7 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | `make lane-clock-groups`, `make top-spine-report` | Clock arrival by tree group on the lane's global route; the top's routing demand against free tracks across the spine |
 | `make model` | The two Murphi models of the stream protocol and the stream table |
 | `make vectors`, `make check-model` | Regenerate the test streams and check the reference model |
-| `make check-rate` | The lane bench's rate run on the rate streams, outside CI; it fails while any stream is above 3.0 cycles a command symbol |
+| `make check-rate` | The lane bench's rate run on the rate streams, outside CI. A stream above the bound of its class fails it, and the streams above 3.0 cycles a command symbol are the listed miss `command_rate/limit`, which leaves it OPEN |
 
 ## Documents
 
