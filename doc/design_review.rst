@@ -314,25 +314,26 @@ in the plan (RTL changes after the freeze).
        3.044, 3.001, 3.019 to 2.947, 2.980, 2.996). The plan's Command rate
        says which stalls are left out. ``quality11_window22_text_markup``
        reads 3.016 and stays a listed miss: each of its commands takes six
-       cycles by the window-fill checks. Listed miss on streams of commands
-       without literals (``command_rate/limit``): on the RTL of commit
-       dfa0bdb, 141 of the 156 rate streams read above 3.0, short codes
-       2.373 to 4.864, random code shapes 3.058 to 5.256, long near copies
-       4.207 to 14.987, and every stream lies within its bound, at most
-       95.5%, 94.3% and 100.0% of it. The bound, in counted cycles: short
-       codes 3.0 a symbol plus 197 a stream; random code shapes 3.0 a
-       symbol plus 3 for each copy of 21 bytes at a distance of 32 or less
-       (at most 4.0), 287 a stream and 5 for every 32 bytes of input; long
-       near copies ``max(11, h)`` for each command but the last, where
-       ``h`` is the history engine's gap after the copy (at most 30, 15.0 a
-       symbol), plus 37 a stream. Causes: an explicit distance takes six
-       cycles for its two symbols with none to spare; the history engine
-       holds each commit after a near copy of 21 bytes or more; commands near
-       the end of the meta-block (83 and 14 bytes) and of the input (87, 67
-       and 63 bits) stop, five cycles for the next explicit command; a
-       refill at a beat boundary stops at most one command a beat; the
-       first distance counts 8 cycles besides its tree's reload, which is a
-       rebuild and is left out (Testbenches, Rate run).
+       cycles by the window-fill checks. Streams of commands without
+       literals are a listed miss (``command_rate/limit``). On the RTL of
+       commit dfa0bdb, 141 of the 156 rate streams read above 3.0, short
+       codes 2.373 to 4.864, random code shapes 3.058 to 5.256 and long near
+       copies 4.207 to 14.987, and every stream lies within its bound, at
+       most 95.5%, 94.3% and 100.0% of it. In counted cycles the bound is
+       3.0 a symbol plus 197 a stream for the short codes. For the random
+       code shapes it is 3.0 a symbol plus 3 for each copy of 21 bytes at a
+       distance of 32 or less (at most 4.0), 287 a stream and 5 for every 32
+       bytes of input. For the long near copies it is ``max(11, h)`` for
+       each command but the last, where ``h`` is the history engine's gap
+       after the copy (at most 30, or 15.0 a symbol), plus 37 a stream. An
+       explicit distance takes six cycles for its two symbols with none to
+       spare, and the history engine holds each commit after a near copy of
+       21 bytes or more. Commands near the end of the meta-block (83 and 14
+       bytes) and of the input (87, 67 and 63 bits) stop, which costs the
+       next explicit command five cycles, and a refill at a beat boundary
+       stops at most one command a beat. The first distance counts 8 cycles
+       besides its tree's reload, which is a rebuild and is left out
+       (Testbenches, Rate run).
    * - C3
      - No bench run reopens a stream ID (S4), drives every model
        counterexample (M1 to M14), or delays context-memory responses by up

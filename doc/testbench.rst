@@ -999,7 +999,7 @@ and window refills are counted.
 Each stream is held to the bound of its class (`Rate bound`_) and to 3.0
 counted cycles a command symbol. The run prints each stream's rate and
 bound, the lowest, highest and mean rate of each class, the stream closest to
-its bound and the command runs by cause. It ends with at most two errors:
+its bound and the command runs by cause. It ends with at most two errors.
 ``FAIL bound`` names every stream above its bound, and ``FAIL limit`` counts
 the streams above 3.0.
 
@@ -1077,8 +1077,8 @@ streams with one block type in each category, one distance tree,
    * - ``d`` at most 32, ``L`` at most 32
      - ``ceil(L / 4) + 1``, 2 to 9
    * - ``d`` at most 32, ``L`` above 32
-     - ``14 + ceil((32 + (L - 32) mod d) / 4)``, 22 to 30: 13 cycles of
-       phase division, then 32 to 63 bytes four at a time
+     - ``14 + ceil((32 + (L - 32) mod d) / 4)``, 22 to 30 (13 cycles of
+       phase division, then 32 to 63 bytes four at a time)
    * - ``d`` above 32, or a dictionary word
      - one more than the steps of 16, 8 and at most 4 bytes over
        ``min(L, 32)`` bytes, 2 to 5
@@ -1122,16 +1122,16 @@ refill stop. For each class the bound comes to:
    * - Class
      - Per symbol
      - Per stream
-   * - Short codes: copies of 2 to 5 bytes, two-bit words, ``h`` at most 3
+   * - Short codes (copies of 2 to 5 bytes, two-bit words, ``h`` at most 3)
      - 3.0
      - 197 cycles (127 when the input goes on)
-   * - Random code shapes: copies of 2 to 21 bytes, words of 1 to 15 bits,
-       distances up to 3,000, none implicit
+   * - Random code shapes (copies of 2 to 21 bytes, words of 1 to 15 bits,
+       distances up to 3,000, none implicit)
      - 3.0, plus 3 cycles for each copy of 21 bytes at a distance of 32 or
        less, at most 4.0
      - 287 cycles (40 when the input goes on), plus 5 for every 32 bytes of
        input
-   * - Long near copies: copies of 22 to 69 bytes at distances up to 32
+   * - Long near copies (copies of 22 to 69 bytes at distances up to 32)
      - ``max(11, h)`` cycles for each command but the last, at most 30 (15.0
        a symbol, copies of 63 bytes from 32 back)
      - 37 cycles (13 when the input goes on)

@@ -126,7 +126,7 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Literal rate | 4 cycles a literal | 4.000 | top and lane benches, workload streams |
-| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.818 with every cycle counted (top bench of commit 990a24b, run `so_weak`); missed on streams of commands without literals, 141 of the 156 rate streams above 3.0: up to 4.864 with short codes, 5.256 with random code shapes and 14.987 with copies of 22 to 69 bytes at distances up to 32. Every stream lies within the lane's bound for its class: 3.0 a symbol plus 197 cycles a stream with short codes, 4.0 a symbol plus 286 cycles a stream and 5 for every 32 bytes of input with random code shapes, 15.0 a symbol plus 22 cycles a stream with the long near copies (design review C2); listed in `signoff/pending` | same; `make check-rate` |
+| Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.818 with every cycle counted (top bench of commit 990a24b, run `so_weak`); missed on streams of commands without literals, 141 of the 156 rate streams above 3.0: up to 4.864 with short codes, 5.256 with random code shapes and 14.987 with copies of 22 to 69 bytes at distances up to 32. Every stream lies within the lane's bound for its class: 3.0 a symbol plus 197 cycles a stream with short codes, 4.0 a symbol plus 286 cycles a stream and 5 for every 32 bytes of input with random code shapes, 15.0 a symbol plus 22 cycles a stream with the long near copies (design review, C2). The miss is listed in `signoff/pending` | same; `make check-rate` |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
 | Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
