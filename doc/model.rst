@@ -144,8 +144,14 @@ Non-zero padding bits after the last meta-block are a fault, and a stream
 whose input ends (``in_last``) before its last meta-block ends with
 ``ERROR``. The model finds neither fault. It stops at the last meta-block
 without reading the padding, and it ends a short stream with no token. No
-case contains them. The outcome of bytes after the last meta-block is free
-(interface specification, Compressed input), and the model ignores them.
+case has non-zero final padding. The cut cases (``long_copy_cut_*``) are
+short streams: they hold only the bytes before the cut, and their tokens are
+those that the model completes from these bytes, with no ``EVENT`` token.
+A bench that sends such a case with ``in_last`` on its last byte must
+receive exactly these tokens and then ``ERROR``. The model emits an insert
+run only once it is complete, so no cut case ends inside one. The outcome of
+bytes after the last meta-block is free (interface specification, Compressed
+input), and the model ignores them.
 
 The ``REGION`` event depends on the region size in the context memory and
 is not modelled.
@@ -312,6 +318,27 @@ Hand-built streams
        under a one-length code-length code. Those lengths, the five literals
        and the command take no bits, so the stream ends on the last
        code-length code length, with no padding.
+   * - ``long_copy_insert_fault_1`` to ``_5``
+     - 64 bytes of text, then a last meta-block of copies without inserts
+       that ends with command A, a copy of 119 bytes at distance 9,
+       command B, a copy of 6 bytes at the explicit distance 5, and command
+       C, whose insert of 32 bytes is longer than the 19 bytes left. The
+       tokens end with B's ``DISTANCE`` token and ``ERROR``. Cases 2 and 3
+       change A to 40 bytes at distance 9 and 250 bytes at distance 2. Case
+       4 has A copy 69 bytes at distance 31 and B 12 bytes at distance 7,
+       with 14 bytes left and an insert of 40. Case 5 inserts 22 bytes.
+   * - ``long_copy_copy_fault``
+     - As ``long_copy_insert_fault_1``, but B copies 30 bytes where 19 are
+       left. The tokens end with B's ``INSERT_COPY`` token and ``ERROR``.
+   * - ``long_copy_cut_command``, ``long_copy_cut_insert_bits``,
+       ``long_copy_cut_switch``, ``long_copy_cut_distance_bits``
+     - The stream of ``long_copy_insert_fault_1``, with as many copies
+       before A as it takes (6 to 59) to put a byte boundary inside the
+       field, cut at that boundary. The fields are C's insert-and-copy code,
+       C's insert extra bits, a command block switch before C (C then has
+       a command block type of its own) and B's distance extra bits. The
+       first three end with B's ``DISTANCE`` token, the last with B's
+       ``INSERT_COPY`` token.
 
 Workload streams
 ~~~~~~~~~~~~~~~~
@@ -371,26 +398,33 @@ Results
    * - Run
      - Result
    * - ``generate.py``
-     - 75 cases, 301 files, 4.9 MB. Identical output with four different
+     - 92 cases, 369 files, 5.1 MB. Identical output with four different
        ``PYTHONHASHSEED`` values.
    * - ``check_model.py``
-     - 75 passed, 0 failed. The 1,974 dictionary words of the cases were
+     - 92 passed, 0 failed. The 1,977 dictionary words of the cases were
        taken from the reference decoder's output, and every other byte was
        decoded by the model.
    * - ``check_model.py`` without ``brotli`` installed
      - ``FAIL: the brotli package is not installed``, exit code 1.
    * - ``check_model.py --corrupt``
-     - 3 passed, 72 failed, as intended. The three that pass have the
-       flipped bit where the lane does not read (inside the firmware
-       meta-block of ``firmware_65_types`` and inside the metadata of
-       ``uncompressed_metadata`` and ``metadata_then_uncompressed``).
+     - 9 passed, 83 failed, as intended. The nine that pass have the
+       flipped bit where it changes no token: inside the firmware
+       meta-blocks of ``firmware_65_types`` and ``firmware_first_block``,
+       inside the metadata of ``uncompressed_metadata`` and
+       ``metadata_then_uncompressed``, after the fault of
+       ``map_run_past_literal_map``, ``map_run_past_distance_map`` and
+       ``length_run_past_tree``, in the extra bits of the run of
+       ``map_run_wide``, which stays past the map, and in a context mode
+       of a meta-block of ``implicit_block_ends`` that has one literal
+       tree.
 
 No bench has run these vectors yet. The following were not checked:
 
 * The fault positions of invalid streams other than ``invalid_code_lengths``,
   which has no case each.
-* Streams with nonzero final padding or a short input, whose faults the
-  model does not find.
+* Streams with nonzero final padding, whose fault the model does not find.
+  For the cut cases the model gives the tokens before the cut, and the
+  ``ERROR`` after them rests on the interface specification alone.
 * The model shares its reading of RFC 7932 with the writer. A shared mistake
   would still be caught for every valid case by ``brotli.decompress()``,
   but not for the invalid case, whose fault the model and the reference

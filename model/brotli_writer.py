@@ -367,6 +367,7 @@ class Stream:
         self.window = (1 << window_bits) - 16
         self.placeholder_words = placeholder_words
         self.meta_block_starts = []
+        self.fields = []
         self.write_window_bits(window_bits)
 
     def write_window_bits(self, bits):
@@ -427,10 +428,11 @@ class Stream:
             self.writer.write(byte, 8)
         self.output += data
 
-    def compressed(self, block, last=False):
+    def compressed(self, block, last=False, declared_length=None):
+        # A declared length below the commands' output gives an invalid meta-block
         plan = self.plan(block)
         self.begin(last)
-        self.write_length(plan["length"])
+        self.write_length(plan["length"] if declared_length is None else declared_length)
         if not last:
             self.writer.write(0, 1)
         self.write_header(block, plan)
@@ -674,24 +676,31 @@ class Stream:
         writer.write(1 if block.map_mtf else 0, 1)
 
     def write_data(self, plan):
+        # Note where each symbol starts, where its code word ends and where its extra bits end
         writer = self.writer
         categories = plan["categories"]
         for event in plan["events"]:
             kind = event[0]
+            start = writer.position()
             if kind == "switch":
                 state = categories[event[1]]
                 symbol, count = event[2]
                 write_symbol(writer, state.type_table, symbol)
+                code_end = writer.position()
                 self.write_block_count(state, count)
             elif kind == "command":
                 write_symbol(writer, self.command_tables[event[1]], event[2])
+                code_end = writer.position()
                 writer.write(*event[3])
                 writer.write(*event[4])
             elif kind == "literal":
                 write_symbol(writer, self.literal_tables[event[1]], event[2])
+                code_end = writer.position()
             else:
                 write_symbol(writer, self.distance_tables[event[1]], event[2])
+                code_end = writer.position()
                 writer.write(*event[3])
+            self.fields.append((kind, start, code_end, writer.position()))
 
 
 def code_table(spec, lengths):

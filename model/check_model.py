@@ -47,6 +47,9 @@ def check_case(name, corrupt):
     last_code = expected_tokens[-1] & 15
     invalid = last_kind == dce_model.KIND_EVENT and last_code == dce_model.EVENT_ERROR
 
+    # A case whose tokens stop before END_STREAM or an EVENT token holds a stream cut short
+    cut = last_kind not in (dce_model.KIND_END_STREAM, dce_model.KIND_EVENT)
+
     reference = dce_model.reference_output(stream)
     model = dce_model.decode(stream, reference)
     faults = []
@@ -55,8 +58,13 @@ def check_case(name, corrupt):
     if invalid:
         if reference is not None:
             faults.append("reference decoder accepts a stream expected invalid")
-        if model.error is None:
-            faults.append("model accepts a stream expected invalid")
+        if model.error is None or model.truncated:
+            faults.append("model finds no fault in a stream expected invalid")
+    elif cut:
+        if reference is not None:
+            faults.append("reference decoder accepts a stream expected cut short")
+        if not model.truncated:
+            faults.append("model finds no early end in a stream expected cut short")
     else:
         if reference is None:
             faults.append("reference decoder rejects the stream")

@@ -91,8 +91,11 @@ def case_files(case):
     # Check against the reference decoder
     reference = dce_model.reference_output(stream)
     if case["expect"] == "error":
-        if model.error is None or reference is not None:
+        if model.error is None or model.truncated or reference is not None:
             raise SystemExit("%s: expected an invalid stream" % name)
+    elif case["expect"] == "cut":
+        if not model.truncated or reference is not None:
+            raise SystemExit("%s: expected a stream cut short" % name)
     else:
         if model.error is not None:
             raise SystemExit("%s: model error %s at bit %d" % ((name,) + model.error))

@@ -859,6 +859,84 @@ def code_lengths_at_end():
                   "a last meta-block that ends on its distance code's code-length code, with no padding")
 
 
+def long_copy_stream(fillers, first, second, left, insert, switch=False):
+    # Write 64 bytes of text, then a last meta-block of copies without inserts that ends with commands A and B,
+    # given as (copy, distance), and command C, whose insert is the given count of literals. MLEN leaves left
+    # bytes after A's copy. With switch set, C has a command block type of its own.
+    text = inputs.english(300, 38)
+    stream = Stream(16)
+    stream.uncompressed(text[:64])
+    commands = [Command(b"", 4 + index % 3, ("distance", 5 + 3 * (index % 8)), ring=False)
+                for index in range(fillers)]
+    commands.append(Command(b"", first[0], ("distance", first[1]), ring=False))
+    commands.append(Command(b"", second[0], ("distance", second[1]), ring=False))
+    commands.append(Command(text[64:64 + insert], 4, None))
+    produced = sum(item.copy for item in commands[:-2])
+    blocks = {}
+    if switch:
+        blocks = {"command_types": 2, "command_blocks": [(0, fillers + 2), (1, 1)]}
+    stream.compressed(MetaBlock(commands, **blocks), last=True, declared_length=produced + left)
+    return stream
+
+
+def check_last_tokens(name, data, expected):
+    # Compare the model's last tokens with the fields given, the kind and code alone for an EVENT token
+    tokens = model.decode(data).tokens[-len(expected):]
+    if [token[:len(fields)] for token, fields in zip(tokens, expected)] != expected:
+        raise ValueError("%s: the model's tokens end with %r" % (name, tokens))
+
+
+def long_copy_insert_fault(number, first, second, left, insert):
+    name = "long_copy_insert_fault_%d" % number
+    data = long_copy_stream(8, first, second, left, insert).finish()
+    check_last_tokens(name, data, [(model.KIND_INSERT_COPY, 0, second[0]), (model.KIND_DISTANCE, second[1]),
+                                   (model.KIND_EVENT, model.EVENT_ERROR)])
+    return {"name": name, "stream": data, "expect": "error",
+            "text": "copy of %d at distance %d, INSERT_COPY(0, %d) at distance %d, then an insert of %d with %d "
+                    "bytes left (ERROR)" % (first + second + (insert, left - second[0]))}
+
+
+def long_copy_copy_fault():
+    name = "long_copy_copy_fault"
+    data = long_copy_stream(8, (119, 9), (30, 5), 19, 32).finish()
+    check_last_tokens(name, data, [(model.KIND_INSERT_COPY, 0, 30), (model.KIND_EVENT, model.EVENT_ERROR)])
+    return {"name": name, "stream": data, "expect": "error",
+            "text": "copy of 119 at distance 9, then INSERT_COPY(0, 30) at distance 5 with 19 bytes left (ERROR)"}
+
+
+def long_copy_cut(name, field, where, switch=False):
+    # Cut the stream of long_copy_insert_fault_1 at the first byte boundary inside a field of B or C, with as
+    # many filler commands as it takes to bring a boundary there. B has the last distance, C the last command.
+    for fillers in range(6, 60):
+        stream = long_copy_stream(fillers, (119, 9), (6, 5), 25, 32, switch)
+        fields = stream.fields
+        command = max(index for index, item in enumerate(fields) if item[0] == "command")
+        distance = max(index for index, item in enumerate(fields) if item[0] == "distance")
+        if field == "distance bits":
+            low, high = fields[distance][2:]
+        elif field == "switch":
+            if fields[command - 1][0] != "switch":
+                raise ValueError("%s: no block switch before command C" % name)
+            low, high = fields[command - 1][1], fields[command - 1][3]
+        elif field == "command":
+            low, high = fields[command][1:3]
+        else:
+            low, high = fields[command][2:]
+        cut = low // 8 + 1
+        if 8 * cut < high:
+            break
+    else:
+        raise ValueError("%s: no filler count puts a byte boundary inside the %s" % (name, field))
+    data = stream.finish()[:cut]
+    expected = [(model.KIND_INSERT_COPY, 0, 6)]
+    if field != "distance bits":
+        expected.append((model.KIND_DISTANCE, 5))
+    check_last_tokens(name, data, expected)
+    return {"name": name, "stream": data, "expect": "cut",
+            "text": "copy of 119 at distance 9 and INSERT_COPY(0, 6) at distance 5, cut after byte %d %s (ERROR "
+                    "with in_last)" % (cut - 1, where)}
+
+
 def cases():
     return [
         single_symbol_codes(),
@@ -889,4 +967,14 @@ def cases():
         implicit_block_ends(),
         code_lengths_at_end(),
         map_run_wide(),
+        long_copy_insert_fault(1, (119, 9), (6, 5), 25, 32),
+        long_copy_insert_fault(2, (40, 9), (6, 5), 25, 32),
+        long_copy_insert_fault(3, (250, 2), (6, 5), 25, 32),
+        long_copy_insert_fault(4, (69, 31), (12, 7), 26, 40),
+        long_copy_insert_fault(5, (119, 9), (6, 5), 25, 22),
+        long_copy_copy_fault(),
+        long_copy_cut("long_copy_cut_command", "command", "inside the insert-and-copy code of C"),
+        long_copy_cut("long_copy_cut_insert_bits", "insert bits", "inside the insert extra bits of C"),
+        long_copy_cut("long_copy_cut_switch", "switch", "inside the command block switch before C", switch=True),
+        long_copy_cut("long_copy_cut_distance_bits", "distance bits", "inside the distance extra bits of B"),
     ]
