@@ -318,7 +318,7 @@ Hand-built streams
        under a one-length code-length code. Those lengths, the five literals
        and the command take no bits, so the stream ends on the last
        code-length code length, with no padding.
-   * - ``long_copy_insert_fault_1`` to ``_5``
+   * - ``long_copy_insert_fault_1`` to ``_7``
      - 64 bytes of text, then a last meta-block of copies without inserts
        that ends with command A, a copy of 119 bytes at distance 9,
        command B, a copy of 6 bytes at the explicit distance 5, and command
@@ -327,6 +327,8 @@ Hand-built streams
        change A to 40 bytes at distance 9 and 250 bytes at distance 2. Case
        4 has A copy 69 bytes at distance 31 and B 12 bytes at distance 7,
        with 14 bytes left and an insert of 40. Case 5 inserts 22 bytes.
+       In case 6 B reuses the last distance (9) with 84 bytes left, and C
+       inserts 100. In case 7 B's distance is ring code 1 (26).
    * - ``long_copy_copy_fault``
      - As ``long_copy_insert_fault_1``, but B copies 30 bytes where 19 are
        left. The tokens end with B's ``INSERT_COPY`` token and ``ERROR``.
@@ -398,16 +400,16 @@ Results
    * - Run
      - Result
    * - ``generate.py``
-     - 92 cases, 369 files, 5.1 MB. Identical output with four different
+     - 94 cases, 377 files, 5.1 MB. Identical output with four different
        ``PYTHONHASHSEED`` values.
    * - ``check_model.py``
-     - 92 passed, 0 failed. The 1,977 dictionary words of the cases were
+     - 94 passed, 0 failed. The 1,977 dictionary words of the cases were
        taken from the reference decoder's output, and every other byte was
        decoded by the model.
    * - ``check_model.py`` without ``brotli`` installed
      - ``FAIL: the brotli package is not installed``, exit code 1.
    * - ``check_model.py --corrupt``
-     - 9 passed, 83 failed, as intended. The nine that pass have the
+     - 9 passed, 85 failed, as intended. The nine that pass have the
        flipped bit where it changes no token: inside the firmware
        meta-blocks of ``firmware_65_types`` and ``firmware_first_block``,
        inside the metadata of ``uncompressed_metadata`` and

@@ -861,15 +861,21 @@ def code_lengths_at_end():
 
 def long_copy_stream(fillers, first, second, left, insert, switch=False):
     # Write 64 bytes of text, then a last meta-block of copies without inserts that ends with commands A and B,
-    # given as (copy, distance), and command C, whose insert is the given count of literals. MLEN leaves left
-    # bytes after A's copy. With switch set, C has a command block type of its own.
+    # given as (copy, distance), and command C, whose insert is the given count of literals. B's distance may
+    # also be a ring code ("code", n) or None for the last distance. MLEN leaves left bytes after A's copy.
+    # With switch set, C has a command block type of its own.
     text = inputs.english(300, 38)
     stream = Stream(16)
     stream.uncompressed(text[:64])
     commands = [Command(b"", 4 + index % 3, ("distance", 5 + 3 * (index % 8)), ring=False)
                 for index in range(fillers)]
     commands.append(Command(b"", first[0], ("distance", first[1]), ring=False))
-    commands.append(Command(b"", second[0], ("distance", second[1]), ring=False))
+    if second[1] is None:
+        commands.append(Command(b"", second[0], 0, implicit=True))
+    elif isinstance(second[1], tuple):
+        commands.append(Command(b"", second[0], second[1]))
+    else:
+        commands.append(Command(b"", second[0], ("distance", second[1]), ring=False))
     commands.append(Command(text[64:64 + insert], 4, None))
     produced = sum(item.copy for item in commands[:-2])
     blocks = {}
@@ -889,11 +895,18 @@ def check_last_tokens(name, data, expected):
 def long_copy_insert_fault(number, first, second, left, insert):
     name = "long_copy_insert_fault_%d" % number
     data = long_copy_stream(8, first, second, left, insert).finish()
-    check_last_tokens(name, data, [(model.KIND_INSERT_COPY, 0, second[0]), (model.KIND_DISTANCE, second[1]),
+    check_last_tokens(name, data, [(model.KIND_INSERT_COPY, 0, second[0]), (model.KIND_DISTANCE,),
                                    (model.KIND_EVENT, model.EVENT_ERROR)])
+    distance = model.decode(data).tokens[-2][1]
+    if second[1] is None:
+        how = "the last distance, %d" % distance
+    elif isinstance(second[1], tuple):
+        how = "ring code %d, distance %d" % (second[1][1], distance)
+    else:
+        how = "distance %d" % distance
     return {"name": name, "stream": data, "expect": "error",
-            "text": "copy of %d at distance %d, INSERT_COPY(0, %d) at distance %d, then an insert of %d with %d "
-                    "bytes left (ERROR)" % (first + second + (insert, left - second[0]))}
+            "text": "copy of %d at distance %d, INSERT_COPY(0, %d) at %s, then an insert of %d with %d bytes "
+                    "left (ERROR)" % (first[0], first[1], second[0], how, insert, left - second[0])}
 
 
 def long_copy_copy_fault():
@@ -972,6 +985,8 @@ def cases():
         long_copy_insert_fault(3, (250, 2), (6, 5), 25, 32),
         long_copy_insert_fault(4, (69, 31), (12, 7), 26, 40),
         long_copy_insert_fault(5, (119, 9), (6, 5), 25, 22),
+        long_copy_insert_fault(6, (119, 9), (6, None), 90, 100),
+        long_copy_insert_fault(7, (119, 9), (6, ("code", 1)), 25, 32),
         long_copy_copy_fault(),
         long_copy_cut("long_copy_cut_command", "command", "inside the insert-and-copy code of C"),
         long_copy_cut("long_copy_cut_insert_bits", "insert bits", "inside the insert extra bits of C"),
