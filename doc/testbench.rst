@@ -814,7 +814,16 @@ In reset, no lane output may be high from the second cycle on.
        words). ``firmware_first_block`` runs whole, which must give
        ``FIRMWARE``, and cut after 4 bytes, inside its NBLTYPESL of 65. A cut
        stream must give exactly the tokens and literals of the bytes before
-       the cut and then ``ERROR``.
+       the cut and then ``ERROR``. Last come the long-copy cases, with the
+       context memory answering in 1 to 3 cycles, in which the distance of
+       command B waits for the long near copy of command A while the next
+       field is read. The seven insert faults of command C and B's copy
+       fault run whole, and the four cut cases are sent with ``lin_last``
+       on their last byte. B's ``DISTANCE`` token must come before
+       ``ERROR``, except where the fault lies in B's own distance (the copy
+       fault and the cut in its extra bits), where it must not. The eight
+       cases that run whole are then repeated with ``ltok_ready`` high one
+       cycle in five, so that B's commit can also wait for token room.
 
 Residency run
 ~~~~~~~~~~~~~

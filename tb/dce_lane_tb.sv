@@ -1599,6 +1599,22 @@ module dce_lane_tb;
                        scoreboard.tokens_seen, event_name(code)));
   endtask
 
+  // Run a case whose vectors hold only the bytes before its cut and the tokens that they give
+  task automatic run_cut_case(int stream, string name);
+    case_vectors cut_case;
+    cut_case = get_case(name);
+    if (!cut_case.loaded)
+      finish_run();
+    run_cut(stream, name, 16'hFFFF, cut_case.byte_count, cut_case.item_count());
+  endtask
+
+  // Faults found while a decoded distance waits for the copy of a long near copy before it
+  string long_copy_faults[$] = '{"long_copy_insert_fault_1", "long_copy_insert_fault_2", "long_copy_insert_fault_3",
+                                 "long_copy_insert_fault_4", "long_copy_insert_fault_5", "long_copy_insert_fault_6",
+                                 "long_copy_insert_fault_7", "long_copy_copy_fault"};
+  string long_copy_cuts[$] = '{"long_copy_cut_command", "long_copy_cut_insert_bits", "long_copy_cut_switch",
+                               "long_copy_cut_distance_bits"};
+
   // Invalid and cut streams, whose faults must stop every write outside the region and every decision
   // taken from bits past the end of the input
   task automatic test_faults();
@@ -1623,6 +1639,20 @@ module dce_lane_tb;
     // NBLTYPESL (65) takes bits 24 to 33, so a cut after byte 3 leaves its last two extra bits out
     run_stream(3, "firmware_first_block", 20'h13000, 16'hFFFF);
     run_cut(4, "firmware_first_block", 16'hFFFF, 4, 0);
+
+    // Decode the long-copy cases with the memory answering in 1 to 3 cycles
+    latency_min = 1;
+    latency_max = 3;
+    foreach (long_copy_faults[i])
+      run_stream(20 + i, long_copy_faults[i], 20'h20000 + 20'(i) * 20'h1000, 16'hFFFF);
+    foreach (long_copy_cuts[i])
+      run_cut_case(30 + i, long_copy_cuts[i]);
+
+    // Repeat the faults with ltok_ready high one cycle in five, so that a commit also waits for token room
+    ready_percent = 20;
+    foreach (long_copy_faults[i])
+      run_stream(40 + i, long_copy_faults[i], 20'h38000 + 20'(i) * 20'h1000, 16'hFFFF);
+    ready_percent = 100;
   endtask
 
   // Streams whose last beat comes without lin_last, which must end on their last meta-block alone. The
