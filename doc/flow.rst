@@ -60,10 +60,10 @@ it whose inputs have changed.
    * - ``lane-eco-skew``
      - A second ECO round on the first one's result, with the clock hook
        ``flow/dce_lane/eco_skew.tcl`` and margins of 10% on slew and 10 ps
-       on setup
+       on setup. Run 6 needed it (commit f132a8f). It is outside the chain
      - as ``lane-eco``
    * - ``lane-signed``
-     - ``lane-route``, then both ECO rounds: the lane that sign-off and the
+     - ``lane-route``, then one ECO round: the lane that sign-off and the
        top read
      - as ``lane-eco``
    * - ``lane-gp``
@@ -756,7 +756,8 @@ names a script that the round sources after reading the parasitics and
 before its repairs. The lane's ``eco_skew.tcl`` gives those registers a
 later clock through a buffer on each of their leaf nets, with its reason in
 the file. The second round then signed the lane off at +7.3 ps
-(``runs/dce_lane_pass6.rst``).
+(``runs/dce_lane_pass6.rst``). Run 8 needed the first round alone, so
+``lane-signed`` no longer runs the second (``runs/dce_lane_pass8.rst``).
 
 At the top, ``top-eco`` sources ``flow/dce_top/eco_skew.tcl`` before the
 repairs. It finds the port registers from the timing paths of the data ports

@@ -81,18 +81,16 @@ lane-eco:
 	$(LANE_ORFS) do-finish
 	$(LANE_ORFS) do-gds
 
-# Second ECO round on the first one's result: a later clock for the registers that flow/dce_lane/eco_skew.tcl
-# names (with its reason), slew repair with a 10% margin, which the first round's 0% left one pin over on
-# run 6 (0.3223 ns against 0.32 at SS), and setup repair to 10 ps, since the route after an ECO cost run 6
-# 3.3 ps against the repair's own figure.
+# Second ECO round, outside the chain: a later clock for the registers that flow/dce_lane/eco_skew.tcl
+# names (with its reason), slew repair with a 10% margin and setup repair to 10 ps. Run 6 needed it (commit
+# f132a8f); run 8 is signed after the first round alone.
 lane-eco-skew:
 	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-eco LANE_ECO_PRE_TCL=$(LANE_ROOT)/flow/dce_lane/eco_skew.tcl \
 	  LANE_ECO_SLEW_MARGIN=10 LANE_ECO_SETUP_MARGIN=10
 
-# The signed lane: routed, then both ECO rounds
+# The signed lane: routed, then one ECO round
 lane-signed: lane-route
 	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-eco
-	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-eco-skew
 
 # CI: synthesis through global placement, then the checks
 # The stage reports are left out to keep the CI within its 15 minutes.

@@ -160,8 +160,8 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | `make lane-place-timing` | The placed lane's timing after the flow's placement-stage repair, a side step that does not feed the chain |
 | `make top-place` | The top through detailed placement |
 | `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the level routed again (both from their kept guides; see the flow guide, Routed-layout ECO) |
-| `make lane-eco-skew`, `make lane-signed` | The lane's second ECO round (a later clock for the registers that `flow/dce_lane/eco_skew.tcl` names, with its reason, and slew and setup repair with margins); the routed lane through both rounds |
-| `make check-lane-split` | Proves the lane equivalent to the lane before its split into units (ABC `cec` on the register-cut RTL) |
+| `make lane-signed`, `make lane-eco-skew` | The routed lane through one ECO round; a second ECO round outside the chain (a later clock for the registers that `flow/dce_lane/eco_skew.tcl` names, with its reason, and slew and setup repair with margins), which run 6 needed at commit f132a8f and run 8 does not |
+| `make check-lane-split` | Compares the lane RTL with the lane before its split into units (ABC `cec` on the register-cut RTL). It proved the split of commit 8d5e64f equivalent. On this checkout's RTL it fails, since 54 register bits of the later repairs have no partner in the reference |
 | `make lane-clock-groups`, `make top-spine-report` | Clock arrival by tree group on the lane's global route; the top's routing demand against free tracks across the spine |
 | `make model` | The two Murphi models of the stream protocol and the stream table |
 | `make vectors`, `make check-model` | Regenerate the test streams and check the reference model |
