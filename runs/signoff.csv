@@ -3,19 +3,19 @@ dce_lane,bench_build_width,8
 dce_lane,bench_cycles_per_command,2.699
 dce_lane,bench_cycles_per_literal,4
 dce_lane,bench_rebuild_cycles,326
-dce_lane,cell_area_um2,10579.8
+dce_lane,cell_area_um2,10545.7
 dce_lane,core_area_um2,37548.7
 dce_lane,die_area_um2,38396
 dce_lane,excepted_endpoints,0
 dce_lane,exceptions,1
-dce_lane,hold_slack_ns,0.006261
+dce_lane,hold_slack_ns,0.0117
 dce_lane,period_ns,1.25
-dce_lane,power_mw,69.2333
+dce_lane,power_mw,69.2746
 dce_lane,rebuild_work,2608
-dce_lane,setup_slack_ns,0.007314
-dce_lane,synth_cells,79322
-dce_lane,timed_endpoints,40445
-dce_lane,wire_length_um,632053
+dce_lane,setup_slack_ns,0.00574
+dce_lane,synth_cells,79618
+dce_lane,timed_endpoints,40715
+dce_lane,wire_length_um,617243
 dce_top,bench_build_width,8
 dce_top,bench_cycles_per_command,2.811
 dce_top,bench_cycles_per_literal,4
