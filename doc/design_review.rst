@@ -362,7 +362,10 @@ in the plan (RTL changes after the freeze).
        sign-off after its first ECO (30 endpoints, all into the stream
        record's event registers). A second ECO round gave those registers a
        later clock, and the signed lane reads +7.3 ps at SS (sign-off PASS,
-       commit f132a8f, runs/dce_lane_pass6.rst). The bit reader and the
+       commit f132a8f, runs/dce_lane_pass6.rst). Run 8, on the repaired
+       RTL with the same floorplan, ended its global route at -16.3 ps and
+       reads +5.7 ps in sign-off after one ECO round (sign-off PASS, commit
+       859d7aa, runs/dce_lane_pass8.rst). The bit reader and the
        stream record still stand at the east edge, which the next lane
        placement should answer.
    * - C5
@@ -636,4 +639,5 @@ in the plan (RTL changes after the freeze).
      - closed in the RTL: a run with any of bits 16 to 13 set is past every
        map (lane run +test=faults, test case ``map_run_wide``, 8,193 zeros
        in a map of four entries, whose low 13 bits leave a valid stream of
-       100 literals). No layout has this RTL yet.
+       100 literals). Lane run 8 has this RTL and is signed off. The top
+       has not been laid out on it.
