@@ -118,5 +118,9 @@ of 89,420 cells (``scripts/check_vt_share.py``, at most 25%) and scan shift
 on every chain (``scripts/scan_shift/run.py``), all pass. The picture is
 ``runs/dce_lane_pass8_route.png``.
 
-Not run on this layout: the lane's timing and hand-off views (``make
-lane-views``) and the top on them.
+The lane's timing views were written from the routed layout and its
+extracted parasitics, one corner a session (the steps of ``make
+lane-views``). Their hold views move the clock-to-output arcs of 234
+outputs by up to 218.8 ps at the slow corner and 282.4 ps at the typical
+one, the spread between each output's shortest and longest clocked path.
+No top has read these views yet.

@@ -17,11 +17,13 @@ The routed top of the fifth pass after its ECO (`runs/dce_top_pass5.rst`),
 
 ## Status
 
-The design is not signed off. Both levels have been taken to GDS and judged
-by `signoff run`. Work now follows the closure findings C1 to C19 of the
-design review (Closure findings), which lists each finding's status.
+The design is not signed off. The lane is signed off on this checkout's
+RTL (run 8); the top has not been laid out on it. Work follows the closure
+findings C1 to C20 of the design review (Closure findings), which lists
+each finding's status.
 
-The RTL of this checkout holds repairs that neither layout below has:
+The RTL of this checkout holds these repairs, which lane run 8 has and the
+top's layouts do not:
 
 - A context-map run or a code-length repeat past the end of its map or
   tree writes nothing outside the stream's region and ends with `ERROR`.
@@ -32,25 +34,50 @@ The RTL of this checkout holds repairs that neither layout below has:
 - A stream cut inside a compressed header ends with `ERROR`, not `REGION`
   or `FIRMWARE`, and one cut inside an uncompressed meta-block gives no
   extra byte.
-- At the top, a read of `EVENT` answers for the `EVENT_INFO` read before
-  it, so a polling NPU pairs every event with its own information.
 - A valid stream ends on its last meta-block and padding with or without
   `in_last` (Interface specification, Compressed input): a symbol near the
   end of the input is decoded as a trial and taken only when its code and
   extra bits are in the window.
 - A context-map run of 8,192 or more (RLEMAX 13 to 16) is a fault (design
   review, C20), where the map decoder kept 13 bits of it.
+- A fault found while a decoded distance waits for its commit (for a long
+  near copy in the history engine, or for token room) no longer drops that
+  `DISTANCE` token: the commit is made before the `EVENT` token (Lane
+  micro-architecture, Tokens and events).
+- At the top, a read of `EVENT` answers for the `EVENT_INFO` read before
+  it, so a polling NPU pairs every event with its own information.
 
-Both levels must be laid out again on this RTL and signed. The figures
-below are those of the earlier layouts. Still open in the RTL: the lane
-misses the command rate on streams of commands without literals (see
-Targets and results). `make signoff` now takes the top through
-its routed-layout ECO (`make top-signed`), as it does the lane.
+Lane run 8 is signed off on this RTL: `signoff run signoff/dce_lane.toml
+--record` ends with SIGNOFF PASS (28 checks) on run 8 after one
+routed-layout ECO round, which swapped one cell's threshold voltage (commit
+859d7aa, `runs/dce_lane_pass8.rst`, picture `runs/dce_lane_pass8_route.png`).
+It was built with the chain's own targets (`make lane-grt`, `lane-route`,
+`lane-eco`), not by `make signoff`. Its timing views were then written from
+the routed layout, one corner a session, with the steps of `make
+lane-views`; no top has read them yet.
 
-The lane of run 6 is signed off on the RTL before these repairs:
-`signoff run signoff/dce_lane.toml --record` ends
-with SIGNOFF PASS (28 checks) on run 6 after its two routed-layout ECO rounds
-(commit f132a8f, `runs/dce_lane_pass6.rst`, picture `runs/dce_lane_route.png`).
+The top must be laid out again on this RTL and signed, with `make signoff`
+and `make handoff`, which take it through its routed-layout ECO (`make
+top-signed`); neither has been run on this RTL, and the top figures below
+are those of its earlier passes on lane run 6. A trial of the top's clock
+tree step on this RTL (`runs/dce_top_clock_trial.rst`) stalls the hold
+repair at -207.7 ps on lane scan outputs into `u_hub0`, whose leaf hangs
+behind two slew repeaters; its cause is read there and not yet mended.
+Still open in the RTL: the lane misses the command rate on streams of
+commands without literals, a listed miss with a bound for each stream
+class (see Targets and results).
+
+Listed weaknesses of the benches: the lane run `+test=no_last` was written
+together with the RTL of the trial decode, not apart from it; the repair
+that holds a commit back in a cycle with an advance past the end of the
+input has no run that fails without it (a cut input never gives the lane
+the 87 bits with which it starts the next command early); the reference
+model sends an insert run only once it is whole, so no case cuts inside a
+run; and a bench run stops after ten errors, which hides later ones.
+
+Lane run 6, the lane that the top's passes read, was signed off on the RTL
+before these repairs after two routed-layout ECO rounds (commit f132a8f,
+`runs/dce_lane_pass6.rst`, picture `runs/dce_lane_route.png`).
 Run 6 has a batch
 of RTL changes made after the freeze, each with its reason in the plan (RTL
 changes after the freeze): the lane's decoder control split into four
@@ -94,9 +121,10 @@ TT on 21 pins, and `lvs`, `routing`, `drc` and `ir` pass (0.55% on VDD,
 
 What stands between this and sign-off:
 
-- Nothing at the lane. Its margins are thin (setup +7.3 ps at SS, hold
-  +6.3 ps at FF), and the bit reader and the stream record still stand at
-  the east edge, away from the command tables and the prefix decoder.
+- Nothing at the lane. Its margins are thin (run 8: setup +5.7 ps at SS,
+  hold +11.7 ps at FF), and the bit reader and the stream record still
+  stand at the east edge, away from the command tables and the prefix
+  decoder.
 - Top setup on the scheduler's region-file lookup, hold by 2.3 ps at FF,
   30 slew pins, port register skew and clock slew on the fifth pass after
   its ECO, as above. The causes named in the pass record are the register
@@ -109,13 +137,14 @@ What stands between this and sign-off:
   C19). The flow now annotates each lane output's shortest path in the
   top's min analysis (`runs/dce_top_hold_views.rst`); no top has been
   routed with it yet. Scan shift is not yet run on the fifth pass.
-- The layouts of both levels on this checkout's RTL.
+- The top's layout on this checkout's RTL, on the views of lane run 8.
 
 ## Targets and results
 
 Slacks rest on the SRAMs' typical-only views, so they are estimates. The
-signed lane is run 6 (RTL and flow of commit 8d5e64f, both ECO rounds,
-sign-off from commit f132a8f, `runs/dce_lane_pass6.rst`). The top's fourth
+signed lane is run 8 (RTL and flow of commit dfa0bdb, one ECO round,
+sign-off from commit 859d7aa, `runs/dce_lane_pass8.rst`). The top's passes
+read the views of lane run 6 (`runs/dce_lane_pass6.rst`). The top's fourth
 pass was built with the RTL and flow of commit a666bec on run 6's views, and
 its second ECO with the flow of commits d57f3e1 and 1d53ff1. It was judged
 by sign-off from commit 1d53ff1 without the function checks, and by `drc`
@@ -129,19 +158,19 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Command rate | 3 cycles a symbol, stalls as the plan's Command rate excludes them | lane 2.699 (every encoder stream of the vectors run at most 2.996, `quality11_window22_text_markup` 3.016 outside the workload); top 2.818 with every cycle counted (top bench of commit 990a24b, run `so_weak`); missed on streams of commands without literals, 141 of the 156 rate streams above 3.0: up to 4.864 with short codes, 5.256 with random code shapes and 14.987 with copies of 22 to 69 bytes at distances up to 32. Every stream lies within the lane's bound for its class: 3.0 a symbol plus 197 cycles a stream with short codes, 4.0 a symbol plus 286 cycles a stream and 5 for every 32 bytes of input with random code shapes, 15.0 a symbol plus 22 cycles a stream with the long near copies (design review, C2). The miss is listed in `signoff/pending` | same; `make check-rate` |
 | Literal rebuild | 4096 / `BUILD_WIDTH` cycles | 326 cycles at width 8 (bound 512) | same |
 | `BUILD_WIDTH` | 8 to 32, nearest 26,000 cells a lane | 8 | |
-| Lane cells | about 26,000 | 79,337 after synthesis (run 6; 75,570 in run 5, before the split into units) | run 6 |
+| Lane cells | about 26,000 | 79,633 after synthesis (run 8; 79,337 in run 6, 75,570 in run 5, before the split into units) | run 8 |
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 36,940 synthesized with scan ports (signoff `size`, third pass; 35,578 in the second, before the merge split) | top RTL; top level, Size |
-| Lane utilization | 52%, routed | 52.37% | run 6 signed, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: +7.3 ps routed after both ECO rounds; top: -107.3 ps routed (14 endpoints, TNS -0.47 ns), fifth pass | lane run 6, signed (commit f132a8f); top fifth pass after its ECO (signoff `slack`, commit 7aa3b45) |
-| core_clk, TT | slack >= 0 | lane: +163.1 ps; top: met | same |
-| Hold | slack >= 0 | lane: +11.8 ps (SS), +6.3 ps (FF); top: met at SS and TT, -2.3 ps at FF (3 endpoints, TNS -0.004 ns), the same in shift, fifth pass | same |
-| Static IR drop | lane 1%, top 2% | lane 0.25%; top 0.55% (VDD), 0.91% (VSS) from the bumps, fifth pass | signoff `ir`, lane run 6, top fifth pass after its ECO |
-| SLVT share | at most 25% | lane 19.3% (run 6 signed), top 9.0% (fifth pass after its ECO) | `scripts/check_vt_share.py` |
-| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 6); top: LVS, `routing` and `drc` pass and the router left no violation on the fifth pass after its ECO (`drc` in 98 minutes at -j 5, commit 7aa3b45) | lane run 6; top fifth pass |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (27 and 17 by the design's own runs, survivors 16, 31 and 106); top 27 and 17 (survivors 3, 10, 18, 91, 95 and 103); `make check-function` of commit ed88d93 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.1% and 96.8%, top 98.0% and 95.4% (`make check-function` of commit ed88d93) | `signoff run --only coverage` |
+| Lane utilization | 52%, routed | 52.28% | run 8 signed, `scripts/check_utilization.tcl` |
+| core_clk 800 MHz, SS | slack >= 0 | lane: +5.7 ps routed after one ECO round; top: -107.3 ps routed (14 endpoints, TNS -0.47 ns), fifth pass | lane run 8, signed (commit 859d7aa); top fifth pass after its ECO (signoff `slack`, commit 7aa3b45) |
+| core_clk, TT | slack >= 0 | lane: +153.9 ps; top: met | same |
+| Hold | slack >= 0 | lane: +24.8 ps (SS), +11.7 ps (FF); top: met at SS and TT, -2.3 ps at FF (3 endpoints, TNS -0.004 ns), the same in shift, fifth pass | same |
+| Static IR drop | lane 1%, top 2% | lane within 1% (`ir` passes, run 8; 0.25% on run 6); top 0.55% (VDD), 0.91% (VSS) from the bumps, fifth pass | signoff `ir`, lane run 8, top fifth pass after its ECO |
+| SLVT share | at most 25% | lane 19.5% of 89,420 cells (run 8 signed), top 9.0% (fifth pass after its ECO) | `scripts/check_vt_share.py` |
+| DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 8); top: LVS, `routing` and `drc` pass and the router left no violation on the fifth pass after its ECO (`drc` in 98 minutes at -j 5, commit 7aa3b45) | lane run 8; top fifth pass |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 and 16 by the design's own bench (survivors 16, 32 and 107 named, sign-off of run 8, commit 859d7aa); top 27 and 16 by the design's own bench (survivors 3, 10, 18, 91, 95, 103 and 104 named), function checks of commit 859d7aa | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | lane 99.1% and 97.4% (sign-off of run 8, commit 859d7aa), top 98.1% and 95.5% (function checks of commit 859d7aa, whose RTL and benches are those of the last commit) | `signoff run --only coverage` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
-| Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 6's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
+| Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 8's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
 
 ## Using the repository
@@ -154,7 +183,7 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (about an hour and a half from a clean checkout, most of it in the top's bench, coverage and mutant checks, which run beside the lane's): the function checks of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks, `signoff --early` on both levels, and the withdrawn-shape check |
-| `make signoff` | Both levels from a clean checkout to GDS, each with its routed-layout ECO (`make lane-signed`, `make top-signed`), and their hand-off views, then `signoff` on each level and the project's own checks (flat timing at both corners and modes, lane utilization, SLVT share, withdrawn shape, reset simulation, command rate, scan shift). The lane alone took 2.4 hours on eight threads |
+| `make signoff` | Both levels from a clean checkout to GDS, each with its routed-layout ECO (`make lane-signed`, `make top-signed`), and their hand-off views, then `signoff` on each level and the project's own checks (flat timing at both corners and modes, lane utilization, SLVT share, withdrawn shape, reset simulation, command rate, scan shift). The lane alone took 2.9 hours on eight threads (run 8: 50 minutes to global route, 62 to route, 60 for the ECO) |
 | `make handoff` | The hand-off views of both levels (GDS, netlists, SDC by mode, SPEF, LEF and Liberty by corner) from the layouts and sign-off runs of `make signoff`, with a manifest, read back by `scripts/check_handoff.py` |
 | `make lane-place`, `make lane-abstract` | The lane through detailed placement, and its LEF and Liberty abstract |
 | `make lane-place-timing` | The placed lane's timing after the flow's placement-stage repair, a side step that does not feed the chain |
