@@ -117,6 +117,10 @@ export CLOCK_ROOT_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
 export LANE_CLOCK_DRIVER = BUFx24_ASAP7_75t_L
 export LANE_CLOCK_INSERTION ?=
 export LANE_CLOCK_MAX_DELAY = 600
+# The lanes' registers are clocked LANE_CLOCK_OFFSET (ps) after the hubs' at the slow corner. In the clock-tree trial
+# on the repaired RTL, lane outputs into the hubs missed hold by up to 200 ps at SS (1,069 paths) with 288 ps of
+# setup slack, while hub registers into the lanes had 221 ps of hold slack at SS and 123 ps at FF.
+export LANE_CLOCK_OFFSET = 100
 export LANE_TRUNK_SPACING = 60
 export CLOCK_GATE_DELAY_STEP = 24
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
@@ -124,6 +128,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export TOP_SDC = $(TOP_ROOT)/constraints/dce_top.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
+# Further hold repair calls after the first, while the worst hold slack improves
+export HOLD_REPAIR_ROUNDS = 6
+# A register further than this (um) from its leaf buffer moves to a leaf buffer of the same tree that is nearer
+export CLOCK_SINK_REACH = 60
 
 # Enables and test enables after the tree: slew target, and a test-enable buffer for each column of the die
 export ENABLE_SLEW_LIMIT = 250

@@ -229,6 +229,123 @@ foreach net [$block getNets] {
 puts "cts_post: $repeaters repeaters on the lane trunk"
 estimate_parasitics -placement
 
+# Hang registers that the tree builder left far from their leaf on the nearest leaf of the same tree
+# In the clock-tree trial on the repaired RTL, a ring-stage register at x 227 um hung on a leaf at x 690 um
+# behind four repeaters and took its clock 240 ps after its neighbours, which broke hold on its scan input
+# by 176 ps. A register more than CLOCK_SINK_REACH (um) from the buffer that leads its leaf net, and
+# nearer another leaf buffer of the same tree by that reach or more, moves to that buffer. Repeaters left
+# without loads are removed.
+proc leaf_tree {name} {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} $name whole tree]} {
+    return $tree
+  }
+  return ""
+}
+proc reattach_far_sinks {reach} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set tree [leaf_tree [$inst getName]]
+    if {$tree ne ""} {
+      set box [$inst getBBox]
+      dict lappend leaves $tree [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  set moved 0
+  dict for {tree members} $leaves {
+    foreach member $members {
+      lassign $member leaf leaf_x leaf_y
+      set output NULL
+      foreach pin [$leaf getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      if {$output eq "NULL"} {
+        continue
+      }
+      # Registers on the leaf net or behind its repeaters
+      set sinks {}
+      set nets [list $output]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set master [[$load getInst] getMaster]
+          if {[$master isSequential]} {
+            lappend sinks $load
+          } elseif {[string match BUF* [$master getName]] && [leaf_tree [[$load getInst] getName]] eq ""} {
+            foreach pin [[$load getInst] getITerms] {
+              if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                lappend nets [$pin getNet]
+              }
+            }
+          }
+        }
+      }
+      foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+        if {$distance <= $reach} {
+          continue
+        }
+        set best {}
+        set best_distance $distance
+        foreach other $members {
+          lassign $other other_leaf other_x other_y
+          set d [expr {(abs($x - $other_x) + abs($y - $other_y)) / $dbu}]
+          if {$d < $best_distance} {
+            set best $other_leaf
+            set best_distance $d
+          }
+        }
+        if {$best eq {} || $distance - $best_distance < $reach} {
+          continue
+        }
+        foreach pin [$best getITerms] {
+          if {[$pin isOutputSignal]} {
+            set target [$pin getNet]
+          }
+        }
+        puts [format "cts_post: %s/%s moved from %s (%.0f um) to %s (%.0f um)" [[$sink getInst] getName] \
+          [[$sink getMTerm] getName] [$leaf getName] $distance [$best getName] $best_distance]
+        $sink disconnect
+        $sink connect $target
+        incr moved
+      }
+    }
+  }
+  # Remove repeaters whose output drives nothing, until none is left
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]] || [$inst getName] eq "" } {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          set net [$pin getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set again 1
+          }
+        }
+      }
+    }
+  }
+  puts "cts_post: $moved registers moved to a nearer leaf, $removed repeaters removed"
+}
+reattach_far_sinks $::env(CLOCK_SINK_REACH)
+
 # Buffer again the clock nets whose register pins see more than CLOCK_SLEW_TARGET at the slow corner
 # The tree builder gives a gate with few registers no leaf buffers, so a gate whose registers are strewn
 # along the spine drove them over long wires, and its own repair then put single repeaters on them. The
@@ -296,7 +413,7 @@ proc clock_difference {} {
   set hub_arrival [mean_arrival $hub_pins]
   puts [format "cts_post: lane pins at %.1f ps, lane registers at %.1f ps, hub registers at %.1f ps" \
     $lane_arrival [expr {$lane_arrival + $insertion}] $hub_arrival]
-  return [expr {$lane_arrival + $insertion - $hub_arrival}]
+  return [expr {$lane_arrival + $insertion - $hub_arrival - $::env(LANE_CLOCK_OFFSET)}]
 }
 set difference [clock_difference]
 if {abs($difference) > $::env(LANE_CLOCK_MAX_DELAY)} {
@@ -324,8 +441,8 @@ for {set round 0} {$round < 6 && $sign * $difference > $step / 2.0} {incr round}
     error "cts_post: delay buffers did not reduce the lane skew"
   }
 }
-puts [format "cts_post: %d delay buffers on the %s side, %.1f ps each, lanes %.1f ps from the hubs" \
-  $total [string map {clock_delay_ {}} $name] $step $difference]
+puts [format "cts_post: %d delay buffers on the %s side, %.1f ps each, lanes %.1f ps from the hubs plus %s ps" \
+  $total [string map {clock_delay_ {}} $name] $step $difference $::env(LANE_CLOCK_OFFSET)]
 
 # Read the constraints again, so port budgets count from the built tree
 set ::clock_tree_built 1
@@ -405,6 +522,20 @@ source $::env(TOP_FLOW)/report_slews.tcl
 # Every scan input of the top (about 12,000) needs a hold buffer, which is more than the resizer's default
 # share of buffers allows (RSZ-0060 at 11,606).
 repair_timing_helper -max_buffer_percent 50
+# One call makes one hold pass, one buffer a driver on each failing path, and left the lane outputs into the
+# hubs at -200 ps in the clock-tree trial. Further calls run while the worst hold slack still moves.
+for {set round 0} {$round < $::env(HOLD_REPAIR_ROUNDS)} {incr round} {
+  set before [worst_slack -min]
+  if {$before >= $::env(HOLD_SLACK_MARGIN)} {
+    break
+  }
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50
+  set after [worst_slack -min]
+  puts [format "cts_post: hold round %d, worst hold slack %.1f to %.1f ps" [expr {$round + 1}] $before $after]
+  if {$after - $before < 1.0} {
+    break
+  }
+}
 detailed_placement
 
 # Delay the reset synchronizers' asynchronous pins until shift mode's removal check holds
