@@ -14,9 +14,14 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/dce_t
   WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # Global and detailed route take more threads than the other steps
+# Detailed route takes twelve: the top's routes took 67 to 108 minutes a call on ten and twelve threads.
+# Results repeat exactly only at the same counts.
 TOP_ROUTE_CORES ?= 8
+TOP_DRT_CORES ?= 12
 TOP_ORFS_ROUTE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/dce_top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_ORFS_DRT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/dce_top/config.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_DRT_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
@@ -57,7 +62,7 @@ top-grt: top-cts
 	$(TOP_ORFS_ROUTE) grt
 
 top-route: top-grt
-	$(TOP_ORFS_ROUTE) route
+	$(TOP_ORFS_DRT) route
 
 top-finish: top-route
 	$(TOP_ORFS) finish
@@ -123,6 +128,6 @@ top-eco:
 # With ECO_POST_ROUTE the route session repairs slew, setup and hold on its own extracted parasitics (slew
 # margin 10%, five setup passes, hold margin 5 ps, at most 2% new buffers) and routes the block again.
 top-eco-route:
-	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
+	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
