@@ -119,3 +119,44 @@ corner on its own):
 
 The picture of the routed layout before the ECO is
 ``runs/dce_top_pass6_route.png``.
+
+ECO
+---
+
+The ECO (``make top-signed``'s ``top-eco``, flow of commit 4e05537) read
+the routed layout on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (ECO's own timing)
+     - Setup (TNS)
+     - Hold (TNS)
+     - Slew misses
+   * - Routed layout, extracted
+     - -274.6 ps (-0.73 ns)
+     - -119.5 ps (-11.80 ns)
+     - 1,113
+   * - After the repairs
+     - +11.2 ps
+     - +10.0 ps
+     - 47
+   * - After the full global route
+     - -49.6 ps (-0.13 ns)
+     - -46.5 ps (-7.28 ns)
+     - 124
+   * - After the repair round on that route
+     - -94.9 ps (-0.09 ns)
+     - -46.5 ps (-7.33 ns)
+     - 18
+
+The repairs made 5,380 new or resized cells, and 9,991 nets were routed
+again. The session took 28 minutes and then stopped, by design, ahead of
+the detailed route, since setup on its global route lay below
+ECO_STOP_SETUP (-80 ps). The one endpoint is ``u_ring_stage1/side_out[41]``:
+its last net, from a BUFx24 near the ring stages' reset gates at the west
+to the register at the east, reads 1.0 ns of slew and 333 ps of wire delay
+on global-route parasitics. The bound was set to -100 ps (commit b777b4a),
+since the route session repairs slew again on its own extraction, and the
+route session (``top-eco-route``) was started from the ECO's saved global
+route.

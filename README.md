@@ -18,7 +18,7 @@ The routed top of the fifth pass after its ECO (`runs/dce_top_pass5.rst`),
 ## Status
 
 The design is not signed off. The lane is signed off on this checkout's
-RTL (run 8); the top has not been laid out on it. Work follows the closure
+RTL (run 8); the top is routed on it (sixth pass) and not signed off. Work follows the closure
 findings C1 to C20 of the design review (Closure findings), which lists
 each finding's status.
 
@@ -56,13 +56,23 @@ It was built with the chain's own targets (`make lane-grt`, `lane-route`,
 the routed layout, one corner a session, with the steps of `make
 lane-views`; no top has read them yet.
 
-The top must be laid out again on this RTL and signed, with `make signoff`
-and `make handoff`, which take it through its routed-layout ECO (`make
-top-signed`); neither has been run on this RTL, and the top figures below
-are those of its earlier passes on lane run 6. A trial of the top's clock
-tree step on this RTL (`runs/dce_top_clock_trial.rst`) stalls the hold
-repair at -207.7 ps on lane scan outputs into `u_hub0`, whose leaf hangs
-behind two slew repeaters; its cause is read there and not yet mended.
+The top is being laid out again on this RTL, in its sixth pass
+(`runs/dce_top_pass6.rst`), on the views of lane run 8, with the chain's own
+steps run one by one in a build of their own, not by `make signoff`. Its
+clock tree step now clocks the lanes 100 ps after the hubs, moves registers
+that the tree builder left far from their leaf, and calls the hold repair
+again while it gains (commit 4df0c0b); the tree step met setup (+4.6 ps)
+and hold (+18.9 ps against a 20 ps margin), where the trial on this RTL
+(`runs/dce_top_clock_trial.rst`) stalled at -207.7 ps. Global route had no
+overflow and detailed route ended at 0 violations. The flow's final report
+before the ECO reads setup -274.6 ps at SS on one ring endpoint
+(`u_ring_stage1/side_out[20]`, a 450 um net) and -45.8 ps on `core_clk`,
+and hold -119.5 ps on `u_input/hold_stream` (TNS -11.31 ns). The
+routed-layout ECO (`make top-signed`) was started on it and had not
+finished when this was written; the top has not been signed off or handed
+off on this RTL, and neither `make signoff` nor `make handoff` has been run
+on it. The top figures below are still those of its earlier passes on lane
+run 6.
 Still open in the RTL: the lane misses the command rate on streams of
 commands without literals, a listed miss with a bound for each stream
 class (see Targets and results).
@@ -137,7 +147,8 @@ What stands between this and sign-off:
   C19). The flow now annotates each lane output's shortest path in the
   top's min analysis (`runs/dce_top_hold_views.rst`); no top has been
   routed with it yet. Scan shift is not yet run on the fifth pass.
-- The top's layout on this checkout's RTL, on the views of lane run 8.
+- The top's sixth pass on this checkout's RTL, on the views of lane run 8:
+  its routed-layout ECO, sign-off and hand-off.
 
 ## Targets and results
 
