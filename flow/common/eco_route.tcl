@@ -1,8 +1,16 @@
 # Routed-layout ECO, detailed route
 
 # Run apart from the repairs, whose timing data would share the router's memory
+# With ECO_ROUTE_FROM_FIRST the session starts from the database of an earlier session's first route
+# (5_5_eco_route_first.odb, written before its repairs) and goes on with the repairs and the second route;
+# the same thread count gives the same repairs, and a stopped session need not route the block twice.
+set from_first [expr {[info exists ::env(ECO_ROUTE_FROM_FIRST)] && $::env(ECO_ROUTE_FROM_FIRST)}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_grt.odb 6_final.sdc
+if {$from_first} {
+  load_design 5_5_eco_route_first.odb 6_final.sdc
+} else {
+  load_design 5_4_eco_grt.odb 6_final.sdc
+}
 
 # Hold views of hardened blocks, where the level has them
 if {[info exists ::env(HOLD_VIEWS_TCL)]} {
@@ -12,7 +20,7 @@ if {[info exists ::env(HOLD_VIEWS_TCL)]} {
 # Drop every signal wire and route the whole block again on the kept guides
 # With the old wires in place the router read every net's guides and counted millions of violations against
 # them in its first pass at the top, so the full route from guides is the working form.
-if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+if {!$from_first && [info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   set dropped 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -31,7 +39,11 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
 # A clock buffer whose sinks the skew hook moved all away kept its old guides, which the router refused
 # (DRT-0222, fourth pass).
 set removed 0
-foreach inst [[ord::get_db_block] getInsts] {
+set candidates {}
+if {!$from_first} {
+  set candidates [[ord::get_db_block] getInsts]
+}
+foreach inst $candidates {
   set output [$inst findITerm Y]
   if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
@@ -52,8 +64,12 @@ if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
   set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
 }
 # Write the markers every fifth pass too, to see where a route that does not converge is stuck
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
-  -drc_report_iter_step 5 {*}$route_args
+if {$from_first} {
+  puts "eco_route: first route read from 5_5_eco_route_first.odb"
+} else {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
+    -drc_report_iter_step 5 {*}$route_args
+}
 
 # Repair on the routed layout's own extracted parasitics, then route the changed nets in the same session
 # The fourth pass's second ECO met hold on its repairs' estimate and read -97.2 ps at FF in sign-off once every
@@ -62,7 +78,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::e
 # again from the guides, which the global route's incremental mode keeps for every net it did not change.
 # The database of the first route is written first, so a failure here leaves it in place.
 if {[info exists ::env(ECO_POST_ROUTE)] && $::env(ECO_POST_ROUTE)} {
-  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route_first.odb
+  if {!$from_first} {
+    orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route_first.odb
+  }
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)

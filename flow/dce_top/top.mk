@@ -25,7 +25,7 @@ TOP_ORFS_DRT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/d
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-spine-report
+  top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-eco-route-second top-spine-report
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -131,5 +131,13 @@ top-eco:
 # margin 10%, five setup passes, hold margin 5 ps, at most 2% new buffers) and routes the block again.
 top-eco-route:
 	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ORFS) do-finish do-gds
+
+# The same from the first route of a session that stopped after writing 5_5_eco_route_first.odb
+top-eco-route-second:
+	test -f $(TOP_RESULTS)/5_5_eco_route_first.odb
+	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_second \
+	  $(TOP_ECO_ARGS) ECO_ROUTE_FROM_FIRST=1
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
