@@ -36,11 +36,12 @@ if {$mode ni {func shift}} {
 }
 puts "flat_timing: corner $corner, mode $mode"
 
-# Find each level's final netlist and parasitics
+# Find each level's final netlist and parasitics (sign-off names its extractions by process corner)
+set spef_name [dict get {slow SS fast FF} $corner]
 set lane_netlist [need_file [setting FLAT_LANE_NETLIST $root/build/signoff/dce_lane/layout/final.v]]
-set lane_spef [need_file [setting FLAT_LANE_SPEF $root/build/signoff/dce_lane/parasitics/$corner.spef]]
+set lane_spef [need_file [setting FLAT_LANE_SPEF $root/build/signoff/dce_lane/parasitics/$spef_name.spef]]
 set top_netlist [need_file [setting FLAT_TOP_NETLIST $root/build/signoff/dce_top/layout/final.v]]
-set top_spef [need_file [setting FLAT_TOP_SPEF $root/build/signoff/dce_top/parasitics/$corner.spef]]
+set top_spef [need_file [setting FLAT_TOP_SPEF $root/build/signoff/dce_top/parasitics/$spef_name.spef]]
 set sdc [need_file [setting FLAT_SDC $root/constraints/dce_top.sdc]]
 
 # Read the corner's cell and SRAM libraries

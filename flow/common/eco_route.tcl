@@ -141,6 +141,23 @@ if {[info exists ::env(ECO_POST_ROUTE)] && $::env(ECO_POST_ROUTE)} {
   }
   global_route -end_incremental
   puts "eco_route: $changed new or resized cells, routed again"
+  # From a database written by an earlier session, the router read the first route's wires with zero-length
+  # segments (Error2 on 375 of them) and stopped on a broken net (in_data[114], sixth top pass), so there
+  # every signal wire is dropped and the block routed from its guides, as in the first route
+  if {$from_first} {
+    set dropped 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+      }
+    }
+    puts "eco_route: $dropped signal wires removed before the second route"
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
     -drc_report_iter_step 5 {*}$route_args
 }
