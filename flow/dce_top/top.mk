@@ -25,7 +25,7 @@ TOP_ORFS_DRT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/d
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-eco-route-second top-spine-report
+  top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-eco-route-second top-eco-route-first top-spine-report
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -131,6 +131,16 @@ top-eco:
 # margin 10%, five setup passes, hold margin 5 ps, at most 2% new buffers) and routes the block again.
 top-eco-route:
 	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ORFS) do-finish do-gds
+
+# The first route of the route session as the result: filled and finished without the repairs and the second
+# route, for when that second route cannot end in time (sixth pass: one marker left between VSS and one net on
+# M3 from the 29th pass on, and one stubborn-tile pass past 23 minutes when it was stopped)
+top-eco-route-first:
+	test -f $(TOP_RESULTS)/5_5_eco_route_first.odb
+	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_fill \
+	  $(TOP_ECO_ARGS) ECO_ROUTE_FROM_FIRST=1 ECO_POST_ROUTE=0
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
 
