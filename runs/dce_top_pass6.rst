@@ -160,3 +160,87 @@ on global-route parasitics. The bound was set to -100 ps (commit b777b4a),
 since the route session repairs slew again on its own extraction, and the
 route session (``top-eco-route``) was started from the ECO's saved global
 route.
+
+The route session
+-----------------
+
+The route session reads the ECO's global route, drops no wire (that
+database has none), routes every net from its guides, repairs on that
+route's own extraction and routes the block again. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (flow)
+     - What it did
+   * - ``top-eco-route`` (commit b777b4a), twelve threads
+     - First route in 84 minutes: 39,562, 11,049, 9,850, 692, 61, 23, 4,
+       4, then 0 violations (peak 28.6 GB), written as
+       ``5_5_eco_route_first.odb``. On its extraction: setup -35.4 ps
+       (TNS -55.4 ps), hold -56.4 ps (TNS -9.23 ns), 139 slew misses. The
+       repairs found 192 slew misses (18 cells resized, 235 buffers on 189
+       nets), 3 setup endpoints (5 threshold-voltage swaps) and 687 hold
+       endpoints (197 buffers), and ended at setup +2.6 ps, hold +5.0 ps
+       and 15 slew misses, 1,895 new or resized cells. The second route
+       went from 28,188 violations to 3 in 32 passes over two hours and
+       was stopped there by the end of the working session.
+   * - ``top-eco-route-second`` (commit 7b535f1)
+     - From ``5_5_eco_route_first.odb``: the same figures after the first
+       route and after the repairs, to the digit, since the repairs repeat
+       at a fixed thread count. The router then read the written wires
+       with 375 zero-length segments and stopped with a segmentation fault
+       after a broken net (``in_data[114]``), whose wire no longer matched
+       the net once a repair buffer had been put on it.
+   * - The same with every signal wire dropped ahead of the second route
+       (commit 3225650)
+     - 42,753, 12,809, 10,988, 1,377, 696 ... 4, 2, then 1 violation from
+       the 29th pass: a metal spacing marker on M3 between VSS and one
+       signal net at (392.64, 259.22) um. The stubborn-tile passes grew
+       long (one took 23 minutes to reach 80%), and the run was stopped
+       after 3 hours 20 minutes in its 53rd pass, with no database
+       written.
+   * - ``top-eco-route-first`` (commit 72aefac)
+     - The first route as the result: filled, final report and GDS
+       without the repairs and the second route. That is the layout below.
+
+The second route's 1,895 changed cells are therefore in no layout, and the
+routed top carries the misses that those repairs removed on the first
+route's extraction.
+
+After the ECO
+-------------
+
+The flow's final report on the result (extracted parasitics, each corner
+on its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO (first route)
+   * - Setup, SS
+     - -274.6 ps (TNS -0.52 ns)
+     - -35.4 ps on ``u_arbiter/lane_rsp_data[236]`` from
+       ``cm_rsp_data[236]``, then -11.3 and -8.1 ps on two more bits (TNS
+       -55.4 ps); ``ring_clk`` +13.8 ps on ``u_ring_stage1/side_out[41]``
+   * - Setup, FF
+     - -66.5 ps
+     - met (+155.4 ps)
+   * - Hold, SS
+     - -119.5 ps
+     - -16.1 ps on ``u_arbiter/assembly[113]`` (scan input), -7.8 ps on
+       ``u_hub2/spine_req_addr[10]``
+   * - Hold, FF
+     - -102.3 ps
+     - -56.4 ps on ``u_hub0/spine_flit[27]`` from ``u_lane4``, -48.6 ps on
+       ``u_hub0/spine_flit[33]``, -46.8 ps on ``u_hub1/spine_evt_info[54]``;
+       TNS over both corners -9.23 ns
+   * - Removal, ``u_core_reset_sync``
+     - -7.4 ps SS, -22.5 ps FF
+     - met at SS (+70.7 ps), -13.2 ps at FF
+   * - Static drop, VDD / VSS
+     - 1.11% / 1.36%
+     - 1.04% / 1.35%
+
+The picture of the result is ``runs/dce_top_pass6_eco_route.png``.
