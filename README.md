@@ -9,21 +9,21 @@ pass-through packet ring. It is built in ASAP7 at 800 MHz with
 OpenROAD-flow-scripts as a hardened lane (`dce_lane`, 15 SRAM macros) placed
 eight times under a top (`dce_top`).
 
-![Routed top, lanes in grey, the spine's cells coloured by module](runs/dce_top_pass5_eco_route.png)
+![Routed top, lanes in grey, the spine's cells coloured by module](runs/dce_top_pass6_eco_route.png)
 
-The routed top of the fifth pass after its ECO (`runs/dce_top_pass5.rst`),
-919.8 x 445.9 um, with the eight signed lanes of run 6 (`runs/dce_lane_route.png`,
+The routed top of the sixth pass after its ECO (`runs/dce_top_pass6.rst`),
+919.8 x 445.9 um, with the eight lanes of run 8 (`runs/dce_lane_pass8_route.png`,
 219.5 x 175.0 um) in grey.
 
 ## Status
 
 The design is not signed off. The lane is signed off on this checkout's
-RTL (run 8); the top is routed on it (sixth pass) and not signed off. Work follows the closure
+RTL (run 8); the top is routed on it (sixth pass, after its ECO) and not signed off. Work follows the closure
 findings C1 to C20 of the design review (Closure findings), which lists
 each finding's status.
 
-The RTL of this checkout holds these repairs, which lane run 8 has and the
-top's layouts do not:
+The RTL of this checkout holds these repairs, which lane run 8 and the
+top's sixth pass have and the top's earlier passes do not:
 
 - A context-map run or a code-length repeat past the end of its map or
   tree writes nothing outside the stream's region and ends with `ERROR`.
@@ -54,25 +54,41 @@ routed-layout ECO round, which swapped one cell's threshold voltage (commit
 It was built with the chain's own targets (`make lane-grt`, `lane-route`,
 `lane-eco`), not by `make signoff`. Its timing views were then written from
 the routed layout, one corner a session, with the steps of `make
-lane-views`; no top has read them yet.
+lane-views`; the top's sixth pass is built on them.
 
-The top is being laid out again on this RTL, in its sixth pass
-(`runs/dce_top_pass6.rst`), on the views of lane run 8, with the chain's own
-steps run one by one in a build of their own, not by `make signoff`. Its
-clock tree step now clocks the lanes 100 ps after the hubs, moves registers
-that the tree builder left far from their leaf, and calls the hold repair
-again while it gains (commit 4df0c0b); the tree step met setup (+4.6 ps)
-and hold (+18.9 ps against a 20 ps margin), where the trial on this RTL
-(`runs/dce_top_clock_trial.rst`) stalled at -207.7 ps. Global route had no
-overflow and detailed route ended at 0 violations. The flow's final report
-before the ECO reads setup -274.6 ps at SS on one ring endpoint
-(`u_ring_stage1/side_out[20]`, a 450 um net) and -45.8 ps on `core_clk`,
-and hold -119.5 ps on `u_input/hold_stream` (TNS -11.31 ns). The
-routed-layout ECO (`make top-signed`) was started on it and had not
-finished when this was written; the top has not been signed off or handed
-off on this RTL, and neither `make signoff` nor `make handoff` has been run
-on it. The top figures below are still those of its earlier passes on lane
-run 6.
+The top's sixth pass (`runs/dce_top_pass6.rst`) is laid out on this RTL,
+on the views of lane run 8, with the chain's steps run one by one in a build
+of their own, not by `make signoff`. Its clock tree step clocks the lanes
+100 ps after the hubs, moves registers that the tree builder left far from
+their leaf, and calls the hold repair again while it gains (commit
+4df0c0b); the tree step met setup (+4.6 ps) and hold (+18.9 ps against a
+20 ps margin). Global route had no overflow and detailed route ended at 0
+violations (final report: setup -274.6 ps on one ring endpoint, hold
+-119.5 ps). Its routed-layout ECO repaired on global route and routed every
+net again to 0 violations; the route session's repairs on that route's
+extraction (+2.6 ps setup, +5.0 ps hold) are in no layout, since their
+second route kept one marker and was stopped after 3 hours 20 minutes. The
+result is the first route, filled and finished (`make top-eco-route-first`,
+commit 72aefac). The flow's final report reads setup -35.4 ps at SS on
+three `u_arbiter/lane_rsp_data` bits from `cm_rsp_data` (TNS -55.4 ps),
+hold -56.4 ps at FF on hub registers fed from lane outputs (TNS over both
+corners -9.23 ns), removal -13.2 ps at FF on `u_core_reset_sync`, and static
+drop 1.04% (VDD) and 1.35% (VSS).
+`signoff run signoff/dce_top.toml` on this layout (commit 20a2352, one full
+run at -j 15) had not ended when this was written. Its checks that had
+ended: lock, size, structure, design, equiv, placement, bench (17 of 17),
+coverage (98.1% of lines, 95.5% of branches), parasitics and corners pass;
+`slack` reads setup -51.7 ps at SS on 6 endpoints from `cm_rsp_data`
+(TNS -0.115 ns) and hold -16.1 ps at SS (1 endpoint), -27.1 ps at TT (30)
+and -46.7 ps at FF (282, TNS -3.05 ns, on scan inputs and hub registers),
+and `electrical` reads 139 slew pins at SS (worst 0.808 ns at
+`u_ring_stage1/side_out[41]`); both stand in `signoff/pending`. Of the
+project's own checks on this layout: scan shift passes (72,022 scan flops
+on 20 chains), the SLVT share is 8.1%, flat timing at SS in func reads
+setup -51.7 ps and hold -16.1 ps, the same endpoints as sign-off, the reset
+simulation and the withdrawn-shape check pass, and the command rate is the
+listed miss. The top has not been handed off on this RTL, and neither `make
+signoff` nor `make handoff` has been run on it.
 Still open in the RTL: the lane misses the command rate on streams of
 commands without literals, a listed miss with a bound for each stream
 class (see Targets and results).
@@ -135,33 +151,31 @@ What stands between this and sign-off:
   hold +11.7 ps at FF), and the bit reader and the stream record still
   stand at the east edge, away from the command tables and the prefix
   decoder.
-- Top setup on the scheduler's region-file lookup, hold by 2.3 ps at FF,
-  30 slew pins, port register skew and clock slew on the fifth pass after
-  its ECO, as above. The causes named in the pass record are the register
-  trees' root delay buffer (a BUFx2 at 245 ps of slew), long leaf nets ahead
-  of the scheduler, hold buffers on that setup path, and the ECO's hold
-  buffers crowding one window beside the arbiter and the second hub.
-- Flat timing of the fifth pass after its ECO reads hold -119.4 ps at SS
-  on 693 hub registers fed from lane outputs, which sign-off reads as met:
-  the lane views give each output its longest path only (design review,
-  C19). The flow now annotates each lane output's shortest path in the
-  top's min analysis (`runs/dce_top_hold_views.rst`); no top has been
-  routed with it yet. Scan shift is not yet run on the fifth pass.
-- The top's sixth pass on this checkout's RTL, on the views of lane run 8:
-  its routed-layout ECO, sign-off and hand-off.
+- Top setup (-51.7 ps at SS on `cm_rsp_data` into the arbiter), hold (to
+  -46.7 ps at FF on 282 endpoints) and 139 slew pins on the sixth pass
+  after its ECO, as above. The route session's repairs on the first
+  route's extraction mended them to +2.6 ps, +5.0 ps and 15 slew pins, but
+  its second route kept one marker (metal spacing to VSS on M3) and was
+  stopped; a route session that ends its second route
+  (`make top-eco-route-second`, which now drops every wire before it) is
+  the next step, then sign-off and hand-off with `make signoff` and `make
+  handoff`.
+- The rest of the top's sign-off run on the sixth pass, and its flat timing
+  at FF and in shift.
 
 ## Targets and results
 
 Slacks rest on the SRAMs' typical-only views, so they are estimates. The
 signed lane is run 8 (RTL and flow of commit dfa0bdb, one ECO round,
-sign-off from commit 859d7aa, `runs/dce_lane_pass8.rst`). The top's passes
-read the views of lane run 6 (`runs/dce_lane_pass6.rst`). The top's fourth
-pass was built with the RTL and flow of commit a666bec on run 6's views, and
-its second ECO with the flow of commits d57f3e1 and 1d53ff1. It was judged
-by sign-off from commit 1d53ff1 without the function checks, and by `drc`
-in a run of its own (`runs/dce_top_pass4.rst`). Top figures marked "fifth
-pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
-`runs/dce_top_pass5.rst`); the others are still the fourth pass's.
+sign-off from commit 859d7aa, `runs/dce_lane_pass8.rst`). Top figures
+marked "sixth pass" are from the sixth pass after its ECO, on run 8's views
+(RTL of commit dfa0bdb, flow of commit 72aefac, `runs/dce_top_pass6.rst`),
+read by the checks of `signoff run signoff/dce_top.toml` from commit
+20a2352 that had ended when this was written, and by the project's own
+checks on that run's netlist and parasitics. Top figures marked "fifth
+pass" are from sign-off of the fifth pass after its ECO on lane run 6's
+views (commit 7aa3b45, `runs/dce_top_pass5.rst`, the RTL before the
+repairs above).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -172,16 +186,16 @@ pass" are from sign-off of the fifth pass after its ECO (commit 7aa3b45,
 | Lane cells | about 26,000 | 79,633 after synthesis (run 8; 79,337 in run 6, 75,570 in run 5, before the split into units) | run 8 |
 | Top's own cells | about 15,000 | 23,972 (Yosys, lanes as black boxes); 36,940 synthesized with scan ports (signoff `size`, third pass; 35,578 in the second, before the merge split) | top RTL; top level, Size |
 | Lane utilization | 52%, routed | 52.28% | run 8 signed, `scripts/check_utilization.tcl` |
-| core_clk 800 MHz, SS | slack >= 0 | lane: +5.7 ps routed after one ECO round; top: -107.3 ps routed (14 endpoints, TNS -0.47 ns), fifth pass | lane run 8, signed (commit 859d7aa); top fifth pass after its ECO (signoff `slack`, commit 7aa3b45) |
+| core_clk 800 MHz, SS | slack >= 0 | lane: +5.7 ps routed after one ECO round; top: -51.7 ps routed (6 endpoints from `cm_rsp_data`, TNS -0.115 ns), sixth pass; -107.3 ps, fifth pass | lane run 8, signed (commit 859d7aa); top sixth pass after its ECO (signoff `slack`, commit 20a2352) |
 | core_clk, TT | slack >= 0 | lane: +153.9 ps; top: met | same |
-| Hold | slack >= 0 | lane: +24.8 ps (SS), +11.7 ps (FF); top: met at SS and TT, -2.3 ps at FF (3 endpoints, TNS -0.004 ns), the same in shift, fifth pass | same |
-| Static IR drop | lane 1%, top 2% | lane within 1% (`ir` passes, run 8; 0.25% on run 6); top 0.55% (VDD), 0.91% (VSS) from the bumps, fifth pass | signoff `ir`, lane run 8, top fifth pass after its ECO |
-| SLVT share | at most 25% | lane 19.5% of 89,420 cells (run 8 signed), top 9.0% (fifth pass after its ECO) | `scripts/check_vt_share.py` |
+| Hold | slack >= 0 | lane: +24.8 ps (SS), +11.7 ps (FF); top: -16.1 ps at SS (1 endpoint), -27.1 ps at TT (30), -46.7 ps at FF (282, TNS -3.05 ns), the same in shift, sixth pass; flat timing at SS in func -16.1 ps on the same endpoint | same; `scripts/flat_timing.tcl` |
+| Static IR drop | lane 1%, top 2% | lane within 1% (`ir` passes, run 8; 0.25% on run 6); top 1.04% (VDD), 1.35% (VSS) from the bumps in the flow's final report, sixth pass; 0.55% and 0.91% in sign-off, fifth pass | signoff `ir`, lane run 8; the flow's final report, top sixth pass; signoff `ir`, top fifth pass |
+| SLVT share | at most 25% | lane 19.5% of 89,420 cells (run 8 signed), top 8.1% (sixth pass after its ECO) | `scripts/check_vt_share.py` |
 | DRC, LVS | clean | lane: DRC and LVS pass, no router marker (run 8); top: LVS, `routing` and `drc` pass and the router left no violation on the fifth pass after its ECO (`drc` in 98 minutes at -j 5, commit 7aa3b45) | lane run 8; top fifth pass |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 16 by the design's own bench (survivors 16, 32 and 107 named, sign-off of run 8, commit 859d7aa); top 27 and 16 by the design's own bench (survivors 3, 10, 18, 91, 95, 103 and 104 named), function checks of commit 859d7aa | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.1% and 97.4% (sign-off of run 8, commit 859d7aa), top 98.1% and 95.5% (function checks of commit 859d7aa, whose RTL and benches are those of the last commit) | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | lane 99.1% and 97.4% (sign-off of run 8, commit 859d7aa), top 98.1% and 95.5% (sign-off of the sixth pass, commit 20a2352) | `signoff run` |
 | Withdrawn shape | absent | absent from every netlist and DEF | `scripts/check_withdrawn.py` |
-| Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 8's routed netlist; top: 71,581 scan flops on 16 row chains of 3,936 to 3,944 with 3 lockup latches each and 4 top chains (3,671, 3,672, 1,154, 84), all shift correctly in the routed fourth pass after its second ECO | `scripts/scan_shift/` |
+| Scan | full scan | lane: 8 chains, 7,386 scan flops, shift passes on run 8's routed netlist; top: 72,022 scan flops on 16 row chains of 3,964 to 3,968 with 3 lockup latches each and 4 top chains (3,676, 3,676, 1,154, 84), all shift correctly on the sixth pass after its ECO | `scripts/scan_shift/` |
 | Outline | about 2:1 | 919.8 x 445.9 um (2.06:1), lane 219.5 x 175.0 um, channels 10 um | the plan, RTL freeze and outline |
 
 ## Using the repository
@@ -200,6 +214,7 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | `make lane-place-timing` | The placed lane's timing after the flow's placement-stage repair, a side step that does not feed the chain |
 | `make top-place` | The top through detailed placement |
 | `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the level routed again (both from their kept guides; see the flow guide, Routed-layout ECO) |
+| `make top-eco-route-second`, `make top-eco-route-first` | After a top route session stopped past its first route (`5_5_eco_route_first.odb`): its repairs and second route from that database, every wire dropped first; or that first route alone, filled and finished, which is the sixth pass's result |
 | `make lane-signed`, `make lane-eco-skew` | The routed lane through one ECO round; a second ECO round outside the chain (a later clock for the registers that `flow/dce_lane/eco_skew.tcl` names, with its reason, and slew and setup repair with margins), which run 6 needed at commit f132a8f and run 8 does not |
 | `make check-lane-split` | Compares the lane RTL with the lane before its split into units (ABC `cec` on the register-cut RTL). It proved the split of commit 8d5e64f equivalent. On this checkout's RTL it fails, since 54 register bits of the later repairs have no partner in the reference |
 | `make lane-clock-groups`, `make top-spine-report` | Clock arrival by tree group on the lane's global route; the top's routing demand against free tracks across the spine |
