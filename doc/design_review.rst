@@ -625,8 +625,13 @@ in the plan (RTL changes after the freeze).
      - open, found on the fifth pass after its ECO (runs/dce_top_pass5.rst,
        Flat timing). The flow now gives the top's hold repairs each lane
        output's shortest path (lane hold delays annotated in the min
-       analysis, runs/dce_top_hold_views.rst); no top has been routed with
-       it yet.
+       analysis, runs/dce_top_hold_views.rst). The sixth pass was built so
+       (runs/dce_top_pass6.rst). After its ECO, flat timing in func reads
+       hold -16.1 ps at SS and -46.7 ps at FF (TNS -3.54 ns), and sign-off
+       through the views reads the same worst slacks (-16.1 ps and -46.7 ps,
+       TNS -3.05 ns at FF, commit 20a2352), where the fifth pass read
+       -119.4 ps flat against met. Shift mode and the endpoint-by-endpoint
+       comparison at FF are not yet run.
    * - C20
      - ``dce_map_decoder`` keeps the low 13 bits of a context-map run
        (``map_run``), while RLEMAX up to 16 gives runs of up to 131,071

@@ -244,3 +244,69 @@ on its own):
      - 1.04% / 1.35%
 
 The picture of the result is ``runs/dce_top_pass6_eco_route.png``.
+
+The top's GDS of the first finish was merged without the lanes' layout
+(the pass's build held run 8's abstract but not its GDS, so ``dce_lane``
+stayed an empty cell): sign-off's ``lvs`` found the cell drawn unlike its
+library. The GDS was merged again with run 8's layout (``do-gds``), and
+sign-off started anew.
+
+Sign-off
+--------
+
+``signoff run signoff/dce_top.toml -j 15`` from commit 20a2352, on the
+result above with lane run 8's sign-off run beside it. The checks that had
+ended when this was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, design, equiv, placement, parasitics, corners
+     - pass
+   * - bench, coverage
+     - pass: 17 of 17 items; 98.1% of lines and 95.5% of branches by the
+       design's own bench
+   * - slack
+     - open: setup -51.7 ps at SS in func and shift on 6 endpoints (TNS
+       -0.115 ns), worst ``cm_rsp_data[236]`` into
+       ``u_arbiter/lane_rsp_data[236]``, met at TT and FF; hold -16.1 ps at
+       SS on 1 endpoint (the scan input of ``u_arbiter/assembly[113]``),
+       -27.1 ps at TT on 30, -46.7 ps at FF on 282 (TNS -3.05 ns), worst
+       ``u_region_file/g_stream[12].size_value[5]`` into the scan input of
+       ``u_event_queue/write_pointer[3]``; the same in shift
+   * - electrical
+     - open: slew over 0.32 ns on 139 pins at SS, 39 at TT and 37 at FF,
+       worst 0.808 ns at ``u_ring_stage1/side_out[41]`` (the 450 um net of
+       the ECO record), then 0.590 ns at ``place36631/A``
+
+The project's own checks on that run's netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, slow, func (``scripts/flat_timing.tcl``)
+     - setup -51.7 ps (TNS -0.115 ns), hold -16.1 ps (one endpoint): the
+       worst slacks of sign-off
+   * - Flat timing, fast, func
+     - setup +139.6 ps, hold -46.7 ps (TNS -3.54 ns, against -3.05 ns in
+       sign-off)
+   * - Scan shift (``scripts/scan_shift/``, with run 8's netlist)
+     - pass: 72,022 scan flops on 20 chains, 16 row chains of 3,964 to
+       3,968 with 3 lockup latches each, top chains of 3,676, 3,676, 1,154
+       and 84
+   * - SLVT share
+     - 8.1%
+   * - Reset simulation (RTL), withdrawn shape
+     - pass
+   * - Command rate (``make check-rate``)
+     - open, the listed miss: 141 of 156 streams above 3.0, each within its
+       class bound
+
+In the fifth pass, flat timing read hold -119.4 ps at SS on 693 hub
+registers fed from lane outputs where sign-off read met (design review,
+C19). On this pass, built with the lane outputs' shortest paths in the
+hold analysis, both read the same worst slacks at SS and FF.
