@@ -9,7 +9,7 @@ include flow/handoff.mk
 
 .PHONY: ci ci-flow check-function check-early check-withdrawn check-lane-split check-rate model vectors check-model \
   design-json signoff \
-  signoff-layouts signoff-checks handoff
+  signoff-layouts signoff-lane signoff-top handoff
 
 # Continuous integration: sources, benches, lane through global placement, early sign-off
 # The function checks run beside the flow, since they share nothing
@@ -53,33 +53,59 @@ check-withdrawn: lane-gp top-synth
 	python3 scripts/check_withdrawn.py build
 
 # Sign-off: both levels from a clean checkout to GDS, then signoff and the project's own checks
-# The lane goes first, since the top reads its routed views and its signoff run.
-signoff: signoff-layouts
-	$(MAKE) signoff-checks
+# The lane goes first, since the top reads its routed views. The lane's signoff run and own checks then run beside
+# the top's layout, on SIGNOFF_LANE_JOBS threads (the top's flow takes four threads in most steps and twelve in
+# detailed route), and the top's signoff run and own checks follow the top's GDS. Each check's result is kept in a
+# status file; the target fails at the end if any check failed.
+# The layouts' steps keep their databases and the ECO steps their stamps, and a level's checks are not run again
+# while their status is newer than its final database, so make signoff run again after a stop goes on from the
+# step that had not ended.
+SIGNOFF_LANE_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 15
+SIGNOFF_LANE_STATUS = $(SIGNOFF_OUT)/dce_lane.status
+SIGNOFF_TOP_STATUS = $(SIGNOFF_OUT)/dce_top.status
+signoff:
+	$(MAKE) lane-views
+	$(MAKE) -j 2 signoff-lane signoff-layouts
+	tail -n 40 $(SIGNOFF_OUT)/signoff_lane.log
+	$(MAKE) signoff-top
+	@echo "signoff: lane checks $$(cat $(SIGNOFF_LANE_STATUS)), top checks $$(cat $(SIGNOFF_TOP_STATUS)) (0 is pass)"
+	test "$$(cat $(SIGNOFF_LANE_STATUS))" = 0 && test "$$(cat $(SIGNOFF_TOP_STATUS))" = 0
 
+# The top's flow runs one step at a time (-j 1), whatever the caller's job count
 signoff-layouts: lane-views
-	$(MAKE) top-views TOP_LANE_ABSTRACT=
+	$(MAKE) -j 1 top-views TOP_LANE_ABSTRACT=
 
-signoff-checks:
-	status=0; \
-	signoff run signoff/dce_lane.toml --out $(SIGNOFF_OUT)/dce_lane || status=1; \
-	signoff run signoff/dce_top.toml --out $(SIGNOFF_OUT)/dce_top || status=1; \
-	for corner in slow fast; do \
-	  for mode in func shift; do \
-	    scripts/own_check.sh flat_timing env FLAT_CORNER=$$corner FLAT_MODE=$$mode sta -exit scripts/flat_timing.tcl || status=1; \
+# The lane's signoff run and own checks, on the routed lane, with their output in signoff_lane.log
+signoff-lane:
+	mkdir -p $(SIGNOFF_OUT)
+	[ $(SIGNOFF_LANE_STATUS) -nt $(LANE_RESULTS)/6_final.odb ] || { exec > $(SIGNOFF_OUT)/signoff_lane.log 2>&1; \
+	  status=0; \
+	  signoff run signoff/dce_lane.toml --out $(SIGNOFF_OUT)/dce_lane -j $(SIGNOFF_LANE_JOBS) || status=1; \
+	  scripts/own_check.sh utilization env UTILIZATION_DB=$(LANE_RESULTS)/6_final.odb openroad -exit scripts/check_utilization.tcl || status=1; \
+	  scripts/own_check.sh vt_share python3 scripts/check_vt_share.py $(SIGNOFF_OUT)/dce_lane/layout/final.v || status=1; \
+	  python3 scripts/reset_sim/run.py dce_lane || status=1; \
+	  $(MAKE) -j 1 check-rate || status=1; \
+	  scripts/own_check.sh scan_shift python3 scripts/scan_shift/run.py dce_lane --netlist $(LANE_RESULTS)/6_final.v || status=1; \
+	  echo $$status > $(SIGNOFF_LANE_STATUS); }
+
+# The top's signoff run and own checks, on the routed top with the routed lane's views
+signoff-top:
+	mkdir -p $(SIGNOFF_OUT)
+	[ $(SIGNOFF_TOP_STATUS) -nt $(TOP_RESULTS)/6_final.odb ] || { \
+	  status=0; \
+	  signoff run signoff/dce_top.toml --out $(SIGNOFF_OUT)/dce_top -j $(SIGNOFF_TOP_JOBS) || status=1; \
+	  for corner in slow fast; do \
+	    for mode in func shift; do \
+	      scripts/own_check.sh flat_timing env FLAT_CORNER=$$corner FLAT_MODE=$$mode sta -exit scripts/flat_timing.tcl || status=1; \
+	    done; \
 	  done; \
-	done; \
-	scripts/own_check.sh utilization env UTILIZATION_DB=$(LANE_RESULTS)/6_final.odb openroad -exit scripts/check_utilization.tcl || status=1; \
-	scripts/own_check.sh vt_share python3 scripts/check_vt_share.py $(SIGNOFF_OUT)/dce_lane/layout/final.v || status=1; \
-	scripts/own_check.sh vt_share python3 scripts/check_vt_share.py $(SIGNOFF_OUT)/dce_top/layout/final.v || status=1; \
-	python3 scripts/check_withdrawn.py build || status=1; \
-	python3 scripts/reset_sim/run.py dce_lane || status=1; \
-	python3 scripts/reset_sim/run.py dce_top || status=1; \
-	$(MAKE) check-rate || status=1; \
-	scripts/own_check.sh scan_shift python3 scripts/scan_shift/run.py dce_lane --netlist $(LANE_RESULTS)/6_final.v || status=1; \
-	scripts/own_check.sh scan_shift python3 scripts/scan_shift/run.py dce_top --netlist $(TOP_RESULTS)/6_final.v \
-	  --netlist $(LANE_RESULTS)/6_final.v || status=1; \
-	exit $$status
+	  scripts/own_check.sh vt_share python3 scripts/check_vt_share.py $(SIGNOFF_OUT)/dce_top/layout/final.v || status=1; \
+	  python3 scripts/check_withdrawn.py build || status=1; \
+	  python3 scripts/reset_sim/run.py dce_top || status=1; \
+	  scripts/own_check.sh scan_shift python3 scripts/scan_shift/run.py dce_top --netlist $(TOP_RESULTS)/6_final.v \
+	    --netlist $(LANE_RESULTS)/6_final.v || status=1; \
+	  echo $$status > $(SIGNOFF_TOP_STATUS); }
 
 # Hand-off views of both levels, from the layouts and sign-off runs that make signoff leaves
 handoff: handoff-check

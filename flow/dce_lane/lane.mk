@@ -70,16 +70,22 @@ LANE_ECO_ARGS = ECO_SPEF=$(LANE_RESULTS)/eco_input.spef ECO_DRC_REPORT=$(LANE_RE
   ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_SETUP_PASSES=20 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFER_PERCENT=2 \
   ECO_ROUTE_ALL=1 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal -skip_gate_cloning" \
   ECO_PRE_TCL=$(LANE_ECO_PRE_TCL)
+# Each step leaves a stamp once it has ended, so that make signoff run again after a stop goes on from the step
+# that had not ended. A stamp counts only when it is newer than the route before the ECO (5_3_fillcell.odb, which
+# no ECO step writes), so a new route runs the ECO again.
+LANE_PRE_ECO = $(LANE_RESULTS)/5_3_fillcell.odb
+lane_done = [ $(LANE_RESULTS)/$(1).done -nt $(LANE_PRE_ECO) ]
 lane-eco:
-	test -f $(LANE_RESULTS)/5_route_pre_eco.odb || cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_pre_eco.odb
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/eco_input.spef
-	cp $(LANE_REPORTS)/5_route_drc.rpt $(LANE_REPORTS)/eco_input_drc.rpt
-	$(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ECO_CORES) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco $(LANE_ECO_ARGS)
-	$(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ECO_CORES) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco_route $(LANE_ECO_ARGS)
-	$(LANE_ORFS) do-finish
-	$(LANE_ORFS) do-gds
+	$(call lane_done,5_4_eco) || { \
+	  cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_pre_eco.odb && \
+	  cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/eco_input.spef && \
+	  cp $(LANE_REPORTS)/5_route_drc.rpt $(LANE_REPORTS)/eco_input_drc.rpt && \
+	  $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ECO_CORES) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco $(LANE_ECO_ARGS) && touch $(LANE_RESULTS)/5_4_eco.done; }
+	$(call lane_done,5_5_eco_route) || { \
+	  $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ECO_CORES) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_route $(LANE_ECO_ARGS) && touch $(LANE_RESULTS)/5_5_eco_route.done; }
+	$(call lane_done,6_final) || { $(LANE_ORFS) do-finish && $(LANE_ORFS) do-gds && touch $(LANE_RESULTS)/6_final.done; }
 
 # Second ECO round, outside the chain: a later clock for the registers that flow/dce_lane/eco_skew.tcl
 # names (with its reason), slew repair with a 10% margin and setup repair to 10 ps. Run 6 needed it (commit
@@ -107,9 +113,12 @@ lane-abstract: lane-place
 	  LANE_SPEF=$(LANE_ABSTRACT_SPEF) LANE_ABSTRACT_DIR=$(LANE_WORK)/abstract$(newline))
 
 # Views of the routed lane for the top, from its extracted parasitics
+# They are not written again while their stamp is newer than the final database, since the top's synthesis
+# reads the slow view and would start again
 lane-abstract-routed: lane-signed
-	$(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-abstract-only LANE_ABSTRACT_SOURCE=6_final.odb \
-	  LANE_ABSTRACT_SPEF=$(LANE_RESULTS)/6_final.spef
+	[ $(LANE_RESULTS)/abstract_routed.done -nt $(LANE_RESULTS)/6_final.odb ] || { \
+	  $(MAKE) -f $(LANE_ROOT)/flow/dce_lane/lane.mk lane-abstract-only LANE_ABSTRACT_SOURCE=6_final.odb \
+	    LANE_ABSTRACT_SPEF=$(LANE_RESULTS)/6_final.spef && touch $(LANE_RESULTS)/abstract_routed.done; }
 
 lane-abstract-only:
 	$(foreach corner,slow fast typical,$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/dce_lane/abstract.tcl \

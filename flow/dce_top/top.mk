@@ -25,7 +25,7 @@ TOP_ORFS_DRT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/d
 TOP_VIEWS = $(TOP_WORK)/views
 
 .PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
-  top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-eco-route-second top-eco-route-first top-spine-report
+  top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-eco-route-repair top-eco-route-second top-eco-route-first top-spine-report
 
 top-platform:
 	$(TOP_ROOT)/flow/platform.sh
@@ -119,24 +119,43 @@ TOP_ECO_ARGS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=
   ECO_CLOCK_WIRE_LAYER=M6 \
   ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_OUTLIER=60 ECO_SKEW_RADIUS=50 \
   ECO_SKEW_SPREAD=20 ECO_SKEW_WIRE=0.3 ECO_SKEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_SKEW_DRIVERS='BUFx12f_ASAP7_75t_*' \
-  ECO_CLOCK_SLEW=62 ECO_STOP_SETUP=-100 ECO_POST_ROUTE=1 ECO_POST_ROUTE_SLEW_MARGIN=10 ECO_POST_ROUTE_SETUP_PASSES=5 \
+  ECO_CLOCK_SLEW=62 ECO_STOP_SETUP=-100
+# The route session's own repairs and second route (slew margin 10%, five setup passes, hold margin 5 ps, at most
+# 2% new buffers), outside the chain: see top-eco-route-second
+TOP_ECO_POST_ROUTE_ARGS = ECO_POST_ROUTE=1 ECO_POST_ROUTE_SLEW_MARGIN=10 ECO_POST_ROUTE_SETUP_PASSES=5 \
   ECO_POST_ROUTE_HOLD_MARGIN=5 ECO_POST_ROUTE_HOLD_BUFFER_PERCENT=2
+
+# Each ECO step leaves a stamp once it has ended, so that make signoff run again after a stop goes on from the
+# step that had not ended. A stamp counts only when it is newer than the route before the ECO (5_3_fillcell.odb,
+# which no ECO step writes), so a new route runs the ECO again.
+TOP_PRE_ECO = $(TOP_RESULTS)/5_3_fillcell.odb
+top_done = [ $(TOP_RESULTS)/$(1).done -nt $(TOP_PRE_ECO) ]
 top-eco:
-	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
-	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
+	[ $(TOP_RESULTS)/5_route_pre_eco.odb -nt $(TOP_PRE_ECO) ] || $(call top_done,5_4_eco) || \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	$(call top_done,5_4_eco) || { $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS) && touch $(TOP_RESULTS)/5_4_eco.done; }
 	$(MAKE) -f $(TOP_ROOT)/flow/dce_top/top.mk top-eco-route
 
 # The ECO's detailed route, fill, final report and GDS, from the repairs' 5_4_eco_grt.odb
-# With ECO_POST_ROUTE the route session repairs slew, setup and hold on its own extracted parasitics (slew
-# margin 10%, five setup passes, hold margin 5 ps, at most 2% new buffers) and routes the block again.
+# The route session routes every net once from its guides and fills; its own repairs on that route's extraction
+# and the second route that they need stay outside the chain (top-eco-route-second), since that second route kept
+# one marker from its 29th pass to its 53rd in the sixth pass and wrote no database.
 top-eco-route:
-	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS)
+	$(call top_done,5_5_eco_route) || { $(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_route $(TOP_ECO_ARGS) ECO_POST_ROUTE=0 && touch $(TOP_RESULTS)/5_5_eco_route.done; }
+	$(call top_done,6_final) || { cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc && \
+	  $(TOP_ORFS) do-finish do-gds && touch $(TOP_RESULTS)/6_final.done; }
+
+# Outside the chain: a route session that also repairs on its first route's extraction and routes the block a
+# second time, writing that first route as 5_5_eco_route_first.odb ahead of its repairs
+top-eco-route-repair:
+	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+	  $(TOP_ECO_ARGS) $(TOP_ECO_POST_ROUTE_ARGS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
 
-# The first route of the route session as the result: filled and finished without the repairs and the second
-# route, for when that second route cannot end in time (sixth pass: one marker left between VSS and one net on
-# M3 from the 29th pass on, and one stubborn-tile pass past 23 minutes when it was stopped)
+# Outside the chain: the first route of such a session, filled and finished without its repairs and second route
 top-eco-route-first:
 	test -f $(TOP_RESULTS)/5_5_eco_route_first.odb
 	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_fill \
@@ -144,10 +163,11 @@ top-eco-route-first:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
 
-# The same from the first route of a session that stopped after writing 5_5_eco_route_first.odb
+# Outside the chain: the repairs and second route from such a session's 5_5_eco_route_first.odb, every signal
+# wire dropped first
 top-eco-route-second:
 	test -f $(TOP_RESULTS)/5_5_eco_route_first.odb
 	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_second \
-	  $(TOP_ECO_ARGS) ECO_ROUTE_FROM_FIRST=1
+	  $(TOP_ECO_ARGS) $(TOP_ECO_POST_ROUTE_ARGS) ECO_ROUTE_FROM_FIRST=1
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
