@@ -486,7 +486,9 @@ whatever that memory's latency (a ``REGION`` at open, with a region under 8
 words, writes no record and reads nothing back). ``FIRMWARE``, ``REGION``, ``ERROR`` and
 ``CLOSED`` are also sent as an ``EVENT`` token at the end of the stream's
 tokens, and ``SAVED`` and ``END`` are not. A lane returns no ``lin_free``
-pulse for beats that it discards on a save or close.
+pulse for beats that it discards on a save or close. A beat that reaches the
+lane after its final event may still return ``lin_free``, at most four cycles
+after it arrives and never after the next open or resume.
 
 A stream whose last beat (``lin_last``) ends inside a header field or inside
 the bytes of an uncompressed meta-block ends with ``ERROR``. The lane takes no
