@@ -630,8 +630,11 @@ in the plan (RTL changes after the freeze).
        hold -16.1 ps at SS and -46.7 ps at FF (TNS -3.54 ns), and sign-off
        through the views reads the same worst slacks (-16.1 ps and -46.7 ps,
        TNS -3.05 ns at FF, commit 20a2352), where the fifth pass read
-       -119.4 ps flat against met. Shift mode and the endpoint-by-endpoint
-       comparison at FF are not yet run.
+       -119.4 ps flat against met. In shift, flat timing on the same layout
+       reads hold +1.1 ps at SS and -27.5 ps at FF (TNS -0.81 ns), where
+       sign-off reads the func figures in shift too (-16.1 ps at SS); that
+       difference at SS is not explained. The endpoint-by-endpoint
+       comparison at FF is not run.
    * - C20
      - ``dce_map_decoder`` keeps the low 13 bits of a context-map run
        (``map_run``), while RLEMAX up to 16 gives runs of up to 131,071
@@ -644,5 +647,5 @@ in the plan (RTL changes after the freeze).
      - closed in the RTL: a run with any of bits 16 to 13 set is past every
        map (lane run +test=faults, test case ``map_run_wide``, 8,193 zeros
        in a map of four entries, whose low 13 bits leave a valid stream of
-       100 literals). Lane run 8 has this RTL and is signed off. The top
-       has not been laid out on it.
+       100 literals). Lane run 8 has this RTL and is signed off; the top's
+       sixth pass is laid out on it and not signed off.

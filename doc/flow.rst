@@ -622,53 +622,57 @@ check, or if a level named with ``--require`` has none.
 Status
 ------
 
-The signed lane is run 6 (RTL and flow of commit 8d5e64f) after both ECO
-rounds, and sign-off passes on it (commit f132a8f, ``runs/dce_lane_pass6.rst``).
-Earlier layouts (run R1, the third run, run 5) are recorded in
-``runs/dce_lane_pass4.rst``.
+The signed lane is run 8 after one ECO round (RTL and flow of commit dfa0bdb,
+sign-off from commit 859d7aa, ``runs/dce_lane_pass8.rst``). The top's last
+finished layout is its sixth pass after its ECO, not signed off
+(``runs/dce_top_pass6.rst``); the README's Status gives its figures.
 
 Run time
 --------
 
-``make signoff`` must finish well within six hours from a clean checkout.
-The stages of the signed lane and of the top's third pass on run 6's views
-took the times below on this machine (threads as given). Together they come
-to more than eight hours before either sign-off run, so the chain does not
-fit yet.
+``make signoff`` runs, in order: the lane to GDS with its ECO round and its
+timing views (``lane-views``); then, side by side, the lane's signoff run and
+own checks on ``SIGNOFF_LANE_JOBS`` threads (``signoff-lane``) and the top to
+GDS with its ECO (``signoff-layouts``, one flow step at a time); then the
+top's signoff run on ``SIGNOFF_TOP_JOBS`` threads and its own checks
+(``signoff-top``). The steps took these times in the layouts that the chain
+builds (threads as given):
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Lane, run 6
-     - Top, third pass on run 6
-   * - Synthesis, floorplan
-     - 4 min (4 threads)
-     - 4 min (4 threads)
-   * - Placement
-     - 17 min
-     - 13 min
+   * - Step
+     - Lane, run 8
+     - Top, sixth pass
+   * - Synthesis to placement
+     - 25 min (4 threads)
+     - 17 min (4 threads)
    * - Clock tree and its repairs
-     - 10 min
-     - 10 min
+     - 10.6 min
+     - 12.9 min
    * - Global route and its repairs
-     - 27 min (8 threads)
-     - 52 min (8 threads), 49 of them in hold repair on the routed layers
+     - 11.3 min (8 threads)
+     - 27.6 min (8 threads)
    * - Detailed route, fill, final report
-     - 50 min (8 threads)
-     - 35 min for the router's first pass alone (8 threads)
-   * - ECO rounds, each with a full route from the kept guides
-     - 2 x about 50 min (8 threads)
-     - not run
-   * - Views, one corner a session
-     - 3 x about 3 min
-     - not run
+     - 60.6 min (8 threads)
+     - 106.8 min (12 threads)
+   * - ECO: repairs and global route
+     - 60 min for the whole round (8 threads)
+     - 28 min (8 threads)
+   * - ECO: route from the kept guides, fill
+     -
+     - 84 min for the route (12 threads)
+   * - Signoff run
+     - 41 min (8 threads)
+     - over 2 hours at -j 15, ``drc`` the longest check
 
-The largest items are the lane's second ECO round, which a first round
-with the clock hook would make unnecessary, the full route of every ECO,
-and the top's hold repair on global-route parasitics, which reroutes after
-every ten moves. The lane's sign-off (about 35 minutes on six threads) can
-run beside the top's flow.
+Together that is about eleven hours, more than one working session, so each
+step keeps what it has made: the flow's databases, a stamp for each ECO step
+and for the routed lane's views (each counts only while it is newer than the
+route before the ECO), and a status file for each level's checks (counted
+while it is newer than the level's final database). ``make signoff`` called
+again in the same build goes on from the first step that had not ended. To
+run a level's checks again, remove its status file under ``build/signoff``.
 
 Routed-layout ECO
 -----------------
@@ -710,8 +714,8 @@ reason. New clock nets are estimated on M6 (``ECO_CLOCK_WIRE_LAYER``), where
 the tree is routed.
 
 ``flow/common/eco_route.tcl`` loads that database in a session of its own,
-routes in detail (at the top bounded to six passes by
-``ECO_ROUTE_END_ITERATION``), refills and writes ``5_route.odb``, from which
+routes in detail (bounded by ``ECO_ROUTE_END_ITERATION`` where that is set;
+no target sets it), refills and writes ``5_route.odb``, from which
 ``lane-eco`` and ``top-eco`` rerun the final report and the GDS. Routing only
 the changed nets does not work on a routed database. At the top the router
 read guides for every net and counted 3.1 million violations half way
@@ -721,7 +725,8 @@ signal wire first and routes the whole block again from the kept guides.
 On the lane's third run that took 50 minutes on eight threads at 27.3 GB
 and left the same 8 markers as before.
 
-With ``ECO_POST_ROUTE = 1``, which ``top-eco`` sets, the route session then
+With ``ECO_POST_ROUTE = 1``, which ``top-eco-route-repair`` and
+``top-eco-route-second`` set and the chain does not, the route session then
 writes the first route as ``5_5_eco_route_first.odb``, extracts it, repairs
 slew to a 10% margin, setup in five passes and hold to 5 ps with at most 2%
 new buffers on those parasitics, inside the global router's incremental
@@ -733,7 +738,13 @@ platform with RSZ-0074 in this form, so a stop there keeps the repairs made
 so far and the script goes on. The two sessions are kept apart because
 the repairs' timing data (7.6 GB at the top) would otherwise stay loaded
 under the router, which the memory limit stopped at 25.7 GB when both ran in
-one session.
+one session. The chain leaves this out (``top-eco-route`` sets
+``ECO_POST_ROUTE = 0``): in the sixth pass the second route kept one metal
+spacing marker from its 29th pass to its 53rd and wrote no database, so the
+top's layout is the route session's first route, filled
+(``runs/dce_top_pass6.rst``). ``top-eco-route-first`` and
+``top-eco-route-second`` start from a stopped session's
+``5_5_eco_route_first.odb``.
 
 On the third run, with sign-off's own slow-corner parasitics, the repairs
 took setup from -94.4 ps to -32.8 ps in their own timing, and sign-off read
