@@ -17,10 +17,7 @@ The routed top of the sixth pass after its ECO (`runs/dce_top_pass6.rst`),
 
 ## Status
 
-The design is not signed off. The lane is signed off on this checkout's
-RTL (run 8); the top is routed on it (sixth pass, after its ECO) and not signed off. Work follows the closure
-findings C1 to C20 of the design review (Closure findings), which lists
-each finding's status.
+The design is not signed off (below). Work follows the closure findings C1 to C20 of the design review (Closure findings), which lists each finding's status.
 
 The RTL of this checkout holds these repairs, which lane run 8 and the
 top's sixth pass have and the top's earlier passes do not:
@@ -47,48 +44,56 @@ top's sixth pass have and the top's earlier passes do not:
 - At the top, a read of `EVENT` answers for the `EVENT_INFO` read before
   it, so a polling NPU pairs every event with its own information.
 
-Lane run 8 is signed off on this RTL: `signoff run signoff/dce_lane.toml
---record` ends with SIGNOFF PASS (28 checks) on run 8 after one
-routed-layout ECO round, which swapped one cell's threshold voltage (commit
-859d7aa, `runs/dce_lane_pass8.rst`, picture `runs/dce_lane_pass8_route.png`).
-It was built with the chain's own targets (`make lane-grt`, `lane-route`,
-`lane-eco`), not by `make signoff`. Its timing views were then written from
-the routed layout, one corner a session, with the steps of `make
-lane-views`; the top's sixth pass is built on them.
+The design is not signed off, and neither `make signoff` nor `make handoff`
+has run to its end on this checkout's RTL.
 
-The top's sixth pass (`runs/dce_top_pass6.rst`) is laid out on this RTL,
-on the views of lane run 8, with the chain's steps run one by one in a build
-of their own, not by `make signoff`. Its clock tree step clocks the lanes
-100 ps after the hubs, moves registers that the tree builder left far from
-their leaf, and calls the hold repair again while it gains (commit
-4df0c0b); the tree step met setup (+4.6 ps) and hold (+18.9 ps against a
-20 ps margin). Global route had no overflow and detailed route ended at 0
-violations (final report: setup -274.6 ps on one ring endpoint, hold
--119.5 ps). Its routed-layout ECO repaired on global route and routed every
-net again to 0 violations; the route session's repairs on that route's
-extraction (+2.6 ps setup, +5.0 ps hold) are in no layout, since their
-second route kept one marker and was stopped after 3 hours 20 minutes. The
-result is the first route, filled and finished (`make top-eco-route-first`,
-commit 72aefac). The flow's final report reads setup -35.4 ps at SS on
-three `u_arbiter/lane_rsp_data` bits from `cm_rsp_data` (TNS -55.4 ps),
-hold -56.4 ps at FF on hub registers fed from lane outputs (TNS over both
-corners -9.23 ns), removal -13.2 ps at FF on `u_core_reset_sync`, and static
-drop 1.04% (VDD) and 1.35% (VSS).
-`signoff run signoff/dce_top.toml` on this layout (commit 20a2352, one full
-run at -j 15) had not ended when this was written. Its checks that had
-ended: lock, size, structure, design, equiv, placement, bench (17 of 17),
-coverage (98.1% of lines, 95.5% of branches), parasitics and corners pass;
-`slack` reads setup -51.7 ps at SS on 6 endpoints from `cm_rsp_data`
-(TNS -0.115 ns) and hold -16.1 ps at SS (1 endpoint), -27.1 ps at TT (30)
-and -46.7 ps at FF (282, TNS -3.05 ns, on scan inputs and hub registers),
-and `electrical` reads 139 slew pins at SS (worst 0.808 ns at
-`u_ring_stage1/side_out[41]`); both stand in `signoff/pending`. Of the
-project's own checks on this layout: scan shift passes (72,022 scan flops
-on 20 chains), the SLVT share is 8.1%, flat timing at SS in func reads
-setup -51.7 ps and hold -16.1 ps, the same endpoints as sign-off, the reset
-simulation and the withdrawn-shape check pass, and the command rate is the
-listed miss. The top has not been handed off on this RTL, and neither `make
-signoff` nor `make handoff` has been run on it.
+The lane is signed off on this RTL: lane run 8 after one routed-layout ECO
+round (RTL and flow of commit dfa0bdb, `signoff run signoff/dce_lane.toml
+--record` from commit 859d7aa: SIGNOFF PASS, 28 checks; `runs/dce_lane_pass8.rst`).
+`make signoff` at commit fb13973, in a clean clone with a build of its own,
+built the lane again with the chain's targets and repeated run 8 to the
+digit: detailed route 24,910 violations after the first pass and 0 after 12,
+final report -1.18 ps before the ECO, one threshold-voltage swap, +8.50 ps
+and hold +11.7 ps after it. Its signoff run (`signoff-lane`, -j 6) ended
+with SIGNOFF PASS dce_lane (28 checks passed); `lock` was not applicable in
+that run, as the clone's folder had no lock beside it. The lane's own checks
+in that run pass (utilization, SLVT share, reset simulation, scan shift),
+and the command rate is the listed miss.
+
+The top is not signed off. Its last finished layout is the sixth pass after
+its ECO (`runs/dce_top_pass6.rst`, flow of commit 72aefac): built on run 8's
+views with the chain's steps one by one, its route session's first route
+filled and finished (`make top-eco-route-first`). The route session's own
+repairs on that route's extraction (+2.6 ps setup, +5.0 ps hold, 15 slew
+misses) are in no layout, since their second route kept one M3 spacing marker
+between VSS and a signal net and was stopped after 3 hours 20 minutes.
+`signoff run signoff/dce_top.toml` on that layout (commit 20a2352) was
+stopped by the end of its working session before `drc`, `lvs`, `clocks`,
+`routing`, `ir`, `power` and the other layout checks had ended. Of the checks
+that ended: lock, size, structure, design, equiv, placement, bench (17 of
+17), coverage (98.1% of lines, 95.5% of branches), parasitics and corners
+pass; `slack` reads setup -51.7 ps at SS on 6 endpoints from `cm_rsp_data`
+into `u_arbiter/lane_rsp_data` (TNS -0.115 ns) and hold -16.1 ps at SS (1
+endpoint), -27.1 ps at TT (30) and -46.7 ps at FF (282, TNS -3.05 ns, scan
+inputs and hub registers); `electrical` reads 139 slew pins at SS (worst
+0.808 ns at `u_ring_stage1/side_out[41]`). Each stands in `signoff/pending`.
+The project's own checks on that layout: scan shift passes (72,022 scan
+flops on 20 chains), the SLVT share is 8.1%, the reset simulation and the
+withdrawn-shape check pass, flat timing at SS in func reads the same worst
+slacks as sign-off (-51.7 ps setup, -16.1 ps hold), and in shift hold
++1.1 ps at SS and -27.5 ps at FF. That layout's databases are gone; the run below
+builds the top again with the same steps.
+
+The same `make signoff` run then built the top from synthesis on those
+views. At this writing it had passed the clock tree and global route, and
+its detailed route before the ECO ended at 0 violations (39,227 after the
+first pass, 12 passes; the sixth pass read 31,646 there, so this top does
+not repeat the sixth pass exactly). Its final report, the ECO, the route
+session, sign-off and the top's own checks had not run. The run goes on
+from its last finished step when `make signoff` is called again in the same
+build (flow guide, Run time); no figure of that top is in this README.
+`make handoff` has not run.
+
 Still open in the RTL: the lane misses the command rate on streams of
 commands without literals, a listed miss with a bound for each stream
 class (see Targets and results).
@@ -101,67 +106,21 @@ the 87 bits with which it starts the next command early); the reference
 model sends an insert run only once it is whole, so no case cuts inside a
 run; and a bench run stops after ten errors, which hides later ones.
 
-Lane run 6, the lane that the top's passes read, was signed off on the RTL
-before these repairs after two routed-layout ECO rounds (commit f132a8f,
-`runs/dce_lane_pass6.rst`, picture `runs/dce_lane_route.png`).
-Run 6 has a batch
-of RTL changes made after the freeze, each with its reason in the plan (RTL
-changes after the freeze): the lane's decoder control split into four
-modules and proven equivalent, the history engine's wider steps for far
-copies, and at the top the token merge split into a queue beside each hub
-and a port stage. Its floorplan puts the limit and offset rows beside the
-command tables and stands stacked macros 2.16 um apart. On run 5's netlist
-(trial 6a) that floorplan took sign-off setup from -71.6 to -7.9 ps, port
-register skew from 93.1 to 29.4 ps, the router's markers from 8 to 0 and the
-slew misses from 15 to 0.
-
-The top's fourth pass (`runs/dce_top_pass4.rst`) was built on two RTL
-changes made for closure findings C10 and C17 (the arbiter's response port
-registers without a clock gate, and a new stream's beats and first credits
-held back until its lane has taken the start command), repeaters on the
-lane clock trunk and a port buffer on every scan output. Its detailed route
-converged to no violation. Before its ECO, sign-off (commit 854f672, without
-the function checks and `drc`) read setup -17.7 ps at SS and hold -195.0 ps
-at FF on 662 endpoints. The ECO's first run made setup -469.9 ps through
-three faults of the ECO script (no dont-use list, no parasitics for the
-nets that it made, and clock buffers placed far from some of their
-registers). After their fix, its second run routed every net again to no
-violation, and sign-off of that layout (commit 1d53ff1, the same checks)
-reads `lvs`, `routing` and `ir` pass, setup -5.4 ps at SS on 4 endpoints, hold -97.2 ps at FF on
-381 endpoints, 437 slew pins at SS, port register skew 111.8 ps on
-`core_clk` with `ring_clk` met, and clock slew 83.9 ps at TT on 21 pins.
-`drc` passes on that layout in 56 minutes at -j 10.
-
-The fifth pass (`runs/dce_top_pass5.rst`) is built on the RTL of commit
-dc7e83e, which drops a new stream's beat sent in the cycle of its first
-credit (C17). Its ECO leaves hold out of the repair round on the ECO's own
-global route, routes the top in detail, repairs slew, setup and hold on that
-route's extraction and routes the top again in the same session, each route
-to no violation. Sign-off of the result (commit 7aa3b45, every check but the
-function checks, with `drc` in a run of its own) reads hold met at SS and
-TT and -2.3 ps at FF on 3 endpoints, setup -107.3 ps at SS on 14 endpoints (the scheduler's
-region-file lookup), 30 slew pins at SS, port register skew 72.5 ps on
-`core_clk` and 102.4 ps on one `ring_clk` register, clock slew 99.9 ps at
-TT on 21 pins, and `lvs`, `routing`, `drc` and `ir` pass (0.55% on VDD,
-0.91% on VSS). The function checks of the same commit pass.
-
 What stands between this and sign-off:
 
 - Nothing at the lane. Its margins are thin (run 8: setup +5.7 ps at SS,
   hold +11.7 ps at FF), and the bit reader and the stream record still
   stand at the east edge, away from the command tables and the prefix
   decoder.
-- Top setup (-51.7 ps at SS on `cm_rsp_data` into the arbiter), hold (to
-  -46.7 ps at FF on 282 endpoints) and 139 slew pins on the sixth pass
-  after its ECO, as above. The route session's repairs on the first
-  route's extraction mended them to +2.6 ps, +5.0 ps and 15 slew pins, but
-  its second route kept one marker (metal spacing to VSS on M3) and was
-  stopped; a route session that ends its second route
-  (`make top-eco-route-second`, which now drops every wire before it) is
-  the next step, then sign-off and hand-off with `make signoff` and `make
-  handoff`.
-- The rest of the top's sign-off run on the sixth pass, and its flat timing
-  at FF and in shift.
+- The top: the `make signoff` run above is to go on from its last step
+  through the ECO, the route session's first route, sign-off and the own
+  checks, then `make handoff` from that run. On the sixth pass the misses
+  were setup -51.7 ps at SS on `cm_rsp_data` into the arbiter, hold to
+  -46.7 ps at FF on 282 endpoints and 139 slew pins; the route session's
+  repairs (`make top-eco-route-repair` or, from a stopped session's first
+  route, `make top-eco-route-second`, both outside the chain at commit
+  fb13973) mended them on that route's extraction, but their second route
+  kept one marker and wrote no layout.
 
 ## Targets and results
 
@@ -208,13 +167,13 @@ project's sign-off and is required. `make model` also needs `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (about an hour and a half from a clean checkout, most of it in the top's bench, coverage and mutant checks, which run beside the lane's): the function checks of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks, `signoff --early` on both levels, and the withdrawn-shape check |
-| `make signoff` | Both levels from a clean checkout to GDS, each with its routed-layout ECO (`make lane-signed`, `make top-signed`), and their hand-off views, then `signoff` on each level and the project's own checks (flat timing at both corners and modes, lane utilization, SLVT share, withdrawn shape, reset simulation, command rate, scan shift). The lane alone took 2.9 hours on eight threads (run 8: 50 minutes to global route, 62 to route, 60 for the ECO) |
+| `make signoff` | Both levels from a clean checkout to GDS, each with its routed-layout ECO (`make lane-signed`, `make top-signed`), and their hand-off views, then `signoff` on each level and the project's own checks (flat timing at both corners and modes, lane utilization, SLVT share, withdrawn shape, reset simulation, command rate, scan shift). The lane's signoff run and own checks run beside the top's layout. About eleven hours in all (flow guide, Run time); called again in the same build it goes on from the last finished step |
 | `make handoff` | The hand-off views of both levels (GDS, netlists, SDC by mode, SPEF, LEF and Liberty by corner) from the layouts and sign-off runs of `make signoff`, with a manifest, read back by `scripts/check_handoff.py` |
 | `make lane-place`, `make lane-abstract` | The lane through detailed placement, and its LEF and Liberty abstract |
 | `make lane-place-timing` | The placed lane's timing after the flow's placement-stage repair, a side step that does not feed the chain |
 | `make top-place` | The top through detailed placement |
 | `make lane-eco`, `make top-eco` | Repair of a routed level on its extracted parasitics, then the level routed again (both from their kept guides; see the flow guide, Routed-layout ECO) |
-| `make top-eco-route-second`, `make top-eco-route-first` | After a top route session stopped past its first route (`5_5_eco_route_first.odb`): its repairs and second route from that database, every wire dropped first; or that first route alone, filled and finished, which is the sixth pass's result |
+| `make top-eco-route-repair`, `make top-eco-route-second`, `make top-eco-route-first` | Outside the chain: a route session that also repairs on its first route's extraction and routes the top again; from a stopped session's first route (`5_5_eco_route_first.odb`), those repairs and second route, every wire dropped first, or that first route alone, filled and finished, which is what the chain's `top-eco-route` gives |
 | `make lane-signed`, `make lane-eco-skew` | The routed lane through one ECO round; a second ECO round outside the chain (a later clock for the registers that `flow/dce_lane/eco_skew.tcl` names, with its reason, and slew and setup repair with margins), which run 6 needed at commit f132a8f and run 8 does not |
 | `make check-lane-split` | Compares the lane RTL with the lane before its split into units (ABC `cec` on the register-cut RTL). It proved the split of commit 8d5e64f equivalent. On this checkout's RTL it fails, since 54 register bits of the later repairs have no partner in the reference |
 | `make lane-clock-groups`, `make top-spine-report` | Clock arrival by tree group on the lane's global route; the top's routing demand against free tracks across the spine |
