@@ -1,7 +1,12 @@
 # Routed-layout ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set resource_sdc [expr {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""}]
+if {$resource_sdc} {
+  load_design 6_final.odb 1_synth.sdc
+} else {
+  load_design 6_final.odb 6_final.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Hold views of hardened blocks, where the level has them
@@ -26,6 +31,19 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
+}
+
+# Read the committed constraints again on the routed parasitics
+# Port budgets count from the register nearest the mean clock arrival. The written constraints keep the register
+# picked on the tree step's estimate, while sign-off picks it on the routed layout; the sixth pass's flow read the
+# port path from cm_rsp_data[236] at -35.4 ps where sign-off read -51.7 ps. The session loads the constraints from
+# before the tree, whose budgets have no reference register, because OpenSTA cannot safely replace one.
+if {$resource_sdc} {
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC)
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts "eco: budgets of [lindex [split $key ,] 0] count from [sta::get_full_name $pin]"
+  }
 }
 
 proc eco_report {title} {

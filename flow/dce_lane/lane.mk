@@ -21,7 +21,7 @@ LANE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=4
 LANE_ROUTE_CORES ?= 8
 LANE_ROUTE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ROUTE_CORES)
 
-.PHONY: lane-clock-groups lane-eco lane-eco-skew lane-signed platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
+.PHONY: lane-port-reference lane-clock-groups lane-eco lane-eco-skew lane-signed platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
   lane-route-picture
 
 platform:
@@ -148,3 +148,13 @@ lane-route-picture:
 	PICTURE_ODB=$(LANE_RESULTS)/6_final.odb PICTURE_DUMP=$(LANE_WORK)/route_dump.txt \
 	  openroad -no_init -exit $(LANE_ROOT)/flow/common/picture_dump.tcl
 	$(or $(PYTHON_EXE),python3) $(LANE_ROOT)/flow/common/picture.py $(LANE_WORK)/route_dump.txt $(LANE_ROOT)/runs/dce_lane_route.png
+
+# Register that the port budgets count from, against the mean clock arrival on a routed or globally routed lane
+# With LANE_REFERENCE_AGAIN=1 the committed constraints are read again on those parasitics, as the ECO does.
+LANE_REFERENCE_STAGE ?= 6_final
+LANE_REFERENCE_AGAIN ?=
+lane-port-reference:
+	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/port_reference.tcl RUN_LOG_NAME_STEM=port_reference \
+	  REFERENCE_ODB=$(LANE_REFERENCE_STAGE).odb REFERENCE_SDC=$(LANE_REFERENCE_STAGE).sdc \
+	  REFERENCE_SPEF=$(if $(filter 6_final,$(LANE_REFERENCE_STAGE)),$(LANE_RESULTS)/6_final.spef) \
+	  REFERENCE_COMMITTED_SDC=$(if $(LANE_REFERENCE_AGAIN),$(LANE_ROOT)/constraints/dce_lane.sdc)

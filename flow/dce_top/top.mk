@@ -24,7 +24,7 @@ TOP_ORFS_DRT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/d
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_DRT_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_VIEWS = $(TOP_WORK)/views
 
-.PHONY: top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
+.PHONY: top-port-reference top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
   top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-eco-route-repair top-eco-route-second top-eco-route-first top-spine-report
 
 top-platform:
@@ -106,6 +106,8 @@ top-picture: top-place
 # Ahead of the repairs, flow/dce_top/eco_skew.tcl gives port registers that stand more than ECO_SKEW_TOLERANCE (ps)
 # from the mean clock arrival a buffer from a nearby clock net that brings them to it.
 # The slew and setup margins cover the change from the repair's parasitics to the new route's.
+# The ECO reads the committed constraints again on the routed parasitics (ECO_SDC), so that its port budgets count
+# from the register that sign-off picks on the routed layout, not from the one picked at the tree step.
 # The detailed route starts from a full global route: from the guides of the incremental one, the third pass's
 # ECO route stalled at about 3,700 violations after seven passes.
 # The repair round on the full global route mends slew and setup only (ECO_GRT_HOLD=0): its hold repair on
@@ -119,7 +121,7 @@ TOP_ECO_ARGS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=
   ECO_CLOCK_WIRE_LAYER=M6 \
   ECO_PRE_TCL=$(TOP_ROOT)/flow/dce_top/eco_skew.tcl ECO_SKEW_TOLERANCE=30 ECO_SKEW_OUTLIER=60 ECO_SKEW_RADIUS=50 \
   ECO_SKEW_SPREAD=20 ECO_SKEW_WIRE=0.3 ECO_SKEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_SKEW_DRIVERS='BUFx12f_ASAP7_75t_*' \
-  ECO_CLOCK_SLEW=62 ECO_STOP_SETUP=-100
+  ECO_CLOCK_SLEW=62 ECO_STOP_SETUP=-100 ECO_SDC=$(TOP_ROOT)/constraints/dce_top.sdc
 # The route session's own repairs and second route (slew margin 10%, five setup passes, hold margin 5 ps, at most
 # 2% new buffers), outside the chain: see top-eco-route-second
 TOP_ECO_POST_ROUTE_ARGS = ECO_POST_ROUTE=1 ECO_POST_ROUTE_SLEW_MARGIN=10 ECO_POST_ROUTE_SETUP_PASSES=5 \
@@ -171,3 +173,13 @@ top-eco-route-second:
 	  $(TOP_ECO_ARGS) $(TOP_ECO_POST_ROUTE_ARGS) ECO_ROUTE_FROM_FIRST=1
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
+
+# Register that the port budgets count from, against the mean clock arrival on a routed or globally routed top
+# With TOP_REFERENCE_AGAIN=1 the committed constraints are read again on those parasitics, as the ECO does.
+TOP_REFERENCE_STAGE ?= 6_final
+TOP_REFERENCE_AGAIN ?=
+top-port-reference:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/port_reference.tcl RUN_LOG_NAME_STEM=port_reference \
+	  REFERENCE_ODB=$(TOP_REFERENCE_STAGE).odb REFERENCE_SDC=$(TOP_REFERENCE_STAGE).sdc \
+	  REFERENCE_SPEF=$(if $(filter 6_final,$(TOP_REFERENCE_STAGE)),$(TOP_RESULTS)/6_final.spef) \
+	  REFERENCE_COMMITTED_SDC=$(if $(TOP_REFERENCE_AGAIN),$(TOP_ROOT)/constraints/dce_top.sdc)
