@@ -696,6 +696,25 @@ incremental mode and writes ``5_4_eco_grt.odb``. It then times that global
 route, and when ``ECO_STOP_SETUP`` is set and setup there is below it (-80 ps
 at the top), it stops before the detailed route.
 
+Port budgets count from the register whose clock arrives nearest the mean
+(Port budgets, above). The flow picks it when the clock tree step reads the
+constraints again, and the written constraints keep that register through
+the route, while sign-off picks it again on the routed layout. With
+``ECO_SDC`` set to the committed constraints, as ``top-eco`` does, the
+script loads the constraints from before the tree (``1_synth.sdc``, which
+name no register) and reads the committed file again once the extracted
+parasitics are in, so that the repairs count port budgets as sign-off
+does. It names the register it picked in its log. ``make
+lane-port-reference`` and ``make top-port-reference`` print how far the
+written register stands from the mean on a routed database
+(``LANE_REFERENCE_STAGE`` or ``TOP_REFERENCE_STAGE`` names another stage,
+timed on its global route), and with ``LANE_REFERENCE_AGAIN=1`` or
+``TOP_REFERENCE_AGAIN=1`` they pick it again as the ECO does. On the
+routed lane of ``make signoff`` at commit 160ecfe, before its ECO, the
+written register stood 4.5 ps (SS) and 3.1 ps (FF) ahead of the mean, and
+the paths from the ports read up to 5.9 ps less slack with the register
+picked again (``runs/make_signoff.rst``).
+
 With ``ECO_GLOBAL_ROUTE_FULL = 1`` and ``ECO_GRT_REPAIR = 1``, which
 ``top-eco`` sets, the script repairs once more on the new global route's
 parasitics before that check: ``repair_design``, then setup repair bounded
