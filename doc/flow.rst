@@ -666,7 +666,10 @@ builds (threads as given):
      - 41 min (8 threads)
      - over 2 hours at -j 15, ``drc`` the longest check
 
-Together that is about eleven hours, more than one working session, so each
+Together that is about eleven hours. On the machine of the second ``make
+signoff`` run (``runs/make_signoff.rst``) the lane's steps took about 1.7
+times as long, and the chain about eighteen hours if the top's steps slow
+down alike. Either is more than one working session, so each
 step keeps what it has made: the flow's databases, a stamp for each ECO step
 and for the routed lane's views (each counts only while it is newer than the
 route before the ECO), and a status file for each level's checks (counted

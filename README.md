@@ -85,14 +85,17 @@ slacks as sign-off (-51.7 ps setup, -16.1 ps hold), and in shift hold
 builds the top again with the same steps.
 
 The same `make signoff` run then built the top from synthesis on those
-views. At this writing it had passed the clock tree and global route, and
-its detailed route before the ECO ended at 0 violations (39,227 after the
-first pass, 12 passes; the sixth pass read 31,646 there, so this top does
-not repeat the sixth pass exactly). Its final report, the ECO, the route
-session, sign-off and the top's own checks had not run. The run goes on
-from its last finished step when `make signoff` is called again in the same
-build (flow guide, Run time); no figure of that top is in this README.
-`make handoff` has not run.
+views as far as its detailed route before the ECO (0 violations after 12
+passes) and was stopped there, and its build was lost with the machine.
+`make signoff` was started again from nothing at commit 160ecfe on a new
+machine, whose steps take about 1.7 times as long. At this writing the lane
+had repeated run 8 to its final report before the ECO (-1.18 ps, TNS
+-2.24 ps), and its ECO round was running; the top had not started
+(`runs/make_signoff.rst`). No figure of a top on this RTL built by the
+chain is in this README, and `make handoff` has not run. If the top's steps
+slow down alike, the chain takes about eighteen hours on this machine, more
+than a working session, so it ends only if its build is kept between
+sessions (flow guide, Run time).
 
 Still open in the RTL: the lane misses the command rate on streams of
 commands without literals, a listed miss with a bound for each stream
@@ -112,15 +115,18 @@ What stands between this and sign-off:
   hold +11.7 ps at FF), and the bit reader and the stream record still
   stand at the east edge, away from the command tables and the prefix
   decoder.
-- The top: the `make signoff` run above is to go on from its last step
-  through the ECO, the route session's first route, sign-off and the own
+- The top: the `make signoff` run above is to go on through the top's
+  layout, its ECO, the route session's first route, sign-off and the own
   checks, then `make handoff` from that run. On the sixth pass the misses
   were setup -51.7 ps at SS on `cm_rsp_data` into the arbiter, hold to
   -46.7 ps at FF on 282 endpoints and 139 slew pins; the route session's
   repairs (`make top-eco-route-repair` or, from a stopped session's first
   route, `make top-eco-route-second`, both outside the chain at commit
   fb13973) mended them on that route's extraction, but their second route
-  kept one marker and wrote no layout.
+  kept one marker and wrote no layout. The flow read the worst setup path
+  16.3 ps better than sign-off, which counts port budgets from a register
+  that it picks on the routed layout; the top's ECO now picks it the same
+  way (`ECO_SDC`, commit c82a15a), which no top has run yet.
 
 ## Targets and results
 
