@@ -21,7 +21,7 @@ LANE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=4
 LANE_ROUTE_CORES ?= 8
 LANE_ROUTE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) NUM_CORES=$(LANE_ROUTE_CORES)
 
-.PHONY: lane-port-reference lane-clock-groups lane-eco lane-eco-skew lane-signed platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
+.PHONY: lane-eco-incremental lane-port-reference lane-clock-groups lane-eco lane-eco-skew lane-signed platform lane-synth lane-floorplan lane-place lane-place-timing lane-cts lane-grt lane-route lane-gp lane-abstract lane-abstract-routed lane-abstract-only lane-views lane-picture \
   lane-route-picture
 
 platform:
@@ -158,3 +158,9 @@ lane-port-reference:
 	  REFERENCE_ODB=$(LANE_REFERENCE_STAGE).odb REFERENCE_SDC=$(LANE_REFERENCE_STAGE).sdc \
 	  REFERENCE_SPEF=$(if $(filter 6_final,$(LANE_REFERENCE_STAGE)),$(LANE_RESULTS)/6_final.spef) \
 	  REFERENCE_COMMITTED_SDC=$(if $(LANE_REFERENCE_AGAIN),$(LANE_ROOT)/constraints/dce_lane.sdc)
+
+# Outside the chain: repairs on the final report's parasitics, routing only the changed nets and keeping every other
+# wire, written as 6_eco_incremental.odb
+lane-eco-incremental:
+	$(LANE_ROUTE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=eco_incremental \
+	  ECO_SLEW_MARGIN=10 ECO_SETUP=1 ECO_SETUP_PASSES=5 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=2

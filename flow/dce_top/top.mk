@@ -24,7 +24,7 @@ TOP_ORFS_DRT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/d
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_DRT_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_VIEWS = $(TOP_WORK)/views
 
-.PHONY: top-port-reference top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
+.PHONY: top-eco-incremental top-port-reference top-platform top-synth top-floorplan top-place top-place-grt top-cts top-grt top-route top-finish \
   top-views top-signed top-picture top-route-picture top-rename-nets top-eco top-eco-route top-eco-route-repair top-eco-route-second top-eco-route-first top-spine-report
 
 top-platform:
@@ -183,3 +183,10 @@ top-port-reference:
 	  REFERENCE_ODB=$(TOP_REFERENCE_STAGE).odb REFERENCE_SDC=$(TOP_REFERENCE_STAGE).sdc \
 	  REFERENCE_SPEF=$(if $(filter 6_final,$(TOP_REFERENCE_STAGE)),$(TOP_RESULTS)/6_final.spef) \
 	  REFERENCE_COMMITTED_SDC=$(if $(TOP_REFERENCE_AGAIN),$(TOP_ROOT)/constraints/dce_top.sdc)
+
+# Outside the chain: the route session's repairs on the final report's parasitics, routing only the changed nets and
+# keeping every other wire, written as 6_eco_incremental.odb
+top-eco-incremental:
+	$(TOP_ORFS_DRT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=eco_incremental \
+	  ECO_SDC=$(TOP_ROOT)/constraints/dce_top.sdc ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=0 ECO_SETUP=1 ECO_SETUP_PASSES=5 \
+	  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=2
