@@ -739,9 +739,15 @@ the tree is routed.
 routes in detail (bounded by ``ECO_ROUTE_END_ITERATION`` where that is set;
 no target sets it), refills and writes ``5_route.odb``, from which
 ``lane-eco`` and ``top-eco`` rerun the final report and the GDS. Routing only
-the changed nets does not work on a routed database. At the top the router
-read guides for every net and counted 3.1 million violations half way
-through its first pass (top ECO record, ``runs/dce_top_eco.rst``). With
+the changed nets failed at the top, where the router read guides for every
+net and counted 3.1 million violations half way through its first pass (top
+ECO record, ``runs/dce_top_eco.rst``). That ECO had extracted its
+parasitics in the session that wrote the database, and on the platform's
+gcd the router stops with DRT-0206 after such an extraction, while a session
+that only reads the final report's parasitics routes the changed nets alone
+(``runs/eco_incremental_trial.rst``). ``flow/common/eco_incremental.tcl``
+works that way (``make lane-eco-incremental`` and ``make
+top-eco-incremental``, outside the chain) and has run on neither level. With
 ``ECO_ROUTE_ALL = 1``, which ``lane-eco`` sets, the script removes every
 signal wire first and routes the whole block again from the kept guides.
 On the lane's third run that took 50 minutes on eight threads at 27.3 GB
