@@ -106,11 +106,24 @@ process that writes ``5_4_eco_grt.odb`` for the route step. The route step's
 second route (``ECO_POST_ROUTE``) also extracts before it routes. Whether
 this caused the top's earlier route failures was not tested on the top.
 
+Lane
+----
+
+``make lane-eco-incremental`` (commit d0c8070, four threads) started on a
+copy of the routed lane of ``make signoff`` at commit 160ecfe before its ECO
+round (setup -1.18 ps). The repairs took 333 s: one buffer on two nets with
+slew misses and one threshold-voltage swap for the five setup endpoints, no
+hold buffer. Six nets were marked for routing (five wires removed) and
+90,994 untouched nets were fixed. The router's pin access took 14 minutes
+and its track assignment 42 s. A memory guard beside the chain's own lane
+route (27 GB) stopped the run at the start of the router's first pass,
+with 4 GB of the machine's memory left.
+
 Not run
 -------
 
-The script has not run on the lane or the top, so its route time and the
-count of nets it routes there are not known. Setup repair, corners
+The script has not finished on the lane and has not run on the top, so its
+route time and its result there are not known. Setup repair, corners
 (gcd defines no ``CORNERS``, so the parasitics were read once), hold views
 and the stop at the resizer's buffer limit (``RSZ-0060``) were not exercised.
 A hold buffer limit of 2% still gave the same 22 buffers on gcd, and the same router counts in 275 s. The script

@@ -126,7 +126,11 @@ What stands between this and sign-off:
   kept one marker and wrote no layout. The flow read the worst setup path
   16.3 ps better than sign-off, which counts port budgets from a register
   that it picks on the routed layout; the top's ECO now picks it the same
-  way (`ECO_SDC`, commit c82a15a), which no top has run yet.
+  way (`ECO_SDC`, commit c82a15a), which no top has run yet. A
+  routed-layout ECO that routes only the changed nets and keeps every other
+  wire (`make top-eco-incremental`, outside the chain) has run only on the
+  platform's gcd (`runs/eco_incremental_trial.rst`); on the lane it was
+  stopped at the start of its route.
 
 ## Targets and results
 
