@@ -69,7 +69,15 @@ the same figures as the first run. Its steps took longer on this machine:
      -
      - 9.6 min
 
-The ECO round started at 01:46 UTC.
+The ECO round (01:46 to 03:51 UTC) swapped one cell's threshold voltage, so
+four nets were to be routed again, and routed the whole lane again from its
+guides: 24,908 violations after the first pass and 0 at the end. The final
+report then read +8.50 ps (TNS 0), as in run 8. The lane's timing views were
+being written at 03:54, and the lane's signoff run and the top's steps were
+to follow. Before they started the clone was brought to commit ada9043,
+whose changes from 160ecfe touch only the top's ECO, targets outside the
+chain and documents, so the steps already made stand for that commit too.
+The working session's end stopped the run there.
 
 Port budget reference
 ~~~~~~~~~~~~~~~~~~~~~
