@@ -73,11 +73,12 @@ The ECO round (01:46 to 03:51 UTC) swapped one cell's threshold voltage, so
 four nets were to be routed again, and routed the whole lane again from its
 guides: 24,908 violations after the first pass and 0 at the end. The final
 report then read +8.50 ps (TNS 0), as in run 8. The lane's timing views were
-being written at 03:54, and the lane's signoff run and the top's steps were
-to follow. Before they started the clone was brought to commit ada9043,
-whose changes from 160ecfe touch only the top's ECO, targets outside the
-chain and documents, so the steps already made stand for that commit too.
-The working session's end stopped the run there.
+written by 03:55. Before the next steps started the clone was brought to
+commit ada9043, whose changes from 160ecfe touch only the top's ECO, targets
+outside the chain and documents, so the steps already made stand for that
+commit too. The lane's signoff run (``lock`` passes in it, with the lock
+beside the clone) and the top's synthesis then started, and the working
+session's end stopped both within minutes, before any of their results.
 
 Port budget reference
 ~~~~~~~~~~~~~~~~~~~~~

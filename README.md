@@ -90,9 +90,9 @@ passes) and was stopped there, and its build was lost with the machine.
 `make signoff` was started again from nothing at commit 160ecfe on a new
 machine, whose steps take about 1.7 times as long. It repeated lane run 8
 through its ECO round (-1.18 ps before it, one threshold-voltage swap,
-+8.50 ps after it) and was stopped by the end of its working session while
-the lane's views were being written, before the lane's signoff run and
-before any step of the top (`runs/make_signoff.rst`). No figure of a top on this RTL built by the
++8.50 ps after it) and its views, and was stopped by the end of its working
+session minutes after the lane's signoff run and the top's synthesis had
+started, before any of their results (`runs/make_signoff.rst`). No figure of a top on this RTL built by the
 chain is in this README, and `make handoff` has not run. If the top's steps
 slow down alike, the chain takes about eighteen hours on this machine, more
 than a working session, so it ends only if its build is kept between
